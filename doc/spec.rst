@@ -1,0 +1,433 @@
+===========================
+TXDFE block specification
+===========================
+
+The TXDFE is the transmit digital front end of one VDSL2 line (profile 17a).
+It takes real time-domain symbols from the IFFT, reduces their crest factor by
+clipping and filtering, removes four amateur bands with programmable notches,
+interpolates by four and hands four samples at a time to the AFE interface.
+The chip carries four copies, so the block is hardened once as ``txdfe`` on
+IHP SG13G2 and handed over as a macro. Ports and registers are listed in
+:doc:`interface`. This document gives the behaviour, the number formats and
+the physical plan.
+
+Rates
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - ``dsp_clk``
+     - 105.984 MHz, period 9.435 ns
+   * - ``hclk``
+     - 62.5 MHz, asynchronous to ``dsp_clk``
+   * - Sample rate into the notches
+     - 35.328 MS/s, one sample every third ``dsp_clk`` cycle
+   * - Symbol
+     - 8,192 samples plus a 640-sample cyclic prefix, 8,832 samples
+   * - Symbol period
+     - 8,832 x 3 = 26,496 cycles (4,000 symbols per second)
+   * - Output
+     - 141.312 MS/s, one 64-bit word of four samples every third cycle
+
+Every sample in the buffers, the engine and the notches is 16-bit two's
+complement. ``sat16(v)`` limits an integer to -32,768 to 32,767 and
+``satN(v)`` to the N-bit two's complement range. ``>>`` is an arithmetic
+shift right (rounding towards minus infinity), so ``(v + 2^(k-1)) >> k``
+rounds half up.
+
+Data path
+=========
+
+::
+
+   ifft_* -> ifft_rx -> symbol_buffer (3 x 2 SRAM) <-> cfr_engine
+                              |
+                              +-> ce_drain -> notch_bank -> interp -> afe_*
+   ahb_* -> ahb_regs (hclk) -> config_commit -> shadows (dsp_clk)
+
+Input framing
+-------------
+
+Each accepted beat (``ifft_tvalid`` and ``ifft_tready`` high) carries two
+samples, the first in ``ifft_tdata[15:0]``. A symbol is a beat with
+``ifft_tuser`` high followed by exactly 4,095 beats with ``ifft_tuser`` low.
+Sample ``2m`` of the symbol is the first sample of beat ``m``.
+
+* A beat with ``ifft_tuser`` high always starts a new symbol. If the previous
+  symbol had fewer than 4,096 beats, its partial data is discarded and the
+  new symbol fills the same buffer from sample 0.
+* A beat with ``ifft_tuser`` low that is not part of a symbol (before the
+  first start, or after a symbol's 4,096th beat) is accepted and dropped.
+* Each discarded partial symbol and each dropped beat adds one to the
+  framing count (``FRAMING_COUNT``, 16 bits, saturating).
+
+``ifft_tready`` is low while ``dsp_rst_n`` is asserted, until the reset
+release has reached every unit, and while no buffer is free to fill. It is
+otherwise high, also for beats that will be dropped.
+
+Symbol buffer
+-------------
+
+There are three buffers. Buffer ``k`` is SRAMs ``2k`` and ``2k+1``. SRAM
+``2k`` holds samples 0 to 4,095 and SRAM ``2k+1`` samples 4,096 to 8,191,
+four samples to a 64-bit word: word ``w`` holds samples ``4w`` to ``4w+3``,
+sample ``4w`` in bits 15:0. The fill writes one word every two beats.
+
+Each buffer is in one of the roles free, filling, ready to clip, clipping,
+ready to drain and draining. Roles change on events only:
+
+#. A free buffer becomes the filling buffer when none is filling. Buffers are
+   taken in the order 0, 1, 2, 0 after reset.
+#. The filling buffer becomes ready to clip when the symbol's last word has
+   been written. This is the fill completion of that symbol.
+#. The engine takes the oldest buffer that is ready to clip whenever it is
+   idle.
+#. A clipped buffer becomes ready to drain when the third pass's last word has
+   been written.
+#. The drain takes the oldest buffer that is ready to drain at a drain
+   boundary only.
+#. A drained buffer becomes free when its last read has been issued.
+
+Every hand-over waits until the previous owner's last access has passed the
+SRAM's input registers, so the new owner never sees a stale word.
+
+Drain schedule
+--------------
+
+The drain is the only timed role. It is stopped after reset. When a symbol's
+fill completes while the drain is stopped, the drain starts exactly 25,600
+cycles later (its first boundary). While it runs, boundaries follow every
+26,496 cycles. At each boundary:
+
+* If a buffer is ready to drain, the drain sends its symbol during the next
+  26,496 cycles.
+* Otherwise, if a later symbol is filling (at least one of its beats has been
+  accepted) or is ready to clip or clipping, this is an underrun. The drain
+  sends the flush (below), then nothing for the rest of the period, and adds
+  one to ``UNDERRUN_COUNT`` (16 bits, saturating). The next boundary follows
+  26,496 cycles later.
+* Otherwise the pipeline is empty. The drain sends the flush and stops, and
+  nothing is counted. The next fill completion starts it again as above.
+
+The 25,600 cycles leave about 860 cycles of slack for a late IFFT and for the
+clip job, which takes at most 24,738 cycles at 25 taps (24,714 at 17).
+
+Cyclic extension and drain order
+--------------------------------
+
+The drain sends one sample every third cycle: samples 7,552 to 8,191 of the
+symbol (the 640-sample cyclic prefix), then samples 0 to 8,191. The prefix
+starts on a word boundary (7,552 = 4 x 1,888). The first sample sent of each
+symbol carries the symbol-start flag.
+
+Flush
+-----
+
+When the drain has no symbol to send at a boundary (underrun or empty
+pipeline), it sends 64 zero samples at the same pace, so that the notch and
+halfband tails of the last symbol leave the block. Their output words are
+valid. After the flush every notch and halfband state is cleared to zero, and
+``afe_valid`` stays low until the next symbol. The symbols sent between two
+flushes form a burst. Each burst starts from zero filter
+state, so its output depends only on its own symbols and settings. A burst
+ends with every flush, after an underrun too.
+
+Clip-and-filter engine
+----------------------
+
+A job clips one buffer in three passes. At job start the engine copies the
+threshold ``T`` and the coefficients ``c[0..h]`` from the shadows, with
+``h = (CFR_TAPS - 1) / 2``, so a symbol is never clipped with two settings.
+``CFR_TAPS`` is a parameter, odd, 13 to 25, and is 17 in this design.
+
+Each pass computes, for every ``n`` from 0 to 8,191, from the pass's input
+``x``:
+
+::
+
+   clip(v)  = min(max(v, -T), T)
+   r[n]     = x[n] - clip(x[n])                                    (17 bits)
+   f[n]     = (c[0] r[n] + sum_{k=1..h} c[k] (r[(n-k) mod 8192] + r[(n+k) mod 8192]) + 1024) >> 11
+   x'[n]    = sat16(x[n] - f[n])
+
+``T`` is unsigned, 0 to 32,767. Each ``c[k]`` is 12-bit two's complement in
+units of 2^-11. The sum is exact. The output of pass 1 is the input of pass
+2, and so on, and the third pass's output is written back for the drain. With
+the reset settings (``T`` = 32,767, every ``c[k]`` zero) a job leaves every
+sample unchanged.
+
+The pass reads and writes the buffer in place at one sample per cycle. It
+first reads the last ``h`` samples to prime the residue line, and keeps
+``r[0]`` to ``r[h-1]`` in registers to flush the line after sample 8,191, so
+the circular wrap costs no extra SRAM traffic. A pass starts only after the
+previous pass has written its last word. One pass takes at most
+8,192 + 2h + 30 cycles.
+
+Notch bank
+----------
+
+Four notches ``notch[0]`` to ``notch[3]`` are in cascade, each with an enable
+``e`` and three coefficients ``a``, ``b1`` and ``b2`` (16-bit two's
+complement in units of 2^-14). An enabled notch computes
+
+::
+
+   acc  = ((x[n] + x[n-2]) << 18) + ((a x[n-1]) << 4) - b1 Y[n-1] - b2 Y[n-2]
+   Y[n] = sat20((acc + 2^13) >> 14)
+   y[n] = sat16((Y[n] + 8) >> 4)
+
+``Y`` is the recursion state, 20-bit two's complement in units of 2^-4 of an
+output LSB. The four fraction bits hold the zero-input limit cycle to a
+fraction of an output LSB, where a 16-bit state left ±5 LSB. The loop
+multiply is therefore 16 by 20 bits. The saturation of ``Y`` and ``y`` stops
+a notch whose gain exceeds 1 away from its band from wrapping and ringing on.
+
+A disabled notch passes ``y[n] = x[n]`` and holds its state (``x[n-1]``,
+``x[n-2]``, ``Y[n-1]``, ``Y[n-2]``) at zero. Each notch takes its enable and
+coefficients from the shadows when the symbol-start flag reaches it, so the
+new settings apply from the first sample of that symbol. The state is kept
+across a change of coefficients.
+
+A sample arrives every third cycle, so the loop through ``Y[n-1]`` has three
+cycles and is pipelined over them. The ``b2 Y[n-2]`` and feed-forward terms
+are formed a sample early.
+
+Interpolator
+------------
+
+Two fixed halfband stages, each interpolating by two. For an input ``u[j]``
+a stage with odd-phase coefficients ``d[0..L-1]`` (units of 2^-15) emits two
+samples per input, in this order:
+
+::
+
+   v[2j]   = u[j - L]
+   v[2j+1] = sat16((sum_{k=0..L-1} d[k] (u[j-L-k] + u[j-L+1+k]) + 2^14) >> 15)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Taps
+     - L
+     - d[0..L-1]
+   * - ``halfband1`` (35.328 to 70.656 MS/s)
+     - 47
+     - 12
+     - 20799, -6728, 3799, -2473, 1695, -1177, 811, -545, 352, -213, 116, -52
+   * - ``halfband2`` (70.656 to 141.312 MS/s)
+     - 15
+     - 4
+     - 20106, -4991, 1532, -263
+
+Each odd phase sums to 2^15 / 2, so the DC gain is 1. The coefficients come
+from a Kaiser-windowed sinc (beta 4.5 and 4.0), rounded so that the phase sums
+exactly. Computed from these integers (``model/design_halfbands.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Passband edge
+     - 15.0 MHz (tone 3,478), ripple 0.04 dB
+   * - Image rejection of ``halfband1`` above 20.33 MHz
+     - 49.7 dB
+   * - Image rejection of ``halfband2`` above 55.66 MHz
+     - 52.9 dB
+   * - Highest tone that the IFFT may load
+     - 3,478 (15.0 MHz)
+
+Any halfband passes the image of a tone at 17.664 MHz at the tone's own
+level, since ``H(f) + H(35.328 MHz - f) = 1``. Tones above 3,478 are therefore
+not supported, since their images would need about 190 taps for 40 dB of
+rejection. The odd phase of ``halfband1`` has an absolute coefficient sum of
+2.37, and that of ``halfband2`` 1.64, so both stages saturate.
+
+``halfband1`` takes one notch output ``x[j]`` every third cycle and emits two
+samples, each of which enters ``halfband2``, so every drained sample gives
+four output samples. They form one output word, the oldest in
+``afe_data[15:0]``. Counted in drained samples, the chain delays by 12
+(``halfband1``) plus 2 (``halfband2``) samples.
+
+Output
+------
+
+``afe_data`` and ``afe_valid`` are registered at the port. ``afe_valid`` is
+high for one cycle in three while a burst is sent, with one word for each
+drained sample, the flush included. A burst of ``S`` symbols gives
+``8,832 S + 64`` valid words, and valid words are never more than three
+cycles apart within it. ``afe_data`` holds its last value while
+``afe_valid`` is low. There is no backpressure.
+
+Control
+=======
+
+Settings
+--------
+
+Firmware writes staging registers on ``hclk`` and then writes ``COMMIT``. The
+commit copies every staging register into a shadow register in ``dsp_clk``
+(threshold, coefficients and the four notch settings together). Shadows take
+effect as follows:
+
+* The shadows load at once when the engine and the drain are both idle, and
+  otherwise at the next drain boundary.
+* The engine takes the clip settings at its next job start after the load.
+  The first symbol clipped with them is the first whose job starts after the
+  load.
+* The notches take their settings with the next symbol-start flag after the
+  load. The first symbol that carries them is the one sent from the boundary
+  of the load, or, when the drain was stopped, the first symbol sent after
+  the load.
+
+Commit handshake
+----------------
+
+A four-phase request and acknowledge carries the commit into ``dsp_clk``.
+
+#. A ``COMMIT`` write sets the pending state. The request rises once the
+   synchronized acknowledge is low and the request has been low for at least
+   four ``hclk`` cycles. ``STATUS.PENDING`` reads 1 from the write until the
+   request falls.
+#. When the synchronized request rises, the dsp side copies the staging bus
+   into a hold register. It keeps the copy only if the synchronized request
+   is still high three cycles later, and otherwise returns to idle.
+#. It then waits for the load time above. If the synchronized request falls
+   while it waits, the commit is cancelled and the dsp side returns to idle
+   without loading.
+#. The shadows load from the hold register and the acknowledge rises.
+#. The hclk side drops the request when it sees the acknowledge, sets
+   ``STATUS.DONE`` and clears pending. The dsp side drops the acknowledge
+   when it sees the request low.
+
+While pending, a write to any staging register or to ``COMMIT`` is refused:
+it answers ERROR, changes nothing and sets ``STATUS.REFUSED``. The staging
+bus is therefore stable whenever the dsp side samples it.
+
+Status handshake
+----------------
+
+``UNDERRUN_COUNT``, ``FRAMING_COUNT`` and ``SYMBOL_COUNT`` cross into
+``hclk`` by the same four-phase scheme in the other direction. The dsp side
+copies the three counters into a hold register and raises its request. The
+hclk side copies the hold register when its synchronized request rises, keeps
+the copy only if the request is still high three cycles later, updates the
+count registers and acknowledges. The dsp side then drops its request, waits
+for the acknowledge to fall and starts again. A count read on AHB is
+therefore a recent whole copy, a few hundred nanoseconds old at most.
+
+``SYMBOL_COUNT`` counts symbols whose drain has started (16 bits, wrapping).
+When the copied ``UNDERRUN_COUNT`` or ``FRAMING_COUNT`` differs from the one
+it replaces, ``STATUS.UNDERRUN`` or ``STATUS.FRAMING`` is set.
+
+Resets
+======
+
+``dsp_rst_n`` is asserted asynchronously and released through a reset
+synchronizer. ``hresetn`` is released by the fabric in step with ``hclk``, so
+it clears the AHB logic directly and its release is timed against ``hclk``.
+It reaches the dsp side only through a synchronizer. A reset of one domain
+alone leaves the other running. In ``test_mode`` the reset ports drive the
+registers' resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``dsp_rst_n``
+     - every buffer role (all free), the engine, the drain, the notch and
+       halfband states, the shadows (to the reset values), the dsp counters
+       and the dsp halves of both handshakes
+     - the staging registers, ``STATUS``, ``IRQ_ENABLE`` and the counts last
+       copied to ``hclk``
+   * - ``hresetn``
+     - the staging registers (to the reset values), ``STATUS``,
+       ``IRQ_ENABLE``, the copied counts, and the hclk halves of both
+       handshakes
+     - the shadows and everything in ``dsp_clk``, including the traffic
+
+What a reset does to a commit:
+
+* ``dsp_rst_n`` during a commit: the request stays high. After the release
+  the dsp side sees it with its acknowledge low, takes it as a new request,
+  copies the staging bus (still the committed values) and loads the shadows
+  at once, since the engine and drain are idle.
+* ``hresetn`` during a commit: the request falls with the reset. A dsp side
+  that has copied but not yet loaded cancels the commit, so the shadows keep
+  the whole old set. A dsp side that has already loaded keeps the new set and
+  drops its acknowledge. In both cases the shadows hold one whole set, never
+  a mix. After the release a new commit waits until the synchronized
+  acknowledge is low and the request has been low for four cycles.
+
+No port accepts a transfer while the logic behind it is in reset.
+``ifft_tready`` is low as stated above. During ``hresetn`` the AHB slave
+samples no transfer and drives ``ahb_hreadyout`` high and ``ahb_hresp`` low.
+A transfer whose address phase is in the first ``hclk`` cycle after the
+release is served normally.
+
+Clocks, modes and test
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``dsp_clk``
+     - ``hclk``
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 9.435 ns
+     - 16 ns
+     - 0
+     - 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 1
+   * - ``capture``
+     - 40 ns
+     - 40 ns
+     - 1
+     - 0
+
+Every flop is a scan flop. Eight chains are stitched after placement, seven on
+``dsp_clk`` and one on ``hclk``. A chain never mixes clocks, since the
+approved cells hold no latch for a lockup, and no chain ends on a
+synchronizer's first stage. The clock gates (``sg13g2_slgcp_1``) take
+``scan_en`` as their test enable. They gate the staging registers, the hold
+and shadow registers, and the clip engine between jobs.
+
+Memories
+========
+
+Six ``RM_IHPSG13_1P_1024x64_c2_bm_bist`` (784.48 x 336.46 um) stand behind
+the ``sram_1024x64`` wrapper. Their BIST inputs are tied low, ``A_DLY`` high
+and ``A_BM`` to all ones, so every write is a whole word. The read path binds
+at the slow corner (clock to ``A_DOUT`` 7.27 to 7.58 ns, about 7.9 ns with
+the 5% derate), so the capture flops stand at the pin edge with no logic
+ahead of them. Hold into ``A_DIN`` and ``A_ADDR`` needs 0.84 to 0.89 ns of
+delay at the slow corner, which takes two of the longest approved delay cells
+a pin, about 900 cells in all.
+
+Access rates are low. A clip pass reads one word and writes one word every
+four cycles, the fill writes one word every two beats, and the drain reads
+one word every twelve cycles. Each port sees at most one request in a cycle.
+
+Cell list
+=========
+
+Product qualification approved a subset of the SG13G2 core library. The
+approved set drops every stand-alone latch, every four-input multiplexer, the
+smallest drive of each four-input NAND, NOR, AND and OR, the largest
+inverters and buffers, and the shortest delay cell. Clock gates, scan flops,
+ties, fillers, decaps and antenna diodes stay. The flow derives the list from
+the installed Liberty and LEF at build time, and every netlist it writes must
+hold zero instances outside it.
