@@ -127,9 +127,11 @@ Flush
 -----
 
 When the drain has no symbol to send at a boundary (underrun or empty
-pipeline), it sends 64 zero samples at the same pace, so that the notch and
-halfband tails of the last symbol leave the block. Their output words are
-valid. After the flush every notch and halfband state is cleared to zero, and
+pipeline), it sends 64 zero samples at the same pace, so that the last
+symbol leaves the halfbands whole (their delay is 14 samples and their span
+31). Their output words are valid. A notch with poles near the unit circle
+rings for longer than the flush, and its tail is cut when the state clears
+(to 27% of its level at a pole radius of 0.98). After the flush every notch and halfband state is cleared to zero, and
 ``afe_valid`` stays low until the next symbol. The symbols sent between two
 flushes form a burst. Each burst starts from zero filter
 state, so its output depends only on its own symbols and settings. A burst
@@ -186,7 +188,8 @@ multiply is therefore 16 by 20 bits. The saturation of ``Y`` and ``y`` stops
 a notch whose gain exceeds 1 away from its band from wrapping and ringing on.
 
 A disabled notch passes ``y[n] = x[n]`` and holds its state (``x[n-1]``,
-``x[n-2]``, ``Y[n-1]``, ``Y[n-2]``) at zero. Each notch takes its enable and
+``x[n-2]``, ``Y[n-1]``, ``Y[n-2]``) at zero, so a notch that is enabled
+again starts from zero history. Each notch takes its enable and
 coefficients from the shadows when the symbol-start flag reaches it, so the
 new settings apply from the first sample of that symbol. The state is kept
 across a change of coefficients.
@@ -233,7 +236,9 @@ exactly. Computed from these integers (``model/design_halfbands.py``):
    * - Figure
      - Value
    * - Passband edge
-     - 15.0 MHz (tone 3,478), ripple 0.04 dB
+     - 15.0 MHz (tone 3,478)
+   * - Passband ripple of ``halfband1``, of both stages
+     - 0.039 dB, 0.052 dB
    * - Image rejection of ``halfband1`` above 20.33 MHz
      - 49.7 dB
    * - Image rejection of ``halfband2`` above 55.66 MHz

@@ -1,0 +1,141 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below was shown with a failing case,
+and the plan and the specification were changed for each. A second set of
+cases (S1 and S2) came from another reading of the plan and was settled in
+the specification before the RTL was written. The last column names the
+testbench run (``+test=NAME``) or flow run that covers the finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The shadows loaded at a drain rotation while a clip job was running,
+       so one symbol was clipped with two settings.
+     - serious
+     - The engine copies threshold and taps at job start. The notches switch
+       with the symbol-start flag. The specification names the first symbol
+       that carries each.
+     - ``commit`` (commits at random ``hclk`` phases, each symbol matches one
+       set), and the engine's assertion that its settings change only while
+       it is idle
+   * - R2
+     - A commit made with no traffic never completed, since no rotation came,
+       and staging writes stayed refused.
+     - serious
+     - The shadows load at once when the engine and the drain are idle. A
+       staging write while pending answers ERROR and sets a sticky bit.
+     - ``commit`` (commit with no traffic, then symbol 0 under the new set),
+       ``regs``
+   * - R3
+     - With the drain started at the end of the first clip, the next clip
+       ended exactly on the next boundary, so one late beat dropped a symbol.
+     - serious
+     - The first drain starts 25,600 cycles after its fill completes, leaving
+       about 860 cycles on each side.
+     - ``stalls`` (paced IFFT with stalls up to 800 cycles, no underrun,
+       ``symbol_cycles`` 26,496)
+   * - R4
+     - A two-flop reset synchronizer on ``hresetn`` lost a write and a read
+       issued right after the release.
+     - serious
+     - ``hresetn`` clears the AHB logic directly, and its release is timed as
+       recovery and removal against ``hclk``.
+     - ``resets`` (write at the first edge after the release, read back at
+       the next)
+   * - R5
+     - ``hresetn`` between a commit and its use cleared the staging registers
+       under the dsp side, so the shadows took a mix of old and cleared bits.
+     - serious
+     - The dsp side copies the staging bus into a hold register and keeps it
+       only if the request is still high three cycles later. After either
+       reset a new handshake starts only with the acknowledge low.
+     - ``commit_reset``
+   * - R6
+     - A notch whose gain exceeds 1 away from its band wrapped on a
+       full-scale tone and went on oscillating, and the halfbands and the clip
+       write-back could wrap as well.
+     - serious
+     - Every notch output and state, both halfband outputs and the clip
+       write-back saturate. The notch state keeps four fraction bits.
+     - ``overflow``, and the model's own check
+   * - R7
+     - Any halfband passes the image of a tone near 17.664 MHz at the tone's
+       level.
+     - serious
+     - The specification states the passband edge (15.0 MHz), the image
+       rejection (49.7 dB) and the highest tone that the IFFT may load
+       (3,478).
+     - ``tones``, and the halfband design script
+   * - R8
+     - The first floorplan left a 64 um routing slot at the southwest corner
+       for both port groups.
+     - serious
+     - The macros stand at the rim in three face-to-face pairs, the central
+       region stays whole, and only sample streams leave a channel.
+     - global route in CI with no overflow, congestion at the channel mouths
+       in the run record
+   * - R9
+     - ``afe_valid`` carries no symbol marker, so a symbol interval could not
+       be measured at the ports.
+     - minor
+     - The testbench aligns output words to the model's symbols and asserts
+       that valid words are never more than three cycles apart.
+     - ``workload``
+   * - R10
+     - A stopped line counted an underrun for every empty drain period.
+     - minor
+     - An underrun counts only while a later symbol is filling or clipping.
+     - ``underrun``
+   * - R11
+     - The port mux turned to the engine before the fill's last write, so
+       the last four samples went out stale.
+     - minor
+     - Every hand-over waits until the previous owner's last access has
+       passed the SRAM's input registers.
+     - ``bursts``
+   * - R12
+     - Halo area counted twice lowered the real utilization to 49.8%.
+     - minor
+     - Utilization uses the union of macro and halo rectangles clipped to the
+       die.
+     - floorplan check in CI, seen to fail on a wrong outline
+   * - R13
+     - One delay cell per SRAM input pin does not meet hold at the slow
+       corner.
+     - minor
+     - Two delay cells a pin are budgeted, or the SRAMs are clocked early.
+     - hold report on the SRAM pins at both corners after the clock tree
+   * - R14
+     - Six plus two chains could not balance with about 500 flops on
+       ``hclk``.
+     - minor
+     - Seven chains on ``dsp_clk`` and one on ``hclk``.
+     - scan shift simulation, which prints each chain's length
+   * - S1
+     - After an ``hclk``-only reset, the acknowledge of an old commit that was
+       waiting for its boundary completed a new commit, whose settings were
+       lost.
+     - serious
+     - The acknowledge rises only after the shadows load. A fall of the
+       synchronized request while the dsp side waits cancels the copy. The
+       request stays low for at least four ``hclk`` cycles before it rises
+       again, so the fall is always seen.
+     - ``commit_reset``
+   * - S2
+     - When the drain stopped, the last samples of a symbol stayed in the
+       notch and halfband delay lines and left only with the next symbol.
+     - serious
+     - The drain sends 64 zero samples (the flush) with valid words after
+       the last symbol, then every filter state is cleared, so each burst
+       starts from zero and leaves whole.
+     - ``underrun``, ``workload`` (word count of a burst is 8,832 S + 64)
