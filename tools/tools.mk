@@ -1,0 +1,19 @@
+# SYNTHESIS
+SYNTH        := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_REF    := $(SYNTH) ref --threads 4
+SYNTH_LINT   := $(SYNTH) lint --rules chip
+
+# LAYOUT
+# The stage scripts hold OpenROAD's commands only.
+LAYOUT_TOOL  := laypnr
+LAYOUT       := $(LAYOUT_TOOL) -no_init -no_splash -exit -threads 4
+
+# EQUIVALENCE
+EQUIV        := eqcheck
+EQUIV_JOB    := tools/eqcheck/job.yaml.in
+EQUIV_STRIP  := tools/eqcheck/strip_ports.py
+EQUIV_WALL_S := 1200
+
+# The tools' versions go into the stage hashes, so an update reruns the stages.
+TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(LAYOUT_TOOL) --version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
