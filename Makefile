@@ -1,0 +1,298 @@
+TOP    := txdfe
+BUILD  := build
+PYTHON ?= python3
+CONFIG := signoff/txdfe.toml
+
+# The views are the flow platform's copies of the kit's, which sign-off reads too.
+# Its technology LEF names other via rules than the kit's, so a DEF written
+# with one can't be read with the other.
+FLOW_HOME   ?= /opt/orfs/flow
+PLATFORM    := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM        := RM_IHPSG13_1P_1024x64_c2_bm_bist
+CELL_LIB    := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LEF    := $(PLATFORM)/lef/sg13g2_stdcell.lef
+TECH_LEF    := $(PLATFORM)/lef/sg13g2_tech.lef
+SRAM_LIB    := $(PLATFORM)/lib/$(SRAM)_slow_1p08V_125C.lib
+SRAM_LEF    := $(PLATFORM)/lef/$(SRAM).lef
+
+DESIGN  ?= design.json
+RTL     := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))' 2>/dev/null)
+RTL_INC := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)")).get("inc") or []))' 2>/dev/null)
+RESETS  := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(DESIGN)")); print(" ".join(r["port"] for r in [d["reset"]] + (d.get("more_resets") or [])))' 2>/dev/null)
+SDC     := constraints/txdfe.sdc
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views eqcheck \
+        check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
+
+all: synth
+
+# STAMPS
+# A stage's inputs.sha256 holds the content hash of each of its inputs, and is
+# rewritten only when one of them changes, so stages follow content and not dates.
+# STAMP_ARGS adds settings that are not files.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_ARGS)'; } > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+endef
+
+$(BUILD)/tools.version: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TOOL_VERSIONS)' > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+FORCE:
+
+# APPROVED CELLS
+cells: $(BUILD)/cells/approved.txt
+
+$(BUILD)/cells/inputs.sha256: scripts/approved_cells.py $(CELL_LIB) $(CELL_LEF) FORCE
+	$(stamp)
+
+$(BUILD)/cells/approved.txt $(BUILD)/cells/dont_use.txt $(BUILD)/cells/cells.tsv $(BUILD)/cells/stubs.v &: \
+        $(BUILD)/cells/inputs.sha256
+	$(PYTHON) scripts/approved_cells.py --liberty $(CELL_LIB) --lef $(CELL_LEF) --out $(BUILD)/cells \
+	    --stubs $(BUILD)/cells/stubs.v
+
+check-cells-selftest: $(BUILD)/cells/approved.txt
+	@$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt \
+	    netlist=tests/cases/cells_bad.v def=tests/cases/cells_bad.def > $(BUILD)/cells/selftest.txt; \
+	    status=$$?; cat $(BUILD)/cells/selftest.txt; \
+	    test $$status -eq 1 || { echo "cell check: expected exit 1 on the bad cases, got $$status"; exit 1; }
+	@for cell in sg13g2_mux4_1 sg13g2_dlhq_1 sg13g2_buf_16 sg13g2_dlygate4sd1_1; do \
+	    grep -q "1 x $$cell$$" $(BUILD)/cells/selftest.txt || { echo "cell check: $$cell not reported"; exit 1; }; \
+	done
+	@echo "cell check: fails on the bad cases as expected"
+
+# RTL
+# Cells are read as port-only modules and the SRAM as the kit's model.
+SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+rtl-lint: $(RTL) $(BUILD)/cells/stubs.v
+	$(SYNTH_LINT) --top $(TOP) --empty-blackboxes --ours $(BUILD)/cells/stubs.v \
+	    --ours $(SRAM_MODEL)/$(SRAM).v --ours $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+	    $(addprefix -I ,$(RTL_INC)) $(RTL)
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench
+
+# SYNTHESIS
+synth: $(BUILD)/synth/$(TOP).v
+
+$(BUILD)/synth/inputs.sha256: $(DESIGN) $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tools.mk $(CELL_LIB) $(SRAM_LIB) $(TECH_LEF) \
+                              $(BUILD)/cells/dont_use.txt $(BUILD)/tools.version FORCE
+	$(stamp)
+
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD)/synth SYNTH_FILES="$(RTL)" SYNTH_INCLUDE="$(RTL_INC)" SYNTH_RESETS="$(RESETS)" \
+	SYNTH_SDC=$(SDC) SYNTH_DONT_USE=$(BUILD)/cells/dont_use.txt \
+	SYNTH_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	    $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/synth/synth.log 2>&1 || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-04[0-2]' $(BUILD)/synth/synth.log
+	$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
+	    --macro $(SRAM) --report $(BUILD)/synth/cells_report.txt synth=$@
+
+# LAYOUT
+# Stage scripts in flow/ read their inputs from FLOW_* variables and save an
+# .odb and a DEF after each stage in FLOW_DIR.
+FLOW      ?= $(BUILD)/flow
+FLOW_ENV  := FLOW_DIR=$(FLOW) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_SDC=$(SDC) \
+             FLOW_DONT_USE=$(BUILD)/cells/dont_use.txt FLOW_GEOMETRY=$(FLOW)/floorplan_geometry.tcl
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt tools/tools.mk $(BUILD)/tools.version
+
+# The outline is sized from the final standard-cell area, 0.63 mm2 by the plan's
+# estimate, and is fixed at RTL freeze.
+FLOORPLAN_CELL_AREA ?= 630000
+
+floorplan: $(FLOW)/1_floorplan.def
+
+$(FLOW)/floorplan.sha256: flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) \
+                          $(BUILD)/synth/$(TOP).v FORCE
+	$(stamp)
+$(FLOW)/floorplan.sha256: STAMP_ARGS = cell area $(FLOORPLAN_CELL_AREA)
+
+$(FLOW)/1_floorplan.def: $(FLOW)/floorplan.sha256
+	$(PYTHON) flow/floorplan.py --cell-area $(FLOORPLAN_CELL_AREA) \
+	    --tcl $(FLOW)/floorplan_geometry.tcl --json $(FLOW)/floorplan.json
+	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 || { tail -40 $(FLOW)/floorplan.log; exit 1; }
+
+place: $(FLOW)/2_place.def
+
+$(FLOW)/place.sha256: flow/place.tcl $(FLOW_COMMON) $(FLOW)/1_floorplan.def FORCE
+	$(stamp)
+
+$(FLOW)/2_place.def: $(FLOW)/place.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/place.tcl > $(FLOW)/place.log 2>&1 || { tail -40 $(FLOW)/place.log; exit 1; }
+
+groute: $(FLOW)/3_groute.def
+
+$(FLOW)/groute.sha256: flow/groute.tcl $(FLOW_COMMON) $(FLOW)/2_place.def FORCE
+	$(stamp)
+
+$(FLOW)/3_groute.def: $(FLOW)/groute.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/groute.tcl > $(FLOW)/groute.log 2>&1 || { tail -40 $(FLOW)/groute.log; exit 1; }
+
+# Netlist of a saved stage, for the equivalence check
+.PRECIOUS: $(FLOW)/%.netlist.sha256 $(FLOW)/%.v
+$(FLOW)/%.netlist.sha256: scripts/write_netlist.tcl $(FLOW)/%.def FORCE
+	$(stamp)
+
+$(FLOW)/%.v: $(FLOW)/%.netlist.sha256
+	NETLIST_DB=$(FLOW)/$*.odb NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(FLOW)/$*.netlist.log 2>&1 \
+	    || { tail -20 $(FLOW)/$*.netlist.log; exit 1; }
+
+$(FLOW)/picture.sha256: flow/picture.tcl $(FLOW)/2_place.def FORCE
+	$(stamp)
+
+$(FLOW)/place.png: $(FLOW)/picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/2_place.def PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
+	    > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+
+# FLOW_SRAM_EARLY moves the SRAM clock pins that many stages up the tree.
+FLOW_SRAM_EARLY ?= 0
+
+cts: $(FLOW)/4_cts.def
+
+$(FLOW)/cts.sha256: flow/cts.tcl $(FLOW_COMMON) $(FLOW)/2_place.def FORCE
+	$(stamp)
+$(FLOW)/cts.sha256: STAMP_ARGS = sram early $(FLOW_SRAM_EARLY)
+
+$(FLOW)/4_cts.def: $(FLOW)/cts.sha256
+	$(FLOW_ENV) FLOW_SRAM_EARLY=$(FLOW_SRAM_EARLY) $(LAYOUT) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
+	    || { tail -40 $(FLOW)/cts.log; exit 1; }
+
+route: $(FLOW)/5_route.def
+
+$(FLOW)/route.sha256: flow/route.tcl $(FLOW_COMMON) $(FLOW)/4_cts.def FORCE
+	$(stamp)
+
+$(FLOW)/5_route.def: $(FLOW)/route.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
+
+finish: $(FLOW)/6_final.def
+
+$(FLOW)/finish.sha256: flow/finish.tcl $(FLOW_COMMON) $(FLOW)/5_route.def FORCE
+	$(stamp)
+
+$(FLOW)/6_final.def: $(FLOW)/finish.sha256
+	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(FLOW)/finish.log 2>&1 || { tail -40 $(FLOW)/finish.log; exit 1; }
+
+# The stream-out runs in the Python that carries the layout viewer's module.
+KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
+CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS := $(PLATFORM)/gds/$(SRAM).gds
+gds: $(FLOW)/6_final.gds
+
+$(FLOW)/gds.sha256: flow/gds.py $(FLOW)/6_final.def $(CELL_GDS) $(SRAM_GDS) FORCE
+	$(stamp)
+
+$(FLOW)/6_final.gds: $(FLOW)/gds.sha256
+	$(KLAYOUT_PYTHON) flow/gds.py --def $(FLOW)/6_final.def --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) \
+	    --gds $(CELL_GDS) $(SRAM_GDS) --map $(PLATFORM)/sg13g2.map --top $(TOP) -o $@
+
+# Hand-off views: the abstract with its constraints, then a timing model a corner,
+# each in a session of its own.
+VIEWS := abstract slow typ fast
+views: $(foreach view,$(VIEWS),$(FLOW)/views/$(view).done)
+
+$(FLOW)/views/%.sha256: flow/views.tcl $(FLOW_COMMON) $(FLOW)/6_final.def FORCE
+	$(stamp)
+.PRECIOUS: $(FLOW)/views/%.sha256
+
+$(FLOW)/views/%.done: $(FLOW)/views/%.sha256
+	$(FLOW_ENV) FLOW_VIEW=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views/$*.log 2>&1 || { tail -40 $(FLOW)/views/$*.log; exit 1; }
+	touch $@
+
+# LAYOUT CHECKS
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# open supply pins fail the placed design. dsp_rst_n is the only input bounded
+# by a maximum delay instead of an input delay.
+check-place: $(FLOW)/check_place.txt
+
+$(FLOW)/check_place.sha256: scripts/check_layout.tcl scripts/check_layout.py $(SDC) $(FLOW)/2_place.def FORCE
+	$(stamp)
+
+$(FLOW)/check_place.txt: $(FLOW)/check_place.sha256
+	CHECK_DEF=$(FLOW)/2_place.def CHECK_SDC=$(SDC) CHECK_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	CHECK_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" $(LAYOUT) scripts/check_layout.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+	$(PYTHON) scripts/check_layout.py $@.log --macros 6 --asynchronous dsp_rst_n
+	mv $@.log $@
+
+# The same check on a copy with two macros on top of each other and a
+# constraint on a port that does not exist must fail on both.
+check-place-selftest: $(FLOW)/2_place.def
+	$(PYTHON) tests/cases/bad_layout.py --def $(FLOW)/2_place.def --sdc $(SDC) --macro $(SRAM) --out $(FLOW)/selftest
+	CHECK_DEF=$(FLOW)/selftest/bad.def CHECK_SDC=$(FLOW)/selftest/bad.sdc CHECK_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
+	CHECK_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" $(LAYOUT) scripts/check_layout.tcl > $(FLOW)/selftest/check.log 2>&1 \
+	    || { tail -20 $(FLOW)/selftest/check.log; exit 1; }
+	@$(PYTHON) scripts/check_layout.py $(FLOW)/selftest/check.log --macros 6 --asynchronous dsp_rst_n \
+	    > $(FLOW)/selftest/result.txt; status=$$?; cat $(FLOW)/selftest/result.txt; \
+	    test $$status -eq 1 || { echo "layout check: expected exit 1 on the bad copy, got $$status"; exit 1; }
+	@grep -q "illegal: overlaps" $(FLOW)/selftest/result.txt || { echo "layout check: overlap not reported"; exit 1; }
+	@grep -q "no_such_port' not found" $(FLOW)/selftest/result.txt || { echo "layout check: bad constraint not reported"; exit 1; }
+	@echo "layout check: fails on the bad copy as expected"
+
+check-floorplan: $(FLOW)/2_place.def
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/2_place.def --geometry $(FLOW)/floorplan.json \
+	    --chains $(FLOW)/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage placed
+
+early: $(FLOW)/2_place.def
+	signoff run $(CONFIG) --early $<
+
+# Every stage's database that exists is counted, and the CI stages must exist.
+cell-report: $(BUILD)/synth/$(TOP).v $(FLOW)/1_floorplan.def $(FLOW)/2_place.def $(FLOW)/3_groute.def
+	$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
+	    --macro $(SRAM) --report $(BUILD)/cells/report.txt synth=$(BUILD)/synth/$(TOP).v \
+	    $(foreach stage,$(basename $(notdir $(sort $(wildcard $(FLOW)/[0-9]_*.def)))),$(stage)=$(FLOW)/$(stage).def)
+
+# CONTINUOUS INTEGRATION
+# The flow runs through global placement and global routing, and the
+# equivalence check proves its last netlist.
+ci:
+	$(MAKE) check-cells-selftest
+	$(MAKE) bench
+	$(MAKE) rtl-lint
+	$(MAKE) synth
+	$(MAKE) place
+	$(MAKE) groute
+	$(MAKE) check-place
+	$(MAKE) check-place-selftest
+	$(MAKE) check-floorplan
+	$(MAKE) cell-report
+	$(MAKE) early
+	$(MAKE) eqcheck EQ_NETLIST=$(FLOW)/3_groute.v
+	@echo "ci: every step passed"
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it
+# runs in the real build folder with its inputs one level down.
+EQ_DIR     := $(shell realpath -m $(BUILD))/eqcheck
+EQ_NETLIST ?= $(BUILD)/synth/$(TOP).v
+
+eqcheck: $(BUILD)/eqcheck/pass
+
+$(BUILD)/eqcheck/inputs.sha256: $(DESIGN) $(RTL) $(EQ_NETLIST) $(EQUIV_JOB) $(EQUIV_STRIP) $(CELL_LIB) $(SRAM_LIB) \
+                                $(BUILD)/synth/$(TOP).v $(BUILD)/tools.version FORCE
+	$(stamp)
+$(BUILD)/eqcheck/inputs.sha256: STAMP_ARGS = $(EQ_NETLIST) $(EQUIV_WALL_S)
+
+$(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/inputs.sha256
+	rm -rf $(EQ_DIR)/in $(EQ_DIR)/pass
+	mkdir -p $(EQ_DIR)/in
+	$(SYNTH_REF) --top $(TOP) --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
+	    --findings $(EQ_DIR)/in/findings.txt $(addprefix -I ,$(RTL_INC)) -o $(EQ_DIR)/in/ref.v $(RTL)
+	$(PYTHON) $(EQUIV_STRIP) $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
+	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|'$(CELL_LIB)', '$(SRAM_LIB)'|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \
+	    $(EQUIV_JOB) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQUIV) --config job.yaml > run.log 2>&1; status=$$?; tail -3 run.log; \
+	    test $$status -eq 0 || { echo "equivalence: exit $$status on $(EQ_NETLIST)"; exit 1; }
+	echo $(EQ_NETLIST) > $@
+
+# SIGN-OFF
+# The whole run judges the final layout; the project's own checks run beside it.
+signoff: gds check-place check-floorplan cell-report
+	signoff run $(CONFIG)

@@ -1,0 +1,176 @@
+include = "signoff/txdfe.limits.toml"
+design = "design.json"
+
+# The layout under judgement; -D layout=build/flow/2_place judges the placement.
+[vars]
+layout = "build/flow/6_final"
+
+[files]
+synth = "build/synth/txdfe.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txdfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txdfe.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/txdfe.sdc"]
+
+# PORTS
+# Ports that the specification's port groups leave out in functional mode.
+# hresetn is released by the fabric with the AHB-Lite signals, so it takes their budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# The scan ports carry no data in functional mode and keep the test modes'
+# share of the period there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "dsp_clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "hclk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "dsp_rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+    "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]",
+    "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]",
+]
+reason = "read data bits 31:16 carry only the block identifier, and these are its zero bits"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+    "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+    "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "every register is 16 bits wide or less, and htrans[1] alone tells an active transfer from IDLE and BUSY"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n"]
+modes = ["func"]
+reason = "dsp_rst_n is asserted asynchronously and released through the reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.request", "u_commit.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration commit, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.request", "u_status.acknowledge"]
+reason = "four-phase request and acknowledge of the status copy, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.threshold", "u_regs.g_coef[*].value", "u_regs.g_notch[*].a", "u_regs.g_notch[*].b1",
+        "u_regs.g_notch[*].b2", "u_regs.g_notch[*].enable"]
+reason = "staging registers, held while a commit is pending, copied into the hold register when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.hold_symbol", "u_status.hold_underrun", "u_status.hold_framing"]
+reason = "status counters held on the dsp_clk side and copied on hclk when the synchronized request arrives"
+
+# POWER
+# Feed points where the chip's TopMetal2 straps are taken to cross the block's
+# TopMetal1 straps of the same net: one strap of each net every 200 um of height,
+# VDD from y = 50 um and VSS from y = 150 um (flow/grid_budget.py --toml). They
+# follow the outline and are written again when it changes.
+[power]
+mode = "func"
+sources.VDD = [
+    ["TopMetal1", 70.48, 50.0], ["TopMetal1", 70.48, 250.0], ["TopMetal1", 70.48, 450.0], ["TopMetal1", 70.48, 650.0], ["TopMetal1", 70.48, 850.0], ["TopMetal1", 70.48, 1050.0], ["TopMetal1", 70.48, 1250.0], ["TopMetal1", 70.48, 1450.0],
+    ["TopMetal1", 170.48, 50.0], ["TopMetal1", 170.48, 250.0], ["TopMetal1", 170.48, 450.0], ["TopMetal1", 170.48, 650.0], ["TopMetal1", 170.48, 850.0], ["TopMetal1", 170.48, 1050.0], ["TopMetal1", 170.48, 1250.0], ["TopMetal1", 170.48, 1450.0],
+    ["TopMetal1", 270.48, 50.0], ["TopMetal1", 270.48, 250.0], ["TopMetal1", 270.48, 450.0], ["TopMetal1", 270.48, 650.0], ["TopMetal1", 270.48, 850.0], ["TopMetal1", 270.48, 1050.0], ["TopMetal1", 270.48, 1250.0], ["TopMetal1", 270.48, 1450.0],
+    ["TopMetal1", 370.48, 50.0], ["TopMetal1", 370.48, 250.0], ["TopMetal1", 370.48, 450.0], ["TopMetal1", 370.48, 650.0], ["TopMetal1", 370.48, 850.0], ["TopMetal1", 370.48, 1050.0], ["TopMetal1", 370.48, 1250.0], ["TopMetal1", 370.48, 1450.0],
+    ["TopMetal1", 470.48, 50.0], ["TopMetal1", 470.48, 250.0], ["TopMetal1", 470.48, 450.0], ["TopMetal1", 470.48, 650.0], ["TopMetal1", 470.48, 850.0], ["TopMetal1", 470.48, 1050.0], ["TopMetal1", 470.48, 1250.0], ["TopMetal1", 470.48, 1450.0],
+    ["TopMetal1", 570.48, 50.0], ["TopMetal1", 570.48, 250.0], ["TopMetal1", 570.48, 450.0], ["TopMetal1", 570.48, 650.0], ["TopMetal1", 570.48, 850.0], ["TopMetal1", 570.48, 1050.0], ["TopMetal1", 570.48, 1250.0], ["TopMetal1", 570.48, 1450.0],
+    ["TopMetal1", 670.48, 50.0], ["TopMetal1", 670.48, 250.0], ["TopMetal1", 670.48, 450.0], ["TopMetal1", 670.48, 650.0], ["TopMetal1", 670.48, 850.0], ["TopMetal1", 670.48, 1050.0], ["TopMetal1", 670.48, 1250.0], ["TopMetal1", 670.48, 1450.0],
+    ["TopMetal1", 770.48, 50.0], ["TopMetal1", 770.48, 250.0], ["TopMetal1", 770.48, 450.0], ["TopMetal1", 770.48, 650.0], ["TopMetal1", 770.48, 850.0], ["TopMetal1", 770.48, 1050.0], ["TopMetal1", 770.48, 1250.0], ["TopMetal1", 770.48, 1450.0],
+    ["TopMetal1", 870.48, 50.0], ["TopMetal1", 870.48, 250.0], ["TopMetal1", 870.48, 450.0], ["TopMetal1", 870.48, 650.0], ["TopMetal1", 870.48, 850.0], ["TopMetal1", 870.48, 1050.0], ["TopMetal1", 870.48, 1250.0], ["TopMetal1", 870.48, 1450.0],
+    ["TopMetal1", 970.48, 50.0], ["TopMetal1", 970.48, 250.0], ["TopMetal1", 970.48, 450.0], ["TopMetal1", 970.48, 650.0], ["TopMetal1", 970.48, 850.0], ["TopMetal1", 970.48, 1050.0], ["TopMetal1", 970.48, 1250.0], ["TopMetal1", 970.48, 1450.0],
+    ["TopMetal1", 1070.48, 50.0], ["TopMetal1", 1070.48, 250.0], ["TopMetal1", 1070.48, 450.0], ["TopMetal1", 1070.48, 650.0], ["TopMetal1", 1070.48, 850.0], ["TopMetal1", 1070.48, 1050.0], ["TopMetal1", 1070.48, 1250.0], ["TopMetal1", 1070.48, 1450.0],
+    ["TopMetal1", 1170.48, 50.0], ["TopMetal1", 1170.48, 250.0], ["TopMetal1", 1170.48, 450.0], ["TopMetal1", 1170.48, 650.0], ["TopMetal1", 1170.48, 850.0], ["TopMetal1", 1170.48, 1050.0], ["TopMetal1", 1170.48, 1250.0], ["TopMetal1", 1170.48, 1450.0],
+    ["TopMetal1", 1270.48, 50.0], ["TopMetal1", 1270.48, 250.0], ["TopMetal1", 1270.48, 450.0], ["TopMetal1", 1270.48, 650.0], ["TopMetal1", 1270.48, 850.0], ["TopMetal1", 1270.48, 1050.0], ["TopMetal1", 1270.48, 1250.0], ["TopMetal1", 1270.48, 1450.0],
+    ["TopMetal1", 1370.48, 50.0], ["TopMetal1", 1370.48, 250.0], ["TopMetal1", 1370.48, 450.0], ["TopMetal1", 1370.48, 650.0],
+    ["TopMetal1", 1470.48, 50.0], ["TopMetal1", 1470.48, 250.0], ["TopMetal1", 1470.48, 450.0], ["TopMetal1", 1470.48, 650.0],
+    ["TopMetal1", 1570.48, 50.0], ["TopMetal1", 1570.48, 250.0], ["TopMetal1", 1570.48, 450.0], ["TopMetal1", 1570.48, 650.0],
+    ["TopMetal1", 1670.48, 50.0], ["TopMetal1", 1670.48, 250.0], ["TopMetal1", 1670.48, 450.0], ["TopMetal1", 1670.48, 650.0],
+    ["TopMetal1", 1770.48, 50.0], ["TopMetal1", 1770.48, 250.0], ["TopMetal1", 1770.48, 450.0], ["TopMetal1", 1770.48, 650.0],
+    ["TopMetal1", 1870.48, 50.0], ["TopMetal1", 1870.48, 250.0], ["TopMetal1", 1870.48, 450.0], ["TopMetal1", 1870.48, 650.0],
+    ["TopMetal1", 1970.48, 50.0], ["TopMetal1", 1970.48, 250.0], ["TopMetal1", 1970.48, 450.0], ["TopMetal1", 1970.48, 650.0],
+    ["TopMetal1", 2070.48, 50.0], ["TopMetal1", 2070.48, 250.0], ["TopMetal1", 2070.48, 450.0], ["TopMetal1", 2070.48, 650.0],
+    ["TopMetal1", 2170.48, 50.0], ["TopMetal1", 2170.48, 250.0], ["TopMetal1", 2170.48, 450.0], ["TopMetal1", 2170.48, 650.0],
+]
+sources.VSS = [
+    ["TopMetal1", 20.48, 150.0], ["TopMetal1", 20.48, 350.0], ["TopMetal1", 20.48, 550.0], ["TopMetal1", 20.48, 750.0], ["TopMetal1", 20.48, 950.0], ["TopMetal1", 20.48, 1150.0], ["TopMetal1", 20.48, 1350.0],
+    ["TopMetal1", 120.48, 150.0], ["TopMetal1", 120.48, 350.0], ["TopMetal1", 120.48, 550.0], ["TopMetal1", 120.48, 750.0], ["TopMetal1", 120.48, 950.0], ["TopMetal1", 120.48, 1150.0], ["TopMetal1", 120.48, 1350.0],
+    ["TopMetal1", 220.48, 150.0], ["TopMetal1", 220.48, 350.0], ["TopMetal1", 220.48, 550.0], ["TopMetal1", 220.48, 750.0], ["TopMetal1", 220.48, 950.0], ["TopMetal1", 220.48, 1150.0], ["TopMetal1", 220.48, 1350.0],
+    ["TopMetal1", 320.48, 150.0], ["TopMetal1", 320.48, 350.0], ["TopMetal1", 320.48, 550.0], ["TopMetal1", 320.48, 750.0], ["TopMetal1", 320.48, 950.0], ["TopMetal1", 320.48, 1150.0], ["TopMetal1", 320.48, 1350.0],
+    ["TopMetal1", 420.48, 150.0], ["TopMetal1", 420.48, 350.0], ["TopMetal1", 420.48, 550.0], ["TopMetal1", 420.48, 750.0], ["TopMetal1", 420.48, 950.0], ["TopMetal1", 420.48, 1150.0], ["TopMetal1", 420.48, 1350.0],
+    ["TopMetal1", 520.48, 150.0], ["TopMetal1", 520.48, 350.0], ["TopMetal1", 520.48, 550.0], ["TopMetal1", 520.48, 750.0], ["TopMetal1", 520.48, 950.0], ["TopMetal1", 520.48, 1150.0], ["TopMetal1", 520.48, 1350.0],
+    ["TopMetal1", 620.48, 150.0], ["TopMetal1", 620.48, 350.0], ["TopMetal1", 620.48, 550.0], ["TopMetal1", 620.48, 750.0], ["TopMetal1", 620.48, 950.0], ["TopMetal1", 620.48, 1150.0], ["TopMetal1", 620.48, 1350.0],
+    ["TopMetal1", 720.48, 150.0], ["TopMetal1", 720.48, 350.0], ["TopMetal1", 720.48, 550.0], ["TopMetal1", 720.48, 750.0], ["TopMetal1", 720.48, 950.0], ["TopMetal1", 720.48, 1150.0], ["TopMetal1", 720.48, 1350.0],
+    ["TopMetal1", 820.48, 150.0], ["TopMetal1", 820.48, 350.0], ["TopMetal1", 820.48, 550.0], ["TopMetal1", 820.48, 750.0], ["TopMetal1", 820.48, 950.0], ["TopMetal1", 820.48, 1150.0], ["TopMetal1", 820.48, 1350.0],
+    ["TopMetal1", 920.48, 150.0], ["TopMetal1", 920.48, 350.0], ["TopMetal1", 920.48, 550.0], ["TopMetal1", 920.48, 750.0], ["TopMetal1", 920.48, 950.0], ["TopMetal1", 920.48, 1150.0], ["TopMetal1", 920.48, 1350.0],
+    ["TopMetal1", 1020.48, 150.0], ["TopMetal1", 1020.48, 350.0], ["TopMetal1", 1020.48, 550.0], ["TopMetal1", 1020.48, 750.0], ["TopMetal1", 1020.48, 950.0], ["TopMetal1", 1020.48, 1150.0], ["TopMetal1", 1020.48, 1350.0],
+    ["TopMetal1", 1120.48, 150.0], ["TopMetal1", 1120.48, 350.0], ["TopMetal1", 1120.48, 550.0], ["TopMetal1", 1120.48, 750.0], ["TopMetal1", 1120.48, 950.0], ["TopMetal1", 1120.48, 1150.0], ["TopMetal1", 1120.48, 1350.0],
+    ["TopMetal1", 1220.48, 150.0], ["TopMetal1", 1220.48, 350.0], ["TopMetal1", 1220.48, 550.0], ["TopMetal1", 1220.48, 750.0], ["TopMetal1", 1220.48, 950.0], ["TopMetal1", 1220.48, 1150.0], ["TopMetal1", 1220.48, 1350.0],
+    ["TopMetal1", 1320.48, 150.0], ["TopMetal1", 1320.48, 350.0], ["TopMetal1", 1320.48, 550.0], ["TopMetal1", 1320.48, 750.0], ["TopMetal1", 1320.48, 950.0], ["TopMetal1", 1320.48, 1150.0], ["TopMetal1", 1320.48, 1350.0],
+    ["TopMetal1", 1420.48, 150.0], ["TopMetal1", 1420.48, 350.0], ["TopMetal1", 1420.48, 550.0], ["TopMetal1", 1420.48, 750.0],
+    ["TopMetal1", 1520.48, 150.0], ["TopMetal1", 1520.48, 350.0], ["TopMetal1", 1520.48, 550.0], ["TopMetal1", 1520.48, 750.0],
+    ["TopMetal1", 1620.48, 150.0], ["TopMetal1", 1620.48, 350.0], ["TopMetal1", 1620.48, 550.0], ["TopMetal1", 1620.48, 750.0],
+    ["TopMetal1", 1720.48, 150.0], ["TopMetal1", 1720.48, 350.0], ["TopMetal1", 1720.48, 550.0], ["TopMetal1", 1720.48, 750.0],
+    ["TopMetal1", 1820.48, 150.0], ["TopMetal1", 1820.48, 350.0], ["TopMetal1", 1820.48, 550.0], ["TopMetal1", 1820.48, 750.0],
+    ["TopMetal1", 1920.48, 150.0], ["TopMetal1", 1920.48, 350.0], ["TopMetal1", 1920.48, 550.0], ["TopMetal1", 1920.48, 750.0],
+    ["TopMetal1", 2020.48, 150.0], ["TopMetal1", 2020.48, 350.0], ["TopMetal1", 2020.48, 550.0], ["TopMetal1", 2020.48, 750.0],
+    ["TopMetal1", 2120.48, 150.0], ["TopMetal1", 2120.48, 350.0], ["TopMetal1", 2120.48, 550.0], ["TopMetal1", 2120.48, 750.0],
+    ["TopMetal1", 2220.48, 150.0], ["TopMetal1", 2220.48, 350.0], ["TopMetal1", 2220.48, 550.0], ["TopMetal1", 2220.48, 750.0],
+]
