@@ -1,0 +1,155 @@
+source [file dirname [info script]]/setup.tcl
+
+read_corner_libraries
+read_db $::env(FLOW_DIR)/2_place.odb
+set_mode func
+bar_cells
+timing_setup
+
+tool_hook repair_settings
+
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+set block [ord::get_db_block]
+set sram_master [file rootname [file tail $sram_lef]]
+set srams {}
+set sram_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  lappend srams $inst
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[string match {A_DIN*} $pin] || [string match {A_ADDR*} $pin]} {
+      lappend sram_inputs [$inst getName]/$pin
+    }
+  }
+}
+
+# CLOCK TREE
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters stay at 8.
+# A buffer distance made the tree deeper here (1.7 ns of latency became 2.5 ns at
+# 400 um, 3.8 ns at 160 um), so the builder spaces its own buffers. A builder
+# that trades skew for slack gets its bound from the tool hook.
+clock_tree_synthesis -sink_clustering_size 8 {*}[tool_hook cts_options]
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+estimate_parasitics -placement
+report_clock_skew > $reports/cts_skew.rpt
+report_corner_slacks "after the tree"
+
+# SRAM CLOCK
+# Each SRAM clock pin leaves its leaf net for the first net of the tree, behind a
+# buffer of its own. The SRAMs are then clocked before their edge registers, by
+# about 0.9 ns at the slow corner and 0.3 ns at the fast one, which covers most of
+# the hold on A_DIN and A_ADDR and shortens the read path. FLOW_SRAM_EARLY=0 keeps
+# them on the leaves.
+set sram_early [expr {[info exists ::env(FLOW_SRAM_EARLY)] ? $::env(FLOW_SRAM_EARLY) : 1}]
+if {$sram_early} {
+  foreach inst $srams {
+    set clock_pin [$inst findITerm A_CLK]
+    set net [$clock_pin getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set upper NULL
+      foreach input [[$driver getInst] getITerms] {
+        if {[$input isInputSignal]} {
+          set upper [$input getNet]
+        }
+      }
+      if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
+      set net $upper
+    }
+    $clock_pin disconnect
+    $clock_pin connect $net
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list [$inst getName]/A_CLK] \
+      -buffer_name sram_clock_buffer -net_name sram_clock
+    puts "[$inst getName]/A_CLK on [$net getName]"
+  }
+  detailed_placement
+  estimate_parasitics -placement
+  report_corner_slacks "SRAMs clocked early"
+}
+
+# SHIFT MODE
+# Shift paths get their own scenes, so that hold repair also sees them with the
+# clock gates open and the reset bypass on.
+set ::env(SIGNOFF_MODE) shift
+read_sdc -mode shift $::env(FLOW_SDC)
+set ::env(SIGNOFF_MODE) func
+define_scene shift_slow -mode shift -liberty $slow_libs
+define_scene shift_fast -mode shift -liberty $fast_libs
+
+# TIMING REPAIR
+# Setup first, then hold at both corners with 0.1 ns in hand, which the SRAM
+# inputs need to meet hold after extraction.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -skip_last_gasp
+set names_before [dict create]
+foreach inst [$block getInsts] {
+  dict set names_before [$inst getName] 1
+}
+repair_timing -hold -hold_margin 0.1
+
+# HOLD CELLS
+# Cells of the hold repair, and those of them in a chain that ends at an SRAM data or address pin
+set new_kinds [dict create]
+set new_count 0
+foreach inst [$block getInsts] {
+  if {![dict exists $names_before [$inst getName]]} {
+    dict incr new_kinds [[$inst getMaster] getName]
+    incr new_count
+  }
+}
+set on_sram 0
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![string match {A_DIN*} $pin] && ![string match {A_ADDR*} $pin]} continue
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set cell [$driver getInst]
+      if {[dict exists $names_before [$cell getName]]} break
+      incr on_sram
+      set net NULL
+      foreach input [$cell getITerms] {
+        if {[$input isInputSignal]} {
+          set net [$input getNet]
+        }
+      }
+    }
+  }
+}
+set file [open $reports/cts_hold_cells.rpt w]
+puts $file "cells added by hold repair: $new_count"
+dict for {kind count} $new_kinds {
+  puts $file "  $kind $count"
+}
+puts $file "in chains that end at SRAM A_DIN or A_ADDR pins: $on_sram"
+close $file
+puts "cells added by hold repair: $new_count, at SRAM inputs: $on_sram"
+
+# Delay cells have weak outputs, so slew and load are repaired once more behind them.
+repair_design
+detailed_placement
+check_placement
+global_connect
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_corner_slacks "after repair"
+report_tns -digits 3
+report_tns -min -digits 3
+report_checks -path_delay max -scenes slow -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/cts_hold.rpt
+report_checks -path_delay min -scenes slow -to [get_pins $sram_inputs] -group_path_count 3 -format full_clock_expanded > $reports/cts_sram_hold_slow.rpt
+report_checks -path_delay min -scenes fast -to [get_pins $sram_inputs] -group_path_count 3 -format full_clock_expanded > $reports/cts_sram_hold_fast.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_electrical.rpt
+report_clock_skew > $reports/cts_skew_final.rpt
+
+save_stage 4_cts

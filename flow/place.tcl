@@ -1,0 +1,55 @@
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/scan.tcl
+
+read_libraries
+read_db $::env(FLOW_DIR)/1_floorplan.odb
+bar_cells
+timing_setup
+
+set density 0.62
+set reports $::env(FLOW_DIR)/reports
+file mkdir $reports
+
+# FIRST PLACEMENT FOR THE SCAN ORDER
+global_placement -density $density -skip_routability
+
+# SCAN CHAINS
+scan_stitch $::env(FLOW_DIR)/scan_chains.tsv
+scan_enable_tree
+
+# PLACEMENT
+# The placer times paths here; FLOW_TIMING_DRIVEN=0 turns that off where scan breaks it.
+set timing_driven [expr {[info exists ::env(FLOW_TIMING_DRIVEN)] ? $::env(FLOW_TIMING_DRIVEN) : 1}]
+if {$timing_driven} {
+  global_placement -density $density -timing_driven
+} else {
+  global_placement -density $density
+}
+
+# PORT BUFFERS AND ELECTRICAL REPAIR
+# scan_en is held by case analysis in the functional constraints, so slew and
+# load on its tree are repaired only with -case_ports.
+estimate_parasitics -placement
+buffer_ports
+repair_design -case_ports
+detailed_placement
+check_placement
+
+# Cells added in this stage, the scan buffers among them, join the supply nets.
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# REPORTS
+estimate_parasitics -placement
+report_design_area
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -format full_clock_expanded > $reports/place_setup.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/place_electrical.rpt
+
+# Overflow estimate from a trial route of a copy
+routing_layers
+check_routability -allow_congestion -report_file $reports/place_routability.rpt
+
+save_stage 2_place

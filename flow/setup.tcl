@@ -1,0 +1,103 @@
+# LIBRARIES
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+set slow_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib]
+
+set_thread_count 4
+
+# Corners for the clock tree, routing and the views
+set fast_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib]
+set typ_libs [list \
+  $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $kit/sg13g2_sram/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib]
+set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+proc read_libraries {} {
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty $lib
+  }
+}
+
+# Slow and fast corners in one session; define_corners must come before any Liberty.
+proc read_corner_libraries {} {
+  define_corners slow fast
+  foreach lef [list $::tech_lef $::cell_lef $::sram_lef] {
+    read_lef $lef
+  }
+  foreach lib $::slow_libs {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::fast_libs {
+    read_liberty -corner fast $lib
+  }
+}
+
+# Cells outside the approved list stay barred in every step that adds or resizes.
+proc bar_cells {} {
+  set names {}
+  set file [open $::env(FLOW_DONT_USE)]
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && [string index $line 0] ne "#"} {
+      lappend names $line
+    }
+  }
+  close $file
+  set_dont_use $names
+}
+
+# Layer and wire RC from the kit's platform folder of the open flow.
+proc wire_values {} {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+}
+
+# Metal2 carries the SRAM pins and most cell access, so it gets the largest cut.
+proc routing_layers {} {
+  set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+  set_global_routing_layer_adjustment Metal2 0.65
+  set_global_routing_layer_adjustment Metal3 0.5
+  set_global_routing_layer_adjustment Metal4 0.15
+  set_global_routing_layer_adjustment Metal5 0.15
+}
+
+proc timing_setup {} {
+  read_sdc $::env(FLOW_SDC)
+  wire_values
+}
+
+proc report_corner_slacks {label} {
+  foreach scene [get_scenes] {
+    foreach side {max min} {
+      set path [lindex [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1 -sort_by_slack] 0]
+      set slack [expr {$path eq "" ? "none" : [format %.3f [get_property $path slack]]}]
+      puts "$label: worst $side slack in [get_name $scene] $slack"
+    }
+  }
+}
+
+# TOOL HOOKS
+# A layout tool's own commands and options stay with the tool: FLOW_HOOKS names a
+# file of hook_NAME procs, and tool_hook returns what the hook gives, or nothing.
+proc tool_hook {name args} {
+  if {[llength [info procs ::hook_$name]]} {
+    return [::hook_$name {*}$args]
+  }
+  return {}
+}
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc save_stage {name} {
+  write_db $::env(FLOW_DIR)/$name.odb
+  write_def $::env(FLOW_DIR)/$name.def
+}
