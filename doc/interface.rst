@@ -182,7 +182,7 @@ are copied to the dsp side by a commit.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x00000011
+     - 0x0000000D
      - 7:0 ``CFR_TAPS``
    * - 0x008
      - ``STATUS``
@@ -225,7 +225,7 @@ are copied to the dsp side by a commit.
      - RW, staging
      - 0
      - 11:0 coefficient ``c[k]``, two's complement. Only k up to
-       ``(CFR_TAPS - 1) / 2`` exist (8 here), the rest read zero.
+       ``(CFR_TAPS - 1) / 2`` exist (6 here), the rest read zero.
    * - 0x080 + 16i
      - ``NOTCH_i_CONTROL`` (i = 0 to 3)
      - RW, staging

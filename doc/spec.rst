@@ -113,7 +113,8 @@ cycles later (its first boundary). While it runs, boundaries follow every
   nothing is counted. The next fill completion starts it again as above.
 
 The 25,600 cycles leave about 860 cycles of slack for a late IFFT and for the
-clip job, which takes at most 24,738 cycles at 25 taps (24,714 at 17).
+clip job, which takes at most 3 x (8,192 + 2h + 30) cycles, 24,738 at 25
+taps and 24,702 at 13.
 
 Cyclic extension and drain order
 --------------------------------
@@ -143,7 +144,9 @@ Clip-and-filter engine
 A job clips one buffer in three passes. At job start the engine copies the
 threshold ``T`` and the coefficients ``c[0..h]`` from the shadows, with
 ``h = (CFR_TAPS - 1) / 2``, so a symbol is never clipped with two settings.
-``CFR_TAPS`` is a parameter, odd, 13 to 25, and is 17 in this design.
+``CFR_TAPS`` is a parameter, odd, 13 to 25. It is 13 in this design, the
+value whose first synthesis came nearest the planned 32,000 logic cells
+(32,596 at 13, 32,645 at 15 and 33,841 at 17, buffers and ties aside).
 
 Each pass computes, for every ``n`` from 0 to 8,191, from the pass's input
 ``x``:
