@@ -24,6 +24,7 @@ SDC     := constraints/txdfe.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views eqcheck \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
@@ -265,6 +266,50 @@ ci:
 	$(MAKE) early
 	$(MAKE) eqcheck EQ_NETLIST=$(FLOW)/3_groute.v
 	@echo "ci: every step passed"
+
+# OWN CHECKS
+CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_LIB_FAST := $(PLATFORM)/lib/$(SRAM)_fast_1p32V_m55C.lib
+CELL_MODEL    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SIM_MODELS    := $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v \
+                 $(SRAM_MODEL)/$(SRAM).v $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+SCAN_NETLIST ?= $(FLOW)/2_place.v
+SCAN_CHAINS  ?= $(FLOW)/scan_chains.tsv
+SCAN_ARGS     = --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(SIM_MODELS) \
+                --expect dsp_clk=7 --expect hclk=1
+
+scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SCAN_ARGS) --out $(BUILD)/checks/scan
+
+scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
+	@$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SCAN_ARGS) --break swap --out $(BUILD)/checks/scan_swap; \
+	    test $$? -eq 1 || { echo "scan shift: expected exit 1 on a swapped chain"; exit 1; }
+	@echo "scan shift: fails on a swapped chain as expected"
+
+four-state: $(BUILD)/synth/$(TOP).v
+	$(PYTHON) scripts/four_state.py --sim '$(SIM_RTL)' --models $(SIM_MODELS) --out $(BUILD)/checks/four_state_rtl
+	$(PYTHON) scripts/four_state.py --sim '$(SIM_GATE)' --models $(SIM_MODELS) --netlist $(BUILD)/synth/$(TOP).v \
+	    --out $(BUILD)/checks/four_state_synth
+
+four-state-selftest: $(BUILD)/synth/$(TOP).v
+	@$(PYTHON) scripts/four_state.py --sim '$(SIM_RTL)' --models $(SIM_MODELS) --define WITHHOLD_RESET \
+	    --out $(BUILD)/checks/four_state_withhold; \
+	    test $$? -eq 1 || { echo "four-state: expected exit 1 with a reset withheld"; exit 1; }
+	@$(PYTHON) scripts/four_state.py --sim '$(SIM_GATE)' --models $(SIM_MODELS) --netlist $(BUILD)/synth/$(TOP).v \
+	    --define CONTROL_X --out $(BUILD)/checks/four_state_control_x; \
+	    test $$? -eq 1 || { echo "four-state: expected exit 1 with ifft_tvalid unknown"; exit 1; }
+	@echo "four-state: fails on both faults as expected"
+
+SKEW_DB     ?= $(FLOW)/6_final.odb
+SKEW_SPEF   ?= $(FLOW)/6_final
+clock-skew: $(SKEW_DB)
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF).slow.spef SKEW_CORNER=slow SKEW_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" \
+	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_slow.log 2>&1; \
+	    status=$$?; grep -E '^(corner|slow|clock skew)' $(BUILD)/checks/clock_skew_slow.log; test $$status -eq 0
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF).fast.spef SKEW_CORNER=fast SKEW_LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
+	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_fast.log 2>&1; \
+	    status=$$?; grep -E '^(corner|fast|clock skew)' $(BUILD)/checks/clock_skew_fast.log; test $$status -eq 0
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it

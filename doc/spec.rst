@@ -110,7 +110,9 @@ cycles later (its first boundary). While it runs, boundaries follow every
   one to ``UNDERRUN_COUNT`` (16 bits, saturating). The next boundary follows
   26,496 cycles later.
 * Otherwise the pipeline is empty. The drain sends the flush and stops, and
-  nothing is counted. The next fill completion starts it again as above.
+  nothing is counted. The next fill completion starts it again as above. The
+  drain counts as stopped from this boundary on, while its flush is still
+  being sent.
 
 The 25,600 cycles leave about 860 cycles of slack for a late IFFT and for the
 clip job, which takes at most 3 x (8,192 + 2h + 30) cycles, 24,738 at 25
@@ -330,7 +332,10 @@ therefore a recent whole copy, a few hundred nanoseconds old at most.
 
 ``SYMBOL_COUNT`` counts symbols whose drain has started (16 bits, wrapping).
 When the copied ``UNDERRUN_COUNT`` or ``FRAMING_COUNT`` differs from the one
-it replaces, ``STATUS.UNDERRUN`` or ``STATUS.FRAMING`` is set.
+it replaces, ``STATUS.UNDERRUN`` or ``STATUS.FRAMING`` is set. This includes
+the first copy after ``hresetn`` (which cleared the copy) when the dsp count
+is not zero, and the copy that returns a count to zero after ``dsp_rst_n``,
+so firmware sees that counts were lost or are pending.
 
 Resets
 ======

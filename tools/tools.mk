@@ -17,3 +17,10 @@ EQUIV_WALL_S := 1200
 
 # The tools' versions go into the stage hashes, so an update reruns the stages.
 TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(LAYOUT_TOOL) --version 2>&1 | head -1; $(EQUIV) --version 2>&1 | head -1)
+
+# SIMULATION
+# Four-state simulator for the project's own checks; {files} and {top} are
+# filled in by the check scripts.
+SIM      := poppy
+SIM_RTL  := $(SIM) sim --threads 4 -f {files} --top {top}
+SIM_GATE := $(SIM) sim -nospecify --threads 4 -f {files} --top {top}
