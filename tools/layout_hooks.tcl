@@ -1,0 +1,29 @@
+# Options of the layout tool that OpenROAD's own commands don't take. The flow
+# stages call these through tool_hook, which sources this file when FLOW_HOOKS
+# names it.
+
+# Repair buffers against crosstalk, which no limit asks for, so turn it off
+proc hook_repair_settings {} {
+  set_signoff_parts -noise_cures 0
+}
+
+# The tree builder spends skew on slack unless it is bounded
+proc hook_cts_options {} {
+  return {-max_skew 0.15}
+}
+
+# The router's own count on the finished wires, and opens by metal alone
+proc hook_route_checks {report} {
+  detailed_route -check_only -output_drc $report
+  check_wiring
+}
+
+# ECO repair touches as few cells as it can
+proc hook_eco_setup_options {} {
+  return {-few_cells}
+}
+
+# ECO hold repair only on ends that miss
+proc hook_eco_hold_options {} {
+  return {-hold_missed_only}
+}
