@@ -25,7 +25,8 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew
-.PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views eqcheck \
+.PHONY: picture
+.PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
 all: synth
@@ -101,22 +102,20 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 # .odb and a DEF after each stage in FLOW_DIR.
 FLOW      ?= $(BUILD)/flow
 FLOW_ENV  := FLOW_DIR=$(FLOW) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_SDC=$(SDC) \
-             FLOW_DONT_USE=$(BUILD)/cells/dont_use.txt FLOW_GEOMETRY=$(FLOW)/floorplan_geometry.tcl
-FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt tools/tools.mk $(BUILD)/tools.version
+             FLOW_DONT_USE=$(BUILD)/cells/dont_use.txt FLOW_GEOMETRY=$(FLOW)/floorplan_geometry.tcl \
+             FLOW_HOOKS=tools/layout_hooks.tcl
+FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt tools/tools.mk tools/layout_hooks.tcl \
+               $(BUILD)/tools.version
 
-# The outline is sized from the final standard-cell area, 0.63 mm2 by the plan's
-# estimate, and is fixed at RTL freeze.
-FLOORPLAN_CELL_AREA ?= 630000
 
 floorplan: $(FLOW)/1_floorplan.def
 
 $(FLOW)/floorplan.sha256: flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) \
                           $(BUILD)/synth/$(TOP).v FORCE
 	$(stamp)
-$(FLOW)/floorplan.sha256: STAMP_ARGS = cell area $(FLOORPLAN_CELL_AREA)
 
 $(FLOW)/1_floorplan.def: $(FLOW)/floorplan.sha256
-	$(PYTHON) flow/floorplan.py --cell-area $(FLOORPLAN_CELL_AREA) \
+	$(PYTHON) flow/floorplan.py \
 	    --tcl $(FLOW)/floorplan_geometry.tcl --json $(FLOW)/floorplan.json
 	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 || { tail -40 $(FLOW)/floorplan.log; exit 1; }
 
@@ -148,12 +147,24 @@ $(FLOW)/%.v: $(FLOW)/%.netlist.sha256
 $(FLOW)/picture.sha256: flow/picture.tcl $(FLOW)/2_place.def FORCE
 	$(stamp)
 
+$(FLOW)/final.picture.sha256: flow/picture.tcl $(FLOW)/6_final.def FORCE
+	$(stamp)
+
+# The README's picture of the finished layout
+doc/images/txdfe_layout.png: $(FLOW)/final.picture.sha256
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
+	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final.picture.log 2>&1 \
+	    || { tail -20 $(FLOW)/final.picture.log; exit 1; }
+
+picture: doc/images/txdfe_layout.png
+
 $(FLOW)/place.png: $(FLOW)/picture.sha256
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/2_place.def PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
 	    > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
 
-# FLOW_SRAM_EARLY moves the SRAM clock pins that many stages up the tree.
-FLOW_SRAM_EARLY ?= 0
+# The SRAM clock pins hang on the first tree net, which clocks them early and
+# leaves fewer hold cells at their inputs than clocking them at the leaves.
+FLOW_SRAM_EARLY ?= 1
 
 cts: $(FLOW)/4_cts.def
 
@@ -264,7 +275,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) cell-report
 	$(MAKE) early
-	$(MAKE) eqcheck EQ_NETLIST=$(FLOW)/3_groute.v
+	$(MAKE) equiv EQ_NETLIST=$(FLOW)/3_groute.v
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -314,17 +325,17 @@ clock-skew: $(SKEW_DB)
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
-EQ_DIR     := $(shell realpath -m $(BUILD))/eqcheck
+EQ_DIR     := $(shell realpath -m $(BUILD))/equiv
 EQ_NETLIST ?= $(BUILD)/synth/$(TOP).v
 
-eqcheck: $(BUILD)/eqcheck/pass
+equiv: $(BUILD)/equiv/pass
 
-$(BUILD)/eqcheck/inputs.sha256: $(DESIGN) $(RTL) $(EQ_NETLIST) $(EQUIV_JOB) $(EQUIV_STRIP) $(CELL_LIB) $(SRAM_LIB) \
+$(BUILD)/equiv/inputs.sha256: $(DESIGN) $(RTL) $(EQ_NETLIST) $(EQUIV_JOB) $(EQUIV_STRIP) $(CELL_LIB) $(SRAM_LIB) \
                                 $(BUILD)/synth/$(TOP).v $(BUILD)/tools.version FORCE
 	$(stamp)
-$(BUILD)/eqcheck/inputs.sha256: STAMP_ARGS = $(EQ_NETLIST) $(EQUIV_WALL_S)
+$(BUILD)/equiv/inputs.sha256: STAMP_ARGS = $(EQ_NETLIST) $(EQUIV_WALL_S)
 
-$(BUILD)/eqcheck/pass: $(BUILD)/eqcheck/inputs.sha256
+$(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/pass
 	mkdir -p $(EQ_DIR)/in
 	$(SYNTH_REF) --top $(TOP) --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \

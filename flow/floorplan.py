@@ -5,10 +5,10 @@ import math
 import sys
 
 # TARGETS
-# Final standard-cell area in um2, fixed at RTL freeze. The netlist of 35,088 cells
-# placed at 0.655 mm2 with scan flops, ties and port buffers; the clock tree and
-# timing and hold repair add 15 to 20% to that, taken here as 17.5%.
-FINAL_CELL_AREA = 770000.0
+# Final standard-cell area in um2 (fill aside), fixed at RTL freeze: the routed
+# design at 13 taps, with its clock tree and repairs, holds 0.6369 mm2
+# (runs/003-first-route.rst).
+FINAL_CELL_AREA = 637000.0
 UTILIZATION = 0.54
 ASPECT = 1.5                       # width over height
 NOTCH_WIDTH_SHARE = 0.40

@@ -8,6 +8,7 @@ set scan_twins {
 set scan_chains {dsp_clk {0 1 2 3 4 5 6} hclk {7}}   ;# clock port, chain numbers
 set scan_async_ports {dsp_rst_n hresetn}
 set scan_out_buffer sg13g2_buf_2
+set scan_out_gate sg13g2_and2_1
 set scan_band 30.0                                    ;# serpentine band height, um
 
 proc scan_net_of_port {name} {
@@ -282,8 +283,22 @@ proc scan_stitch {chain_file} {
         $buffer setLocation [$pin_box xMin] [expr {[$pin_box yMin] + 4000}]
         $buffer setPlacementStatus PLACED
       }
+      # The interface keeps scan_out low in functional mode, so the chain's end
+      # reaches the port through an AND gate with test_mode.
+      set gate [odb::dbInst_create $block [$db findMaster $::scan_out_gate] scan_out_gate_$chain]
+      set gated [odb::dbNet_create $block scan_out_gated_$chain]
+      [$gate findITerm A] connect $previous
+      [$gate findITerm B] connect [scan_net_of_port test_mode]
+      [$gate findITerm X] connect $gated
+      set buffer_box [$buffer getBBox]
+      $gate setLocation [$buffer_box xMin] [$buffer_box yMin]
+      $gate setPlacementStatus PLACED
+      # Timing repair may remap the gate into other cells, which the floorplan
+      # check's trace of the chain can't follow, so it is left untouched.
+      $gate setDoNotTouch 1
+
       set old_net [[$buffer findITerm A] getNet]
-      [$buffer findITerm A] connect $previous
+      [$buffer findITerm A] connect $gated
       if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
         set tie_term [lindex [$old_net getITerms] 0]
         set tie [$tie_term getInst]

@@ -9,11 +9,12 @@ from collections import defaultdict
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import floorplan  # noqa: E402
 
-# Placement, clock tree and hold repair add 15 to 20% of cell area after global
-# placement, so the placed area is projected by the middle of that range.
-GROWTH = {"placed": 0.175, "routed": 0.0}
-# Spread of that growth (2.5%, about 1.2 points) and the outline's snapping to
-# one site and one row (under 0.5 point), rounded up.
+# The clock tree and the timing and hold repairs added 2.6% of cell area after
+# global placement (0.6205 to 0.6369 mm2, runs/003-first-route.rst), so the
+# placed area is projected by 3%.
+GROWTH = {"placed": 0.03, "routed": 0.0}
+# A spread of that growth as wide as the growth itself (1.5 points) and the
+# outline's snapping to one site and one row (under 0.5 point).
 UTILIZATION_TOLERANCE = {"placed": 0.02, "routed": 0.005}
 ASPECT_TOLERANCE = 0.01
 POSITION_TOLERANCE = 0.01          # um
@@ -21,7 +22,13 @@ SIGNAL_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5"]
 SUPPLY_LAYERS = SIGNAL_LAYERS + ["TopMetal1"]
 NOT_COUNTED = re.compile(r"^sg13g2_(fill|decap)")
 SCAN_FLOP = re.compile(r"^sg13g2_sdf")
-PASS_THROUGH = {"A": re.compile(r"^sg13g2_(buf|inv|dlygate)"), "CLK": re.compile(r"^sg13g2_s?lgcp_")}
+# Kind of pass-through: (pin followed, master pattern). The AND kind is the
+# gate that holds scan_out low in functional mode.
+PASS_THROUGH = {
+    "A": ("A", re.compile(r"^sg13g2_(buf|inv|dlygate)")),
+    "CLK": ("CLK", re.compile(r"^sg13g2_s?lgcp_")),
+    "AND": ("A", re.compile(r"^sg13g2_and2_")),
+}
 ASYNC_PORTS = {"dsp_rst_n", "hresetn"}
 CHAIN_CLOCKS = {"dsp_clk": 7, "hclk": 1}
 ORIENT = {"N": "R0", "FS": "MX", "S": "R180", "FN": "MY", "W": "R90", "E": "R270", "FW": "MX90", "FE": "MY90"}
@@ -374,8 +381,8 @@ def trace_back(design, lef, pin_nets, inst, pin, through, net=None):
         if driver[0] == "port":
             return ("port", driver[1])
         master = design["components"][driver[0]]["master"]
-        for entry, pattern in PASS_THROUGH.items():
-            if entry in through and pattern.match(master) and (driver[0], entry) in pin_nets:
+        for kind, (entry, pattern) in PASS_THROUGH.items():
+            if kind in through and pattern.match(master) and (driver[0], entry) in pin_nets:
                 inst, pin = driver[0], entry
                 break
         else:
@@ -398,7 +405,7 @@ def check_scan(report, design, lef, chain_file):
             clocks[int(fields[0])].add(fields[2])
     pin_nets = build_pin_nets(design)
     scan_flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c["master"])}
-    plain = [n for n, c in design["components"].items() if re.match(r"^sg13g2_(df|dl)", c["master"])]
+    plain = [n for n, c in design["components"].items() if re.match(r"^sg13g2_(df|dl(?!ygate))", c["master"])]
     report.check(not plain, f"every flop is a scan flop ({len(plain)} plain flops or latches)")
 
     expected = sum(CHAIN_CLOCKS.values())
@@ -429,7 +436,7 @@ def check_scan(report, design, lef, chain_file):
         for previous, name in zip(names, names[1:]):
             order_ok &= trace_back(design, lef, pin_nets, name, "SCD", ("A",)) == ("inst", previous)
         port = design["pins"].get(f"scan_out[{chain}]")
-        order_ok &= port is not None and trace_back(design, lef, pin_nets, None, None, ("A",),
+        order_ok &= port is not None and trace_back(design, lef, pin_nets, None, None, ("A", "AND"),
                                                     net=port["net"]) == ("inst", names[-1])
         report.check(order_ok, f"chain {chain}: stitched in the listed order from scan_in[{chain}] to scan_out[{chain}]")
 

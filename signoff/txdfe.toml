@@ -121,56 +121,9 @@ reason = "status counters held on the dsp_clk side and copied on hclk when the s
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps of the same net: one strap of each net every 200 um of height,
-# VDD from y = 50 um and VSS from y = 150 um (flow/grid_budget.py --toml). They
-# follow the outline and are written again when it changes.
+# VDD from y = 50 um and VSS from y = 150 um. Written by flow/grid_budget.py --toml
+# from the floorplan; they follow the outline.
 [power]
 mode = "func"
-sources.VDD = [
-    ["TopMetal1", 70.48, 50.0], ["TopMetal1", 70.48, 250.0], ["TopMetal1", 70.48, 450.0], ["TopMetal1", 70.48, 650.0], ["TopMetal1", 70.48, 850.0], ["TopMetal1", 70.48, 1050.0], ["TopMetal1", 70.48, 1250.0], ["TopMetal1", 70.48, 1450.0],
-    ["TopMetal1", 170.48, 50.0], ["TopMetal1", 170.48, 250.0], ["TopMetal1", 170.48, 450.0], ["TopMetal1", 170.48, 650.0], ["TopMetal1", 170.48, 850.0], ["TopMetal1", 170.48, 1050.0], ["TopMetal1", 170.48, 1250.0], ["TopMetal1", 170.48, 1450.0],
-    ["TopMetal1", 270.48, 50.0], ["TopMetal1", 270.48, 250.0], ["TopMetal1", 270.48, 450.0], ["TopMetal1", 270.48, 650.0], ["TopMetal1", 270.48, 850.0], ["TopMetal1", 270.48, 1050.0], ["TopMetal1", 270.48, 1250.0], ["TopMetal1", 270.48, 1450.0],
-    ["TopMetal1", 370.48, 50.0], ["TopMetal1", 370.48, 250.0], ["TopMetal1", 370.48, 450.0], ["TopMetal1", 370.48, 650.0], ["TopMetal1", 370.48, 850.0], ["TopMetal1", 370.48, 1050.0], ["TopMetal1", 370.48, 1250.0], ["TopMetal1", 370.48, 1450.0],
-    ["TopMetal1", 470.48, 50.0], ["TopMetal1", 470.48, 250.0], ["TopMetal1", 470.48, 450.0], ["TopMetal1", 470.48, 650.0], ["TopMetal1", 470.48, 850.0], ["TopMetal1", 470.48, 1050.0], ["TopMetal1", 470.48, 1250.0], ["TopMetal1", 470.48, 1450.0],
-    ["TopMetal1", 570.48, 50.0], ["TopMetal1", 570.48, 250.0], ["TopMetal1", 570.48, 450.0], ["TopMetal1", 570.48, 650.0], ["TopMetal1", 570.48, 850.0], ["TopMetal1", 570.48, 1050.0], ["TopMetal1", 570.48, 1250.0], ["TopMetal1", 570.48, 1450.0],
-    ["TopMetal1", 670.48, 50.0], ["TopMetal1", 670.48, 250.0], ["TopMetal1", 670.48, 450.0], ["TopMetal1", 670.48, 650.0], ["TopMetal1", 670.48, 850.0], ["TopMetal1", 670.48, 1050.0], ["TopMetal1", 670.48, 1250.0], ["TopMetal1", 670.48, 1450.0],
-    ["TopMetal1", 770.48, 50.0], ["TopMetal1", 770.48, 250.0], ["TopMetal1", 770.48, 450.0], ["TopMetal1", 770.48, 650.0], ["TopMetal1", 770.48, 850.0], ["TopMetal1", 770.48, 1050.0], ["TopMetal1", 770.48, 1250.0], ["TopMetal1", 770.48, 1450.0],
-    ["TopMetal1", 870.48, 50.0], ["TopMetal1", 870.48, 250.0], ["TopMetal1", 870.48, 450.0], ["TopMetal1", 870.48, 650.0], ["TopMetal1", 870.48, 850.0], ["TopMetal1", 870.48, 1050.0], ["TopMetal1", 870.48, 1250.0], ["TopMetal1", 870.48, 1450.0],
-    ["TopMetal1", 970.48, 50.0], ["TopMetal1", 970.48, 250.0], ["TopMetal1", 970.48, 450.0], ["TopMetal1", 970.48, 650.0], ["TopMetal1", 970.48, 850.0], ["TopMetal1", 970.48, 1050.0], ["TopMetal1", 970.48, 1250.0], ["TopMetal1", 970.48, 1450.0],
-    ["TopMetal1", 1070.48, 50.0], ["TopMetal1", 1070.48, 250.0], ["TopMetal1", 1070.48, 450.0], ["TopMetal1", 1070.48, 650.0], ["TopMetal1", 1070.48, 850.0], ["TopMetal1", 1070.48, 1050.0], ["TopMetal1", 1070.48, 1250.0], ["TopMetal1", 1070.48, 1450.0],
-    ["TopMetal1", 1170.48, 50.0], ["TopMetal1", 1170.48, 250.0], ["TopMetal1", 1170.48, 450.0], ["TopMetal1", 1170.48, 650.0], ["TopMetal1", 1170.48, 850.0], ["TopMetal1", 1170.48, 1050.0], ["TopMetal1", 1170.48, 1250.0], ["TopMetal1", 1170.48, 1450.0],
-    ["TopMetal1", 1270.48, 50.0], ["TopMetal1", 1270.48, 250.0], ["TopMetal1", 1270.48, 450.0], ["TopMetal1", 1270.48, 650.0], ["TopMetal1", 1270.48, 850.0], ["TopMetal1", 1270.48, 1050.0], ["TopMetal1", 1270.48, 1250.0], ["TopMetal1", 1270.48, 1450.0],
-    ["TopMetal1", 1370.48, 50.0], ["TopMetal1", 1370.48, 250.0], ["TopMetal1", 1370.48, 450.0], ["TopMetal1", 1370.48, 650.0],
-    ["TopMetal1", 1470.48, 50.0], ["TopMetal1", 1470.48, 250.0], ["TopMetal1", 1470.48, 450.0], ["TopMetal1", 1470.48, 650.0],
-    ["TopMetal1", 1570.48, 50.0], ["TopMetal1", 1570.48, 250.0], ["TopMetal1", 1570.48, 450.0], ["TopMetal1", 1570.48, 650.0],
-    ["TopMetal1", 1670.48, 50.0], ["TopMetal1", 1670.48, 250.0], ["TopMetal1", 1670.48, 450.0], ["TopMetal1", 1670.48, 650.0],
-    ["TopMetal1", 1770.48, 50.0], ["TopMetal1", 1770.48, 250.0], ["TopMetal1", 1770.48, 450.0], ["TopMetal1", 1770.48, 650.0],
-    ["TopMetal1", 1870.48, 50.0], ["TopMetal1", 1870.48, 250.0], ["TopMetal1", 1870.48, 450.0], ["TopMetal1", 1870.48, 650.0],
-    ["TopMetal1", 1970.48, 50.0], ["TopMetal1", 1970.48, 250.0], ["TopMetal1", 1970.48, 450.0], ["TopMetal1", 1970.48, 650.0],
-    ["TopMetal1", 2070.48, 50.0], ["TopMetal1", 2070.48, 250.0], ["TopMetal1", 2070.48, 450.0], ["TopMetal1", 2070.48, 650.0],
-    ["TopMetal1", 2170.48, 50.0], ["TopMetal1", 2170.48, 250.0], ["TopMetal1", 2170.48, 450.0], ["TopMetal1", 2170.48, 650.0],
-]
-sources.VSS = [
-    ["TopMetal1", 20.48, 150.0], ["TopMetal1", 20.48, 350.0], ["TopMetal1", 20.48, 550.0], ["TopMetal1", 20.48, 750.0], ["TopMetal1", 20.48, 950.0], ["TopMetal1", 20.48, 1150.0], ["TopMetal1", 20.48, 1350.0],
-    ["TopMetal1", 120.48, 150.0], ["TopMetal1", 120.48, 350.0], ["TopMetal1", 120.48, 550.0], ["TopMetal1", 120.48, 750.0], ["TopMetal1", 120.48, 950.0], ["TopMetal1", 120.48, 1150.0], ["TopMetal1", 120.48, 1350.0],
-    ["TopMetal1", 220.48, 150.0], ["TopMetal1", 220.48, 350.0], ["TopMetal1", 220.48, 550.0], ["TopMetal1", 220.48, 750.0], ["TopMetal1", 220.48, 950.0], ["TopMetal1", 220.48, 1150.0], ["TopMetal1", 220.48, 1350.0],
-    ["TopMetal1", 320.48, 150.0], ["TopMetal1", 320.48, 350.0], ["TopMetal1", 320.48, 550.0], ["TopMetal1", 320.48, 750.0], ["TopMetal1", 320.48, 950.0], ["TopMetal1", 320.48, 1150.0], ["TopMetal1", 320.48, 1350.0],
-    ["TopMetal1", 420.48, 150.0], ["TopMetal1", 420.48, 350.0], ["TopMetal1", 420.48, 550.0], ["TopMetal1", 420.48, 750.0], ["TopMetal1", 420.48, 950.0], ["TopMetal1", 420.48, 1150.0], ["TopMetal1", 420.48, 1350.0],
-    ["TopMetal1", 520.48, 150.0], ["TopMetal1", 520.48, 350.0], ["TopMetal1", 520.48, 550.0], ["TopMetal1", 520.48, 750.0], ["TopMetal1", 520.48, 950.0], ["TopMetal1", 520.48, 1150.0], ["TopMetal1", 520.48, 1350.0],
-    ["TopMetal1", 620.48, 150.0], ["TopMetal1", 620.48, 350.0], ["TopMetal1", 620.48, 550.0], ["TopMetal1", 620.48, 750.0], ["TopMetal1", 620.48, 950.0], ["TopMetal1", 620.48, 1150.0], ["TopMetal1", 620.48, 1350.0],
-    ["TopMetal1", 720.48, 150.0], ["TopMetal1", 720.48, 350.0], ["TopMetal1", 720.48, 550.0], ["TopMetal1", 720.48, 750.0], ["TopMetal1", 720.48, 950.0], ["TopMetal1", 720.48, 1150.0], ["TopMetal1", 720.48, 1350.0],
-    ["TopMetal1", 820.48, 150.0], ["TopMetal1", 820.48, 350.0], ["TopMetal1", 820.48, 550.0], ["TopMetal1", 820.48, 750.0], ["TopMetal1", 820.48, 950.0], ["TopMetal1", 820.48, 1150.0], ["TopMetal1", 820.48, 1350.0],
-    ["TopMetal1", 920.48, 150.0], ["TopMetal1", 920.48, 350.0], ["TopMetal1", 920.48, 550.0], ["TopMetal1", 920.48, 750.0], ["TopMetal1", 920.48, 950.0], ["TopMetal1", 920.48, 1150.0], ["TopMetal1", 920.48, 1350.0],
-    ["TopMetal1", 1020.48, 150.0], ["TopMetal1", 1020.48, 350.0], ["TopMetal1", 1020.48, 550.0], ["TopMetal1", 1020.48, 750.0], ["TopMetal1", 1020.48, 950.0], ["TopMetal1", 1020.48, 1150.0], ["TopMetal1", 1020.48, 1350.0],
-    ["TopMetal1", 1120.48, 150.0], ["TopMetal1", 1120.48, 350.0], ["TopMetal1", 1120.48, 550.0], ["TopMetal1", 1120.48, 750.0], ["TopMetal1", 1120.48, 950.0], ["TopMetal1", 1120.48, 1150.0], ["TopMetal1", 1120.48, 1350.0],
-    ["TopMetal1", 1220.48, 150.0], ["TopMetal1", 1220.48, 350.0], ["TopMetal1", 1220.48, 550.0], ["TopMetal1", 1220.48, 750.0], ["TopMetal1", 1220.48, 950.0], ["TopMetal1", 1220.48, 1150.0], ["TopMetal1", 1220.48, 1350.0],
-    ["TopMetal1", 1320.48, 150.0], ["TopMetal1", 1320.48, 350.0], ["TopMetal1", 1320.48, 550.0], ["TopMetal1", 1320.48, 750.0], ["TopMetal1", 1320.48, 950.0], ["TopMetal1", 1320.48, 1150.0], ["TopMetal1", 1320.48, 1350.0],
-    ["TopMetal1", 1420.48, 150.0], ["TopMetal1", 1420.48, 350.0], ["TopMetal1", 1420.48, 550.0], ["TopMetal1", 1420.48, 750.0],
-    ["TopMetal1", 1520.48, 150.0], ["TopMetal1", 1520.48, 350.0], ["TopMetal1", 1520.48, 550.0], ["TopMetal1", 1520.48, 750.0],
-    ["TopMetal1", 1620.48, 150.0], ["TopMetal1", 1620.48, 350.0], ["TopMetal1", 1620.48, 550.0], ["TopMetal1", 1620.48, 750.0],
-    ["TopMetal1", 1720.48, 150.0], ["TopMetal1", 1720.48, 350.0], ["TopMetal1", 1720.48, 550.0], ["TopMetal1", 1720.48, 750.0],
-    ["TopMetal1", 1820.48, 150.0], ["TopMetal1", 1820.48, 350.0], ["TopMetal1", 1820.48, 550.0], ["TopMetal1", 1820.48, 750.0],
-    ["TopMetal1", 1920.48, 150.0], ["TopMetal1", 1920.48, 350.0], ["TopMetal1", 1920.48, 550.0], ["TopMetal1", 1920.48, 750.0],
-    ["TopMetal1", 2020.48, 150.0], ["TopMetal1", 2020.48, 350.0], ["TopMetal1", 2020.48, 550.0], ["TopMetal1", 2020.48, 750.0],
-    ["TopMetal1", 2120.48, 150.0], ["TopMetal1", 2120.48, 350.0], ["TopMetal1", 2120.48, 550.0], ["TopMetal1", 2120.48, 750.0],
-    ["TopMetal1", 2220.48, 150.0], ["TopMetal1", 2220.48, 350.0], ["TopMetal1", 2220.48, 550.0], ["TopMetal1", 2220.48, 750.0],
-]
+sources.VDD = [["TopMetal1", 70.480, 50.000], ["TopMetal1", 70.480, 250.000], ["TopMetal1", 70.480, 450.000], ["TopMetal1", 70.480, 650.000], ["TopMetal1", 70.480, 850.000], ["TopMetal1", 70.480, 1050.000], ["TopMetal1", 70.480, 1250.000], ["TopMetal1", 70.480, 1450.000], ["TopMetal1", 170.480, 50.000], ["TopMetal1", 170.480, 250.000], ["TopMetal1", 170.480, 450.000], ["TopMetal1", 170.480, 650.000], ["TopMetal1", 170.480, 850.000], ["TopMetal1", 170.480, 1050.000], ["TopMetal1", 170.480, 1250.000], ["TopMetal1", 170.480, 1450.000], ["TopMetal1", 270.480, 50.000], ["TopMetal1", 270.480, 250.000], ["TopMetal1", 270.480, 450.000], ["TopMetal1", 270.480, 650.000], ["TopMetal1", 270.480, 850.000], ["TopMetal1", 270.480, 1050.000], ["TopMetal1", 270.480, 1250.000], ["TopMetal1", 270.480, 1450.000], ["TopMetal1", 370.480, 50.000], ["TopMetal1", 370.480, 250.000], ["TopMetal1", 370.480, 450.000], ["TopMetal1", 370.480, 650.000], ["TopMetal1", 370.480, 850.000], ["TopMetal1", 370.480, 1050.000], ["TopMetal1", 370.480, 1250.000], ["TopMetal1", 370.480, 1450.000], ["TopMetal1", 470.480, 50.000], ["TopMetal1", 470.480, 250.000], ["TopMetal1", 470.480, 450.000], ["TopMetal1", 470.480, 650.000], ["TopMetal1", 470.480, 850.000], ["TopMetal1", 470.480, 1050.000], ["TopMetal1", 470.480, 1250.000], ["TopMetal1", 470.480, 1450.000], ["TopMetal1", 570.480, 50.000], ["TopMetal1", 570.480, 250.000], ["TopMetal1", 570.480, 450.000], ["TopMetal1", 570.480, 650.000], ["TopMetal1", 570.480, 850.000], ["TopMetal1", 570.480, 1050.000], ["TopMetal1", 570.480, 1250.000], ["TopMetal1", 570.480, 1450.000], ["TopMetal1", 670.480, 50.000], ["TopMetal1", 670.480, 250.000], ["TopMetal1", 670.480, 450.000], ["TopMetal1", 670.480, 650.000], ["TopMetal1", 670.480, 850.000], ["TopMetal1", 670.480, 1050.000], ["TopMetal1", 670.480, 1250.000], ["TopMetal1", 670.480, 1450.000], ["TopMetal1", 770.480, 50.000], ["TopMetal1", 770.480, 250.000], ["TopMetal1", 770.480, 450.000], ["TopMetal1", 770.480, 650.000], ["TopMetal1", 770.480, 850.000], ["TopMetal1", 770.480, 1050.000], ["TopMetal1", 770.480, 1250.000], ["TopMetal1", 770.480, 1450.000], ["TopMetal1", 870.480, 50.000], ["TopMetal1", 870.480, 250.000], ["TopMetal1", 870.480, 450.000], ["TopMetal1", 870.480, 650.000], ["TopMetal1", 870.480, 850.000], ["TopMetal1", 870.480, 1050.000], ["TopMetal1", 870.480, 1250.000], ["TopMetal1", 870.480, 1450.000], ["TopMetal1", 970.480, 50.000], ["TopMetal1", 970.480, 250.000], ["TopMetal1", 970.480, 450.000], ["TopMetal1", 970.480, 650.000], ["TopMetal1", 970.480, 850.000], ["TopMetal1", 970.480, 1050.000], ["TopMetal1", 970.480, 1250.000], ["TopMetal1", 970.480, 1450.000], ["TopMetal1", 1070.480, 50.000], ["TopMetal1", 1070.480, 250.000], ["TopMetal1", 1070.480, 450.000], ["TopMetal1", 1070.480, 650.000], ["TopMetal1", 1070.480, 850.000], ["TopMetal1", 1070.480, 1050.000], ["TopMetal1", 1070.480, 1250.000], ["TopMetal1", 1070.480, 1450.000], ["TopMetal1", 1170.480, 50.000], ["TopMetal1", 1170.480, 250.000], ["TopMetal1", 1170.480, 450.000], ["TopMetal1", 1170.480, 650.000], ["TopMetal1", 1170.480, 850.000], ["TopMetal1", 1170.480, 1050.000], ["TopMetal1", 1170.480, 1250.000], ["TopMetal1", 1170.480, 1450.000], ["TopMetal1", 1270.480, 50.000], ["TopMetal1", 1270.480, 250.000], ["TopMetal1", 1270.480, 450.000], ["TopMetal1", 1270.480, 650.000], ["TopMetal1", 1270.480, 850.000], ["TopMetal1", 1270.480, 1050.000], ["TopMetal1", 1270.480, 1250.000], ["TopMetal1", 1270.480, 1450.000], ["TopMetal1", 1370.480, 50.000], ["TopMetal1", 1370.480, 250.000], ["TopMetal1", 1370.480, 450.000], ["TopMetal1", 1370.480, 650.000], ["TopMetal1", 1470.480, 50.000], ["TopMetal1", 1470.480, 250.000], ["TopMetal1", 1470.480, 450.000], ["TopMetal1", 1470.480, 650.000], ["TopMetal1", 1570.480, 50.000], ["TopMetal1", 1570.480, 250.000], ["TopMetal1", 1570.480, 450.000], ["TopMetal1", 1570.480, 650.000], ["TopMetal1", 1670.480, 50.000], ["TopMetal1", 1670.480, 250.000], ["TopMetal1", 1670.480, 450.000], ["TopMetal1", 1670.480, 650.000], ["TopMetal1", 1770.480, 50.000], ["TopMetal1", 1770.480, 250.000], ["TopMetal1", 1770.480, 450.000], ["TopMetal1", 1770.480, 650.000], ["TopMetal1", 1870.480, 50.000], ["TopMetal1", 1870.480, 250.000], ["TopMetal1", 1870.480, 450.000], ["TopMetal1", 1870.480, 650.000], ["TopMetal1", 1970.480, 50.000], ["TopMetal1", 1970.480, 250.000], ["TopMetal1", 1970.480, 450.000], ["TopMetal1", 1970.480, 650.000], ["TopMetal1", 2070.480, 50.000], ["TopMetal1", 2070.480, 250.000], ["TopMetal1", 2070.480, 450.000], ["TopMetal1", 2070.480, 650.000], ["TopMetal1", 2170.480, 50.000], ["TopMetal1", 2170.480, 250.000], ["TopMetal1", 2170.480, 450.000], ["TopMetal1", 2170.480, 650.000], ["TopMetal1", 2270.480, 50.000], ["TopMetal1", 2270.480, 250.000], ["TopMetal1", 2270.480, 450.000], ["TopMetal1", 2270.480, 650.000]]
+sources.VSS = [["TopMetal1", 20.480, 150.000], ["TopMetal1", 20.480, 350.000], ["TopMetal1", 20.480, 550.000], ["TopMetal1", 20.480, 750.000], ["TopMetal1", 20.480, 950.000], ["TopMetal1", 20.480, 1150.000], ["TopMetal1", 20.480, 1350.000], ["TopMetal1", 120.480, 150.000], ["TopMetal1", 120.480, 350.000], ["TopMetal1", 120.480, 550.000], ["TopMetal1", 120.480, 750.000], ["TopMetal1", 120.480, 950.000], ["TopMetal1", 120.480, 1150.000], ["TopMetal1", 120.480, 1350.000], ["TopMetal1", 220.480, 150.000], ["TopMetal1", 220.480, 350.000], ["TopMetal1", 220.480, 550.000], ["TopMetal1", 220.480, 750.000], ["TopMetal1", 220.480, 950.000], ["TopMetal1", 220.480, 1150.000], ["TopMetal1", 220.480, 1350.000], ["TopMetal1", 320.480, 150.000], ["TopMetal1", 320.480, 350.000], ["TopMetal1", 320.480, 550.000], ["TopMetal1", 320.480, 750.000], ["TopMetal1", 320.480, 950.000], ["TopMetal1", 320.480, 1150.000], ["TopMetal1", 320.480, 1350.000], ["TopMetal1", 420.480, 150.000], ["TopMetal1", 420.480, 350.000], ["TopMetal1", 420.480, 550.000], ["TopMetal1", 420.480, 750.000], ["TopMetal1", 420.480, 950.000], ["TopMetal1", 420.480, 1150.000], ["TopMetal1", 420.480, 1350.000], ["TopMetal1", 520.480, 150.000], ["TopMetal1", 520.480, 350.000], ["TopMetal1", 520.480, 550.000], ["TopMetal1", 520.480, 750.000], ["TopMetal1", 520.480, 950.000], ["TopMetal1", 520.480, 1150.000], ["TopMetal1", 520.480, 1350.000], ["TopMetal1", 620.480, 150.000], ["TopMetal1", 620.480, 350.000], ["TopMetal1", 620.480, 550.000], ["TopMetal1", 620.480, 750.000], ["TopMetal1", 620.480, 950.000], ["TopMetal1", 620.480, 1150.000], ["TopMetal1", 620.480, 1350.000], ["TopMetal1", 720.480, 150.000], ["TopMetal1", 720.480, 350.000], ["TopMetal1", 720.480, 550.000], ["TopMetal1", 720.480, 750.000], ["TopMetal1", 720.480, 950.000], ["TopMetal1", 720.480, 1150.000], ["TopMetal1", 720.480, 1350.000], ["TopMetal1", 820.480, 150.000], ["TopMetal1", 820.480, 350.000], ["TopMetal1", 820.480, 550.000], ["TopMetal1", 820.480, 750.000], ["TopMetal1", 820.480, 950.000], ["TopMetal1", 820.480, 1150.000], ["TopMetal1", 820.480, 1350.000], ["TopMetal1", 920.480, 150.000], ["TopMetal1", 920.480, 350.000], ["TopMetal1", 920.480, 550.000], ["TopMetal1", 920.480, 750.000], ["TopMetal1", 920.480, 950.000], ["TopMetal1", 920.480, 1150.000], ["TopMetal1", 920.480, 1350.000], ["TopMetal1", 1020.480, 150.000], ["TopMetal1", 1020.480, 350.000], ["TopMetal1", 1020.480, 550.000], ["TopMetal1", 1020.480, 750.000], ["TopMetal1", 1020.480, 950.000], ["TopMetal1", 1020.480, 1150.000], ["TopMetal1", 1020.480, 1350.000], ["TopMetal1", 1120.480, 150.000], ["TopMetal1", 1120.480, 350.000], ["TopMetal1", 1120.480, 550.000], ["TopMetal1", 1120.480, 750.000], ["TopMetal1", 1120.480, 950.000], ["TopMetal1", 1120.480, 1150.000], ["TopMetal1", 1120.480, 1350.000], ["TopMetal1", 1220.480, 150.000], ["TopMetal1", 1220.480, 350.000], ["TopMetal1", 1220.480, 550.000], ["TopMetal1", 1220.480, 750.000], ["TopMetal1", 1220.480, 950.000], ["TopMetal1", 1220.480, 1150.000], ["TopMetal1", 1220.480, 1350.000], ["TopMetal1", 1320.480, 150.000], ["TopMetal1", 1320.480, 350.000], ["TopMetal1", 1320.480, 550.000], ["TopMetal1", 1320.480, 750.000], ["TopMetal1", 1320.480, 950.000], ["TopMetal1", 1320.480, 1150.000], ["TopMetal1", 1320.480, 1350.000], ["TopMetal1", 1420.480, 150.000], ["TopMetal1", 1420.480, 350.000], ["TopMetal1", 1420.480, 550.000], ["TopMetal1", 1420.480, 750.000], ["TopMetal1", 1520.480, 150.000], ["TopMetal1", 1520.480, 350.000], ["TopMetal1", 1520.480, 550.000], ["TopMetal1", 1520.480, 750.000], ["TopMetal1", 1620.480, 150.000], ["TopMetal1", 1620.480, 350.000], ["TopMetal1", 1620.480, 550.000], ["TopMetal1", 1620.480, 750.000], ["TopMetal1", 1720.480, 150.000], ["TopMetal1", 1720.480, 350.000], ["TopMetal1", 1720.480, 550.000], ["TopMetal1", 1720.480, 750.000], ["TopMetal1", 1820.480, 150.000], ["TopMetal1", 1820.480, 350.000], ["TopMetal1", 1820.480, 550.000], ["TopMetal1", 1820.480, 750.000], ["TopMetal1", 1920.480, 150.000], ["TopMetal1", 1920.480, 350.000], ["TopMetal1", 1920.480, 550.000], ["TopMetal1", 1920.480, 750.000], ["TopMetal1", 2020.480, 150.000], ["TopMetal1", 2020.480, 350.000], ["TopMetal1", 2020.480, 550.000], ["TopMetal1", 2020.480, 750.000], ["TopMetal1", 2120.480, 150.000], ["TopMetal1", 2120.480, 350.000], ["TopMetal1", 2120.480, 550.000], ["TopMetal1", 2120.480, 750.000], ["TopMetal1", 2220.480, 150.000], ["TopMetal1", 2220.480, 350.000], ["TopMetal1", 2220.480, 550.000], ["TopMetal1", 2220.480, 750.000]]
