@@ -25,7 +25,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew
-.PHONY: picture
+.PHONY: picture bench-only check-floorplan-selftest
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
@@ -77,8 +77,12 @@ rtl-lint: $(RTL) $(BUILD)/cells/stubs.v
 	    --ours $(SRAM_MODEL)/$(SRAM).v --ours $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(addprefix -I ,$(RTL_INC)) $(RTL)
 
+# The bench with coverage and mutants, as CI runs it; bench-only skips the two.
 bench:
-	signoff run $(CONFIG) --only lock,design,bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench
+
+bench-only:
+	signoff run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
@@ -251,6 +255,15 @@ check-floorplan: $(FLOW)/2_place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/2_place.def --geometry $(FLOW)/floorplan.json \
 	    --chains $(FLOW)/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage placed
 
+# The same check on a copy with a wrong outline must fail.
+check-floorplan-selftest: $(FLOW)/2_place.def
+	@sed 's/^DIEAREA .*/DIEAREA ( 0 0 ) ( 2600000 1606080 ) ;/' $(FLOW)/2_place.def > $(FLOW)/bad_outline.def
+	@$(PYTHON) scripts/check_floorplan.py --def $(FLOW)/bad_outline.def --geometry $(FLOW)/floorplan.json \
+	    --chains $(FLOW)/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage placed \
+	    > $(FLOW)/bad_outline.txt; status=$$?; grep FAIL $(FLOW)/bad_outline.txt; \
+	    test $$status -eq 1 || { echo "floorplan check: expected exit 1 on a wrong outline, got $$status"; exit 1; }
+	@echo "floorplan check: fails on a wrong outline as expected"
+
 early: $(FLOW)/2_place.def
 	signoff run $(CONFIG) --early $<
 
@@ -273,7 +286,10 @@ ci:
 	$(MAKE) check-place
 	$(MAKE) check-place-selftest
 	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-selftest
 	$(MAKE) cell-report
+	$(MAKE) four-state
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/2_place.v
 	$(MAKE) early
 	$(MAKE) equiv EQ_NETLIST=$(FLOW)/3_groute.v
 	@echo "ci: every step passed"
@@ -350,5 +366,8 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 
 # SIGN-OFF
 # The whole run judges the final layout; the project's own checks run beside it.
-signoff: gds check-place check-floorplan cell-report
-	signoff run $(CONFIG)
+signoff: gds views picture check-place check-floorplan cell-report
+	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
+	$(MAKE) four-state
+	$(MAKE) clock-skew
+	signoff run $(CONFIG) -j 8
