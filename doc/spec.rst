@@ -444,3 +444,123 @@ inverters and buffers, and the shortest delay cell. Clock gates, scan flops,
 ties, fillers, decaps and antenna diodes stay. The flow derives the list from
 the installed Liberty and LEF at build time, and every netlist it writes must
 hold zero instances outside it.
+
+Floorplan
+=========
+
+The outline is a 1.5:1 rectangle whose northeast corner (40% of the width by
+45% of the height) belongs to the line's AFE interface block. It is sized so
+that the final standard-cell area fills 54% of the area left by the macros,
+their halos and the notch, counted as the union of the macro and halo
+rectangles clipped to the die. The RTL was frozen at 13 taps, and the routed
+design held 0.637 mm2 of cells (fill aside), which gives the outline below
+(``flow/floorplan.py``, run ``runs/003-first-route.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,274.72 x 1,515.36 um (3.447 mm2 rectangle, 2.825 mm2 without the
+       notch)
+   * - Notch
+     - 910.08 x 683.76 um, from (1,364.64, 831.60) to the northeast corner
+   * - Area left by macros, halos and notch
+     - 1.180 mm2
+   * - Final cell area and utilization
+     - 0.637 mm2, 54.0%
+   * - West channels 0 and 1, channel 2 under the notch
+     - 77.3 um, 77.3 um, 138.7 um
+
+Six 784 um SRAM strips don't fit beside the ports along one edge, so they
+stand at the rim in three face-to-face pairs. Each pair's pin edges face a
+channel that holds their edge registers, word packing and hold cells, and
+only sample streams leave a channel. The central region stays whole for the
+engine, the notches and the interpolator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Buffer
+     - Orientation
+     - Lower left corner (um)
+     - Pins face
+   * - ``u_sram_0``
+     - 0
+     - R0
+     - (0, 1,178.90)
+     - channel 0
+   * - ``u_sram_1``
+     - 0
+     - MX
+     - (0, 765.18)
+     - channel 0
+   * - ``u_sram_2``
+     - 1
+     - R0
+     - (0, 413.72)
+     - channel 1
+   * - ``u_sram_3``
+     - 1
+     - MX
+     - (0, 0)
+     - channel 1
+   * - ``u_sram_4``
+     - 2
+     - R0
+     - (1,490.24, 475.14)
+     - channel 2
+   * - ``u_sram_5``
+     - 2
+     - MX
+     - (1,490.24, 0)
+     - channel 2
+
+The west column holds 4 x 336.46 um of SRAM plus 15 um between ``u_sram_1``
+and ``u_sram_2``, so channels 0 and 1 share the 154.5 um that is left of the
+height. Each SRAM has a 5 um halo. The notch carries placement and routing
+blockages on Metal1 to TopMetal1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``ifft_*``, ``dsp_clk``, ``dsp_rst_n``
+     - west edge, in the mouth of channel 1 (y = 346 to 404 um), Metal3
+   * - ``ahb_*``, ``irq``, ``hclk``, ``hresetn``, test and scan ports
+     - south edge between ``u_sram_3`` and ``u_sram_5`` (x = 794 to 1,480 um),
+       Metal4
+   * - ``afe_data[31:0]``, ``afe_valid``
+     - notch west edge, within 200 um of the inner corner, Metal3
+   * - ``afe_data[63:32]``
+     - notch south edge, within 120 um of the inner corner, Metal4
+
+Signals route on Metal1 to Metal5. The grid has Metal1 rails, Metal5 straps
+over each SRAM at a 24 um pitch that cross its Metal4 supplies, and 5 um
+TopMetal1 straps at a 100 um pitch per net, which are also the supply pins.
+VDDARRAY joins VDD. TopMetal2 is left to the chip. The static drop is judged
+with the supply fed where the chip's TopMetal2 straps are taken to cross the
+block's TopMetal1 straps, one strap of each net every 200 um of height. A hand
+estimate at 120 mW with local hot spots at three times the mean gives 2.2 mV
+(0.19%) per rail against the 3% limit (``flow/grid_budget.py``).
+
+Clock tree
+==========
+
+Each clock has its own tree of approved buffers with at most eight loads a
+buffer and a skew bound of 0.15 ns. The SRAM clock pins hang on the first
+net of the ``dsp_clk`` tree, so the SRAMs are clocked 1.26 ns before the
+registers at the slow corner. Hold repair then adds 10 cells, none of them at
+SRAM inputs, where the same design with the SRAMs at the leaves needed 814,
+784 of them at SRAM inputs (``runs/003-first-route.rst``). The read path
+gives up the same time, and the slowest setup path of the design still has
+1.2 ns of slack.
+
+RTL freeze
+==========
+
+The RTL is frozen at ``CFR_TAPS`` = 13 with the outline above. A later RTL
+change needs a reason from a report, a review or a failing test.
