@@ -25,7 +25,7 @@ include tools/tools.mk
 
 .DELETE_ON_ERROR:
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew
-.PHONY: picture bench-only check-floorplan-selftest
+.PHONY: picture model-check bench-only check-floorplan-selftest
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
@@ -76,6 +76,15 @@ rtl-lint: $(RTL) $(BUILD)/cells/stubs.v
 	$(SYNTH_LINT) --top $(TOP) --empty-blackboxes --ours $(BUILD)/cells/stubs.v \
 	    --ours $(SRAM_MODEL)/$(SRAM).v --ours $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	    $(addprefix -I ,$(RTL_INC)) $(RTL)
+
+# The reference model against its own independent checks and the halfband
+# figures of the specification; each also fails on a perturbed coefficient.
+model-check:
+	cd model && $(PYTHON) check_model.py > ../$(BUILD)/model_check.txt 2>&1 || { tail -20 ../$(BUILD)/model_check.txt; exit 1; }
+	cd model && $(PYTHON) design_halfbands.py
+	@cd model && $(PYTHON) check_model.py --perturb notch > /dev/null 2>&1; \
+	    test $$? -eq 1 || { echo "model check: expected exit 1 with a perturbed notch"; exit 1; }
+	@echo "model check: passes, and fails on a perturbed coefficient as expected"
 
 # The bench with coverage and mutants, as CI runs it; bench-only skips the two.
 bench:
@@ -277,6 +286,7 @@ cell-report: $(BUILD)/synth/$(TOP).v $(FLOW)/1_floorplan.def $(FLOW)/2_place.def
 # The flow runs through global placement and global routing, and the
 # equivalence check proves its last netlist.
 ci:
+	$(MAKE) model-check
 	$(MAKE) check-cells-selftest
 	$(MAKE) bench
 	$(MAKE) rtl-lint
