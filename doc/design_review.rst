@@ -2,11 +2,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan. Each finding below was shown with a failing case,
-and the plan and the specification were changed for each. A second set of
-cases (S1 and S2) came from another reading of the plan and was settled in
-the specification before the RTL was written. The last column names the
+The architecture was reviewed before design work, against the requirements
+alone. Each finding below was shown with a failing case, and the
+specification was changed for each. A second set of cases (S1 and S2) came
+from another reading of the architecture and was settled in the
+specification before the RTL was written. The last column names the
 testbench run (``+test=NAME``) or flow run that covers the finding.
 
 .. list-table::

@@ -10,13 +10,13 @@ then timing-driven global placement and global routing.
 First outline
 =============
 
-With the plan's estimate of 0.63 mm2 of final cell area the outline was
+With the first estimate of 0.63 mm2 of final cell area the outline was
 2,268.96 x 1,511.58 um. The placed netlist alone held 0.655 mm2 with scan
 flops and port buffers, so the floorplan check projected 70.6% utilization
 and failed, and the mouth of channel 1 reached 105% of Metal3 capacity in
 global routing. The cause was the estimate, not the arrangement: scan flops
 (49 to 64 um2 each on this kit) and the ties of flops without reset make the
-cells larger than the plan assumed.
+cells larger than that estimate assumed.
 
 Fix
 ===
