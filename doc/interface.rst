@@ -267,7 +267,8 @@ Requests that meet
      - either the old or the new copy, whole. The order is free.
    * - ``STATUS.UNDERRUN`` or ``FRAMING`` set while ``IRQ_ENABLE`` is being
        written
-     - the bit is set and ``irq`` follows the new enable one cycle later
+     - the bit is set, and ``irq`` shows the new enable from the cycle after
+       the write's data phase
    * - Staging write right after ``DONE`` is set
      - accepted, since pending has cleared
    * - ``hresetn`` while a commit waits for its load

@@ -122,7 +122,10 @@ class Case:
     def burst(self, symbols, outcomes, flags=FLAG_FRESH):
         """Each outcome lists one (clip set, notch set) pair for each symbol."""
         assert 1 <= len(outcomes) <= MAX_OUTCOMES
-        assert symbols == list(range(symbols[0], symbols[0] + len(symbols)))
+        if symbols:
+            assert symbols == list(range(symbols[0], symbols[0] + len(symbols)))
+        else:
+            assert self.bursts, "a flush alone follows a burst"
         words = []
         tags = []
         for choice in outcomes:
@@ -130,7 +133,8 @@ class Case:
             clip_sets = [self.sets[clip][1] for clip, _ in choice]
             notch_sets = [self.sets[notch][2] for _, notch in choice]
             words.append(model.burst([self.symbols[s] for s in symbols], clip_sets, notch_sets))
-            tags.append(choice[0][0] << 8 | choice[0][1])
+            # A flush alone carries the sets of the burst before it.
+            tags.append(choice[0][0] << 8 | choice[0][1] if choice else self.bursts[-1][2][0])
         for first in range(len(words)):
             for second in range(first + 1, len(words)):
                 if words[first] == words[second]:
@@ -147,7 +151,7 @@ class Case:
         out = []
         table = []
         for symbols, words, tags, flags in self.bursts:
-            record = [len(words), flags, symbols[0], len(symbols)]
+            record = [len(words), flags, symbols[0] if symbols else 0, len(symbols)]
             for outcome, tag in zip(words, tags):
                 record += [len(out), len(outcome), tag]
                 out.extend(outcome)
@@ -336,7 +340,7 @@ def case_bursts(rng):
     case = Case("bursts")
     working = case.setting(working_registers(9000, 0.2, 0.99))
     symbols = []
-    for _ in range(4):
+    for _ in range(5):
         samples = ofdm_symbol(rng, rms=6000.0)
         # Loud, distinct samples in the last fill word pair, which the clip pass primes from.
         samples[8184:8192] = rng.integers(-30000, 30000, 8)
@@ -346,6 +350,9 @@ def case_bursts(rng):
     # A negative residue gain doubles every peak, so the clip write-back saturates both ways.
     smearing = case.setting({"CLIP_THRESHOLD": 2000, "CLIP_COEF_0": -2048 & 0xFFF})
     case.burst(symbols[2:4], same(smearing, 2))
+
+    # The last symbol starts to fill during the flush that ends the second burst.
+    case.burst(symbols[4:5], same(smearing, 1))
     clip_set = case.sets[smearing][1]
     saturated = sum(int(np.sum(np.abs(model.clip_pass(case.symbols[s], *clip_set)) >= FULL_SCALE))
                     for s in symbols[2:4])
@@ -354,8 +361,20 @@ def case_bursts(rng):
     return case
 
 
+def case_underruns(rng):
+    case = Case("underruns")
+    working = case.setting(working_registers(11500, 0.22, 0.985, enables=(0, 1, 1, 1)))
+    symbols = [case.symbol(ofdm_symbol(rng)) for _ in range(2)]
+    case.burst(symbols[0:1], same(working, 1))
+
+    # The second underrun sends a flush of its own, a burst without symbols.
+    case.burst([], [[]], FLAG_AFTER_UNDERRUN)
+    case.burst(symbols[1:2], same(working, 1), FLAG_AFTER_UNDERRUN)
+    return case
+
+
 BUILDERS = (case_workload, case_resets, case_commit, case_commit_reset, case_stalls, case_overflow,
-            case_tones, case_underrun, case_framing, case_bursts)
+            case_tones, case_underrun, case_framing, case_bursts, case_underruns)
 
 
 # README
