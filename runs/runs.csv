@@ -8,3 +8,4 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 003,2026-12-20,fb001d5,13 taps,clock tree with SRAMs at the leaves,+0.920,0,+0.099,,,,003-first-route.rst
 003,2026-12-20,fb001d5,13 taps,GDS (frozen outline),+1.209,0,+0.054,0,0,0.637,003-first-route.rst
 004,2026-12-20,fb001d5,13 taps,sign-off,+1.333,0,+0.032,0,0,0.637,004-signoff.rst
+005,2026-12-20,9c01c08,13 taps,sign-off from a clean checkout,+1.333,0,+0.032,0,0,0.637,005-signoff-record.rst
