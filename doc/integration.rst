@@ -65,7 +65,7 @@ Clocks and resets
   models carry it.
 * ``dsp_rst_n`` may be asserted and released at any time. ``hresetn`` must be
   released in step with ``hclk``, as AHB-Lite fabrics do. Either reset alone
-  leaves the other domain running (:doc:`spec`).
+  leaves the other domain running (``doc/spec.rst``).
 
 Ports and timing budgets
 ========================

@@ -1,9 +1,9 @@
-==================
+===============
 TXDFE interface
-==================
+===============
 
 This is what is seen at the ports and registers of ``txdfe``. The behaviour
-behind them is in :doc:`spec`.
+behind them is in ``doc/spec.rst``.
 
 Ports
 =====
@@ -132,7 +132,7 @@ Sample stream
 
 Beats are accepted while ``ifft_tvalid`` and ``ifft_tready`` are both high
 at a rising edge of ``dsp_clk``. The framing rules, the cases that
-``ifft_tready`` is low and the drain timing are in :doc:`spec`.
+``ifft_tready`` is low and the drain timing are in ``doc/spec.rst``.
 ``ifft_tready`` does not depend on ``ifft_tvalid`` or ``ifft_tuser`` in the
 same cycle.
 

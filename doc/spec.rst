@@ -1,6 +1,6 @@
-===========================
+=========================
 TXDFE block specification
-===========================
+=========================
 
 The TXDFE is the transmit digital front end of one VDSL2 line (profile 17a).
 It takes real time-domain symbols from the IFFT, reduces their crest factor by
@@ -8,7 +8,7 @@ clipping and filtering, removes four amateur bands with programmable notches,
 interpolates by four and hands four samples at a time to the AFE interface.
 The chip carries four copies, so the block is hardened once as ``txdfe`` on
 IHP SG13G2 and handed over as a macro. Ports and registers are listed in
-:doc:`interface`. This document gives the behaviour, the number formats and
+``doc/interface.rst``. This document gives the behaviour, the number formats and
 the physical plan.
 
 Rates

@@ -1,6 +1,6 @@
-===================================
+====================================
 002 First placement on the floorplan
-===================================
+====================================
 
 The 17-tap netlist (35,088 cells) was placed on the designed floorplan: six
 SRAMs in three face-to-face pairs at the rim, pins by interface, the grid,

@@ -1,6 +1,6 @@
-=======================================
+======================================
 003 First route and the frozen outline
-=======================================
+======================================
 
 The 13-tap RTL went through the whole flow: synthesis, floorplan, placement
 with scan, clock tree, hold repair, global and detailed routing, fill,

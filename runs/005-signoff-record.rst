@@ -1,6 +1,6 @@
-==========================================
+=======================================
 005 Sign-off with record, clean rebuild
-==========================================
+=======================================
 
 The frozen design was signed off twice more.
 
