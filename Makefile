@@ -80,7 +80,9 @@ rtl-lint: $(RTL) $(BUILD)/cells/stubs.v
 # The reference model against its own independent checks and the halfband
 # figures of the specification; each also fails on a perturbed coefficient.
 model-check:
-	cd model && $(PYTHON) check_model.py > ../$(BUILD)/model_check.txt 2>&1 || { tail -20 ../$(BUILD)/model_check.txt; exit 1; }
+	@mkdir -p $(BUILD)
+	cd model && $(PYTHON) check_model.py > $(abspath $(BUILD))/model_check.txt 2>&1 \
+	    || { tail -20 $(abspath $(BUILD))/model_check.txt; exit 1; }
 	cd model && $(PYTHON) design_halfbands.py
 	@cd model && $(PYTHON) check_model.py --perturb notch > /dev/null 2>&1; \
 	    test $$? -eq 1 || { echo "model check: expected exit 1 with a perturbed notch"; exit 1; }
