@@ -24,8 +24,9 @@ SDC     := constraints/txdfe.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report
 .PHONY: picture model-check bench-only check-floorplan-selftest
+.PHONY: eco
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
@@ -233,6 +234,23 @@ $(FLOW)/views/%.done: $(FLOW)/views/%.sha256
 	$(FLOW_ENV) FLOW_VIEW=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views/$*.log 2>&1 || { tail -40 $(FLOW)/views/$*.log; exit 1; }
 	touch $@
 
+# ECO
+# A repair round on the routed database for what sign-off still finds. It reads
+# sign-off's parasitics where a run has left them, and writes the routed stage
+# of its own folder, from which the later stages run: make finish gds views FLOW=$(ECO).
+ECO      ?= $(BUILD)/eco
+ECO_SPEF ?= $(BUILD)/signoff/txdfe/parasitics
+eco: $(ECO)/5_route.def
+
+$(ECO)/eco.sha256: flow/eco.tcl $(FLOW_COMMON) $(FLOW)/6_final.def FORCE
+	$(stamp)
+$(ECO)/eco.sha256: STAMP_ARGS = $(ECO_SPEF) $(FLOW_ECO_HOLD_MARGIN)
+
+$(ECO)/5_route.def: $(ECO)/eco.sha256
+	cp $(FLOW)/floorplan_geometry.tcl $(FLOW)/floorplan.json $(FLOW)/scan_chains.tsv $(ECO)/
+	$(FLOW_ENV) FLOW_ECO_DIR=$(ECO) FLOW_ECO_SPEF=$(ECO_SPEF) $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
+	    || { tail -40 $(ECO)/eco.log; exit 1; }
+
 # LAYOUT CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # open supply pins fail the placed design. dsp_rst_n is the only input bounded
@@ -349,6 +367,16 @@ clock-skew: $(SKEW_DB)
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF).fast.spef SKEW_CORNER=fast SKEW_LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
 	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_fast.log 2>&1; \
 	    status=$$?; grep -E '^(corner|fast|clock skew)' $(BUILD)/checks/clock_skew_fast.log; test $$status -eq 0
+
+# The worst hold paths between the clocks in shift or capture at the fast corner,
+# where the tester pulses both clocks from one edge, for the run record.
+CROSS_MODE ?= capture
+crossing-report: $(SKEW_DB)
+	@mkdir -p $(BUILD)/checks
+	CROSS_DB=$(SKEW_DB) CROSS_SPEF=$(SKEW_SPEF).fast.spef CROSS_LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
+	CROSS_SDC=$(SDC) CROSS_MODE=$(CROSS_MODE) CROSS_PATHS=5 $(LAYOUT) scripts/crossing_hold.tcl \
+	    > $(BUILD)/checks/crossing_$(CROSS_MODE).log 2>&1; status=$$?; \
+	    grep '^crossing hold' $(BUILD)/checks/crossing_$(CROSS_MODE).log; test $$status -eq 0
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it

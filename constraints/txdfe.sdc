@@ -127,12 +127,16 @@ if {$mode eq "func"} {
 }
 
 # CROSSINGS
-# dsp_clk and hclk are asynchronous, and every crossing goes through a synchronizer or a qualified hold register.
-# Bound each direction to one dsp_clk period so that a synchronized word arrives within a sampling cycle.
-set_max_delay 9.435 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks hclk]
-# Asynchronous crossing, so no hold relation exists between the clocks.
-set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks hclk]
-# Asynchronous crossing, bounded as above.
-set_max_delay 9.435 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dsp_clk]
-# Asynchronous crossing, so no hold relation exists between the clocks.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks dsp_clk]
+if {$mode eq "func"} {
+    # dsp_clk and hclk are asynchronous, and every crossing goes through a synchronizer or a qualified hold register.
+    # Bound each direction to one dsp_clk period so that a synchronized word arrives within a sampling cycle.
+    set_max_delay 9.435 -ignore_clock_latency -from [get_clocks dsp_clk] -to [get_clocks hclk]
+    # Asynchronous crossing, so no hold relation exists between the clocks.
+    set_false_path -hold -from [get_clocks dsp_clk] -to [get_clocks hclk]
+    # Asynchronous crossing, bounded as above.
+    set_max_delay 9.435 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks dsp_clk]
+    # Asynchronous crossing, so no hold relation exists between the clocks.
+    set_false_path -hold -from [get_clocks hclk] -to [get_clocks dsp_clk]
+}
+# The tester pulses both clocks from one edge in shift and capture, so the
+# crossings are timed as ordinary paths between the two clocks there, hold included.

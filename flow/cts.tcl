@@ -72,14 +72,47 @@ if {$sram_early} {
   report_corner_slacks "SRAMs clocked early"
 }
 
-# SHIFT MODE
-# Shift paths get their own scenes, so that hold repair also sees them with the
-# clock gates open and the reset bypass on.
-set ::env(SIGNOFF_MODE) shift
-read_sdc -mode shift $::env(FLOW_SDC)
-set ::env(SIGNOFF_MODE) func
-define_scene shift_slow -mode shift -liberty $slow_libs
-define_scene shift_fast -mode shift -liberty $fast_libs
+# TEST-MODE BALANCE
+# The tester pulses both clocks from one edge in shift and capture, so the hold
+# of each crossing rests on the two trees' latencies. Buffers at the hclk root
+# bring its registers to the mean arrival of dsp_clk's, where the crossings meet
+# hold both ways with few delay cells; without them hold repair put 890 delay
+# cells on the crossings' data paths.
+proc mean_register_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock [get_clocks $clock] -clock_pins] {
+    set master [[[ord::get_db_block] findInst [get_full_name [get_property $pin instance]]] getMaster]
+    if {[$master isBlock]} continue
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  return [expr {$sum / $count}]
+}
+set balance_cell sg13g2_buf_2
+set balance_limit 40
+set balance_stages 0
+estimate_parasitics -placement
+set dsp_mean [mean_register_arrival dsp_clk]
+while {[set hclk_mean [mean_register_arrival hclk]] < $dsp_mean - 0.05} {
+  if {[incr balance_stages] > $balance_limit} {
+    error "hclk still [format %.3f [expr {$dsp_mean - $hclk_mean}]] ns early after $balance_limit buffers"
+  }
+  set root [[[ord::get_db_block] findBTerm hclk] getNet]
+  insert_buffer -buffer_cell $balance_cell -net [$root getName] -buffer_name hclk_balance -net_name hclk_balanced
+  estimate_parasitics -placement
+}
+puts [format "hclk balance: %d buffers, register mean arrival %.3f ns against %.3f ns on dsp_clk, slow corner" \
+        $balance_stages $hclk_mean $dsp_mean]
+detailed_placement
+
+# Port budgets count from the registers' mean arrival, which the balance moved.
+read_sdc $::env(FLOW_SDC)
+
+# TEST MODES
+# Hold repair also sees shift and capture, where the tester pulses both clocks
+# from one edge, the clock gates are open and the resets bypass the synchronizers.
+test_mode_scenes
 
 # TIMING REPAIR
 # Setup first, then hold at both corners with 0.1 ns in hand, which the SRAM

@@ -17,22 +17,26 @@ set block [ord::get_db_block]
 # Sign-off's own extraction where a run has left it, else the flow's.
 set spef_dir [expr {[info exists ::env(FLOW_ECO_SPEF)] ? $::env(FLOW_ECO_SPEF) : ""}]
 if {$spef_dir ne "" && [file exists $spef_dir/slow_1p08V_125C.spef]} {
-  read_spef -corner slow $spef_dir/slow_1p08V_125C.spef
-  read_spef -corner fast $spef_dir/fast_1p32V_m40C.spef
+  set spef_files [dict create slow $spef_dir/slow_1p08V_125C.spef fast $spef_dir/fast_1p32V_m40C.spef]
   puts "parasitics from $spef_dir"
 } else {
-  read_spef -corner slow $::env(FLOW_DIR)/6_final.slow.spef
-  read_spef -corner fast $::env(FLOW_DIR)/6_final.fast.spef
+  set spef_files [dict create slow $::env(FLOW_DIR)/6_final.slow.spef fast $::env(FLOW_DIR)/6_final.fast.spef]
   puts "parasitics from the flow's extraction"
 }
+dict for {corner file} $spef_files {
+  read_spef -corner $corner $file
+  read_spef -name ${corner}_spef $file
+}
+test_mode_scenes {slow slow_spef fast fast_spef}
 report_corner_slacks "before the change"
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
 # REPAIR
-# Only what fails is repaired. On sign-off's parasitics this timer read hold
-# 0.04 ns below sign-off's own, so no margin is added on top.
+# Only what fails is repaired. At the fast corner this timer read hold up to
+# 0.020 ns above sign-off's on sign-off's parasitics, and 0.027 ns above on the
+# flow's own extraction (runs/006-hand-off.rst), so hold is repaired to 0.05 ns.
 # Cells that stand keep their places; only new and resized cells are legalized.
-set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 0.0}]
+set hold_margin [expr {[info exists ::env(FLOW_ECO_HOLD_MARGIN)] ? $::env(FLOW_ECO_HOLD_MARGIN) : 0.05}]
 set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [[$inst getMaster] getName]

@@ -49,8 +49,11 @@ scale_spef $final.typ.spef $final.slow.spef 1.12
 scale_spef $final.typ.spef $final.fast.spef 0.88
 
 # TIMING ON EXTRACTED PARASITICS
-read_spef -corner slow $final.slow.spef
-read_spef -corner fast $final.fast.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $final.$corner.spef
+  read_spef -name ${corner}_spef $final.$corner.spef
+}
+test_mode_scenes {slow slow_spef fast fast_spef}
 report_design_area
 report_corner_slacks "extracted"
 report_tns -digits 3

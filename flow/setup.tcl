@@ -72,6 +72,23 @@ proc routing_layers {} {
   set_global_routing_layer_adjustment Metal5 0.15
 }
 
+# Shift and capture scenes beside func, from the same SDC; on a routed design
+# each corner's scenes take the parasitics read under that corner's name.
+proc test_mode_scenes {{parasitics {}}} {
+  foreach mode {shift capture} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc -mode $mode $::env(FLOW_SDC)
+    foreach corner {slow fast} {
+      set spef {}
+      if {[dict exists $parasitics $corner]} {
+        set spef [list -spef [dict get $parasitics $corner]]
+      }
+      define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs] {*}$spef
+    }
+  }
+  set ::env(SIGNOFF_MODE) func
+}
+
 proc timing_setup {} {
   read_sdc $::env(FLOW_SDC)
   wire_values
