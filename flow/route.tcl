@@ -1,4 +1,5 @@
 source [file dirname [info script]]/setup.tcl
+source $::env(FLOW_GEOMETRY)
 
 read_corner_libraries
 read_db $::env(FLOW_DIR)/4_cts.odb
@@ -25,6 +26,8 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 routing_layers
 global_route -congestion_report_file $reports/route_congestion.rpt \
   -guide_file $::env(FLOW_DIR)/5_route.guide
+report_mouths $reports/route_mouths.rpt
+write_congestion_map $reports/route_congestion.tsv
 estimate_parasitics -global_routing
 report_corner_slacks "global route"
 
