@@ -160,23 +160,26 @@ $(FLOW)/%.v: $(FLOW)/%.netlist.sha256
 	NETLIST_DB=$(FLOW)/$*.odb NETLIST_OUT=$@ $(LAYOUT) scripts/write_netlist.tcl > $(FLOW)/$*.netlist.log 2>&1 \
 	    || { tail -20 $(FLOW)/$*.netlist.log; exit 1; }
 
-$(FLOW)/picture.sha256: flow/picture.tcl $(FLOW)/2_place.def FORCE
+$(FLOW)/picture.sha256: flow/picture.py $(FLOW)/2_place.def $(FLOW)/2_place.v $(CELL_LEF) $(SRAM_LEF) FORCE
 	$(stamp)
 
-$(FLOW)/final.picture.sha256: flow/picture.tcl $(FLOW)/6_final.def FORCE
+$(FLOW)/final.picture.sha256: flow/picture.py $(FLOW)/6_final.def $(FLOW)/6_final.v $(CELL_LEF) $(SRAM_LEF) FORCE
 	$(stamp)
 
 # The README's picture of the finished layout
 doc/images/txdfe_layout.png: $(FLOW)/final.picture.sha256
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/6_final.def PICTURE_PNG=$@ PICTURE_WIDTH=800 \
-	    openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW)/final.picture.log 2>&1 \
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v \
+	    --lef $(CELL_LEF) $(SRAM_LEF) --width 800 -o $@ > $(FLOW)/final.picture.log 2>&1 \
 	    || { tail -20 $(FLOW)/final.picture.log; exit 1; }
+	@cat $(FLOW)/final.picture.log
 
 picture: doc/images/txdfe_layout.png
 
 $(FLOW)/place.png: $(FLOW)/picture.sha256
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FLOW)/2_place.def PICTURE_PNG=$@ openroad -no_init -no_splash -exit flow/picture.tcl \
-	    > $(FLOW)/picture.log 2>&1 || { tail -20 $(FLOW)/picture.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW)/2_place.def --netlist $(FLOW)/2_place.v \
+	    --lef $(CELL_LEF) $(SRAM_LEF) --width 1600 -o $@ > $(FLOW)/picture.log 2>&1 \
+	    || { tail -20 $(FLOW)/picture.log; exit 1; }
+	@cat $(FLOW)/picture.log
 
 # The SRAM clock pins hang on the first tree net, which clocks them early and
 # leaves fewer hold cells at their inputs than clocking them at the leaves.
