@@ -74,9 +74,8 @@ check-cells-selftest: $(BUILD)/cells/approved.txt
 # Cells are read as port-only modules and the SRAM as the kit's model.
 SRAM_MODEL := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl-lint: $(RTL) $(BUILD)/cells/stubs.v
-	$(SYNTH_LINT) --top $(TOP) --empty-blackboxes --ours $(BUILD)/cells/stubs.v \
-	    --ours $(SRAM_MODEL)/$(SRAM).v --ours $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
-	    $(addprefix -I ,$(RTL_INC)) $(RTL)
+	$(call SYNTH_LINT,$(TOP),$(BUILD)/cells/stubs.v $(SRAM_MODEL)/$(SRAM).v \
+	    $(SRAM_MODEL)/RM_IHPSG13_1P_core_behavioral_bm_bist.v,$(RTL_INC),$(RTL))
 
 # The reference model against its own independent checks and the halfband
 # figures of the specification; each also fails on a perturbed coefficient.
@@ -109,7 +108,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	SYNTH_SDC=$(SDC) SYNTH_DONT_USE=$(BUILD)/cells/dont_use.txt \
 	SYNTH_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
 	    $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/synth/synth.log 2>&1 || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
-	@grep -E 'FLOW-04[0-2]' $(BUILD)/synth/synth.log
+	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
 	$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
 	    --macro $(SRAM) --report $(BUILD)/synth/cells_report.txt synth=$@
 
@@ -397,8 +396,8 @@ $(BUILD)/equiv/inputs.sha256: STAMP_ARGS = $(EQ_NETLIST) $(EQUIV_WALL_S)
 $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/pass
 	mkdir -p $(EQ_DIR)/in
-	$(SYNTH_REF) --top $(TOP) --lib $(CELL_LIB) --lib $(SRAM_LIB) --remove-port scan_out \
-	    --findings $(EQ_DIR)/in/findings.txt $(addprefix -I ,$(RTL_INC)) -o $(EQ_DIR)/in/ref.v $(RTL)
+	$(call SYNTH_REF,$(TOP),$(CELL_LIB) $(SRAM_LIB),scan_out,$(EQ_DIR)/in/findings.txt,$(RTL_INC),\
+	    $(EQ_DIR)/in/ref.v,$(RTL))
 	$(PYTHON) $(EQUIV_STRIP) $(EQ_NETLIST) $(EQ_DIR)/in/net.v --top $(TOP) --port scan_out
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 	sed -e "s|@TOP@|$(TOP)|g" -e "s|@LIBERTY@|'$(CELL_LIB)', '$(SRAM_LIB)'|" -e "s|@WALL_S@|$(EQUIV_WALL_S)|" \

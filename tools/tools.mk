@@ -1,8 +1,19 @@
 # SYNTHESIS
 SYNTH        := gatesyn
 SYNTH_SCRIPT := tools/synth.tcl
-SYNTH_REF    := $(SYNTH) ref --threads 4
-SYNTH_LINT   := $(SYNTH) lint --rules chip
+
+# RTL lint: $(call SYNTH_LINT,top,library files read as port-only modules,include folders,sources)
+SYNTH_LINT    = $(SYNTH) lint --rules chip --top $(1) --empty-blackboxes $(addprefix --ours ,$(2)) \
+                $(addprefix -I ,$(3)) $(4)
+
+# Reference netlist of the RTL for the equivalence check, without the output
+# ports that the layout adds logic to:
+# $(call SYNTH_REF,top,Liberty files,ports left out,findings file,include folders,output,sources)
+SYNTH_REF     = $(SYNTH) ref --threads 4 --top $(1) $(addprefix --lib ,$(2)) $(addprefix --remove-port ,$(3)) \
+                --findings $(4) $(addprefix -I ,$(5)) -o $(6) $(7)
+
+# Synthesis summary lines of the log: cells, area and unmapped logic
+SYNTH_SUMMARY = grep -E 'FLOW-04[0-2]'
 
 # LAYOUT
 # The stage scripts hold OpenROAD's commands only.
