@@ -24,7 +24,7 @@ SDC     := constraints/txdfe.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report
 .PHONY: picture model-check bench-only check-floorplan-selftest
 .PHONY: eco
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
@@ -380,6 +380,25 @@ crossing-report: $(SKEW_DB)
 	    > $(BUILD)/checks/crossing_$(CROSS_MODE).log 2>&1; status=$$?; \
 	    grep '^crossing hold' $(BUILD)/checks/crossing_$(CROSS_MODE).log; test $$status -eq 0
 
+# The worst path of each interface and path group, in every mode: setup at the
+# slow corner and hold at the fast one, on sign-off's extracted parasitics.
+PATHS_SPEF ?= $(BUILD)/signoff/txdfe/parasitics
+path-report: $(SKEW_DB)
+	@mkdir -p $(BUILD)/checks
+	@for mode in func shift capture; do \
+	    for corner in slow fast; do \
+	        side=$$([ $$corner = slow ] && echo max || echo min); \
+	        libs=$$([ $$corner = slow ] && echo "$(CELL_LIB) $(SRAM_LIB)" || echo "$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"); \
+	        spef=$$(ls $(PATHS_SPEF)/$${corner}_*.spef 2>/dev/null | head -1); \
+	        test -n "$$spef" || { echo "path report: no $$corner parasitics in $(PATHS_SPEF)"; exit 1; }; \
+	        PATHS_DB=$(SKEW_DB) PATHS_LIBERTY="$$libs" PATHS_MODE=$$mode PATHS_SIDE=$$side PATHS_CORNER=$$corner \
+	        PATHS_SDC=$(SDC) PATHS_SPEF=$$spef $(LAYOUT) scripts/path_report.tcl \
+	            > $(BUILD)/checks/paths_$${mode}_$$corner.txt 2>&1 \
+	            || { tail -5 $(BUILD)/checks/paths_$${mode}_$$corner.txt; exit 1; }; \
+	        sed -n '/^path report:/,/^$$/p' $(BUILD)/checks/paths_$${mode}_$$corner.txt; \
+	    done; \
+	done
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
@@ -413,3 +432,4 @@ signoff: gds views picture check-place check-floorplan cell-report
 	$(MAKE) four-state
 	$(MAKE) clock-skew
 	signoff run $(CONFIG) -j 8
+	$(MAKE) path-report

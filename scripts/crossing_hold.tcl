@@ -16,11 +16,15 @@ foreach liberty [need CROSS_LIBERTY] {
   read_liberty $liberty
 }
 
+# PARASITICS
+# Read ahead of the constraints, whose port budgets count from the mean clock
+# arrival that the parasitics set.
+read_spef [need CROSS_SPEF]
+
 # CONSTRAINTS
 set ::env(SIGNOFF_MODE) [need CROSS_MODE]
 set ::clock_tree_built 1
 read_sdc [need CROSS_SDC]
-read_spef [need CROSS_SPEF]
 
 # CROSSING PATHS
 # Worst hold paths in each direction, and how many endpoints miss. A mode that
