@@ -24,7 +24,7 @@ SDC     := constraints/txdfe.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report mouths
 .PHONY: picture model-check bench-only check-floorplan-selftest
 .PHONY: eco
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
@@ -370,6 +370,18 @@ clock-skew: $(SKEW_DB)
 	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_fast.log 2>&1; \
 	    status=$$?; grep -E '^(corner|fast|clock skew)' $(BUILD)/checks/clock_skew_fast.log; test $$status -eq 0
 
+# The channel mouths after the route stage's global route: the nets by kind,
+# the routed wire against the tracks, and the congestion map.
+mouths: $(FLOW)/5_route.def $(FLOW)/6_final.def
+	@mkdir -p $(BUILD)/checks
+	cat $(FLOW)/reports/route_mouths.rpt
+	$(PYTHON) scripts/mouth_nets.py --def $(FLOW)/5_route.def --guide $(FLOW)/5_route.guide \
+	    --floorplan $(FLOW)/floorplan.json | tee $(BUILD)/checks/mouth_nets.txt
+	$(PYTHON) scripts/mouth_nets.py --def $(FLOW)/6_final.def --floorplan $(FLOW)/floorplan.json \
+	    --lef $(CELL_LEF) | tee -a $(BUILD)/checks/mouth_nets.txt
+	$(KLAYOUT_PYTHON) scripts/congestion_map.py --map $(FLOW)/reports/route_congestion.tsv \
+	    --floorplan $(FLOW)/floorplan.json --title "route stage, global route" -o $(BUILD)/checks/mouths.png
+
 # The worst hold paths between the clocks in shift or capture at the fast corner,
 # where the tester pulses both clocks from one edge, for the run record.
 CROSS_MODE ?= capture
@@ -427,9 +439,12 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 
 # SIGN-OFF
 # The whole run judges the final layout; the project's own checks run beside it.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
 signoff: gds views picture check-place check-floorplan cell-report
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 	$(MAKE) four-state
 	$(MAKE) clock-skew
-	signoff run $(CONFIG) -j 8
+	$(MAKE) crossing-report CROSS_MODE=capture
+	$(MAKE) mouths
+	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) path-report
