@@ -16,6 +16,8 @@ SHADES = [
     (90.0, "90 to 100%", 0xf08a3c),
     (100.0, "100% and over", 0xc81e1e),
 ]
+BLOCKED = ("SRAM", 0xb0b0b0)
+SRAM_LAYERS = {"Metal2", "Metal3"}   # the SRAM's obstructions cover these wholly
 LAYERS = ["Metal2", "Metal3", "Metal5"]
 REACH = 200.0                      # um shown on each side of a mouth, and around its channel
 PANEL_GAP = 60.0                   # um between panels
@@ -70,6 +72,7 @@ def main():
     picture.dbu = 1.0 / units
     top = picture.create_cell("mouths")
     shade_layers = [picture.layer(index + 1, 0) for index in range(len(SHADES))]
+    blocked_layer = picture.layer(19, 0)
     line_layer = picture.layer(20, 0)
     text_layer = picture.layer(21, 0)
 
@@ -79,6 +82,9 @@ def main():
             if share >= low:
                 index = number
         return shade_layers[index]
+
+    width, height = floorplan["settings"]["sram_size"]
+    srams = [(m["x"], m["y"], m["x"] + width, m["y"] + height) for m in floorplan["macros"]]
 
     # PANELS
     # A row a channel, a column a layer; each panel is moved next to the others.
@@ -96,10 +102,15 @@ def main():
             for (x, y), (used, capacity) in usage[name].items():
                 if x + step_x <= wx0 * units or x >= wx1 * units or y + step_y <= wy0 * units or y >= wy1 * units:
                     continue
-                share = 100.0 * used / capacity if capacity > 0 else 100.0
                 box = db.Box(x, y, x + step_x, y + step_y) & db.Box(round(wx0 * units), round(wy0 * units),
                                                                      round(wx1 * units), round(wy1 * units))
-                top.shapes(shade(share)).insert(box.moved(shift))
+                centre = ((x + step_x / 2) / units, (y + step_y / 2) / units)
+                over_sram = any(a <= centre[0] <= c and b <= centre[1] <= d for a, b, c, d in srams)
+                if capacity <= 0 or (over_sram and name in SRAM_LAYERS):
+                    target = blocked_layer
+                else:
+                    target = shade(100.0 * used / capacity)
+                top.shapes(target).insert(box.moved(shift))
             cx0, cy0, cx1, cy1 = channel
             outline = db.Box(round(max(cx0, wx0) * units), round(cy0 * units),
                              round(min(cx1, wx1) * units), round(cy1 * units))
@@ -115,11 +126,16 @@ def main():
     # LEGEND
     legend_y = row_top
     for number, (_, name, _) in enumerate(SHADES):
-        left = round(number * 330.0 * units)
+        left = round(number * 270.0 * units)
         top.shapes(shade_layers[number]).insert(db.Box(left, round((legend_y - 20.0) * units),
                                                        left + round(30.0 * units), round(legend_y * units)))
         top.shapes(text_layer).insert(text(name.upper(), LABEL, picture.dbu).moved(left + round(40.0 * units),
                                                                                    round((legend_y - 20.0) * units)))
+    left = round(len(SHADES) * 270.0 * units)
+    top.shapes(blocked_layer).insert(db.Box(left, round((legend_y - 20.0) * units), left + round(30.0 * units),
+                                            round(legend_y * units)))
+    top.shapes(text_layer).insert(text(BLOCKED[0].upper(), LABEL, picture.dbu).moved(left + round(40.0 * units),
+                                                                                    round((legend_y - 20.0) * units)))
     title = text(args.title.upper(), LABEL * 1.2, picture.dbu)
     top.shapes(text_layer).insert(title.moved(0, round((LABEL + 45.0) * units)))
 
@@ -137,7 +153,7 @@ def main():
         properties.frame_color = colour
         properties.dither_pattern = 0
         view.insert_layer(view.end_layers(), properties)
-    for index, colour in ((line_layer, 0x202020), (text_layer, 0x000000)):
+    for index, colour in ((blocked_layer, BLOCKED[1]), (line_layer, 0x202020), (text_layer, 0x000000)):
         properties = lay.LayerPropertiesNode()
         properties.source_layer_index = index
         properties.fill_color = colour
