@@ -73,13 +73,25 @@ def inside(point, box):
 
 
 def port_buffers(nets, components):
-    """Buffers that a port drives or that drive a port, by the port's name."""
+    """Buffers on a port's path, through chains of buffers, by the port's name."""
+    def is_buffer(instance):
+        return instance in components and re.match(r"sg13g2_(buf|inv)_", components[instance][0])
     buffers = {}
+    frontier = []
     for net in nets.values():
         ports = [pin for instance, pin in net["pins"] if instance == "PIN"]
+        if ports:
+            frontier.append((net, ports[0]))
+    by_instance = collections.defaultdict(list)
+    for net in nets.values():
         for instance, _ in net["pins"]:
-            if ports and instance in components and components[instance][0].startswith("sg13g2_buf"):
-                buffers[instance] = ports[0]
+            by_instance[instance].append(net)
+    while frontier:
+        net, port = frontier.pop()
+        for instance, _ in net["pins"]:
+            if is_buffer(instance) and instance not in buffers:
+                buffers[instance] = port
+                frontier.extend((other, port) for other in by_instance[instance] if other is not net)
     return buffers
 
 
@@ -111,6 +123,7 @@ def windows(floorplan):
 def guide_table(args, floorplan, units, components, nets):
     guides = read_guides(args.guide, units)
     buffers = port_buffers(nets, components)
+    reached = collections.defaultdict(collections.Counter)
     for index, channel, window in windows(floorplan):
         counts = collections.defaultdict(collections.Counter)
         for name, boxes in guides.items():
@@ -120,6 +133,9 @@ def guide_table(args, floorplan, units, components, nets):
                 sys.exit(f"mouth nets: net {name} of the guides is not in the DEF")
             for layer in layers & set(LAYERS):
                 counts[kind(nets[name], components, channel, buffers)][layer] += 1
+            if "Metal3" in layers:
+                units = sorted({unit_of(instance) for instance, _ in nets[name]["pins"]} - {None})
+                reached[index][" and ".join(units) if units else "flat cells only"] += 1
         print(f"channel {index} mouth (x {window[0]:.1f} to {window[2]:.1f} um): nets with a global-route guide "
               f"on each layer")
         print(f"  {'kind':28s}" + "".join(f"{layer:>8s}" for layer in LAYERS))
@@ -128,6 +144,15 @@ def guide_table(args, floorplan, units, components, nets):
             totals.update(counts[name])
             print(f"  {name:28s}" + "".join(f"{counts[name][layer]:8d}" for layer in LAYERS))
         print(f"  {'total':28s}" + "".join(f"{totals[layer]:8d}" for layer in LAYERS))
+        print("  Metal3 nets by the named registers they reach: " +
+              ", ".join(f"{name} {count}" for name, count in reached[index].most_common()))
+
+
+def unit_of(instance):
+    """Unit of a named instance: the SRAM wrapper or port inside the buffer, else the top-level instance."""
+    name = instance.replace("\\", "")
+    match = re.match(r"(u_buffer\.u_(?:sram|port)_\d|u_\w+?)\.", name)
+    return match.group(1) if match else None
 
 
 def routed_table(args, floorplan, components, nets, masters):
