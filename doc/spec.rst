@@ -370,7 +370,11 @@ What a reset does to a commit:
 * ``dsp_rst_n`` during a commit: the request stays high. After the release
   the dsp side sees it with its acknowledge low, takes it as a new request,
   copies the staging bus (still the committed values) and loads the shadows
-  at once, since the engine and drain are idle.
+  at once, since the engine and drain are idle. This holds also where the
+  dsp side had loaded and its acknowledge was still crossing to ``hclk``. A
+  reset synchronizer of the ``hclk`` side, cleared by ``dsp_rst_n``, stops
+  the ``hclk`` side taking any acknowledge from the moment the reset asserts
+  until two ``hclk`` cycles after its release.
 * ``hresetn`` during a commit: the request falls with the reset. A dsp side
   that has copied but not yet loaded cancels the commit, so the shadows keep
   the whole old set. A dsp side that has already loaded keeps the new set and

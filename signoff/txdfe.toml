@@ -92,10 +92,16 @@ reason = "flops are swapped for scan flops and stitched into eight chains after 
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["dsp_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so dsp_rst_n reaches the hclk side's view of the dsp reset directly; the tester drives it against both clocks from one edge, and the paths are timed"
+
+[[crossing]]
 scheme = "reset"
 from = ["dsp_rst_n"]
 modes = ["func"]
-reason = "dsp_rst_n is asserted asynchronously and released through the reset synchronizer"
+reason = "dsp_rst_n is asserted asynchronously and released through a reset synchronizer in each clock domain"
 
 [[crossing]]
 scheme = "synchroniser"
