@@ -59,7 +59,9 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
      - The dsp side copies the staging bus into a hold register and keeps it
        only if the request is still high three cycles later. After either
        reset a new handshake starts only with the acknowledge low.
-     - ``commit_reset``
+     - ``commit_reset``, ``commit`` (``hresetn`` pulses across an idle
+       commit) and ``regs`` (``dsp_rst_n`` pulses across the status copy),
+       which fail with the re-check of either handshake removed
    * - R6
      - A notch whose gain exceeds 1 away from its band wrapped on a
        full-scale tone and went on oscillating, and the halfbands and the clip
@@ -130,7 +132,9 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
        synchronized request while the dsp side waits cancels the copy. The
        request stays low for at least four ``hclk`` cycles before it rises
        again, so the fall is always seen.
-     - ``commit_reset``
+     - ``commit_reset``, ``resets`` (``COMMIT`` right after a 3 ns
+       ``hresetn`` at the load), which fails with the low time of the commit
+       request removed
    * - S2
      - When the drain stopped, the last samples of a symbol stayed in the
        notch and halfband delay lines and left only with the next symbol.

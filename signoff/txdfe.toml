@@ -124,6 +124,24 @@ scheme = "qualified"
 from = ["u_status.hold_symbol", "u_status.hold_underrun", "u_status.hold_framing"]
 reason = "status counters held on the dsp_clk side and copied on hclk when the synchronized request arrives"
 
+# FAULTS
+# Each patch removes one guard of the commit and status handshakes against a reset of one side.
+[[fault]]
+patch = "tests/faults/commit_recheck.patch"
+fails = "bench:run/test=commit,seed=4"
+
+[[fault]]
+patch = "tests/faults/commit_low_time.patch"
+fails = "bench:run/test=resets,seed=3"
+
+[[fault]]
+patch = "tests/faults/status_recheck.patch"
+fails = "bench:run/test=regs,seed=2"
+
+[[fault]]
+patch = "tests/faults/commit_dsp_reset.patch"
+fails = "bench:run/test=underruns,seed=12"
+
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps of the same net: one strap of each net every 200 um of height,
