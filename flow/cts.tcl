@@ -41,9 +41,9 @@ report_corner_slacks "after the tree"
 # SRAM CLOCK
 # Each SRAM clock pin leaves its leaf net for the first net of the tree, behind a
 # buffer of its own. The SRAMs are then clocked before their edge registers, by
-# about 0.9 ns at the slow corner and 0.3 ns at the fast one, which covers most of
-# the hold on A_DIN and A_ADDR and shortens the read path. FLOW_SRAM_EARLY=0 keeps
-# them on the leaves.
+# about 1.26 ns at the slow corner and 0.49 ns at the fast one, which covers the
+# hold on A_DIN and A_ADDR; the inputs give that time up for setup and the read
+# path gains it. FLOW_SRAM_EARLY=0 keeps them on the leaves.
 set sram_early [expr {[info exists ::env(FLOW_SRAM_EARLY)] ? $::env(FLOW_SRAM_EARLY) : 1}]
 if {$sram_early} {
   foreach inst $srams {
