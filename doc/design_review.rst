@@ -143,3 +143,84 @@ testbench run (``+test=NAME``) or flow run that covers the finding.
        the last symbol, then every filter state is cleared, so each burst
        starts from zero and leaves whole.
      - ``underrun``, ``workload`` (word count of a burst is 8,832 S + 64)
+
+Hand-off findings
+=================
+
+A reading of the signed-off design as a chip integrator would read it
+(scripts, constraints, documents and run records) found the cases below.
+Each has the change and the run named, and the block was signed off again
+from a clean checkout (``runs/006-hand-off.rst``). H2 stays open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - H1
+     - In ``shift`` and ``capture`` both clocks come from one tester edge,
+       but the hold exemption between them applied in every mode. A capture
+       pulse let an ``hclk`` launch race the ``dsp_clk`` capture: 297
+       endpoints at -0.338 ns at the fast corner, with nothing to see it.
+     - serious
+     - The exemption and the asynchronous bound apply in ``func`` only, and
+       the crossings are timed in the test modes. The ``hclk`` tree is
+       brought to ``dsp_clk``'s latency by buffers at its root, and hold is
+       repaired in all three modes. The specification and the integration
+       notes state the rule for the tester.
+     - sign-off timing in every mode, ``make crossing-report`` and
+       ``make path-report`` (worst crossing hold before and after)
+   * - H2
+     - The mouth of channel 1 carried Metal3 at 99%, Metal2 at 93% and
+       Metal5 at 87% of global-route capacity, and the ECO stage repaired
+       hold with no margin.
+     - serious
+     - Five layouts moved the IFFT pins, the channel heights, the placement
+       density at the mouth and the scan order. None brought the mouth
+       under 90% without costing IFFT slack, because the load is the two
+       SRAMs' own streams. The routed wires there take 64% of Metal3's
+       tracks and the channel keeps about 19,900 um2 of fill for ECO cells.
+       The ECO stage repairs hold to 0.05 ns, above the measured difference
+       between its timer and sign-off's. Open in ``signoff/pending``.
+     - ``make mouths`` (figures, nets, tracks, congestion map), ``make
+       eco``
+   * - H3
+     - The commit and status handshakes' guards against short resets (R5,
+       S1) were not driven by any run. Once driven, a ``dsp_rst_n`` that
+       began after the load, while the acknowledge crossed to ``hclk``, left
+       the reset values in the shadows with ``DONE`` set.
+     - serious
+     - Reset pulses of below one cycle, one cycle and two cycles of the
+       other clock sweep both handshakes at the end of four runs. The
+       ``hclk`` side now takes no acknowledge while the dsp side is in reset
+       or just out of it (``u_dsp_reset_hclk``). The status request's low
+       time can't be seen at the ports and is listed in
+       ``doc/verification.rst``.
+     - ``commit``, ``resets``, ``regs``, ``underruns``; the faults in
+       ``signoff/txdfe.toml``, each failing its run with a guard removed
+   * - H4
+     - Figures in the README and the documents that no run record held, and
+       comments that disagreed with the records.
+     - serious
+     - Every figure in the README and ``doc/`` now names the run that made
+       it, and the comments follow the records.
+     - ``runs/006-hand-off.rst``
+   * - H5
+     - The records held slack figures but no paths, and the README picture
+       showed macros and straps only.
+     - minor
+     - The worst path of each group in every mode is reported on sign-off's
+       parasitics, and the README picture shows the routed block with each
+       unit's cells and the ports.
+     - ``make path-report``, ``make picture``
+   * - H6
+     - The Makefile held the tools' own options and messages, and the fast
+       view and corner parasitics were not marked as estimates.
+     - minor
+     - The options moved into ``tools/tools.mk``. The integration notes list
+       the estimates.
+     - ``make ci``

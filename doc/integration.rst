@@ -60,9 +60,11 @@ Clocks and resets
 * ``dsp_clk`` (105.984 MHz) comes from the line-rate PLL. ``hclk`` (62.5 MHz)
   is the fabric clock, asynchronous to it. Every crossing is inside the
   block.
-* The block's clock latency at its ports is about 2.32 ns on ``dsp_clk`` and
-  1.00 ns on ``hclk`` at the slow corner (0.87 and 0.41 ns fast). The timing
-  models carry it.
+* The block's clock latency, from port to the mean arrival at its registers,
+  is 2.072 ns on ``dsp_clk`` and 2.084 ns on ``hclk`` at the slow corner, and
+  0.854 and 0.878 ns at the fast one (sign-off, run ``runs/006-hand-off.rst``).
+  The timing models carry it. The ``hclk`` tree has 11 buffers at its root
+  that bring it to the ``dsp_clk`` latency for the test modes.
 * ``dsp_rst_n`` may be asserted and released at any time. ``hresetn`` must be
   released in step with ``hclk``, as AHB-Lite fabrics do. Either reset alone
   leaves the other domain running (``doc/spec.rst``).
@@ -92,3 +94,25 @@ Eight scan chains, seven on ``dsp_clk`` and one on ``hclk``, each from
 ``build/flow/scan_chains.tsv``. Shift at up to 25 MHz with ``test_mode`` and
 ``scan_en`` high. ``scan_out`` is held low while ``test_mode`` is low. In
 ``test_mode`` the reset ports drive every register's reset directly.
+
+``dsp_clk`` and ``hclk`` must be driven from the same tester edge in shift
+and capture, and both pulse in every capture cycle. The clock crossings are
+timed for that: at the fast corner the worst crossing holds by 0.182 ns from
+``hclk`` to ``dsp_clk`` and by 0.071 ns the other way (``make path-report``
+on sign-off's parasitics, run ``runs/006-hand-off.rst``). The chip's test
+clock path must keep the two clocks' arrival at the block's ports within
+those margins, or capture only one clock per pattern.
+
+Estimates
+=========
+
+These figures rest on the kit's views and not on a silicon-correlated model:
+
+* The fast timing view and the fast-corner sign-off pair the standard cells
+  at -40 C with the SRAM's fast view at -55 C, the only fast view the kit
+  gives for the SRAM.
+* The slow and fast SPEF delivered with the block are the nominal extraction
+  with capacitance scaled by +12% and -12%, since the kit's extraction rules
+  hold a single RC model. Sign-off extracts its own corners, about 11% from
+  nominal.
+* The static IR drop rests on the assumed TopMetal2 feed points above.

@@ -422,6 +422,19 @@ synchronizer's first stage. The clock gates (``sg13g2_slgcp_1``) take
 ``scan_en`` as their test enable. They gate the staging registers, the hold
 and shadow registers, and the clip engine between jobs.
 
+In ``shift`` and ``capture`` the tester drives ``dsp_clk`` and ``hclk`` from
+one edge, and both clocks pulse in every shift cycle and every capture
+cycle. The crossings between them are then ordinary paths and are timed for
+setup and hold in both modes. They hold only while the two clocks reach the
+block's ports together. The asynchronous bound of one ``dsp_clk`` period and
+the hold exemption apply in ``func`` alone. One clock per capture pulse was
+not taken, because clock groups would remove the crossings' bound, which
+sign-off requires in every mode.
+
+To meet hold at a common edge, the ``hclk`` tree is brought to the mean
+arrival of the ``dsp_clk`` registers by buffers at its root. Hold repair then
+has little left to do on the crossings.
+
 Memories
 ========
 
@@ -555,16 +568,30 @@ Clock tree
 ==========
 
 Each clock has its own tree of approved buffers with at most eight loads a
-buffer and a skew bound of 0.15 ns. The SRAM clock pins hang on the first
-net of the ``dsp_clk`` tree, so the SRAMs are clocked 1.26 ns before the
-registers at the slow corner. Hold repair then adds 10 cells, none of them at
-SRAM inputs, where the same design with the SRAMs at the leaves needed 814,
-784 of them at SRAM inputs (``runs/003-first-route.rst``). The read path
-gives up the same time, and the slowest setup path of the design still has
-1.2 ns of slack.
+buffer. The tree builder gets a skew bound of 0.15 ns. It does not reach that
+bound across all ``dsp_clk`` registers at the slow corner, where sign-off
+measures 0.18 ns of skew (``runs/006-hand-off.rst``). We accept the wider
+spread because the registers on port paths, where skew eats the port
+budgets, show 0.12 ns of port skew in sign-off, inside its clock check's
+bound, and every register-to-register path meets setup and hold at both
+corners.
+
+The SRAM clock pins hang on the first net of the ``dsp_clk`` tree, so the
+SRAMs are clocked about 1.25 ns before the registers at the slow corner and
+0.50 ns at the fast one (``runs/006-hand-off.rst``). The SRAM inputs give that time up for setup and the
+read path gains it. Hold into ``A_DIN`` and ``A_ADDR`` is met with no delay
+cell, where the same design with the SRAMs at the leaves needed 784 of them
+(``runs/003-first-route.rst``).
+
+The ``hclk`` tree carries 11 buffers at its root (see the test modes above),
+so both clocks reach their registers about 2.1 ns after their ports at the
+slow corner and about 0.85 ns at the fast one.
 
 RTL freeze
 ==========
 
 The RTL is frozen at ``CFR_TAPS`` = 13 with the outline above. A later RTL
-change needs a reason from a report, a review or a failing test.
+change needs a reason from a report, a review or a failing test. One such
+change came from the hand-off review (finding H3 of
+``doc/design_review.rst``): the ``hclk`` side takes no commit acknowledge
+while the dsp side is in reset.

@@ -9,3 +9,13 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 003,2026-12-20,fb001d5,13 taps,GDS (frozen outline),+1.209,0,+0.054,0,0,0.637,003-first-route.rst
 004,2026-12-20,fb001d5,13 taps,sign-off,+1.333,0,+0.032,0,0,0.637,004-signoff.rst
 005,2026-12-20,9c01c08,13 taps,sign-off from a clean checkout,+1.333,0,+0.032,0,0,0.637,005-signoff-record.rst
+006,2026-12-20,9c01c08,13 taps,capture-mode crossings on the signed-off layout (fast hold),,,-0.338,,,0.637,006-hand-off.rst
+006,2026-12-20,5e27cbc,13 taps,global route (variant: IFFT pins in the sram2-sram1 gap),-0.130,-0.134,,0,,,006-hand-off.rst
+006,2026-12-20,5e27cbc,13 taps,global route (variant: channel 1 5 um higher with gap pins),-2.774,-3.017,,0,,,006-hand-off.rst
+006,2026-12-20,5e27cbc,13 taps,global route (variant: IFFT pins on Metal5 over u_sram_3),+0.955,0,,0,,,006-hand-off.rst
+006,2026-12-20,5e27cbc,13 taps,route-stage global route (variant: channel 1 12 um higher),+1.131,0,+0.082,0,,,006-hand-off.rst
+006,2026-12-20,5e27cbc,13 taps,route-stage global route (variant: channel 1 20 um higher),+1.378,0,+0.043,0,,,006-hand-off.rst
+006,2026-12-20,5e27cbc,13 taps,route-stage global route (variant: 40% density at channel 1's mouth),+1.151,0,+0.022,0,,,006-hand-off.rst
+006,2026-12-20,5e27cbc,13 taps,route-stage global route (variant: 60% density at channel 1's mouth),+1.176,0,+0.068,0,,,006-hand-off.rst
+006,2026-12-20,efcda84,13 taps,sign-off from a clean checkout (record only failed),+1.264,0,+0.041,0,0,0.639,006-hand-off.rst
+006,2026-12-21,e07af77,13 taps and commit fix,sign-off from a clean checkout,+1.455,0,+0.057,0,0,0.633,006-hand-off.rst
