@@ -55,7 +55,10 @@ def main():
     result = db.Layout()
     result.dbu = layout.dbu
     result.create_cell(args.top).copy_tree(top)
-    result.write(args.output)
+    # Without dates the same layout streams to the same bytes, so its checksum can be given.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    result.write(args.output, options)
     print(f"wrote {args.output}: {len(list(result.each_cell()))} cells")
 
 
