@@ -27,3 +27,8 @@ proc hook_eco_setup_options {} {
 proc hook_eco_hold_options {} {
   return {-hold_missed_only}
 }
+
+# The writers of abstracts, models and constraints name themselves on a first comment line
+proc hook_is_writer_line {line} {
+  return [regexp {^\s*(#|/\*)\s*generated-by: } $line]
+}
