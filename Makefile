@@ -26,7 +26,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report mouths
 .PHONY: picture model-check bench-only check-floorplan-selftest
-.PHONY: eco
+.PHONY: eco handoff update-views scan-description-selftest
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
@@ -224,9 +224,10 @@ $(FLOW)/6_final.gds: $(FLOW)/gds.sha256
 	    --gds $(CELL_GDS) $(SRAM_GDS) --map $(PLATFORM)/sg13g2.map --top $(TOP) -o $@
 
 # Hand-off views: the abstract with its constraints, then a timing model a corner,
-# each in a session of its own.
+# each in a session of its own. The integration trial then places the abstract
+# at the origin and a placeholder of the AFE block in the notch.
 VIEWS := abstract slow typ fast
-views: $(foreach view,$(VIEWS),$(FLOW)/views/$(view).done)
+views: $(foreach view,$(VIEWS),$(FLOW)/views/$(view).done) $(FLOW)/integration/trial.txt
 
 $(FLOW)/views/%.sha256: flow/views.tcl $(FLOW_COMMON) $(FLOW)/6_final.def FORCE
 	$(stamp)
@@ -235,6 +236,45 @@ $(FLOW)/views/%.sha256: flow/views.tcl $(FLOW_COMMON) $(FLOW)/6_final.def FORCE
 $(FLOW)/views/%.done: $(FLOW)/views/%.sha256
 	$(FLOW_ENV) FLOW_VIEW=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views/$*.log 2>&1 || { tail -40 $(FLOW)/views/$*.log; exit 1; }
 	touch $@
+
+# Files that the view stages write beside their targets
+ABSTRACT   := $(FLOW)/views/$(TOP).lef
+SLOW_MODEL := $(FLOW)/views/$(TOP)_slow_1p08V_125C.lib
+$(ABSTRACT): $(FLOW)/views/abstract.done ;
+$(SLOW_MODEL): $(FLOW)/views/slow.done ;
+
+# INTEGRATION TRIAL
+TRIAL     := $(FLOW)/integration
+TRIAL_ENV := TRIAL_LEF="$(TECH_LEF) $(CELL_LEF)" TRIAL_LIBERTY=$(SLOW_MODEL) TRIAL_BLOCK=$(TOP) \
+             TRIAL_GEOMETRY=$(FLOW)/floorplan_geometry.tcl
+
+# The floorplan geometry is left out of the hash: it comes before the final
+# layout, so a change to it reaches the trial through the abstract.
+$(TRIAL)/inputs.sha256: scripts/integration_trial.tcl $(ABSTRACT) $(SLOW_MODEL) $(TECH_LEF) $(CELL_LEF) \
+                        tools/tools.mk $(BUILD)/tools.version FORCE
+	$(stamp)
+
+$(TRIAL)/trial.txt: $(TRIAL)/inputs.sha256
+	$(TRIAL_ENV) TRIAL_ABSTRACT=$(ABSTRACT) TRIAL_OUT=$(TRIAL) $(LAYOUT) scripts/integration_trial.tcl > $@.log 2>&1; \
+	    status=$$?; grep -E '^(outline|edges|pins|finding|integration trial)' $@.log; test $$status -eq 0
+	mv $@.log $@
+
+# The trial on a copy of the abstract without its OVERLAP shapes must report
+# the AFE placeholder as an overlap, since the SIZE box then covers the notch.
+.PHONY: integration-trial-selftest
+integration-trial-selftest: $(ABSTRACT) $(SLOW_MODEL)
+	@mkdir -p $(TRIAL)/selftest
+	@sed -e '/^ *LAYER OVERLAP ;/,/^ *\(LAYER\|END\)/{/^ *\(LAYER OVERLAP ;\|RECT\|POLYGON\)/d}' $(ABSTRACT) \
+	    > $(TRIAL)/selftest/no_overlap.lef
+	@! grep -q 'LAYER OVERLAP' $(TRIAL)/selftest/no_overlap.lef \
+	    || { echo "integration trial: the copy still holds OVERLAP shapes"; exit 1; }
+	@$(TRIAL_ENV) TRIAL_ABSTRACT=$(TRIAL)/selftest/no_overlap.lef TRIAL_OUT=$(TRIAL)/selftest $(LAYOUT) \
+	    scripts/integration_trial.tcl > $(TRIAL)/selftest/trial.log 2>&1; status=$$?; \
+	    grep -E '^(finding|integration trial)' $(TRIAL)/selftest/trial.log; \
+	    test $$status -eq 1 || { echo "integration trial: expected exit 1 without OVERLAP shapes, got $$status"; exit 1; }
+	@grep -q '^finding: overlap: ' $(TRIAL)/selftest/trial.log \
+	    || { echo "integration trial: overlap not reported"; exit 1; }
+	@echo "integration trial: fails on an abstract without OVERLAP shapes as expected"
 
 # ECO
 # A repair round on the routed database for what sign-off still finds. It reads
@@ -304,6 +344,43 @@ cell-report: $(BUILD)/synth/$(TOP).v $(FLOW)/1_floorplan.def $(FLOW)/2_place.def
 	    --macro $(SRAM) --report $(BUILD)/cells/report.txt synth=$(BUILD)/synth/$(TOP).v \
 	    $(foreach stage,$(basename $(notdir $(sort $(wildcard $(FLOW)/[0-9]_*.def)))),$(stage)=$(FLOW)/$(stage).def)
 
+# SCAN DESCRIPTION
+views: $(FLOW)/views/txdfe_scan.txt
+
+$(FLOW)/views/txdfe_scan.txt: scripts/scan_description.py $(FLOW)/scan_chains.tsv $(FLOW)/6_final.v $(CELL_LIB)
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scan_description.py --chains $(FLOW)/scan_chains.tsv --netlist $(FLOW)/6_final.v \
+	    --liberty $(CELL_LIB) --top $(TOP) -o $@
+
+# The same on copies of the scan order with a gap and with a flop listed twice must fail.
+scan-description-selftest: $(FLOW)/scan_chains.tsv $(FLOW)/6_final.v
+	@mkdir -p $(BUILD)/checks/scan_description
+	@awk -F'\t' '!($$1 == 3 && $$2 == 100)' $(FLOW)/scan_chains.tsv > $(BUILD)/checks/scan_description/gap.tsv
+	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == 2 && $$2 == 5 { kept = $$4 } $$1 == 2 && $$2 == 6 { $$4 = kept } { print }' \
+	    $(FLOW)/scan_chains.tsv > $(BUILD)/checks/scan_description/twice.tsv
+	@for case in gap twice; do \
+	    $(PYTHON) scripts/scan_description.py --chains $(BUILD)/checks/scan_description/$$case.tsv --netlist $(FLOW)/6_final.v \
+	        --liberty $(CELL_LIB) --top $(TOP) -o $(BUILD)/checks/scan_description/$$case.txt; \
+	    test $$? -eq 1 || { echo "scan description: expected exit 1 on the $$case copy"; exit 1; }; \
+	done
+	@echo "scan description: fails on both damaged copies as expected"
+
+# COMMITTED VIEWS
+# The integrator's interface stands in views/, and sign-off's rebuilt check holds
+# each copy equal to the one just built. After a change that moves them,
+# make update-views copies the new ones in for the commit.
+HANDOFF := txdfe.lef txdfe.sdc txdfe_slow_1p08V_125C.lib txdfe_typ_1p20V_25C.lib txdfe_fast_1p32V_m40C.lib \
+           txdfe_scan.txt txdfe_cells.txt
+handoff: views cell-report $(FLOW)/views/txdfe_scan.txt
+	@{ echo "# Written by make handoff from the netlist of every stage (make cell-report); do not edit."; \
+	   cat $(BUILD)/cells/report.txt; } > $(FLOW)/views/txdfe_cells.txt
+	@for view in $(HANDOFF); do test -s $(FLOW)/views/$$view || { echo "handoff: $$view not written"; exit 1; }; done
+	@for view in $(HANDOFF); do cmp -s $(FLOW)/views/$$view views/$$view || echo "handoff: $$view differs from the committed copy"; done
+
+update-views: handoff
+	mkdir -p views
+	for view in $(HANDOFF); do cp $(FLOW)/views/$$view views/$$view; done
+
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement and global routing, and the
 # equivalence check proves its last netlist.
@@ -328,6 +405,8 @@ ci:
 
 # OWN CHECKS
 CELL_LIB_FAST := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+CELL_LIB_TYP  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+SRAM_LIB_TYP  := $(PLATFORM)/lib/$(SRAM)_typ_1p20V_25C.lib
 SRAM_LIB_FAST := $(PLATFORM)/lib/$(SRAM)_fast_1p32V_m55C.lib
 CELL_MODEL    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SIM_MODELS    := $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v \
@@ -366,6 +445,9 @@ clock-skew: $(SKEW_DB)
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF).slow.spef SKEW_CORNER=slow SKEW_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" \
 	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_slow.log 2>&1; \
 	    status=$$?; grep -E '^(corner|slow|clock skew)' $(BUILD)/checks/clock_skew_slow.log; test $$status -eq 0
+	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF).typ.spef SKEW_CORNER=typ SKEW_LIBERTY="$(CELL_LIB_TYP) $(SRAM_LIB_TYP)" \
+	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_typ.log 2>&1; \
+	    status=$$?; grep -E '^(typ|clock skew)' $(BUILD)/checks/clock_skew_typ.log; test $$status -eq 0
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF).fast.spef SKEW_CORNER=fast SKEW_LIBERTY="$(CELL_LIB_FAST) $(SRAM_LIB_FAST)" \
 	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_fast.log 2>&1; \
 	    status=$$?; grep -E '^(corner|fast|clock skew)' $(BUILD)/checks/clock_skew_fast.log; test $$status -eq 0
@@ -440,7 +522,7 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 # SIGN-OFF
 # The whole run judges the final layout; the project's own checks run beside it.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-signoff: gds views picture check-place check-floorplan cell-report
+signoff: gds handoff picture check-place check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 	$(MAKE) four-state
 	$(MAKE) clock-skew

@@ -10,6 +10,24 @@ file mkdir $views
 set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 set corner_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
 
+# The committed views carry a first line of our own in place of the writer's
+proc set_view_header {path header} {
+  set in [open $path]
+  set lines [split [string trimright [read $in] "\n"] "\n"]
+  close $in
+  set kept {}
+  foreach line $lines {
+    if {[llength $kept] < 3 && [tool_hook is_writer_line $line] == 1} {
+      continue
+    }
+    lappend kept $line
+  }
+  set out [open $path w]
+  puts $out $header
+  puts $out [join $kept "\n"]
+  close $out
+}
+
 foreach lef [list $tech_lef $cell_lef $sram_lef] {
   read_lef $lef
 }
@@ -32,14 +50,14 @@ set ::clock_tree_built 1
 set in [open $::env(FLOW_SDC)]
 set text [read $in]
 close $in
-set out [open $views/txdfe_views.sdc w]
+set out [open $views/txdfe_views_$view.sdc w]
 foreach line [split $text "\n"] {
   if {![regexp {^\s*set_driving_cell\M} $line]} {
     puts $out $line
   }
 }
 close $out
-read_sdc $views/txdfe_views.sdc
+read_sdc $views/txdfe_views_$view.sdc
 wire_values
 
 if {$view eq "abstract"} {
@@ -47,18 +65,44 @@ if {$view eq "abstract"} {
   # ABSTRACT AND CONSTRAINTS
   # The writer blocks each layer over the whole die, the notch too, which belongs
   # to the AFE interface: the obstructions are cut back to the block's own L.
+  # SIZE stays the full rectangle, so the L is also given on the technology's
+  # overlap layer, which placers take as the outline of a rectilinear block.
   source $::env(FLOW_GEOMETRY)
   write_abstract_lef -bloat_occupied_layers $views/txdfe_die.lef
+  lassign $fp_die die_x0 die_y0 die_x1 die_y1
   lassign $fp_notch notch_x0 notch_y0 notch_x1 notch_y1
+  if {$notch_x1 != $die_x1 || $notch_y1 != $die_y1} {
+    error "abstract: the notch $fp_notch does not take the northeast corner of the die $fp_die"
+  }
+  set overlap_layer {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "OVERLAP"} {
+      set overlap_layer [$layer getName]
+      break
+    }
+  }
+  if {$overlap_layer eq ""} {
+    error "abstract: the technology LEF has no layer of type OVERLAP"
+  }
+  set outline [list \
+    [list $die_x0 $die_y0 $die_x1 $notch_y0] \
+    [list $die_x0 $notch_y0 $notch_x0 $die_y1]]
+
   set in [open $views/txdfe_die.lef]
   set out [open $views/txdfe.lef w]
   set inside_obs 0
   set cut 0
+  set outline_written 0
   while {[gets $in line] >= 0} {
     if {[regexp {^\s*OBS\s*$} $line]} {
       set inside_obs 1
-    } elseif {$inside_obs && [regexp {^\s*END\s*$} $line]} {
+    } elseif {$inside_obs && [regexp {^(\s*)END\s*$} $line -> indent]} {
       set inside_obs 0
+      puts $out "${indent}  LAYER $overlap_layer ;"
+      foreach rect $outline {
+        puts $out "${indent}   RECT  [join $rect { }] ;"
+      }
+      set outline_written 1
     }
     if {!$inside_obs || ![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> indent x0 y0 x1 y1]} {
       puts $out $line
@@ -82,17 +126,27 @@ if {$view eq "abstract"} {
   }
   close $in
   close $out
+  if {!$outline_written} {
+    error "abstract: the written LEF has no OBS section to take the $overlap_layer outline"
+  }
   file delete $views/txdfe_die.lef
-  puts "abstract: $cut obstructions cut back to the notch edges"
+  puts "abstract: $cut obstructions cut back to the notch edges, outline on $overlap_layer"
+  set_view_header $views/txdfe.lef \
+    "# Written by make views from the final layout (build/flow/6_final.odb); do not edit."
+
   read_spef $final.slow.spef
   write_sdc $views/txdfe.sdc
+  set_view_header $views/txdfe.sdc \
+    "# Written by make views from constraints/txdfe.sdc (functional mode, port drivers left out) on the final layout; do not edit."
 
 } else {
 
   # TIMING MODEL
   read_spef $final.$view.spef
   report_corner_slacks $view
-  write_timing_model -library_name txdfe_[dict get $corner_names $view] \
-    $views/txdfe_[dict get $corner_names $view].lib
+  set corner [dict get $corner_names $view]
+  write_timing_model -library_name txdfe_$corner $views/txdfe_$corner.lib
+  set_view_header $views/txdfe_$corner.lib \
+    "/* Written by make views from the final layout (build/flow/6_final.odb) and its $view parasitics; do not edit. */"
 
 }
