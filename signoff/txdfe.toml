@@ -124,6 +124,37 @@ scheme = "qualified"
 from = ["u_status.hold_symbol", "u_status.hold_underrun", "u_status.hold_framing"]
 reason = "status counters held on the dsp_clk side and copied on hclk when the synchronized request arrives"
 
+# HAND-OFF VIEWS
+# The committed abstract, timing models, constraints, scan description and cell-list
+# report against the ones that make handoff has just written.
+[[rebuilt]]
+committed = "views/txdfe.lef"
+built = "build/flow/views/txdfe.lef"
+
+[[rebuilt]]
+committed = "views/txdfe.sdc"
+built = "build/flow/views/txdfe.sdc"
+
+[[rebuilt]]
+committed = "views/txdfe_slow_1p08V_125C.lib"
+built = "build/flow/views/txdfe_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/txdfe_typ_1p20V_25C.lib"
+built = "build/flow/views/txdfe_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/txdfe_fast_1p32V_m40C.lib"
+built = "build/flow/views/txdfe_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/txdfe_scan.txt"
+built = "build/flow/views/txdfe_scan.txt"
+
+[[rebuilt]]
+committed = "views/txdfe_cells.txt"
+built = "build/flow/views/txdfe_cells.txt"
+
 # FAULTS
 # Each patch removes one guard of the commit and status handshakes against a reset of one side.
 [[fault]]
