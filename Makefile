@@ -24,7 +24,7 @@ SDC     := constraints/txdfe.sdc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report mouths
+.PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report mouths fill-margin
 .PHONY: picture model-check bench-only check-floorplan-selftest
 .PHONY: eco handoff update-views scan-description-selftest
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
@@ -493,6 +493,31 @@ path-report: $(SKEW_DB)
 	    done; \
 	done
 
+# The margin that the chip's metal fill over the block takes from timing:
+# sign-off's parasitics with every capacitance scaled by each factor, in every
+# mode, setup and hold at the slow and the fast corner.
+FILL_FACTORS ?= 1.00 1.10 1.20
+FILL_SPEF    ?= $(BUILD)/signoff/txdfe/parasitics
+FILL_OUT     := $(BUILD)/checks/fill_margin
+fill-margin: $(SKEW_DB)
+	@mkdir -p $(FILL_OUT)
+	@for factor in $(FILL_FACTORS); do \
+	    for corner in slow fast; do \
+	        libs=$$([ $$corner = slow ] && echo "$(CELL_LIB) $(SRAM_LIB)" || echo "$(CELL_LIB_FAST) $(SRAM_LIB_FAST)"); \
+	        spef=$$(ls $(FILL_SPEF)/$${corner}_*.spef 2>/dev/null | head -1); \
+	        test -n "$$spef" || { echo "fill margin: no $$corner parasitics in $(FILL_SPEF)"; exit 1; }; \
+	        $(PYTHON) scripts/scale_spef.py $$spef --factor $$factor -o $(FILL_OUT)/$${corner}_$$factor.spef > /dev/null || exit 1; \
+	        for mode in func shift capture; do \
+	            FILL_DB=$(SKEW_DB) FILL_LIBERTY="$$libs" FILL_SDC=$(SDC) FILL_SPEF=$(FILL_OUT)/$${corner}_$$factor.spef \
+	            FILL_MODE=$$mode FILL_CORNER=$$corner FILL_FACTOR=$$factor $(LAYOUT) scripts/fill_margin.tcl \
+	                > $(FILL_OUT)/$${mode}_$${corner}_$$factor.txt 2>&1 \
+	                || { tail -5 $(FILL_OUT)/$${mode}_$${corner}_$$factor.txt; exit 1; }; \
+	            grep '^fill margin:' $(FILL_OUT)/$${mode}_$${corner}_$$factor.txt; \
+	        done; \
+	        rm -f $(FILL_OUT)/$${corner}_$$factor.spef; \
+	    done; \
+	done
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
@@ -530,3 +555,4 @@ signoff: gds handoff picture check-place check-floorplan
 	$(MAKE) mouths
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) path-report
+	$(MAKE) fill-margin

@@ -5,9 +5,9 @@ import sys
 
 # CHIP GRID ASSUMPTION
 # The chip's TopMetal2 straps run east-west over the block, one VDD and one VSS
-# strap every TM2_PITCH with VSS half a pitch above VDD. The block is fed where
-# they cross its TopMetal1 straps of the same net.
-TM2_PITCH = 200.0                  # um, per net
+# strap every TM2_PITCH, the first of each net at TM2_FIRST. The block is fed
+# where they cross its TopMetal1 straps of the same net.
+TM2_PITCH = 200.0                  # um, per net, unless --pitch is given
 TM2_FIRST = {"VDD": 50.0, "VSS": 150.0}
 
 # KIT FIGURES
@@ -44,7 +44,7 @@ def straps(def_file):
     return found
 
 
-def feed_points(found):
+def feed_points(found, tm2_pitch):
     points = {}
     for net, spans in found.items():
         points[net] = []
@@ -53,11 +53,11 @@ def feed_points(found):
             while y <= high:
                 if y >= low:
                     points[net].append((x, y))
-                y += TM2_PITCH
+                y += tm2_pitch
     return points
 
 
-def estimate(found, power_mw, free_area_mm2):
+def estimate(found, power_mw, free_area_mm2, tm2_pitch):
     density = HOT_SPOT * power_mw * 1e-3 / SUPPLY / (free_area_mm2 * 1e6)   # A per um2
     xs = sorted(s[0] for s in found["VDD"])
     pitch = max(b - a for a, b in zip(xs, xs[1:]))
@@ -67,7 +67,7 @@ def estimate(found, power_mw, free_area_mm2):
     stack = rail_current * pitch * STACK_OHMS
     strap_current = density * pitch                                          # A per um of strap
     end = max(TM2_FIRST.values())
-    strap = strap_current * TOPMETAL1_SHEET / width * max(TM2_PITCH ** 2 / 8, end ** 2 / 2)
+    strap = strap_current * TOPMETAL1_SHEET / width * max(tm2_pitch ** 2 / 8, end ** 2 / 2)
     return pitch, width, [("Metal1 rail between straps", rail), ("via stack", stack),
                           ("TopMetal1 strap between feeds", strap)]
 
@@ -77,14 +77,18 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="DEF with the power grid")
     parser.add_argument("--power-mw", type=float, default=120.0, help="block power at the typical corner")
     parser.add_argument("--free-area-mm2", type=float, default=1.17)
+    parser.add_argument("--pitch", type=float, default=TM2_PITCH,
+                        help="pitch of the chip's TopMetal2 straps of each net, in um")
     parser.add_argument("--toml", help="write the feed points as a [power] sources table")
     parser.add_argument("--vsrc", help="write the feed points as voltage source files NET.vsrc in this folder")
     args = parser.parse_args()
 
     found = straps(args.def_file)
-    pitch, width, parts = estimate(found, args.power_mw, args.free_area_mm2)
+    if args.pitch <= 0:
+        parser.error("--pitch must be positive")
+    pitch, width, parts = estimate(found, args.power_mw, args.free_area_mm2, args.pitch)
     print(f"TopMetal1 straps {width:g} um wide, {pitch:g} um apart per net; "
-          f"TopMetal2 assumed every {TM2_PITCH:g} um per net")
+          f"TopMetal2 assumed every {args.pitch:g} um per net")
     print(f"power {args.power_mw:g} mW over {args.free_area_mm2:g} mm2, hot spots at {HOT_SPOT:g} times the mean")
     total = 0.0
     for name, drop in parts:
@@ -95,7 +99,7 @@ def main():
     widest = pitch * (LIMIT * SUPPLY / total) ** 0.5
     print(f"  widest strap pitch within the limit about {widest:.0f} um")
 
-    points = feed_points(found)
+    points = feed_points(found, args.pitch)
     for net, spots in points.items():
         print(f"{net}: {len(spots)} feed points")
     if args.toml:
