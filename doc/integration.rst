@@ -8,51 +8,167 @@ lines. Every copy is the same GDS and abstract.
 Deliverables
 ============
 
-``make signoff`` (or ``make gds views``) writes these from a clean checkout.
+The views that the chip's tools read are committed under ``views/``. ``make
+handoff`` writes them from the final layout, and sign-off's rebuilt check
+holds each committed copy equal to the one just built (Liberty figures within
+1%). After a change that moves them, ``make update-views`` copies the new set
+in. Each file's first line names the make target that writes it and its
+source.
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - Layout
-     - ``build/flow/6_final.gds``
+     - Written from
    * - Abstract
-     - ``build/flow/views/txdfe.lef``
+     - ``views/txdfe.lef``
+     - the final layout
    * - Timing models
-     - ``build/flow/views/txdfe_slow_1p08V_125C.lib``,
-       ``txdfe_typ_1p20V_25C.lib``, ``txdfe_fast_1p32V_m40C.lib``, each written
-       in a session of its own
-   * - Constraints
-     - ``build/flow/views/txdfe.sdc`` (the block's functional constraints) and
-       ``constraints/txdfe.sdc`` (all three modes)
-   * - Netlist
-     - ``build/flow/6_final.v``, and ``6_final.pg.v`` with supplies and fill
-   * - Parasitics
-     - ``build/flow/6_final.slow.spef``, ``typ``, ``fast``
+     - ``views/txdfe_slow_1p08V_125C.lib``, ``txdfe_typ_1p20V_25C.lib``,
+       ``txdfe_fast_1p32V_m40C.lib``
+     - the final layout and that corner's parasitics, each in a session of its
+       own
+   * - Integration constraints
+     - ``views/txdfe.sdc``
+     - ``constraints/txdfe.sdc`` in functional mode, without port drivers
+   * - Scan description
+     - ``views/txdfe_scan.txt``
+     - the flow's scan order and the final netlist
    * - Cell-list report
-     - ``build/cells/report.txt``, the count of instances outside the
-       approved list for every stage
+     - ``views/txdfe_cells.txt``
+     - the netlist of every stage, synthesis to the final layout
+
+The GDS, the netlist and the parasitics are built and not committed:
+``build/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with supplies and
+fill) and ``6_final.slow.spef``, ``typ`` and ``fast``. The README's release
+section gives the SHA-256 of the GDS and the netlist that the release run
+built. The GDS is streamed without dates, so ``make signoff`` on the release
+commit rebuilds the same bytes. ``constraints/txdfe.sdc`` holds all three
+modes.
 
 Placement
 =========
 
 * The block is 2,274.72 x 1,515.36 um less its northeast notch of 910.08 x
-  683.76 um, which is left for the line's AFE interface block. The abstract
-  blocks Metal1 to TopMetal1 over the L shape. Its SIZE is the full
-  rectangle, so the notch must be filled by the AFE block through the
-  abstract's obstructions and not by the outline.
+  683.76 um, which is left for the line's AFE interface block. The
+  abstract's SIZE is the full rectangle. Its L-shaped outline stands as two
+  rectangles on the technology's ``OVERLAP`` layer, which placers take as
+  the outline of a rectilinear block, and every obstruction and pin is cut
+  back to the L. The notch is free on every layer.
+* ``make views`` runs an integration trial. It reads the abstract and the slow
+  timing model into the layout tool, places the block at the origin with a
+  notch-sized placeholder in the notch, and fails on any overlap, any shape of
+  the block in the notch, a pin off the edge that the specification gives it,
+  and a pin missing from the Liberty. On a copy of the abstract without the
+  ``OVERLAP`` shapes it reports the placeholder as an overlap (``make
+  integration-trial-selftest``).
 * Signals use Metal1 to Metal5. TopMetal2 is free over the whole block.
-* Supply pins are the TopMetal1 straps (5 um wide, 100 um pitch for each
-  net, VSS at x = 20.48 um and VDD at x = 70.48 um, then every 100 um). The
-  static drop was judged with the chip's TopMetal2 straps crossing them every
-  200 um of height (VDD from y = 50 um, VSS from y = 150 um). A chip grid
-  with wider spacing needs the drop judged again, since the block's share of
-  the drop budget is set by those feed points.
 * ``afe_data[31:0]`` and ``afe_valid`` leave on the notch's west edge and
   ``afe_data[63:32]`` on its south edge, near the inner corner. ``ifft_*``,
   ``dsp_clk`` and ``dsp_rst_n`` enter on the west edge, and AHB, ``irq``,
   ``hclk``, ``hresetn``, test and scan ports on the south edge.
+
+Supply
+======
+
+The supply pins are the TopMetal1 straps, 5 um wide at a pitch of 100 um for
+each net (VSS at x = 20.48 um and VDD at x = 70.48 um, then every 100 um).
+They run over the whole height of the west arm and up to y = 830.21 um under
+the notch. The chip feeds them from its TopMetal2 straps, which cross them
+east to west.
+
+Sign-off's static drop assumes one TopMetal2 strap of each net every 200 um
+of height, VDD from y = 50 um and VSS from y = 150 um (``power.sources`` in
+``signoff/txdfe.toml``, written by ``flow/grid_budget.py``). We judged wider
+pitches with the same check on copies of the configuration that change only
+the feed points (``signoff run --only power,ir``, run
+``runs/007-release.rst``). Every figure is at the workload's 32.5 mW at the
+typical corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - TopMetal2 straps of each net
+     - VDD drop
+     - VSS drop
+   * - every 200 um (sign-off)
+     - 0.070%
+     - 0.049%
+   * - every 400 um
+     - 0.078%
+     - 0.067%
+   * - every 800 um
+     - 0.256%
+     - 0.160%
+   * - every 1,200 um
+     - 0.209%
+     - 0.198%
+   * - one, at y = 50 um (VDD) and 150 um (VSS)
+     - 0.845%
+     - 0.700%
+   * - one, across the east arm (y = 900 and 850 um)
+     - 0.565%
+     - 0.507%
+   * - one, at the top edge (y = 1,505 and 1,455 um)
+     - 1.170%
+     - 1.038%
+
+Every case is within the 3% limit. The worst is a single strap of each net at
+the top edge, where the east arm under the notch is fed only through the
+Metal1 rails. The chip's TopMetal2 pitch may therefore be up to the block's
+height of 1,515.36 um, which puts at least one strap of each net across the
+block at any offset. The drop scales with power, so the worst case leaves
+about 2.5 times the workload's power within the limit. The chip grid's own
+drop comes on top, within the chip's budget.
+
+Fill and density
+================
+
+The block's GDS holds filler cells in every free site, no metal fill and no
+TopMetal2. The kit's density rules are global and windowed over the chip, so
+they are judged on the chip. Sign-off's DRC of the block runs without them
+(its note says that density was not checked), and its extraction holds no
+fill.
+
+* The chip integrator fills every layer over the block with the kit's fill:
+  Activ, GatPoly, Metal1 to Metal5 and TopMetal1, and TopMetal2 with the
+  chip's grid. The fill must keep the kit's spacing to the block's shapes in
+  the merged GDS.
+* Fill couples to the block's wires and adds capacitance that the timing
+  models do not carry. ``make fill-margin`` scales every capacitance of
+  sign-off's parasitics and times the block again in every mode (run
+  ``runs/007-release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Capacitance
+     - Setup, slow, ``func``
+     - Hold, fast, every mode
+     - Hold, slow
+     - Capture crossing hold, fast
+   * - as extracted
+     - +1.454 ns
+     - +0.057 ns
+     - +0.262 ns
+     - +0.182 ns, +0.071 ns
+   * - +10%
+     - +1.366 ns
+     - +0.061 ns
+     - +0.262 ns
+     - +0.158 ns, +0.092 ns
+   * - +20%
+     - +1.267 ns
+     - +0.065 ns
+     - +0.239 ns
+     - +0.135 ns, +0.113 ns
+
+The crossing hold is from ``hclk`` to ``dsp_clk`` and the other way. Fill that
+adds up to 20% of the wire capacitance leaves every slack positive, so the
+block's setup slack of 1.45 ns and its hold margins cover it. The clock
+latency grows with it, by 0.09 ns on ``dsp_clk`` at the slow corner at +10%,
+which the chip's own extraction with fill will show.
 
 Clocks and resets
 =================
@@ -60,11 +176,51 @@ Clocks and resets
 * ``dsp_clk`` (105.984 MHz) comes from the line-rate PLL. ``hclk`` (62.5 MHz)
   is the fabric clock, asynchronous to it. Every crossing is inside the
   block.
-* The block's clock latency, from port to the mean arrival at its registers,
-  is 2.072 ns on ``dsp_clk`` and 2.084 ns on ``hclk`` at the slow corner, and
-  0.854 and 0.878 ns at the fast one (sign-off, run ``runs/006-hand-off.rst``).
-  The timing models carry it. The ``hclk`` tree has 11 buffers at its root
-  that bring it to the ``dsp_clk`` latency for the test modes.
+* The latency is the mean arrival at the block's registers from the clock
+  port, from sign-off (run ``runs/006-hand-off.rst``). The port skew is the
+  spread of the arrival at the registers that face the ports, around that
+  mean (``make clock-skew`` on the final layout, with the flow's corner
+  parasitics, at every corner). The ``hclk`` tree has 11 buffers at its root
+  that bring it to the ``dsp_clk`` latency for the test modes. The SRAMs hang
+  on the first net of the ``dsp_clk`` tree and are clocked early.
+
+  .. list-table::
+     :header-rows: 1
+
+     * - Corner
+       - ``dsp_clk`` latency
+       - ``hclk`` latency
+       - ``dsp_clk`` port skew
+       - ``hclk`` port skew
+       - SRAM clock pins
+     * - slow, 1.08 V, 125 C
+       - 2.072 ns
+       - 2.084 ns
+       - 0.115 ns
+       - 0.037 ns
+       - 0.776 ns
+     * - typical, 1.2 V, 25 C
+       - 1.299 ns
+       - 1.303 ns
+       - 0.066 ns
+       - 0.027 ns
+       - 0.469 ns
+     * - fast, 1.32 V, -40 C (estimate)
+       - 0.854 ns
+       - 0.878 ns
+       - 0.047 ns
+       - 0.019 ns
+       - 0.295 ns
+
+* The timing models measure every setup, hold and clock-to-output arc from
+  the clock port, so the latency is inside the arcs. Each clock pin also
+  carries ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs. At the
+  smallest input slew they give 0.530 and 1.967 ns on ``dsp_clk`` (the SRAM
+  pins and the registers) and 2.030 and 2.067 ns on ``hclk`` at the slow
+  corner, and 0.179 and 0.772 ns, 0.840 and 0.859 ns at the fast corner. The
+  chip's tree balances the block's clock pins as sinks with that insertion
+  delay, and the chip's own registers that talk to the block's ports need no
+  other allowance.
 * ``dsp_rst_n`` may be asserted and released at any time. ``hresetn`` must be
   released in step with ``hclk``, as AHB-Lite fabrics do. Either reset alone
   leaves the other domain running (``doc/spec.rst``).
@@ -89,30 +245,300 @@ Ports and timing budgets
 Test
 ====
 
-Eight scan chains, seven on ``dsp_clk`` and one on ``hclk``, each from
-``scan_in[n]`` to ``scan_out[n]``. The chain order is written by the flow to
-``build/flow/scan_chains.tsv``. Shift at up to 25 MHz with ``test_mode`` and
-``scan_en`` high. ``scan_out`` is held low while ``test_mode`` is low. In
-``test_mode`` the reset ports drive every register's reset directly.
+Every flop of the block is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``). The
+flow stitches them after placement into eight chains, seven on ``dsp_clk`` and
+one on ``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. Besides scan, the
+block adds no test logic. The only other test circuits are the ``test_mode``
+bypass of the two reset synchronizers, the ``scan_en`` input of every clock
+gate and one AND gate with ``test_mode`` at each ``scan_out``.
 
-``dsp_clk`` and ``hclk`` must be driven from the same tester edge in shift
-and capture, and both pulse in every capture cycle. The clock crossings are
-timed for that: at the fast corner the worst crossing holds by 0.182 ns from
+Protocol
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Shift
+     - Capture
+     - Function
+   * - ``test_mode``
+     - 1
+     - 1
+     - 0
+   * - ``scan_en``
+     - 1
+     - 0
+     - 0
+   * - ``dsp_rst_n``, ``hresetn``
+     - 1
+     - 1 (a low pulse tests the reset paths)
+     - as in the specification
+   * - ``dsp_clk``, ``hclk``
+     - 25 MHz, both from one tester edge
+     - one pulse of each in every capture cycle
+     - 105.984 MHz and 62.5 MHz
+   * - ``scan_out``
+     - chain data
+     - chain data
+     - held low
+
+While ``test_mode`` is high, ``dsp_rst_n`` clears every ``dsp_clk`` register
+directly, because ``reset_sync`` then passes the port to its output instead
+of its synchronized release. The same holds for ``u_dsp_reset_hclk``, the
+``hclk`` flop that tells the AHB side that the dsp side is in reset.
+``hresetn`` clears the ``hclk`` registers directly in every mode. Every
+register has an asynchronous clear, so both resets must stay high through
+every shift.
+
+The tester drives ``dsp_clk`` and ``hclk`` from the same edge in shift and
+capture, and both pulse in every capture cycle. The clock crossings are timed
+for that: at the fast corner the worst crossing holds by 0.182 ns from
 ``hclk`` to ``dsp_clk`` and by 0.071 ns the other way (``make path-report``
 on sign-off's parasitics, run ``runs/006-hand-off.rst``). The chip's test
 clock path must keep the two clocks' arrival at the block's ports within
 those margins, or capture only one clock per pattern.
 
+Chains
+------
+
+The chain lengths below are from the flow's scan order of the final layout
+(``build/flow/scan_chains.tsv`` of a clean build of this revision). ``make
+views`` writes the scan description (``views/txdfe_scan.txt``) from that
+order and the final netlist. It lists each chain's ports, the cells
+between the ports and the chain, and every flop in shift order with its cell.
+It checks every link against the netlist and fails on a gap, a flop listed
+twice, a flop missing from the netlist or a chain without ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 0 to 6
+     - ``dsp_clk``
+     - 654
+   * - 7
+     - ``hclk``
+     - 429
+
+A load takes 654 shift cycles, set by the ``dsp_clk`` chains, which is
+26.16 us at 25 MHz. The unload of one pattern overlaps the load of the next.
+
+Each ``scan_in`` reaches its first flop through one or two buffers (a delay
+cell on chain 0). Each last flop reaches ``scan_out`` through an AND gate with
+``test_mode`` and an output buffer, and on chain 6 also through a pair of
+inverters. No link inverts the data.
+
+The 384 read capture flops (``rdata`` of each SRAM) load ``A_DOUT`` in every
+capture cycle. A pattern tool that treats the SRAM as a black box must mask
+them in the unload.
+
+Stuck-at coverage: see below.
+
+Memory access
+-------------
+
+The six SRAMs of a block (24 on the chip) have no test port. Their BIST
+inputs are tied inactive, ``A_DLY`` high and ``A_BM`` to all ones. Each
+SRAM's inputs come straight from its own pin registers in
+``u_buffer.u_sram_k`` (k = 0 to 5), and its output goes straight to its read
+capture flops. All 141 of these registers per SRAM are scan flops. The final
+netlist has only buffers or inverter pairs between each register bit and its
+pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM pin
+     - Register
+     - Loaded in function from
+   * - ``A_MEN``
+     - ``men_q``
+     - read or write request of ``u_port_k``
+   * - ``A_WEN``
+     - ``wen_q``
+     - write request (fill or clip engine)
+   * - ``A_REN``
+     - ``ren_q``
+     - read request (clip engine or drain)
+   * - ``A_ADDR[9:0]``
+     - ``addr_q[9:0]``
+     - word address of the owner, held between requests
+   * - ``A_DIN[63:0]``
+     - ``din_q[63:0]``
+     - two 32-bit sample pairs from the fill or the clip engine
+   * - ``A_DOUT[63:0]``
+     - ``rdata[63:0]``, which captures it
+     - (feeds the lane select of ``u_port_k``)
+   * - ``A_CLK``
+     - none
+     - first net of the ``dsp_clk`` tree
+
+``u_port_k`` forms the requests from the buffer roles
+(``u_buffer.u_roles.role_q``), the fill bus of ``u_ifft_rx``, the request
+registers of ``u_engine`` and the read requests of ``u_drain``. The positions
+of the control registers in the chains are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - ``men_q``
+     - ``wen_q``
+     - ``ren_q``
+     - ``addr_q``, ``din_q``, ``rdata`` in chains
+   * - ``u_sram_0``
+     - 5:634
+     - 6:200
+     - 5:635
+     - 2, 3, 4, 5, 6
+   * - ``u_sram_1``
+     - 5:510
+     - 5:511
+     - 5:513
+     - 2, 3, 4, 5, 6
+   * - ``u_sram_2``
+     - 2:270
+     - 2:269
+     - 2:268
+     - 1, 2
+   * - ``u_sram_3``
+     - 1:477
+     - 1:475
+     - 1:472
+     - 1
+   * - ``u_sram_4``
+     - 2:520
+     - 2:519
+     - 2:521
+     - 2
+   * - ``u_sram_5``
+     - 1:376
+     - 1:264
+     - 1:269
+     - 1, 2
+
+Scan-driven access
+~~~~~~~~~~~~~~~~~~
+
+The SRAM clock is the ``dsp_clk`` tree, so each capture pulse of ``dsp_clk``
+clocks the SRAMs too. The macro samples its pin registers at that edge.
+
+* A write loads ``men_q`` = 1, ``wen_q`` = 1, ``ren_q`` = 0, the address into
+  ``addr_q`` and the word into ``din_q``. One capture pulse writes it.
+* A read loads ``men_q`` = 1, ``ren_q`` = 1, ``wen_q`` = 0 and the address.
+  The first capture pulse reads the word, which is on ``A_DOUT`` about 7.3 to
+  7.6 ns later at the slow corner. The second pulse loads it into ``rdata``,
+  and the next load shifts it out.
+* Both load every ``u_buffer.u_roles.role_q`` as 0 (free). No port then
+  requests an access, so the pin registers take 0 at the first pulse and the
+  second pulse of a read starts no access. ``addr_q`` and ``din_q`` hold.
+
+The SRAMs are clocked by every shift pulse as well, and the pin registers
+move with the chain. A load or an unload therefore writes a word whenever the
+bits passing through ``men_q`` and ``wen_q`` are both 1 at a shift edge, at
+whatever address and data ``addr_q`` and ``din_q`` hold at that edge. For
+example, ``wen_q`` and ``men_q`` of ``u_sram_2`` are neighbours (chain 2,
+positions 269 and 270), and 27 of its ``rdata`` flops lie at positions 224 to
+265 before them. The unload after a read of an all-ones word passes adjacent
+ones through both flops and writes ``u_sram_2`` several times. From the chain
+order, the all-ones read or write data of ``u_sram_0``, ``u_sram_1``,
+``u_sram_3`` and ``u_sram_4`` does the same to its own SRAM. A scan-driven
+March is valid only with a pattern set that is simulated through its loads
+and unloads with the SRAM model and writes nothing during a shift. We have not
+built such a set. With solid data backgrounds it needs extra capture cycles
+or changed backgrounds on five of the six SRAMs, which we have not worked
+out.
+
+The cost of March C- on one 1,024 x 64 SRAM follows from one scan load for
+each of its 10N operations, with each unload in the next load:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+   * - Loads, 10 x 1,024 x 654 shift cycles
+     - 6,696,960
+   * - Last unload
+     - 654
+   * - Captures, 5,120 writes x 1 and 5,120 reads x 2
+     - 15,360
+   * - Total, at 40 ns
+     - 6,712,974 (268.5 ms)
+
+A load sets the pin registers of all six SRAMs, so the six run in parallel
+in the same 268.5 ms, or in 1.611 s one after another. For the chip's 24
+SRAMs the four blocks take 268.5 ms in parallel, which needs every block's
+eight chains on tester channels of their own, and 1.074 s in series. Every
+further data background adds the same again.
+
+Functional check
+~~~~~~~~~~~~~~~~
+
+The mission path reaches every word through the logic that uses it:
+symbols from the IFFT port fill a buffer, the clip engine reads and rewrites
+every word three times, and the drain reads every word and sends it to the
+AFE port. After ``dsp_rst_n`` with no register written, the clip leaves every
+sample unchanged and the notches pass samples through. The even output of
+each halfband is its input delayed (specification, Interpolator), so
+``afe_data[15:0]`` of each valid word is the drained sample 14 samples
+earlier, bit for bit. The reference model gives the same for full-scale
+random symbols. A wrong sample names its symbol, and with it the buffer, the
+SRAM, the word and the bit.
+
+A check sends nine symbols in one burst. Buffers are taken in turn, so
+symbols 1, 4 and 7 pass through buffer 0, and so on. Symbols 1 to 3 hold a
+value that differs from word to word, symbols 4 to 6 their complements and
+symbols 7 to 9 the first three again. From the specification's drain
+schedule this takes about 4,096 + 25,600 + 9 x 26,496 = 268,160
+``dsp_clk`` cycles, 2.5 ms at 105.984 MHz. The chip must give the tester
+the ``ifft_*`` inputs and ``afe_data[15:0]`` with ``afe_valid``, or a
+signature register on them.
+
+It detects cells and bit lines stuck at either value, both transitions of
+every cell, faults of the data and control paths, address faults that lead
+a word elsewhere or nowhere, and, at 105.984 MHz, the read timing of the
+mission clock. It does not reach coupling faults in general, since the
+function fixes the access order, nor the retention of a word beyond about one
+symbol period.
+
+Not tested
+----------
+
+* the BIST logic and the BIST input multiplexer inside each macro, whose
+  ``A_BIST_*`` pins are tied low,
+* the byte mask (``A_BM`` tied to all ones, every write is a whole word) and
+  the other delay setting (``A_DLY`` tied high),
+* data retention, since no pattern pauses,
+* transition and other at-speed faults of the logic, since capture runs at
+  40 ns,
+* at-speed and dynamic faults of the SRAMs in a scan-driven March, which
+  leaves 654 shift cycles between two accesses, and coupling faults between
+  bits of one word, which solid data backgrounds do not reach.
+
+Neither memory procedure above has been simulated on the netlist yet.
+
+If the product needs a memory BIST, or scan that keeps the SRAMs quiet during
+shift, that is a change to the block for the product team to ask for.
+
 Estimates
 =========
 
-These figures rest on the kit's views and not on a silicon-correlated model:
+The kit's views limit what the corners can claim, so the figures that rest on
+them are estimates:
 
-* The fast timing view and the fast-corner sign-off pair the standard cells
-  at -40 C with the SRAM's fast view at -55 C, the only fast view the kit
-  gives for the SRAM.
-* The slow and fast SPEF delivered with the block are the nominal extraction
-  with capacitance scaled by +12% and -12%, since the kit's extraction rules
-  hold a single RC model. Sign-off extracts its own corners, about 11% from
-  nominal.
-* The static IR drop rests on the assumed TopMetal2 feed points above.
+* The kit gives the SRAM's fast view at -55 C only, against -40 C for the
+  standard cells. The fast timing model, the fast-corner hold slack, the
+  fast-corner latency and port skew, and the capture crossing hold margins
+  pair the two.
+* The kit's extraction rules hold a single, nominal RC model. Sign-off's slow
+  and fast parasitics, and the SPEF that the flow writes, are that extraction
+  with every capacitance scaled by +12% and -12%. Every slack, latency and
+  timing model at the slow and fast corners rests on that scaling.
+* The static IR drop rests on assumed TopMetal2 feed points (Supply) and on
+  the workload's power at the typical corner.
+* The fill margin stands in a uniform scaling of every capacitance, not an
+  extraction with the fill in place.
