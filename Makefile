@@ -26,7 +26,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report mouths fill-margin
 .PHONY: picture model-check bench-only check-floorplan-selftest
-.PHONY: eco handoff update-views scan-description-selftest
+.PHONY: eco handoff update-views scan-description-selftest stuck-at stuck-at-selftest
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
@@ -518,6 +518,25 @@ fill-margin: $(SKEW_DB)
 	    done; \
 	done
 
+# STUCK-AT COVERAGE
+# Random patterns on the full-scan capture model, then a SAT search for each
+# fault they leave, which imports python-sat.
+STUCK_AT      := $(BUILD)/checks/stuck_at
+STUCK_NETLIST ?= $(FLOW)/6_final.v
+STUCK_ARGS     = --liberty $(CELL_LIB_TYP) --macro-liberty $(SRAM_LIB_TYP) --sim $(STUCK_AT)/fault_sim --threads 4
+
+$(STUCK_AT)/fault_sim: scripts/stuck_at/fault_sim.cpp
+	@mkdir -p $(@D)
+	g++ -O2 -std=c++17 -pthread -o $@ $<
+
+stuck-at: $(STUCK_AT)/fault_sim $(STUCK_NETLIST) $(SCAN_CHAINS)
+	$(PYTHON) scripts/stuck_at/stuck_at.py $(STUCK_ARGS) --netlist $(STUCK_NETLIST) --chains $(SCAN_CHAINS) \
+	    --test-mode test_mode --scan-enable scan_en $(addprefix --reset ,$(RESETS)) \
+	    --patterns 65536 --stale 65536 --seed 1 --sat --out $(STUCK_AT)/final
+
+stuck-at-selftest: $(STUCK_AT)/fault_sim
+	$(PYTHON) scripts/stuck_at/selftest.py $(STUCK_ARGS) --cases tests/cases --out $(STUCK_AT)/selftest
+
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it
 # runs in the real build folder with its inputs one level down.
@@ -553,6 +572,7 @@ signoff: gds handoff picture check-place check-floorplan
 	$(MAKE) clock-skew
 	$(MAKE) crossing-report CROSS_MODE=capture
 	$(MAKE) mouths
+	$(MAKE) stuck-at STUCK_NETLIST=$(FLOW)/6_final.v
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) path-report
 	$(MAKE) fill-margin
