@@ -335,7 +335,86 @@ The 384 read capture flops (``rdata`` of each SRAM) load ``A_DOUT`` in every
 capture cycle. A pattern tool that treats the SRAM as a black box must mask
 them in the unload.
 
-Stuck-at coverage: see below.
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+``make stuck-at`` gives a stuck-at figure for the final netlist with the
+project's own fault simulator (``scripts/stuck_at``), since none of the team's
+tools has an ATPG. It takes stuck-at 0 and 1 on every pin of every logic cell
+and port (264,940 faults, not collapsed), and simulates one capture cycle of
+full scan: ``test_mode`` high, ``scan_en`` low, both resets inactive, both
+clocks pulsed, every flop's state loaded and its next state observed, the
+ports observed before the edge. SRAM outputs are unknown and SRAM inputs are
+not observed. Random patterns (65,536, seed 1) come first, and a SAT search
+for each fault that they leave either finds a pattern, which is simulated
+again, or proves that none exists. Faults on the clocks, the scan path and the
+scan enable are credited to the chain flush where a stuck value stops or
+forces the shifted data. The figures below are from a run on the final
+netlist of this revision (25 s on four threads, run ``runs/007-release.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Fault coverage, capture patterns alone
+     - 83.57%
+   * - Fault coverage, with the chain flush
+     - 94.70%
+   * - Test coverage, of the faults not proved untestable
+     - 97.85%
+   * - Patterns
+     - 65,536 random and 903 from SAT (4,096 random and 2,536 from SAT give
+       the same figure)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Faults left out of capture
+     - Count
+     - Counted as
+   * - Clock network (ports, tree buffers, flop and gate clock pins)
+     - 13,602
+     - detected by the flush
+   * - Scan path (``scan_in``, scan data pins, chain links, ``scan_out``
+       gating)
+     - 10,234
+     - detected by the flush
+   * - Scan enable pins, where the flush shows them
+     - 4,195
+     - detected by the flush
+   * - Scan enable tree and port stuck at 0
+     - 1,443
+     - detected by the flush, by argument and not simulated
+   * - Reset pins and tree stuck inactive, with the resets held in capture
+     - 6,975
+     - untestable in this model
+   * - Tie cells at their own value
+     - 1,286
+     - untestable
+   * - Proved redundant by SAT
+     - 211
+     - untestable
+   * - No observation point, or fixed by ``test_mode``
+     - 53
+     - untestable
+   * - Need SRAM read data
+     - 3,144
+     - not detected
+   * - Reach only SRAM inputs
+     - 1,532
+     - not detected
+   * - Scan enable pins that the flush does not show (mostly the SRAM read
+       capture flops and registers whose scan input equals their data in
+       shift)
+     - 842
+     - not detected
+
+A pattern that pulses a reset between load and unload would test the reset
+class, and a model of the SRAM would reach the two SRAM classes. Neither was
+run. Transition faults were not measured. The simulator was seen to fail on a
+small case with a wrong gate, and its self-test (``make stuck-at-selftest``)
+holds known results on small netlists.
 
 Memory access
 -------------
