@@ -412,9 +412,9 @@ netlist of this revision (25 s on four threads, run ``runs/007-release.rst``).
 
 A pattern that pulses a reset between load and unload would test the reset
 class, and a model of the SRAM would reach the two SRAM classes. Neither was
-run. Transition faults were not measured. The simulator was seen to fail on a
-small case with a wrong gate, and its self-test (``make stuck-at-selftest``)
-holds known results on small netlists.
+run. Transition faults were not measured. The self-test (``make
+stuck-at-selftest``) holds known results on small netlists, and was seen to
+fail against a build of the simulator with a wrong gate function.
 
 Memory access
 -------------
