@@ -156,7 +156,7 @@ committed = "views/txdfe_cells.txt"
 built = "build/flow/views/txdfe_cells.txt"
 
 # FAULTS
-# Each patch removes one guard of the commit and status handshakes against a reset of one side.
+# Each of the first four patches removes one guard of the commit and status handshakes against a reset of one side.
 [[fault]]
 patch = "tests/faults/commit_recheck.patch"
 fails = "bench:run/test=commit,seed=4"
@@ -172,6 +172,57 @@ fails = "bench:run/test=regs,seed=2"
 [[fault]]
 patch = "tests/faults/commit_dsp_reset.patch"
 fails = "bench:run/test=underruns,seed=12"
+
+# The notches switch settings one sample late, and the circular filter keeps the wrong wrap samples.
+[[fault]]
+patch = "tests/faults/notch_switch_late.patch"
+fails = "bench:run/test=commit,seed=4"
+
+[[fault]]
+patch = "tests/faults/wrap_late.patch"
+fails = "bench:run/test=bursts,seed=11"
+
+# Functional mode leaves scan_en free, with no input delay. The layout check
+# of the placed design finds it in a minute; sign-off's own check times every
+# mode and corner twice, about 20 minutes, so it runs for the release only.
+[[fault]]
+name = "func_scan_enable_case_placed"
+patch = "tests/faults/func_scan_enable_case.patch"
+command = "make check-place"
+says = "inputs without delay or bound: scan_en"
+needs = ["build/synth/txdfe.v", "build/flow/1_floorplan.def", "build/flow/1_floorplan.odb", "build/flow/2_place.def",
+         "build/flow/2_place.odb"]
+
+[[fault]]
+patch = "tests/faults/func_scan_enable_case.patch"
+fails = "constrained:input_delay/func"
+release = true
+
+# Hold repair takes a delay cell that the approved list drops.
+[[fault]]
+patch = "tests/faults/hold_delay_cell.patch"
+build = "make cts"
+command = "make cell-report"
+says = "x sg13g2_dlygate4sd1_1"
+needs = ["build/synth/txdfe.v", "build/flow/1_floorplan.def", "build/flow/1_floorplan.odb", "build/flow/2_place.def",
+         "build/flow/2_place.odb", "build/flow/3_groute.def"]
+
+# Two scan links of chain 3 are swapped after stitching.
+[[fault]]
+patch = "tests/faults/scan_links_swapped.patch"
+build = "make place"
+command = "make scan-shift"
+says = "chain 3: length"
+needs = ["build/synth/txdfe.v", "build/flow/1_floorplan.def", "build/flow/1_floorplan.odb", "build/flow/2_place.def",
+         "build/flow/2_place.odb", "build/flow/2_place.v"]
+
+# sram4 faces the notch instead of channel 2.
+[[fault]]
+patch = "tests/faults/sram_turned.patch"
+build = "make place"
+command = "make check-floorplan"
+says = "sram4 orientation MX"
+needs = ["build/synth/txdfe.v", "build/flow/1_floorplan.def", "build/flow/1_floorplan.odb", "build/flow/2_place.def"]
 
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
