@@ -26,7 +26,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: scan-shift scan-shift-selftest four-state four-state-selftest clock-skew crossing-report path-report mouths fill-margin
 .PHONY: picture model-check bench-only check-floorplan-selftest
-.PHONY: eco handoff update-views scan-description-selftest stuck-at stuck-at-selftest
+.PHONY: eco handoff update-views scan-description-selftest stuck-at stuck-at-selftest feed-variants
 .PHONY: all ci signoff rtl-lint cells synth floorplan place groute cts route finish gds views equiv \
         check-floorplan check-place check-place-selftest cell-report check-cells-selftest bench early FORCE
 
@@ -517,6 +517,21 @@ fill-margin: $(SKEW_DB)
 	        rm -f $(FILL_OUT)/$${corner}_$$factor.spef; \
 	    done; \
 	done
+
+# SUPPLY FEED VARIANTS
+# Sign-off's static drop on copies of the configuration that differ only in
+# the chip's TopMetal2 feed points (scripts/feed_variants.py); each case runs
+# on two threads, all cases side by side.
+FEED_OUT   := $(BUILD)/feed
+FEED_CASES := pitch200 pitch400 pitch800 pitch1200 one_bottom one_east one_top
+feed-variants: $(FLOW)/6_final.def
+	@rm -rf $(FEED_OUT)
+	$(PYTHON) scripts/feed_variants.py write --config $(CONFIG) --def $(FLOW)/6_final.def --out $(FEED_OUT)
+	@for case in $(FEED_CASES); do \
+	    signoff run $(FEED_OUT)/txdfe_$$case.toml --only power,ir -j 2 --out $(FEED_OUT)/$$case \
+	        > $(FEED_OUT)/$$case.log 2>&1 & \
+	done; wait
+	$(PYTHON) scripts/feed_variants.py table --out $(FEED_OUT)
 
 # STUCK-AT COVERAGE
 # Random patterns on the full-scan capture model, then a SAT search for each

@@ -183,8 +183,8 @@ patch = "tests/faults/wrap_late.patch"
 fails = "bench:run/test=bursts,seed=11"
 
 # Functional mode leaves scan_en free, with no input delay. The layout check
-# of the placed design finds it in a minute; sign-off's own check times every
-# mode and corner twice, about 20 minutes, so it runs for the release only.
+# of the placed design finds it in a minute. Sign-off's constraint check finds
+# it too (input_delay/func, 204 s on a copy), and runs for the release only.
 [[fault]]
 name = "func_scan_enable_case_placed"
 patch = "tests/faults/func_scan_enable_case.patch"
