@@ -80,10 +80,10 @@ east to west.
 
 Sign-off's static drop assumes one TopMetal2 strap of each net every 200 um
 of height, VDD from y = 50 um and VSS from y = 150 um (``power.sources`` in
-``signoff/txdfe.toml``, written by ``flow/grid_budget.py``). We judged wider
-pitches with the same check on copies of the configuration that change only
-the feed points (``signoff run --only power,ir``, run
-``runs/007-release.rst``). Every figure is at the workload's 32.5 mW at the
+``signoff/txdfe.toml``, written by ``flow/grid_budget.py``). ``make
+feed-variants`` runs the same check (``signoff run --only power,ir``) on
+copies of the configuration that change only the feed points, and tables
+the drop of each net (run ``runs/007-release.rst``). Every figure is at the workload's 32.5 mW at the
 typical corner.
 
 .. list-table::
@@ -526,10 +526,9 @@ ones through both flops and writes ``u_sram_2`` several times. From the chain
 order, the all-ones read or write data of ``u_sram_0``, ``u_sram_1``,
 ``u_sram_3`` and ``u_sram_4`` does the same to its own SRAM. A scan-driven
 March is valid only with a pattern set that is simulated through its loads
-and unloads with the SRAM model and writes nothing during a shift. We have not
-built such a set. With solid data backgrounds it needs extra capture cycles
-or changed backgrounds on five of the six SRAMs, which we have not worked
-out.
+and unloads with the SRAM model and writes nothing during a shift. No such
+set was built. With solid data backgrounds it needs extra capture cycles
+or changed backgrounds on five of the six SRAMs, which were not worked out.
 
 The cost of March C- on one 1,024 x 64 SRAM follows from one scan load for
 each of its 10N operations, with each unload in the next load:

@@ -570,8 +570,8 @@ Clock tree
 Each clock has its own tree of approved buffers with at most eight loads a
 buffer. The tree builder gets a skew bound of 0.15 ns. It does not reach that
 bound across all ``dsp_clk`` registers at the slow corner, where sign-off
-measures 0.18 ns of skew (``runs/006-hand-off.rst``). We accept the wider
-spread because the registers on port paths, where skew eats the port
+measures 0.18 ns of skew (``runs/006-hand-off.rst``). The wider
+spread stands because the registers on port paths, where skew eats the port
 budgets, show 0.12 ns of port skew in sign-off, inside its clock check's
 bound, and every register-to-register path meets setup and hold at both
 corners.
