@@ -350,7 +350,8 @@ for each fault that they leave either finds a pattern, which is simulated
 again, or proves that none exists. Faults on the clocks, the scan path and the
 scan enable are credited to the chain flush where a stuck value stops or
 forces the shifted data. The figures below are from a run on the final
-netlist of this revision (25 s on four threads, run ``runs/007-release.rst``).
+netlist of this revision (29 s on four threads in the release run,
+``runs/007-release.rst``).
 
 .. list-table::
    :header-rows: 1

@@ -19,3 +19,4 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 006,2026-12-20,5e27cbc,13 taps,route-stage global route (variant: 60% density at channel 1's mouth),+1.176,0,+0.068,0,,,006-hand-off.rst
 006,2026-12-20,efcda84,13 taps,sign-off from a clean checkout (record only failed),+1.264,0,+0.041,0,0,0.639,006-hand-off.rst
 006,2026-12-21,e07af77,13 taps and commit fix,sign-off from a clean checkout,+1.455,0,+0.057,0,0,0.633,006-hand-off.rst
+007,2026-12-21,e2a2ad4,13 taps and commit fix,release 1.0 from a clean checkout (make signoff and --release),+1.455,0,+0.057,0,0,0.633,007-release.rst
