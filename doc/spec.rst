@@ -435,6 +435,95 @@ To meet hold at a common edge, the ``hclk`` tree is brought to the mean
 arrival of the ``dsp_clk`` registers by buffers at its root. Hold repair then
 has little left to do on the crossings.
 
+SRAM accesses in test
+---------------------
+
+Each SRAM's ``A_CLK`` is the ``dsp_clk`` tree, and its pin registers
+(``men_q``, ``wen_q``, ``ren_q``, ``addr_q``, ``din_q``) are scan flops, so
+every shift edge clocks the SRAMs while the chains move arbitrary bits
+through those registers. From ECO 1 on, the SRAM wrapper drives the macro's
+memory enable as ``A_MEN = men_q and not scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_en``
+     - Edge of ``dsp_clk``
+     - SRAM access at that edge
+   * - 0 (``func``)
+     - every edge
+     - as in release 1.0, from ``men_q``, ``wen_q`` and ``ren_q``
+   * - 1 (``shift``)
+     - every shift edge, the last one included
+     - none, whatever the pin registers hold
+   * - 0 (``capture``)
+     - the capture pulse
+     - exactly the one that ``men_q``, ``wen_q``, ``ren_q``, ``addr_q`` and
+       ``din_q`` hold before the pulse
+   * - 1 to 0 or 0 to 1
+     - none
+     - none; ``scan_en`` changes while both clocks are low, at least half a
+       period ahead of the next edge, as the scan flops need anyway
+
+``func`` ties ``scan_en`` low, so the function and its timing are those of
+release 1.0. The macro's data output ``A_DOUT`` changes only at a read (or at
+a write with ``A_REN`` high, which the function never issues) and holds
+otherwise. A shift therefore leaves the memory contents and ``A_DOUT``
+unchanged. ``dsp_rst_n`` and ``hresetn`` do not reach the memory array, but
+in ``test_mode`` ``dsp_rst_n`` low clears every ``dsp_clk`` flop directly,
+the pin registers and the read capture registers among them:
+
+* Both resets stay high through every shift. A ``dsp_rst_n`` pulse during a
+  load clears the flops that the load has already filled, so the capture
+  makes a partly loaded access, which can write a word at another address.
+  The memory test must then start again from its first pattern.
+* A pulse in a capture cycle that ends before the capture edge clears the
+  pin registers, so that pattern makes no access and must be loaded again.
+* A pulse after the capture edge leaves that pattern's access done and
+  clears ``rdata``, so the read of the pattern before it is lost and must be
+  repeated.
+
+``hresetn`` alone clears only ``hclk`` flops and touches no SRAM path.
+
+Memory test through scan
+------------------------
+
+The six SRAMs are tested in parallel by a March C- pattern set that the
+chains apply. Each pattern is one load and one capture pulse:
+
+#. With ``test_mode`` = 1, both resets high and ``scan_en`` = 1, shift 654
+   cycles of both clocks (the ``dsp_clk`` chains' length). The load puts one
+   operation into the pin registers of every SRAM: a write sets ``men_q`` =
+   1, ``wen_q`` = 1, ``ren_q`` = 0, ``addr_q`` and ``din_q``; a read sets
+   ``men_q`` = 1, ``ren_q`` = 1, ``wen_q`` = 0 and ``addr_q``; an idle
+   pattern sets ``men_q`` = 0. Every other flop takes a don't-care value.
+#. Set ``scan_en`` = 0 and pulse both clocks once. Each SRAM performs its
+   operation at that edge. A read's word is on ``A_DOUT`` about 7.6 ns after
+   the edge at the slow corner.
+#. Set ``scan_en`` = 1 for the next pattern.
+
+The read capture register ``rdata`` of each SRAM takes ``A_DOUT`` at every
+capture pulse, before the pulse's own access changes it. The word read by
+pattern ``k`` is therefore in ``rdata`` after the capture pulse of pattern
+``k+1``, and leaves ``scan_out`` during the load of pattern ``k+2``. Only
+the ``rdata`` bits of a read two patterns back are compared in an unload,
+and every other unloaded bit is masked.
+
+The set runs the six elements of March C- over addresses 0 to 1,023 with
+solid backgrounds (``w0`` writes the all-zeros word, ``w1`` the all-ones
+word): up (``w0``), up (``r0``, ``w1``), up (``r1``, ``w0``), down (``r0``,
+``w1``), down (``r1``, ``w0``), up (``r0``). Each operation is one pattern,
+the same for all six SRAMs. One idle pattern follows, whose capture puts the
+last read into ``rdata``, and a last unload shifts it out. The set holds
+10,241 patterns and 10,242 loads or unloads.
+
+March C- with solid backgrounds detects stuck-at and transition faults of
+every cell, address decoder faults, and inversion, idempotent and state
+coupling faults between cells of different words. It does not detect
+coupling between bits of one word, which needs further data backgrounds,
+data retention faults, since no pattern pauses, or faults that show only at
+the mission clock, since the SRAM is accessed at most once per load of 26 us.
+
 Memories
 ========
 
@@ -446,6 +535,9 @@ the 5% derate), so the capture flops stand at the pin edge with no logic
 ahead of them. Hold into ``A_DIN`` and ``A_ADDR`` needs 0.84 to 0.89 ns of
 delay at the slow corner, which takes two of the longest approved delay cells
 a pin, about 900 cells in all.
+
+From ECO 1 on, one gate stands between ``men_q`` and ``A_MEN`` and holds the
+memory enable low while ``scan_en`` is high (SRAM accesses in test).
 
 Access rates are low. A clip pass reads one word and writes one word every
 four cycles, the fill writes one word every two beats, and the drain reads
@@ -595,3 +687,58 @@ change needs a reason from a report, a review or a failing test. One such
 change came from the hand-off review (finding H3 of
 ``doc/design_review.rst``): the ``hclk`` side takes no commit acknowledge
 while the dsp side is in reset.
+
+ECO 1
+=====
+
+Release 1.0 let every shift edge start a random access in all six SRAMs
+(SRAM accesses in test). ECO 1 holds ``A_MEN`` low while ``scan_en`` is
+high. It is made as an ECO, so the released RTL, testbench and scripts stay
+as they are and ``make`` still rebuilds the 1.0 database bit for bit.
+
+* The RTL change is a patch in ``eco/`` that adds a ``scan_en`` input to
+  ``sram_1024x64`` and ``symbol_buffer`` and drives ``A_MEN`` from
+  ``men_q`` and ``scan_en``. ``make`` applies it to a copy of the released
+  sources and synthesizes the copy. That netlist is the reference of the
+  ECO's equivalence check.
+* The layout change is a scripted stage on the routed 1.0 database. For
+  each SRAM it finds the net on ``A_MEN`` and places one
+  ``sg13g2_nor2b_1`` (``Y = B_N and not A``) in the free sites nearest the
+  pin, with ``B_N`` on that net and ``A`` on ``scan_en``.
+* ``scan_en`` comes from the leaf of its buffer tree nearest the gate. Every
+  leaf near the SRAMs already drives eight loads, the fanout limit, so one
+  ``sg13g2_buf_1`` on that leaf takes over the leaf's load nearest the gate
+  and drives it and the gate. The leaf keeps eight loads.
+* Existing cells are locked while the new ones are legalized. The filler
+  cells are taken out and put back, so fill changes only where a new cell
+  stands. The changed nets are rerouted incrementally. Clock tree, pins,
+  outline and the placement of every other cell stay as in 1.0.
+* The integration notes' test and memory sections, the views of release 1.1
+  and the scan description follow the change.
+
+The ECO's own sign-off configuration holds the result to these figures of
+its ``[frozen]`` check against the 1.0 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 12
+     - six gates and at most six tap buffers
+   * - ``cells_removed``, ``cells_moved``
+     - 0
+     - no 1.0 cell is removed or moved (the check leaves filler cells out)
+   * - ``nets_rerouted``
+     - 48
+     - four nets an SRAM are edited (the old ``A_MEN`` net, the gate's
+       output, the leaf and the tap buffer's output), 24 in all, and as many
+       again for neighbours that the router moves
+
+scan_en is constant in every mode (case analysis), so the new cells add no
+timed path from ``scan_en``. The path from ``men_q`` to ``A_MEN`` gains one
+gate delay at setup, against the SRAM clock that arrives about 1.25 ns early
+at the slow corner.
+
