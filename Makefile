@@ -196,11 +196,24 @@ $(FLOW)/4_cts.def: $(FLOW)/cts.sha256
 
 route: $(FLOW)/5_route.def
 
+# An ECO build (ECO_START names the folder of the routed start) makes its
+# routed stage by its own script on that database.
+ifeq ($(ECO_START),)
 $(FLOW)/route.sha256: flow/route.tcl $(FLOW_COMMON) $(FLOW)/4_cts.def FORCE
 	$(stamp)
 
 $(FLOW)/5_route.def: $(FLOW)/route.sha256
 	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
+else
+$(FLOW)/route.sha256: flow/$(ECO_SCRIPT) $(FLOW_COMMON) $(ECO_START)/6_final.def $(ECO_START)/6_final.slow.spef \
+                      $(ECO_START)/6_final.fast.spef FORCE
+	$(stamp)
+
+$(FLOW)/5_route.def: $(FLOW)/route.sha256
+	cp $(ECO_START)/floorplan_geometry.tcl $(ECO_START)/floorplan.json $(ECO_START)/scan_chains.tsv $(FLOW)/
+	$(FLOW_ENV) FLOW_ECO_START=$(ECO_START) $(LAYOUT) flow/$(ECO_SCRIPT) > $(FLOW)/route.log 2>&1 \
+	    || { tail -40 $(FLOW)/route.log; exit 1; }
+endif
 
 finish: $(FLOW)/6_final.def
 
@@ -293,6 +306,45 @@ $(ECO)/5_route.def: $(ECO)/eco.sha256
 	$(FLOW_ENV) FLOW_ECO_DIR=$(ECO) FLOW_ECO_SPEF=$(ECO_SPEF) $(LAYOUT) flow/eco.tcl > $(ECO)/eco.log 2>&1 \
 	    || { tail -40 $(ECO)/eco.log; exit 1; }
 
+# ECO 1
+# The released sources stay as they are. The patches in eco/ go onto a copy,
+# which a build of its own synthesizes, and that build's routed stage is a
+# script on the routed 1.0 database; its finish, GDS and views run as usual.
+ECO1         := $(BUILD)/eco1
+ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
+ECO1_MAKE     = $(MAKE) --no-print-directory BUILD=$(ECO1) DESIGN=$(ECO1)/design.json ECO_START=$(FLOW) \
+                ECO_SCRIPT=eco1.tcl HANDOFF_DIR=views/1.1
+
+$(ECO1)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) $(ECO1_PATCHES) FORCE
+	$(stamp)
+
+$(ECO1)/design.json: $(ECO1)/source.sha256
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --patches $(ECO1_PATCHES) --out $(ECO1)
+
+.PHONY: eco1-source eco1-synth eco1 eco1-route eco1-update-views
+eco1-source: $(ECO1)/design.json
+
+eco1-synth: $(ECO1)/design.json
+	$(ECO1_MAKE) synth
+
+eco1-route: $(ECO1)/design.json gds
+	$(ECO1_MAKE) synth route
+
+eco1: $(ECO1)/design.json gds
+	$(ECO1_MAKE) synth gds handoff
+
+eco1-update-views: eco1
+	$(ECO1_MAKE) update-views
+
+# The ECO's final netlist and its equivalence with the patched RTL
+ECO1_NETLIST := $(ECO1)/flow/6_final.v
+.PHONY: eco1-netlist eco1-equiv
+eco1-netlist: $(ECO1)/design.json gds
+	$(ECO1_MAKE) synth $(ECO1_NETLIST)
+
+eco1-equiv: eco1-netlist
+	$(ECO1_MAKE) equiv EQ_NETLIST=$(ECO1_NETLIST)
+
 # LAYOUT CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # open supply pins fail the placed design. dsp_rst_n is the only input bounded
@@ -338,8 +390,10 @@ check-floorplan-selftest: $(FLOW)/2_place.def
 early: $(FLOW)/2_place.def
 	signoff run $(CONFIG) --early $<
 
-# Every stage's database that exists is counted, and the CI stages must exist.
-cell-report: $(BUILD)/synth/$(TOP).v $(FLOW)/1_floorplan.def $(FLOW)/2_place.def $(FLOW)/3_groute.def
+# Every stage's database that exists is counted, and the CI stages must exist
+# (in an ECO build, its routed stage).
+CELL_REPORT_STAGES := $(if $(ECO_START),$(FLOW)/5_route.def,$(FLOW)/1_floorplan.def $(FLOW)/2_place.def $(FLOW)/3_groute.def)
+cell-report: $(BUILD)/synth/$(TOP).v $(CELL_REPORT_STAGES)
 	$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
 	    --macro $(SRAM) --report $(BUILD)/cells/report.txt synth=$(BUILD)/synth/$(TOP).v \
 	    $(foreach stage,$(basename $(notdir $(sort $(wildcard $(FLOW)/[0-9]_*.def)))),$(stage)=$(FLOW)/$(stage).def)
@@ -366,20 +420,21 @@ scan-description-selftest: $(FLOW)/scan_chains.tsv $(FLOW)/6_final.v
 	@echo "scan description: fails on both damaged copies as expected"
 
 # COMMITTED VIEWS
-# The integrator's interface stands in views/, and sign-off's rebuilt check holds
-# each copy equal to the one just built. After a change that moves them,
-# make update-views copies the new ones in for the commit.
+# The integrator's interface of each release stands in views/RELEASE, and
+# sign-off's rebuilt check holds each copy equal to the one just built. After a
+# change that moves them, make update-views copies the new ones in for the commit.
+HANDOFF_DIR ?= views/1.0
 HANDOFF := txdfe.lef txdfe.sdc txdfe_slow_1p08V_125C.lib txdfe_typ_1p20V_25C.lib txdfe_fast_1p32V_m40C.lib \
            txdfe_scan.txt txdfe_cells.txt
 handoff: views cell-report $(FLOW)/views/txdfe_scan.txt
 	@{ echo "# Written by make handoff from the netlist of every stage (make cell-report); do not edit."; \
 	   cat $(BUILD)/cells/report.txt; } > $(FLOW)/views/txdfe_cells.txt
 	@for view in $(HANDOFF); do test -s $(FLOW)/views/$$view || { echo "handoff: $$view not written"; exit 1; }; done
-	@for view in $(HANDOFF); do cmp -s $(FLOW)/views/$$view views/$$view || echo "handoff: $$view differs from the committed copy"; done
+	@for view in $(HANDOFF); do cmp -s $(FLOW)/views/$$view $(HANDOFF_DIR)/$$view || echo "handoff: $$view differs from the committed copy"; done
 
 update-views: handoff
-	mkdir -p views
-	for view in $(HANDOFF); do cp $(FLOW)/views/$$view views/$$view; done
+	mkdir -p $(HANDOFF_DIR)
+	for view in $(HANDOFF); do cp $(FLOW)/views/$$view $(HANDOFF_DIR)/$$view; done
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement and global routing, and the

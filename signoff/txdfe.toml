@@ -128,31 +128,31 @@ reason = "status counters held on the dsp_clk side and copied on hclk when the s
 # The committed abstract, timing models, constraints, scan description and cell-list
 # report against the ones that make handoff has just written.
 [[rebuilt]]
-committed = "views/txdfe.lef"
+committed = "views/1.0/txdfe.lef"
 built = "build/flow/views/txdfe.lef"
 
 [[rebuilt]]
-committed = "views/txdfe.sdc"
+committed = "views/1.0/txdfe.sdc"
 built = "build/flow/views/txdfe.sdc"
 
 [[rebuilt]]
-committed = "views/txdfe_slow_1p08V_125C.lib"
+committed = "views/1.0/txdfe_slow_1p08V_125C.lib"
 built = "build/flow/views/txdfe_slow_1p08V_125C.lib"
 
 [[rebuilt]]
-committed = "views/txdfe_typ_1p20V_25C.lib"
+committed = "views/1.0/txdfe_typ_1p20V_25C.lib"
 built = "build/flow/views/txdfe_typ_1p20V_25C.lib"
 
 [[rebuilt]]
-committed = "views/txdfe_fast_1p32V_m40C.lib"
+committed = "views/1.0/txdfe_fast_1p32V_m40C.lib"
 built = "build/flow/views/txdfe_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
-committed = "views/txdfe_scan.txt"
+committed = "views/1.0/txdfe_scan.txt"
 built = "build/flow/views/txdfe_scan.txt"
 
 [[rebuilt]]
-committed = "views/txdfe_cells.txt"
+committed = "views/1.0/txdfe_cells.txt"
 built = "build/flow/views/txdfe_cells.txt"
 
 # FAULTS

@@ -1,0 +1,83 @@
+#!/usr/bin/env python3
+
+import argparse
+import json
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+
+class Failed(Exception):
+    pass
+
+
+def copy_sources(design, out):
+    source = out / "source"
+    if source.exists():
+        shutil.rmtree(source)
+    paths = list(design["files"]) + list(design.get("inc") or [])
+    for name in paths:
+        path = Path(name)
+        if path.is_absolute() or ".." in path.parts:
+            raise Failed(f"{name}: not a path inside the project")
+        if not path.exists():
+            raise Failed(f"{name}: not found")
+        target = source / path
+        target.parent.mkdir(parents=True, exist_ok=True)
+        if path.is_dir():
+            shutil.copytree(path, target)
+        else:
+            shutil.copyfile(path, target)
+    return source
+
+
+# A patch that does not apply whole, or that touches a file outside the
+# copied sources, stops the build.
+def apply_patch(patch, source):
+    if not patch.is_file():
+        raise Failed(f"{patch}: not found")
+    check = subprocess.run(["patch", "-p1", "--dry-run", "--batch", "-i", str(patch.resolve())],
+                           cwd=source, capture_output=True, text=True)
+    if check.returncode != 0:
+        raise Failed(f"{patch} does not apply:\n{check.stdout}{check.stderr}")
+    for line in check.stdout.splitlines():
+        if line.startswith("checking file ") and not (source / line[len("checking file "):]).exists():
+            raise Failed(f"{patch}: {line[len('checking file '):]} is not a released source")
+    run = subprocess.run(["patch", "-p1", "--batch", "--no-backup-if-mismatch", "-i", str(patch.resolve())],
+                         cwd=source, capture_output=True, text=True)
+    if run.returncode != 0:
+        raise Failed(f"{patch} failed:\n{run.stdout}{run.stderr}")
+    print(run.stdout.rstrip())
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--design", required=True, help="the released design file")
+    parser.add_argument("--patches", nargs="+", required=True)
+    parser.add_argument("--out", required=True, help="folder of the ECO build, relative to the project")
+    args = parser.parse_args()
+
+    out = Path(args.out)
+    try:
+        if out.is_absolute():
+            raise Failed(f"{out}: give the folder relative to the project")
+        design = json.loads(Path(args.design).read_text())
+        if not design.get("files"):
+            raise Failed(f"{args.design}: no source files")
+        source = copy_sources(design, out)
+        for patch in args.patches:
+            apply_patch(Path(patch), source)
+        design["files"] = [str(source / name) for name in design["files"]]
+        if design.get("inc"):
+            design["inc"] = [str(source / name) for name in design["inc"]]
+        (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
+    except (Failed, OSError, ValueError) as error:
+        print(f"eco source: {error}")
+        return 1
+    print(f"eco source: {len(args.patches)} patch(es) applied to a copy in {source}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
