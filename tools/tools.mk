@@ -35,3 +35,9 @@ TOOL_VERSIONS = $(shell $(SYNTH) --version 2>&1 | head -1; $(LAYOUT_TOOL) --vers
 SIM      := poppy
 SIM_RTL  := $(SIM) sim --threads 4 -f {files} --top {top}
 SIM_GATE := $(SIM) sim -nospecify --threads 4 -f {files} --top {top}
+
+# Compiled two-state simulation for long netlist runs (the memory test). {work}
+# is a build folder that the check script empties. Flops and memories start
+# from random values of a fixed seed, and the model runs on one thread.
+SIM_GATE_COMPILED := $(SIM) verilate --binary --timing --threads 1 -j 8 -f {files} --top {top} --Mdir {work} \
+                     -o simulation && {work}/simulation +verilator+rand+reset+2 +verilator+seed+1
