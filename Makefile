@@ -321,8 +321,23 @@ $(ECO1)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) $(ECO1_
 $(ECO1)/design.json: $(ECO1)/source.sha256
 	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --patches $(ECO1_PATCHES) --out $(ECO1)
 
-.PHONY: eco1-source eco1-synth eco1 eco1-route eco1-update-views
+.PHONY: eco1-source eco1-synth eco1 eco1-route eco1-update-views eco-source-selftest
 eco1-source: $(ECO1)/design.json
+
+# The copy must fail on a patch whose context the released sources lack, and
+# on one that reaches a file outside them.
+eco-source-selftest:
+	@mkdir -p $(BUILD)/checks/eco_source
+	@sed 's/^ module sram_1024x64 (/ module sram_1024x32 (/' $(firstword $(ECO1_PATCHES)) \
+	    > $(BUILD)/checks/eco_source/stale.patch
+	@printf -- '--- a/rtl/extra.sv\n+++ b/rtl/extra.sv\n@@ -0,0 +1 @@\n+module extra; endmodule\n' \
+	    > $(BUILD)/checks/eco_source/outside.patch
+	@for case in stale outside; do \
+	    $(PYTHON) scripts/eco_source.py --design $(DESIGN) --patches $(BUILD)/checks/eco_source/$$case.patch \
+	        --out $(BUILD)/checks/eco_source/$$case > $(BUILD)/checks/eco_source/$$case.txt 2>&1; \
+	    test $$? -eq 1 || { cat $(BUILD)/checks/eco_source/$$case.txt; echo "eco source: expected exit 1 on the $$case patch"; exit 1; }; \
+	done
+	@echo "eco source: fails on a stale patch and on one outside the released sources, as expected"
 
 eco1-synth: $(ECO1)/design.json
 	$(ECO1_MAKE) synth
@@ -438,7 +453,9 @@ update-views: handoff
 
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement and global routing, and the
-# equivalence check proves its last netlist.
+# equivalence check proves its last netlist. ECO 1 is patched, synthesized and
+# built on the routed 1.0 database, its final netlist is proved against the
+# patched RTL, and its shifts must leave the SRAMs alone.
 ci:
 	$(MAKE) model-check
 	$(MAKE) check-cells-selftest
@@ -456,6 +473,9 @@ ci:
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/2_place.v
 	$(MAKE) early
 	$(MAKE) equiv EQ_NETLIST=$(FLOW)/3_groute.v
+	$(MAKE) eco-source-selftest
+	$(MAKE) eco1-equiv
+	$(MAKE) shift-access
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -469,8 +489,8 @@ SIM_MODELS    := $(CELL_MODEL)/sg13g2_stdcell.v $(CELL_MODEL)/sg13g2_udp.v \
 
 SCAN_NETLIST ?= $(FLOW)/2_place.v
 SCAN_CHAINS  ?= $(FLOW)/scan_chains.tsv
-SCAN_ARGS     = --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --models $(SIM_MODELS) \
-                --expect dsp_clk=7 --expect hclk=1
+SHIFT_ARGS    = --models $(SIM_MODELS) --expect dsp_clk=7 --expect hclk=1
+SCAN_ARGS     = --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) $(SHIFT_ARGS)
 
 scan-shift: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SCAN_ARGS) --out $(BUILD)/checks/scan
@@ -480,8 +500,56 @@ scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
 	    test $$? -eq 1 || { echo "scan shift: expected exit 1 on a swapped chain"; exit 1; }
 	@echo "scan shift: fails on a swapped chain as expected"
 
+# SRAM ACCESSES IN SHIFT
+# The shift check with every SRAM's A_MEN watched while scan_en is high. The
+# final netlist of ECO 1 must make no access, and release 1.0's, in which shift
+# writes the SRAMs, must fail on the same patterns.
+ACCESS_ARGS = --sram $(SRAM)=6 --no-sram-access
+.PHONY: shift-access
+shift-access: eco1-netlist $(FLOW)/6_final.v
+	$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SHIFT_ARGS) $(ACCESS_ARGS) --netlist $(ECO1_NETLIST) \
+	    --chains $(ECO1)/flow/scan_chains.tsv --out $(ECO1)/checks/shift_access
+	@$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SHIFT_ARGS) $(ACCESS_ARGS) --netlist $(FLOW)/6_final.v \
+	    --chains $(FLOW)/scan_chains.tsv --out $(BUILD)/checks/shift_access_1.0 > $(BUILD)/checks/shift_access_1.0.txt; \
+	    status=$$?; grep -E '^(sram|SCAN)' $(BUILD)/checks/shift_access_1.0.txt; \
+	    test $$status -eq 1 || { echo "shift access: expected exit 1 on release 1.0's netlist, got $$status"; exit 1; }
+	@echo "shift access: release 1.0's netlist fails as expected"
+
+# MEMORY TEST
+# The March C- set of the specification through the chains of the ECO's final
+# netlist, every read compared, in the compiled simulator; the four-state
+# simulator runs the same set in about 16 minutes. The self-test plants a stuck
+# cell and an address fault in two SRAMs of the simulation, pulses dsp_rst_n
+# within the load of a write to the last word, and asks for a seventh SRAM.
+MEMORY_OUT  := $(ECO1)/checks/memory_test
+MEMORY_ARGS  = --netlist $(ECO1_NETLIST) --chains $(ECO1)/flow/scan_chains.tsv --models $(SIM_MODELS) \
+               --macro $(SRAM) $(addprefix --reset ,$(RESETS))
+.PHONY: memory-test memory-test-selftest memory-test-four-state
+memory-test: eco1-netlist
+	$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 6 --out $(MEMORY_OUT)/set
+
+memory-test-four-state: eco1-netlist
+	$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE)' $(MEMORY_ARGS) --srams 6 --out $(MEMORY_OUT)/four_state
+
+memory-test-selftest: eco1-netlist
+	@$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 6 --plant \
+	    --out $(MEMORY_OUT)/planted > $(MEMORY_OUT)/planted.txt; status=$$?; grep -E '^(u_|planted|stopped|MEMORY)' \
+	    $(MEMORY_OUT)/planted.txt | grep -v ': chains '; test $$status -eq 1 \
+	    || { echo "memory test: expected exit 1 with planted faults, got $$status"; exit 1; }
+	@grep -q '^planted faults found in ' $(MEMORY_OUT)/planted.txt \
+	    || { echo "memory test: a planted fault was not found"; exit 1; }
+	@$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 6 --reset-pulse 3071:274 \
+	    --out $(MEMORY_OUT)/reset > $(MEMORY_OUT)/reset.txt; status=$$?; grep -E '^(reset pulse|MEMORY)' \
+	    $(MEMORY_OUT)/reset.txt; test $$status -eq 1 \
+	    || { echo "memory test: expected exit 1 with a reset within a load, got $$status"; exit 1; }
+	@$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 7 \
+	    --out $(MEMORY_OUT)/seven > $(MEMORY_OUT)/seven.txt; status=$$?; tail -1 $(MEMORY_OUT)/seven.txt; \
+	    test $$status -eq 2 || { echo "memory test: expected exit 2 with seven SRAMs asked for, got $$status"; exit 1; }
+	@echo "memory test: fails on planted faults and on a reset within a load, and stops on a missing SRAM, as expected"
+
 four-state: $(BUILD)/synth/$(TOP).v
-	$(PYTHON) scripts/four_state.py --sim '$(SIM_RTL)' --models $(SIM_MODELS) --out $(BUILD)/checks/four_state_rtl
+	$(PYTHON) scripts/four_state.py --sim '$(SIM_RTL)' --models $(SIM_MODELS) --design $(DESIGN) \
+	    --out $(BUILD)/checks/four_state_rtl
 	$(PYTHON) scripts/four_state.py --sim '$(SIM_GATE)' --models $(SIM_MODELS) --netlist $(BUILD)/synth/$(TOP).v \
 	    --out $(BUILD)/checks/four_state_synth
 
@@ -646,3 +714,21 @@ signoff: gds handoff picture check-place check-floorplan
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) path-report
 	$(MAKE) fill-margin
+	$(MAKE) eco1-signoff
+
+# ECO 1 from the routed 1.0 database, with the same own checks, the memory
+# test, and its own sign-off configuration.
+ECO1_CONFIG := signoff/txdfe_eco1.toml
+ECO1_SIGNOFF := $(BUILD)/signoff/txdfe_eco1
+.PHONY: eco1-signoff
+eco1-signoff: eco1 eco1-equiv
+	$(MAKE) shift-access
+	$(MAKE) memory-test
+	$(MAKE) memory-test-selftest
+	$(ECO1_MAKE) four-state
+	$(ECO1_MAKE) clock-skew
+	$(ECO1_MAKE) crossing-report CROSS_MODE=capture
+	$(ECO1_MAKE) stuck-at STUCK_NETLIST=$(ECO1_NETLIST)
+	signoff run $(ECO1_CONFIG) -j 8 --out $(ECO1_SIGNOFF) $(SIGNOFF_ARGS)
+	$(ECO1_MAKE) path-report PATHS_SPEF=$(ECO1_SIGNOFF)/parasitics
+	$(ECO1_MAKE) fill-margin FILL_SPEF=$(ECO1_SIGNOFF)/parasitics

@@ -224,3 +224,73 @@ from a clean checkout (``runs/006-hand-off.rst``). H2 stays open.
      - The options moved into ``tools/tools.mk``. The integration notes list
        the estimates.
      - ``make ci``
+
+ECO 1
+=====
+
+ECO 1 holds each SRAM's ``A_MEN`` low while ``scan_en`` is high and adds a
+memory test through the chains (specification, SRAM accesses in test,
+Memory test through scan, ECO 1). Before the patch, that text and the ECO
+plan were read against the requirements by a reviewer who had no part in
+them, who worked the cases below on the ECO's netlist with the kit's SRAM
+model and loads through the real chains. The first three rows are the faults
+that were shown, and the specification was changed for each. The last row
+holds the cases that were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - The text said that a reset during a test cancels the loaded
+       operation. A ``dsp_rst_n`` pulse with 380 shift edges of a load left
+       clears the flops already filled, and the capture then wrote all ones
+       to address 1005 of ``u_sram_5`` in place of 1023, and a partial word
+       to address 836 of ``u_sram_2``. A pulse after the capture edge left
+       the access done and cleared ``rdata``, so an ``r0`` compare passed
+       whatever the cell held.
+     - moderate
+     - The specification states the rule for each case. Both resets stay
+       high through every shift, and a reset in a load restarts the memory
+       test. A pulse before the capture edge cancels that pattern's access,
+       and one after it loses the previous read, which is repeated.
+     - ``make memory-test-selftest`` (a ``dsp_rst_n`` pulse within a load
+       makes the memory test fail)
+   * - E2
+     - The set ended with two idle patterns. By the pipeline, the last read
+       leaves during the second idle pattern's load, so the last unload
+       compared nothing and 655 cycles were spent for no bit.
+     - minor
+     - One idle pattern and a last unload: 10,241 patterns and 10,242 loads
+       or unloads.
+     - ``make memory-test`` (every read of the set is compared)
+   * - E3
+     - The integration notes still said that shifting writes the SRAMs,
+       that no valid March set exists, that the block adds no test logic
+       and that a read takes two capture pulses.
+     - minor
+     - The test and memory sections of the integration notes follow the
+       specification, with the pattern count, shift cycles and tester time
+       of the new set.
+     - ``make shift-access``, ``make memory-test``
+   * - E4
+     - Cases that held: random bits through every pin register in shift
+       wrote no word and never moved ``A_DOUT``; ``scan_en`` reaches
+       ``A_MEN`` in about 1.7 ns at the slow corner, inside the half period
+       the protocol gives; each capture made exactly the loaded access;
+       ``func`` keeps the 1.0 function and gains one gate delay at the six
+       ``A_MEN`` pins only; a read two patterns back was compared in 120
+       cases with no error; a write and a read of the same word back to
+       back held inside and across every March element; ``hresetn`` alone
+       touches no SRAM path; each ``scan_en`` leaf keeps eight loads and each
+       tap buffer drives two; the frozen figures lie within the plan's bounds
+       (12 cells added, 24 nets rerouted); the March C- coverage claims hold.
+     - none
+     - none
+     - ``make shift-access``, ``make memory-test``, sign-off of
+       ``signoff/txdfe_eco1.toml`` (frozen, goals, slack)

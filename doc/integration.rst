@@ -3,17 +3,23 @@ Integration notes
 =================
 
 The TXDFE is delivered as a hard macro, one for each of the chip's four
-lines. Every copy is the same GDS and abstract.
+lines. Every copy is the same GDS and abstract. Release 1.1 is release 1.0
+with ECO 1, which holds the SRAMs still during scan shift (specification,
+ECO 1). Its ports, pins, outline, clock tree and timing budgets are those of
+1.0.
 
 Deliverables
 ============
 
-The views that the chip's tools read are committed under ``views/``. ``make
-handoff`` writes them from the final layout, and sign-off's rebuilt check
-holds each committed copy equal to the one just built (Liberty figures within
-1%). After a change that moves them, ``make update-views`` copies the new set
+The views that the chip's tools read are committed under ``views/1.1/`` for
+release 1.1 and ``views/1.0/`` for release 1.0. ``make handoff`` writes 1.0's
+from its final layout and ``make eco1`` writes 1.1's, and the rebuilt check
+of each release's sign-off configuration holds each committed copy equal to
+the one just built (Liberty figures within 1%). After a change that moves
+them, ``make update-views`` or ``make eco1-update-views`` copies the new set
 in. Each file's first line names the make target that writes it and its
-source.
+source. The abstract and the constraints of the two releases are the same
+bytes. The timing models differ in the last digit of a few table indices.
 
 .. list-table::
    :header-rows: 1
@@ -22,26 +28,27 @@ source.
      - File
      - Written from
    * - Abstract
-     - ``views/txdfe.lef``
+     - ``views/1.1/txdfe.lef``
      - the final layout
    * - Timing models
-     - ``views/txdfe_slow_1p08V_125C.lib``, ``txdfe_typ_1p20V_25C.lib``,
+     - ``views/1.1/txdfe_slow_1p08V_125C.lib``, ``txdfe_typ_1p20V_25C.lib``,
        ``txdfe_fast_1p32V_m40C.lib``
      - the final layout and that corner's parasitics, each in a session of its
        own
    * - Integration constraints
-     - ``views/txdfe.sdc``
+     - ``views/1.1/txdfe.sdc``
      - ``constraints/txdfe.sdc`` in functional mode, without port drivers
    * - Scan description
-     - ``views/txdfe_scan.txt``
+     - ``views/1.1/txdfe_scan.txt``
      - the flow's scan order and the final netlist
    * - Cell-list report
-     - ``views/txdfe_cells.txt``
+     - ``views/1.1/txdfe_cells.txt``
      - the netlist of every stage, synthesis to the final layout
 
 The GDS, the netlist and the parasitics are built and not committed:
-``build/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with supplies and
-fill) and ``6_final.slow.spef``, ``typ`` and ``fast``. The README's release
+``build/eco1/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
+supplies and fill) and ``6_final.slow.spef``, ``typ`` and ``fast`` for 1.1,
+and the same names under ``build/flow/`` for 1.0. The README's release
 section gives the SHA-256 of the GDS and the netlist that the release run
 built. The GDS is streamed without dates, so ``make signoff`` on the release
 commit rebuilds the same bytes. ``constraints/txdfe.sdc`` holds all three
@@ -247,10 +254,11 @@ Test
 
 Every flop of the block is a scan flop (``sg13g2_sdfrbpq_1`` or ``_2``). The
 flow stitches them after placement into eight chains, seven on ``dsp_clk`` and
-one on ``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. Besides scan, the
-block adds no test logic. The only other test circuits are the ``test_mode``
-bypass of the two reset synchronizers, the ``scan_en`` input of every clock
-gate and one AND gate with ``test_mode`` at each ``scan_out``.
+one on ``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. The other test
+circuits are the ``test_mode`` bypass of the two reset synchronizers, the
+``scan_en`` input of every clock gate, one AND gate with ``test_mode`` at each
+``scan_out`` and, from release 1.1, one gate at each SRAM that holds its
+memory enable low while ``scan_en`` is high (Memory access).
 
 Protocol
 --------
@@ -304,7 +312,7 @@ Chains
 
 The chain lengths below are from the flow's scan order of the final layout
 (``build/flow/scan_chains.tsv`` of a clean build of this revision). ``make
-views`` writes the scan description (``views/txdfe_scan.txt``) from that
+views`` writes the scan description (``views/1.1/txdfe_scan.txt``) from that
 order and the final netlist. It lists each chain's ports, the cells
 between the ports and the chain, and every flop in shift order with its cell.
 It checks every link against the netlist and fails on a gap, a flop listed
@@ -411,6 +419,14 @@ netlist of this revision (29 s on four threads in the release run,
      - 842
      - not detected
 
+On release 1.1's final netlist (``make stuck-at`` with
+``STUCK_NETLIST=build/eco1/flow/6_final.v``, ``runs/008-eco1.rst``) the same
+run gives 94.69% fault coverage and 97.84% test coverage of 265,000 faults.
+The six gates and tap buffers add 60 faults, of which the 30 on the gates'
+inputs and outputs reach only SRAM inputs and 6 on their ``scan_en`` inputs
+are held by ``scan_en`` low in capture. The memory test below reaches the
+first kind.
+
 A pattern that pulses a reset between load and unload would test the reset
 class, and a model of the SRAM would reach the two SRAM classes. Neither was
 run. Transition faults were not measured. The self-test (``make
@@ -426,7 +442,8 @@ SRAM's inputs come straight from its own pin registers in
 ``u_buffer.u_sram_k`` (k = 0 to 5), and its output goes straight to its read
 capture flops. All 141 of these registers per SRAM are scan flops. The final
 netlist has only buffers or inverter pairs between each register bit and its
-pin.
+pin, and from release 1.1 one ``sg13g2_nor2b_1`` between ``men_q`` and
+``A_MEN`` with ``scan_en`` on its other input.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +452,7 @@ pin.
      - Register
      - Loaded in function from
    * - ``A_MEN``
-     - ``men_q``
+     - ``men_q``, held low while ``scan_en`` is high (1.1)
      - read or write request of ``u_port_k``
    * - ``A_WEN``
      - ``wen_q``
@@ -503,56 +520,90 @@ of the control registers in the chains are:
 Scan-driven access
 ~~~~~~~~~~~~~~~~~~
 
-The SRAM clock is the ``dsp_clk`` tree, so each capture pulse of ``dsp_clk``
-clocks the SRAMs too. The macro samples its pin registers at that edge.
+The SRAM clock is the ``dsp_clk`` tree, so every shift and capture pulse of
+``dsp_clk`` clocks the SRAMs too. In release 1.1 the memory enable is
+``men_q`` and not ``scan_en``, so a shift makes no access, whatever passes
+through the pin registers, and a capture pulse makes exactly the access
+that they hold (specification, SRAM accesses in test).
 
 * A write loads ``men_q`` = 1, ``wen_q`` = 1, ``ren_q`` = 0, the address into
-  ``addr_q`` and the word into ``din_q``. One capture pulse writes it.
+  ``addr_q`` and the word into ``din_q``. The capture pulse writes it.
 * A read loads ``men_q`` = 1, ``ren_q`` = 1, ``wen_q`` = 0 and the address.
-  The first capture pulse reads the word, which is on ``A_DOUT`` about 7.3 to
-  7.6 ns later at the slow corner. The second pulse loads it into ``rdata``,
-  and the next load shifts it out.
-* Both load every ``u_buffer.u_roles.role_q`` as 0 (free). No port then
-  requests an access, so the pin registers take 0 at the first pulse and the
-  second pulse of a read starts no access. ``addr_q`` and ``din_q`` hold.
+  The capture pulse reads the word, which is on ``A_DOUT`` about 7.3 to
+  7.6 ns later at the slow corner. The next pattern's capture pulse loads it
+  into ``rdata``, and the load after that shifts it out.
+* Every other flop is don't-care, and its unloaded bits are masked.
 
-The SRAMs are clocked by every shift pulse as well, and the pin registers
-move with the chain. A load or an unload therefore writes a word whenever the
-bits passing through ``men_q`` and ``wen_q`` are both 1 at a shift edge, at
-whatever address and data ``addr_q`` and ``din_q`` hold at that edge. For
-example, ``wen_q`` and ``men_q`` of ``u_sram_2`` are neighbours (chain 2,
-positions 269 and 270), and 27 of its ``rdata`` flops lie at positions 224 to
-265 before them. The unload after a read of an all-ones word passes adjacent
-ones through both flops and writes ``u_sram_2`` several times. From the chain
-order, the all-ones read or write data of ``u_sram_0``, ``u_sram_1``,
-``u_sram_3`` and ``u_sram_4`` does the same to its own SRAM. A scan-driven
-March is valid only with a pattern set that is simulated through its loads
-and unloads with the SRAM model and writes nothing during a shift. No such
-set was built. With solid data backgrounds it needs extra capture cycles
-or changed backgrounds on five of the six SRAMs, which were not worked out.
+``make shift-access`` shifts random data through every chain of the final
+netlist with the kit's SRAM model and counts the clock edges at which an
+SRAM's ``A_MEN`` is not low while ``scan_en`` is high. On release 1.1's
+netlist it counts no access in 750 shift edges. On release 1.0's it counts
+514 to 709 accesses a SRAM on the same patterns, most of them with ``A_MEN``
+unknown while the chains still hold unknown bits (``runs/008-eco1.rst``).
 
-The cost of March C- on one 1,024 x 64 SRAM follows from one scan load for
-each of its 10N operations, with each unload in the next load:
+In release 1.0 the pin registers reach the SRAM pins directly, so every
+shift edge at which the bits passing through ``men_q`` and ``wen_q`` are
+both 1 writes a word, and 1.0 can't run a scan-driven memory test.
+
+Memory test
+~~~~~~~~~~~
+
+``make memory-test`` writes the March C- set of the specification (Memory
+test through scan) and applies it to the final netlist of release 1.1 in the
+simulator, with the kit's cell and SRAM models, through the chains. Each
+pattern is one load of 654 shift cycles and one capture pulse, and tests the
+six SRAMs in parallel, so a block takes the same time as one SRAM. It
+passes on release 1.1, with 5,120 reads compared on each SRAM and no
+mismatch, and fails on release 1.0 in all six SRAMs, from the first read of
+the second element on (``runs/008-eco1.rst``).
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Cycles
-   * - Loads, 10 x 1,024 x 654 shift cycles
-     - 6,696,960
-   * - Last unload
-     - 654
-   * - Captures, 5,120 writes x 1 and 5,120 reads x 2
-     - 15,360
-   * - Total, at 40 ns
-     - 6,712,974 (268.5 ms)
+     - Value
+   * - Patterns (10,240 operations and one idle pattern)
+     - 10,241
+   * - Loads and unloads, 654 shift cycles each
+     - 10,242 (6,698,268 shift cycles)
+   * - Capture cycles
+     - 10,241
+   * - Tester time at 25 MHz, tester overhead aside
+     - 268.3 ms
+   * - Reads compared per SRAM
+     - 5,120 (every word five times)
 
-A load sets the pin registers of all six SRAMs, so the six run in parallel
-in the same 268.5 ms, or in 1.611 s one after another. For the chip's 24
-SRAMs the four blocks take 268.5 ms in parallel, which needs every block's
-eight chains on tester channels of their own, and 1.074 s in series. Every
-further data background adds the same again.
+For the chip's 24 SRAMs the four blocks take 268.3 ms in parallel, which
+needs every block's eight chains on tester channels of their own, and
+1.073 s one block after another. Every further data background adds the same
+again. The script writes the set to ``march_c.patterns`` in its output
+folder as one line a load (operation, address, data and the expected word of
+the read that the load unloads) after a table of the chain position of every
+pin register bit, from which a tester flow can expand the shift data. The
+self-test (``make memory-test-selftest``) plants a stuck cell in
+``u_sram_1`` and an address bit held low at writes in ``u_sram_4``, in the
+simulation alone, and the set fails on both, and a ``dsp_rst_n`` pulse within
+the load of a write to the last word makes it fail too.
+
+The protocol is that of the specification:
+
+* ``test_mode`` = 1, both resets high through every load, ``scan_en`` = 1 for
+  654 shift cycles of both clocks, then ``scan_en`` = 0 with both clocks
+  low, one capture pulse of both clocks, and ``scan_en`` = 1 again. The two
+  clocks come from one tester edge, as for every scan pattern.
+* A read at pattern ``k`` is compared in the unload during the load of
+  pattern ``k+2``. One idle pattern and a last unload close the set.
+* A ``dsp_rst_n`` pulse during a load restarts the memory test, because the
+  capture then makes a partly loaded access. A pulse after a capture edge
+  loses the previous read, which must be repeated.
+
+March C- with the all-zeros and all-ones words detects stuck-at and
+transition faults of every cell, address decoder faults, and inversion,
+idempotent and state coupling faults between cells of different words. It
+does not detect coupling between bits of one word (further data backgrounds
+would, each at the same cost again), data retention faults (no pattern
+pauses), or faults that show only at the mission clock, since an SRAM is
+accessed once per load of 26.2 us at most.
 
 Functional check
 ~~~~~~~~~~~~~~~~
@@ -594,14 +645,13 @@ Not tested
 * data retention, since no pattern pauses,
 * transition and other at-speed faults of the logic, since capture runs at
   40 ns,
-* at-speed and dynamic faults of the SRAMs in a scan-driven March, which
+* at-speed and dynamic faults of the SRAMs in the scan-driven March, which
   leaves 654 shift cycles between two accesses, and coupling faults between
   bits of one word, which solid data backgrounds do not reach.
 
-Neither memory procedure above has been simulated on the netlist yet.
-
-If the product needs a memory BIST, or scan that keeps the SRAMs quiet during
-shift, that is a change to the block for the product team to ask for.
+The functional check above has not been simulated on the netlist. If the
+product needs a memory BIST, that is a change to the block for the product
+team to ask for.
 
 Estimates
 =========

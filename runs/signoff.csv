@@ -13,3 +13,17 @@ txdfe,setup_slack_ns,1.45456
 txdfe,synth_cells,32667
 txdfe,timed_endpoints,46824
 txdfe,wire_length_um,1.80348e+06
+txdfe_eco1,bench_symbol_cycles,26496
+txdfe_eco1,cell_area_um2,633565
+txdfe_eco1,core_area_um2,3.43793e+06
+txdfe_eco1,die_area_um2,3.44702e+06
+txdfe_eco1,excepted_endpoints,706
+txdfe_eco1,exceptions,12
+txdfe_eco1,hold_slack_ns,0.057397
+txdfe_eco1,max_delays_ns,9.435
+txdfe_eco1,period_ns,9.435
+txdfe_eco1,power_mw,32.5137
+txdfe_eco1,setup_slack_ns,1.45456
+txdfe_eco1,synth_cells,32550
+txdfe_eco1,timed_endpoints,46362
+txdfe_eco1,wire_length_um,1.80364e+06

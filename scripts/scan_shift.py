@@ -97,9 +97,54 @@ def break_netlist(text, chains, chain, kind):
     return text, f"SCD of {first} and {second} (chain {chain}) swapped"
 
 
+# SRAMS
+
+def find_srams(text, macro, expected):
+    srams = []
+    for match in re.finditer(r"^\s*" + re.escape(macro) + r"\s+(\\\S+|\w+)\s*\((.*?)\);", text, flags=re.S | re.M):
+        name = match.group(1).lstrip("\\")
+        for pin in ("A_CLK", "A_MEN"):
+            if not re.search(r"\." + pin + r"\s*\(\s*[^\s)]", match.group(2)):
+                raise Unreadable(f"{macro} {name}: pin {pin} is not connected")
+        srams.append(name)
+    if len(srams) != expected:
+        raise Unreadable(f"{len(srams)} instances of {macro} in the netlist, {expected} expected")
+    return sorted(srams)
+
+
+# The memory enable is sampled in the step before each edge and counted at the
+# macro's own clock edge, so a race between the two in a zero-delay netlist
+# can't hide an access.
+def sram_watch(srams):
+    count = len(srams)
+    samples = ", ".join(f"dut.{escaped(name)}.A_MEN" for name in reversed(srams))
+    blocks = ""
+    for index, name in enumerate(srams):
+        blocks += f"""  always @(posedge dut.{escaped(name)}.A_CLK) begin
+    if (dut.scan_en === 1'b1) begin
+      sram_edges[{index}]++;
+      if (enable_before[{index}] !== 1'b0) sram_accesses[{index}]++;
+      if (enable_before[{index}] !== 1'b0 && enable_before[{index}] !== 1'b1) sram_unknown[{index}]++;
+    end
+  end
+"""
+    reports = "".join(f"""    $display("SRAM {index} {name} edges %0d accesses %0d unknown %0d", sram_edges[{index}],
+             sram_accesses[{index}], sram_unknown[{index}]);
+""" for index, name in enumerate(srams))
+    declarations = f"""
+  // SRAM ACCESSES
+  int sram_edges [{count}] = '{{default: 0}};
+  int sram_accesses [{count}] = '{{default: 0}};
+  int sram_unknown [{count}] = '{{default: 0}};
+  logic [{count - 1}:0] enable_before;
+
+{blocks}"""
+    return declarations, samples, reports
+
+
 # HARNESS
 
-def harness(ports, chains, top):
+def harness(ports, chains, top, srams=()):
     count = len(chains)
     longest = max(len(entry["instances"]) for entry in chains.values())
     both = longest + MARGIN
@@ -123,6 +168,8 @@ def harness(ports, chains, top):
             raise Unreadable(f"port {needed} missing from {top}")
 
     prefix = "".join(reversed(PREFIX))
+    watch, samples, reports = sram_watch(srams) if srams else ("", "", "")
+    sample_line = f"\n      enable_before = {{{samples}}};" if srams else ""
     return f"""`timescale 1ns/1ps
 
 module {TOP};
@@ -190,7 +237,7 @@ module {TOP};
           shifts[chain]++;
         end
       end
-      before_edge = scan_out;
+      before_edge = scan_out;{sample_line}
       #5;
       dsp_clk = dsp_pulse;
       hclk = hclk_pulse;
@@ -204,9 +251,9 @@ module {TOP};
       #1;
     end
     report();
-    $finish;
+{reports}    $finish;
   end
-
+{watch}
   // LENGTH AND DATA
   // The flops start unknown, so the first known bit at scan_out comes after
   // exactly as many shifts as the chain has flops.
@@ -243,6 +290,28 @@ endmodule
 
 
 # RESULT
+
+def judge_srams(output, srams, forbid):
+    failures = []
+    found = {}
+    for line in output.splitlines():
+        match = re.match(r"SRAM (\d+) (\S+) edges (\d+) accesses (\d+) unknown (\d+)$", line.strip())
+        if match:
+            found[match.group(2)] = (int(match.group(3)), int(match.group(4)), int(match.group(5)))
+    for name in srams:
+        if name not in found:
+            failures.append(f"{name}: no result from the simulation")
+            print(f"sram {name}: no result")
+            continue
+        edges, accesses, unknown = found[name]
+        print(f"sram {name}: {accesses} accesses ({unknown} with A_MEN unknown) at {edges} clock edges "
+              f"with scan_en high")
+        if edges == 0:
+            failures.append(f"{name}: its clock never rose in shift")
+        elif accesses and forbid:
+            failures.append(f"{name}: {accesses} accesses in shift")
+    return failures
+
 
 def judge(output, chains, expect):
     failures = []
@@ -300,6 +369,9 @@ def main():
     parser.add_argument("--break", dest="broken", choices=["swap", "cut"],
                         help="simulate a copy with one chain broken")
     parser.add_argument("--break-chain", type=int, default=3)
+    parser.add_argument("--sram", metavar="MACRO=N",
+                        help="count the accesses of every instance of MACRO while scan_en is high; N are expected")
+    parser.add_argument("--no-sram-access", action="store_true", help="any such access fails the check")
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
 
@@ -316,6 +388,14 @@ def main():
         netlist = Path(args.netlist)
         text = netlist.read_text()
         ports = top_ports(text, args.top)
+        srams = []
+        if args.no_sram_access and not args.sram:
+            raise Unreadable("--no-sram-access needs --sram")
+        if args.sram:
+            macro, _, number = args.sram.partition("=")
+            if not macro or not number.isdigit():
+                raise Unreadable(f"--sram {args.sram}: not MACRO=N")
+            srams = find_srams(text, macro, int(number))
         for model in args.models:
             if not Path(model).is_file():
                 raise Unreadable(f"model {model} not found")
@@ -329,7 +409,7 @@ def main():
             netlist = out / "broken.v"
             netlist.write_text(text)
             print(f"broken copy: {change}")
-        (out / f"{TOP}.sv").write_text(harness(ports, chains, args.top))
+        (out / f"{TOP}.sv").write_text(harness(ports, chains, args.top, srams))
         files = [str((out / f"{TOP}.sv").resolve()), str(netlist.resolve())] + [str(Path(m).resolve()) for m in args.models]
         (out / "files.f").write_text("\n".join(files) + "\n")
     except (Unreadable, OSError) as error:
@@ -350,6 +430,8 @@ def main():
         return 2
 
     failures = judge(run.stdout, chains, expect)
+    if srams:
+        failures += judge_srams(run.stdout, srams, args.no_sram_access)
     for failure in failures:
         print(f"  {failure}")
     print(f"SCAN SHIFT {'FAIL' if failures else 'PASS'}: {len(chains)} chains, "

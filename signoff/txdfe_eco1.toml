@@ -185,7 +185,7 @@ built = "build/eco1/flow/views/txdfe_cells.txt"
 patch = "tests/faults/eco1_gate_scan_en_dropped.patch"
 build = "make eco1-route"
 command = "make shift-access"
-says = "u_buffer.u_sram_3"
+says = "accesses in shift"
 
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
