@@ -733,6 +733,7 @@ def main():
     parser.add_argument("--reset-pulse", metavar="LOAD:CYCLE",
                         help="pulse the first --reset port low for 2 ns before shift cycle CYCLE of load LOAD")
     parser.add_argument("--first", type=int, help="apply only the first N loads (a trial, never a pass)")
+    parser.add_argument("--keep-work", action="store_true", help="keep the simulator's build folder")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds")
     args = parser.parse_args()
 
@@ -838,6 +839,10 @@ def main():
     seconds = time.monotonic() - started
     output = run.stdout + run.stderr
     (out / "sim.log").write_text(output)
+
+    # A compiled build takes about 300 MB and is not read again.
+    if not args.keep_work:
+        shutil.rmtree(work, ignore_errors=True)
     result = judge(run.stdout, patterns, srams, 2 ** address_bits, bool(args.first))
     if run.returncode != 0 or result is None:
         print("\n".join(output.splitlines()[-20:]))
