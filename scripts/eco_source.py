@@ -32,19 +32,19 @@ def copy_sources(design, out):
     return source
 
 
-# A patch that does not apply whole, or that touches a file outside the
+# A patch that does not apply whole and exactly, or that touches a file outside the
 # copied sources, stops the build.
 def apply_patch(patch, source):
     if not patch.is_file():
         raise Failed(f"{patch}: not found")
-    check = subprocess.run(["patch", "-p1", "--dry-run", "--batch", "-i", str(patch.resolve())],
+    check = subprocess.run(["patch", "-p1", "--dry-run", "--batch", "--fuzz=0", "-i", str(patch.resolve())],
                            cwd=source, capture_output=True, text=True)
     if check.returncode != 0:
         raise Failed(f"{patch} does not apply:\n{check.stdout}{check.stderr}")
     for line in check.stdout.splitlines():
         if line.startswith("checking file ") and not (source / line[len("checking file "):]).exists():
             raise Failed(f"{patch}: {line[len('checking file '):]} is not a released source")
-    run = subprocess.run(["patch", "-p1", "--batch", "--no-backup-if-mismatch", "-i", str(patch.resolve())],
+    run = subprocess.run(["patch", "-p1", "--batch", "--fuzz=0", "--no-backup-if-mismatch", "-i", str(patch.resolve())],
                          cwd=source, capture_output=True, text=True)
     if run.returncode != 0:
         raise Failed(f"{patch} failed:\n{run.stdout}{run.stderr}")
