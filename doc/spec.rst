@@ -465,8 +465,8 @@ memory enable as ``A_MEN = men_q and not scan_en``.
      - none; ``scan_en`` changes while both clocks are low, at least half a
        period ahead of the next edge, as the scan flops need anyway
 
-``func`` ties ``scan_en`` low, so the function and its timing are those of
-release 1.0. The macro's data output ``A_DOUT`` changes only at a read (or at
+``func`` ties ``scan_en`` low, so the function is that of release 1.0, and
+its timing differs only by one gate delay at the six ``A_MEN`` pins. The macro's data output ``A_DOUT`` changes only at a read (or at
 a write with ``A_REN`` high, which the function never issues) and holds
 otherwise. A shift therefore leaves the memory contents and ``A_DOUT``
 unchanged. ``dsp_rst_n`` and ``hresetn`` do not reach the memory array, but
