@@ -554,7 +554,7 @@ simulator, with the kit's cell and SRAM models, through the chains. Each
 pattern is one load of 654 shift cycles and one capture pulse, and tests the
 six SRAMs in parallel, so a block takes the same time as one SRAM. It
 passes on release 1.1, with 5,120 reads compared on each SRAM and no
-mismatch, and fails on release 1.0 in all six SRAMs, from the first read of
+mismatch, and fails on release 1.0 in all six SRAMs, in the reads of
 the second element on (``runs/008-eco1.rst``).
 
 .. list-table::
