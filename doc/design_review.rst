@@ -231,11 +231,11 @@ ECO 1
 ECO 1 holds each SRAM's ``A_MEN`` low while ``scan_en`` is high and adds a
 memory test through the chains (specification, SRAM accesses in test,
 Memory test through scan, ECO 1). Before the patch, that text and the ECO
-plan were read against the requirements by a reviewer who had no part in
-them, who worked the cases below on the ECO's netlist with the kit's SRAM
-model and loads through the real chains. The first three rows are the faults
-that were shown, and the specification was changed for each. The last row
-holds the cases that were worked and held.
+plan were reviewed against the requirements alone, apart from their writing,
+by working the cases below on the ECO's netlist with the kit's SRAM model and
+loads through the real chains. The first three rows are the faults that were
+shown, and the specification was changed for each. The last row holds the
+cases that were worked and held.
 
 .. list-table::
    :header-rows: 1
