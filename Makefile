@@ -206,13 +206,13 @@ $(FLOW)/5_route.def: $(FLOW)/route.sha256
 	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
 else
 $(FLOW)/route.sha256: flow/$(ECO_SCRIPT) $(FLOW_COMMON) $(ECO_START)/6_final.def $(ECO_START)/6_final.slow.spef \
-                      $(ECO_START)/6_final.fast.spef FORCE
+                      $(ECO_START)/6_final.fast.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(FLOW)/5_route.def: $(FLOW)/route.sha256
 	cp $(ECO_START)/floorplan_geometry.tcl $(ECO_START)/floorplan.json $(ECO_START)/scan_chains.tsv $(FLOW)/
-	$(FLOW_ENV) FLOW_ECO_START=$(ECO_START) $(LAYOUT) flow/$(ECO_SCRIPT) > $(FLOW)/route.log 2>&1 \
-	    || { tail -40 $(FLOW)/route.log; exit 1; }
+	$(FLOW_ENV) FLOW_ECO_START=$(ECO_START) FLOW_ECO_INPUTS="$(ECO_INPUTS)" $(LAYOUT) flow/$(ECO_SCRIPT) \
+	    > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
 endif
 
 finish: $(FLOW)/6_final.def
@@ -360,6 +360,96 @@ eco1-netlist: $(ECO1)/design.json gds
 eco1-equiv: eco1-netlist
 	$(ECO1_MAKE) equiv EQ_NETLIST=$(ECO1_NETLIST)
 
+# ECO 2
+# Spare-cell islands in the free sites of the routed ECO 1 database. The RTL
+# is release 1.1's, so the build synthesizes ECO 1's patched copy again.
+ECO2          := $(BUILD)/eco2
+ECO2_PLAN     := $(ECO2)/flow/spare_plan.tcl
+ECO2_NETLIST  := $(ECO2)/flow/6_final.v
+ECO2_MAKE      = $(MAKE) --no-print-directory BUILD=$(ECO2) DESIGN=$(ECO1)/design.json ECO_START=$(ECO1)/flow \
+                 ECO_SCRIPT=eco2.tcl ECO_INPUTS=$(ECO2_PLAN) HANDOFF_DIR=views/1.2 SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)"
+SPARE_ARGS    := --spare 'spare_i*'
+
+$(ECO2)/plan.sha256: scripts/spare_plan.py $(ECO1)/flow/6_final.def $(ECO1)/flow/floorplan.json $(CELL_LEF) FORCE
+	$(stamp)
+
+$(ECO2_PLAN): $(ECO2)/plan.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_plan.py --floorplan $(ECO1)/flow/floorplan.json --def $(ECO1)/flow/6_final.def \
+	    --lef $(CELL_LEF) --json $(ECO2)/flow/spare_plan.json --tcl $@
+
+.PHONY: eco2-plan eco2-route eco2 eco2-update-views eco2-netlist eco2-equiv
+eco2-plan: eco1-netlist
+	$(MAKE) $(ECO2_PLAN)
+
+eco2-route: eco2-plan
+	$(ECO2_MAKE) synth route
+
+eco2: eco1 eco2-plan
+	$(ECO2_MAKE) synth gds handoff
+
+eco2-update-views: eco2
+	$(ECO2_MAKE) update-views
+
+eco2-netlist: eco2-plan
+	$(ECO2_MAKE) synth $(ECO2_NETLIST)
+
+eco2-equiv: eco2-netlist
+	$(ECO2_MAKE) equiv EQ_NETLIST=$(ECO2_NETLIST)
+
+# METAL-ONLY CHANGES
+# flow/metal_eco.tcl takes a change list, picks free spares by query, adds and
+# moves no cell and reroutes the touched nets. The trial runs it on the ECO 2
+# database with a change that keeps the function, and is judged by its own
+# sign-off configuration, whose frozen check keeps the base layers.
+METAL_TRIAL      := $(BUILD)/metal_trial
+METAL_TRIAL_MAKE  = $(MAKE) --no-print-directory BUILD=$(METAL_TRIAL) DESIGN=$(ECO1)/design.json ECO_START=$(ECO2)/flow \
+                    ECO_SCRIPT=metal_eco.tcl ECO_INPUTS=eco/metal_trial.changes
+.PHONY: metal-trial metal-trial-signoff
+metal-trial: eco2-netlist
+	$(METAL_TRIAL_MAKE) synth gds $(METAL_TRIAL)/flow/6_final.v
+
+metal-trial-signoff: metal-trial
+	signoff run signoff/txdfe_metal_trial.toml -j 8 --out $(BUILD)/signoff/txdfe_metal_trial
+
+# RELEASED BUILDS
+# Each release's GDS and netlist against the SHA-256 listed when it was
+# released, and its committed views against the ones just built. The netlist
+# is written from the final database by the netlist rule's script, as the
+# releases were. The self-test changes one listed checksum.
+RELEASED       := views/released.tsv
+RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow
+RELEASED_OUT   := $(BUILD)/checks/released
+.PHONY: released-builds released-builds-selftest
+released-builds: eco2
+	@mkdir -p $(RELEASED_OUT)
+	@for item in $(RELEASE_FLOWS); do \
+	    release=$${item%%:*}; flow=$${item#*:}; \
+	    NETLIST_DB=$$flow/6_final.odb NETLIST_OUT=$(RELEASED_OUT)/$$release.v $(LAYOUT) scripts/write_netlist.tcl \
+	        > $(RELEASED_OUT)/$$release.log 2>&1 || { tail -5 $(RELEASED_OUT)/$$release.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/released_builds.py --list $(RELEASED) \
+	    $(foreach item,$(RELEASE_FLOWS),$(firstword $(subst :, ,$(item))):gds=$(lastword $(subst :, ,$(item)))/6_final.gds \
+	    $(firstword $(subst :, ,$(item))):netlist=$(RELEASED_OUT)/$(firstword $(subst :, ,$(item))).v)
+	@for item in 1.0:$(FLOW) 1.1:$(ECO1)/flow; do \
+	    release=$${item%%:*}; flow=$${item#*:}; \
+	    for view in $(HANDOFF); do \
+	        cmp -s $$flow/views/$$view views/$$release/$$view || { echo "released builds: views/$$release/$$view differs"; exit 1; }; \
+	    done; \
+	done
+	@echo "released builds: the committed views of 1.0 and 1.1 equal the rebuilt ones"
+
+released-builds-selftest: released-builds
+	@awk 'BEGIN { FS = OFS = "\t" } NR == 2 { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } { print }' \
+	    $(RELEASED) > $(RELEASED_OUT)/changed.tsv
+	@! cmp -s $(RELEASED) $(RELEASED_OUT)/changed.tsv || { echo "released builds: the copy was not changed"; exit 1; }
+	@$(PYTHON) scripts/released_builds.py --list $(RELEASED_OUT)/changed.tsv \
+	    $(foreach item,$(RELEASE_FLOWS),$(firstword $(subst :, ,$(item))):gds=$(lastword $(subst :, ,$(item)))/6_final.gds \
+	    $(firstword $(subst :, ,$(item))):netlist=$(RELEASED_OUT)/$(firstword $(subst :, ,$(item))).v) \
+	    > $(RELEASED_OUT)/changed.txt; status=$$?; grep -E 'released|FAIL' $(RELEASED_OUT)/changed.txt | tail -2; \
+	    test $$status -eq 1 || { echo "released builds: expected exit 1 on a changed checksum, got $$status"; exit 1; }
+	@echo "released builds: fails on a changed checksum as expected"
+
 # LAYOUT CHECKS
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # open supply pins fail the placed design. dsp_rst_n is the only input bounded
@@ -419,7 +509,7 @@ views: $(FLOW)/views/txdfe_scan.txt
 $(FLOW)/views/txdfe_scan.txt: scripts/scan_description.py $(FLOW)/scan_chains.tsv $(FLOW)/6_final.v $(CELL_LIB)
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/scan_description.py --chains $(FLOW)/scan_chains.tsv --netlist $(FLOW)/6_final.v \
-	    --liberty $(CELL_LIB) --top $(TOP) -o $@
+	    --liberty $(CELL_LIB) --top $(TOP) $(SCAN_DESCRIPTION_ARGS) -o $@
 
 # The same on copies of the scan order with a gap and with a flop listed twice must fail.
 scan-description-selftest: $(FLOW)/scan_chains.tsv $(FLOW)/6_final.v

@@ -742,3 +742,233 @@ timed path from ``scan_en``. The path from ``men_q`` to ``A_MEN`` gains one
 gate delay at setup, against the SRAM clock that arrives about 1.25 ns early
 at the slow corner.
 
+
+Spare cells
+===========
+
+Release 1.2 adds spare cells to the routed release 1.1 database, so that a
+later fix can be made on the metal masks alone in all four instances of the
+block. The cells are grouped in islands spread over the standard-cell area.
+They are added as an all-layer ECO into free sites, and every cell, wire and
+figure of 1.1 outside the islands stays as it was.
+
+Island content
+--------------
+
+Each island holds the cells below, all from the approved list. Gates take
+drive 2 where the list has it, so that a spare can drive a wire of its full
+reach. The flops are the block's own scan flop with reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Inputs held low
+     - Inputs held high
+   * - ``nand2``
+     - ``sg13g2_nand2_2``
+     - 2
+     - A, B
+     -
+   * - ``nor2``
+     - ``sg13g2_nor2_2``
+     - 2
+     - A, B
+     -
+   * - ``inv``
+     - ``sg13g2_inv_2``
+     - 2
+     - A
+     -
+   * - ``aoi21``
+     - ``sg13g2_a21oi_2``
+     - 1
+     - A1, A2, B1
+     -
+   * - ``oai21``
+     - ``sg13g2_o21ai_1``
+     - 1
+     - A1, A2, B1
+     -
+   * - ``mux2``
+     - ``sg13g2_mux2_2``
+     - 1
+     - A0, A1, S
+     -
+   * - ``xor2``
+     - ``sg13g2_xor2_1``
+     - 1
+     - A, B
+     -
+   * - ``buf``
+     - ``sg13g2_buf_2``
+     - 1
+     - A
+     -
+   * - ``flop``
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+     - D, SCD, SCE, CLK
+     - RESET_B
+   * - ``tielo``
+     - ``sg13g2_tielo``
+     - 4
+     -
+     -
+   * - ``tiehi``
+     - ``sg13g2_tiehi``
+     - 1
+     -
+     -
+
+An island has 30 inputs to hold low and two to hold high. The Liberty limits
+every net to eight loads, tie nets included, so one tie-low cell can't hold
+them all. Four tie-low cells take eight, eight, eight and six inputs, and one
+tie-high cell holds both resets. An island then has 18 cells in 76.32 um of
+row (288.49 um2). The flops' clock pins are tied low, so the clock tree is
+left as it is and the flops never capture. Outputs are left open. Spares are
+``dont_touch`` and stitched into no scan chain, and the scan description
+lists the spare flops as unstitched spares.
+
+Cells are named ``spare_iNN_KIND_K`` after their island and kind (for
+example ``spare_i07_nand2_1``), and tie nets ``spare_iNN_lo_K`` and
+``spare_iNN_hi_0``, so that a script finds them by name.
+
+Island grid
+-----------
+
+Every logic cell's centre must lie within 200 um (Manhattan) of an island's
+centre. The standard-cell area is taken as five rectangles: the two parts of
+the central region, split at the notch's lower edge, and the three SRAM
+channels, without the halos. Each rectangle is cut into the fewest equal
+tiles whose width plus height is at most 380 um, and an island stands at the
+centre of each tile. A tile's centre is then within 190 um of every point of
+the tile, and the remaining 10 um allow for the spread of an island's cells
+around its grid point. ``scripts/spare_plan.py`` derives the grid from the
+floorplan and checks it against the logic cells of the 1.1 database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Tiles
+     - Tile (um)
+   * - Central region, south of the notch's lower edge
+     - 695.76 x 829.92
+     - 3 x 6
+     - 231.9 x 138.3
+   * - Central region, west of the notch
+     - 575.16 x 682.08
+     - 3 x 4
+     - 191.7 x 170.5
+   * - Channel 0
+     - 789.00 x 67.26
+     - 3 x 1
+     - 263.0 x 67.3
+   * - Channel 1
+     - 789.00 x 67.26
+     - 3 x 1
+     - 263.0 x 67.3
+   * - Channel 2
+     - 789.00 x 128.68
+     - 4 x 1
+     - 197.2 x 128.7
+
+This gives 40 islands and 720 spare cells. The farthest logic cell of 1.1 is
+184.3 um from its nearest grid point.
+
+An island's cells are placed widest first, each into the run of free sites
+that puts its centre nearest the grid point, so that an island spreads over
+neighbouring rows where one gap is too short. Free sites are those of the
+start's filler cells. The flops need 16.8 um gaps, which are rare in the
+densest rows, and may stand up to about 80 um from the grid point.
+
+Area
+----
+
+The outline was sized at RTL freeze so that the standard cells fill 54% of
+the 1.180 mm2 left by the macros, their halos and the notch. The figures below
+are sign-off's cell area of release 1.1 (fill excluded) and the spares'
+area from the island content.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Area
+     - Utilization
+   * - Cells of release 1.1
+     - 0.6336 mm2
+     - 53.7%
+   * - Spare cells, 40 islands
+     - 0.0115 mm2 (1.82% of 1.1's cells)
+     -
+   * - Cells of release 1.2
+     - 0.6451 mm2
+     - 54.7%
+
+ECO 2
+-----
+
+ECO 2 is a scripted stage on the routed ECO 1 database (``flow/eco2.tcl``).
+It creates each island's cells and tie nets, places them into free sites at
+the grid points, locks every start cell while the legalizer runs, puts back
+each filler of the start that no spare covers, routes the new nets
+incrementally and judges DRC and antennas on the routed wires. There is no
+RTL or testbench change, so the reference of the equivalence check is the
+synthesized RTL of release 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``
+     - 720
+     - 40 islands of 18 cells
+   * - ``cells_removed``, ``cells_moved``
+     - 0
+     - no start cell is removed or moved (the check leaves filler cells out)
+   * - ``nets_rerouted``
+     - 400
+     - five tie nets an island, 200 in all, and as many again for neighbours
+       that the router moves
+
+The frozen check counts each added flop as a change of the clock tree. The
+spare flops are excepted there by name, because their clock pins are tied
+low and no clock net changes.
+
+Every spare input is a constant, so the spares add no timed path and no
+toggling in any mode. Their stuck-at faults can't be detected, since the
+inputs are tied and the outputs are open, and they are counted as a class
+of their own.
+
+Metal-only changes
+------------------
+
+A later change is written as a change list for ``flow/metal_eco.tcl``, which
+runs on the routed database of the release being fixed:
+
+.. code-block:: text
+
+   spare KIND X Y LABEL      the free spare of KIND nearest (X, Y) um
+   connect CELL/PIN TARGET   the pin leaves its net for TARGET: tie_high,
+                             tie_low (the spare's own island), CELL/PIN or a net
+   disconnect CELL/PIN       the pin is left open
+
+A spare is free while its output is open and its inputs are on its own
+island's tie nets. The stage adds, removes and moves no cell, reroutes only
+the nets whose pins changed, and fails if any cell's master, place or
+orientation differs at the end. A change is then judged by its own sign-off
+configuration whose ``[frozen]`` check keeps ``base_layers`` against the
+database it started from, beside the usual equivalence check against the
+changed RTL.
+
+The trial (``eco/metal_trial.changes``) moves input A of the spare NAND2
+nearest (1,100, 600) um from its tie-low to its island's tie-high, which
+keeps the function. It runs in ``make signoff`` under
+``signoff/txdfe_metal_trial.toml`` and is no release.
