@@ -166,13 +166,15 @@ $(FLOW)/final.picture.sha256: flow/picture.py $(FLOW)/6_final.def $(FLOW)/6_fina
 	$(stamp)
 
 # The README's picture of the finished layout
-doc/images/txdfe_layout.png: $(FLOW)/final.picture.sha256
+PICTURE      ?= doc/images/txdfe_layout.png
+PICTURE_ARGS ?=
+$(PICTURE): $(FLOW)/final.picture.sha256
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW)/6_final.def --netlist $(FLOW)/6_final.v \
-	    --lef $(CELL_LEF) $(SRAM_LEF) --width 800 -o $@ > $(FLOW)/final.picture.log 2>&1 \
+	    --lef $(CELL_LEF) $(SRAM_LEF) --width 800 $(PICTURE_ARGS) -o $@ > $(FLOW)/final.picture.log 2>&1 \
 	    || { tail -20 $(FLOW)/final.picture.log; exit 1; }
 	@cat $(FLOW)/final.picture.log
 
-picture: doc/images/txdfe_layout.png
+picture: $(PICTURE)
 
 $(FLOW)/place.png: $(FLOW)/picture.sha256
 	$(KLAYOUT_PYTHON) flow/picture.py --def $(FLOW)/2_place.def --netlist $(FLOW)/2_place.v \
@@ -367,7 +369,8 @@ ECO2          := $(BUILD)/eco2
 ECO2_PLAN     := $(ECO2)/flow/spare_plan.tcl
 ECO2_NETLIST  := $(ECO2)/flow/6_final.v
 ECO2_MAKE      = $(MAKE) --no-print-directory BUILD=$(ECO2) DESIGN=$(ECO1)/design.json ECO_START=$(ECO1)/flow \
-                 ECO_SCRIPT=eco2.tcl ECO_INPUTS=$(ECO2_PLAN) HANDOFF_DIR=views/1.2 SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)"
+                 ECO_SCRIPT=eco2.tcl ECO_INPUTS=$(ECO2_PLAN) HANDOFF_DIR=views/1.2 SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" \
+                 PICTURE=doc/images/txdfe_layout_1.2.png PICTURE_ARGS="--islands '(spare_i[0-9]+)_'"
 SPARE_ARGS    := --spare 'spare_i*'
 
 $(ECO2)/plan.sha256: scripts/spare_plan.py $(ECO1)/flow/6_final.def $(ECO1)/flow/floorplan.json $(CELL_LEF) FORCE
@@ -397,6 +400,31 @@ eco2-netlist: eco2-plan
 eco2-equiv: eco2-netlist
 	$(ECO2_MAKE) equiv EQ_NETLIST=$(ECO2_NETLIST)
 
+# SPARE CELLS
+# The islands of release 1.2 against their plan: cells, tie nets, open
+# outputs and the distance from every logic cell to the nearest island.
+.PHONY: spare-report spare-report-selftest
+spare-report: eco2-netlist
+	@mkdir -p $(ECO2)/checks
+	$(PYTHON) scripts/spare_report.py --def $(ECO2)/flow/6_final.def --plan $(ECO2)/flow/spare_plan.json \
+	    --lef $(CELL_LEF) $(SRAM_LEF) --out $(ECO2)/checks/spare_report.txt
+
+# Copies without one island, with one spare input off its tie net and with a
+# spare output on a logic net must each fail with their own message.
+SPARE_SELFTEST := $(ECO2)/checks/spare_selftest
+spare-report-selftest: eco2-netlist
+	@$(PYTHON) tests/cases/spare_damage.py --def $(ECO2)/flow/6_final.def --out $(SPARE_SELFTEST) > /dev/null
+	@for case in missing_island untied_input loaded_output; do \
+	    $(PYTHON) scripts/spare_report.py --def $(SPARE_SELFTEST)/$$case.def --plan $(ECO2)/flow/spare_plan.json \
+	        --lef $(CELL_LEF) $(SRAM_LEF) --out $(SPARE_SELFTEST)/$$case.txt > $(SPARE_SELFTEST)/$$case.log 2>&1; \
+	    status=$$?; \
+	    test $$status -eq 1 || { tail -5 $(SPARE_SELFTEST)/$$case.log; echo "spare report: expected exit 1 on the $$case copy, got $$status"; exit 1; }; \
+	    grep -qF -f $(SPARE_SELFTEST)/$$case.expect $(SPARE_SELFTEST)/$$case.txt \
+	        || { echo "spare report: the $$case copy lacks \"$$(cat $(SPARE_SELFTEST)/$$case.expect)\""; exit 1; }; \
+	done
+	@rm -f $(SPARE_SELFTEST)/*.def
+	@echo "spare report: fails on a missing island, an untied input and a loaded output, as expected"
+
 # METAL-ONLY CHANGES
 # flow/metal_eco.tcl takes a change list, picks free spares by query, adds and
 # moves no cell and reroutes the touched nets. The trial runs it on the ECO 2
@@ -421,7 +449,7 @@ RELEASED       := views/released.tsv
 RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: eco2
+released-builds: handoff eco2
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -544,8 +572,9 @@ update-views: handoff
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement and global routing, and the
 # equivalence check proves its last netlist. ECO 1 is patched, synthesized and
-# built on the routed 1.0 database, its final netlist is proved against the
-# patched RTL, and its shifts must leave the SRAMs alone.
+# built on the routed 1.0 database, and ECO 2 on ECO 1's. Both final netlists
+# are proved against the patched RTL, the spare islands are checked, and the
+# shifts of ECO 2 must leave the SRAMs alone.
 ci:
 	$(MAKE) model-check
 	$(MAKE) check-cells-selftest
@@ -565,6 +594,9 @@ ci:
 	$(MAKE) equiv EQ_NETLIST=$(FLOW)/3_groute.v
 	$(MAKE) eco-source-selftest
 	$(MAKE) eco1-equiv
+	$(MAKE) eco2-equiv
+	$(MAKE) spare-report
+	$(MAKE) spare-report-selftest
 	$(MAKE) shift-access
 	@echo "ci: every step passed"
 
@@ -592,13 +624,17 @@ scan-shift-selftest: $(SCAN_NETLIST) $(SCAN_CHAINS)
 
 # SRAM ACCESSES IN SHIFT
 # The shift check with every SRAM's A_MEN watched while scan_en is high. The
-# final netlist of ECO 1 must make no access, and release 1.0's, in which shift
-# writes the SRAMs, must fail on the same patterns.
+# final netlist of an ECO build (TEST_ECO: eco2 for release 1.2, eco1 for 1.1)
+# must make no access, and release 1.0's, in which shift writes the SRAMs, must
+# fail on the same patterns.
+TEST_ECO     ?= eco2
+TEST_BUILD   := $(BUILD)/$(TEST_ECO)
+TEST_NETLIST := $(TEST_BUILD)/flow/6_final.v
 ACCESS_ARGS = --sram $(SRAM)=6 --no-sram-access
 .PHONY: shift-access
-shift-access: eco1-netlist $(FLOW)/6_final.v
-	$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SHIFT_ARGS) $(ACCESS_ARGS) --netlist $(ECO1_NETLIST) \
-	    --chains $(ECO1)/flow/scan_chains.tsv --out $(ECO1)/checks/shift_access
+shift-access: $(TEST_ECO)-netlist $(FLOW)/6_final.v
+	$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SHIFT_ARGS) $(ACCESS_ARGS) --netlist $(TEST_NETLIST) \
+	    --chains $(TEST_BUILD)/flow/scan_chains.tsv --out $(TEST_BUILD)/checks/shift_access
 	@$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SHIFT_ARGS) $(ACCESS_ARGS) --netlist $(FLOW)/6_final.v \
 	    --chains $(FLOW)/scan_chains.tsv --out $(BUILD)/checks/shift_access_1.0 > $(BUILD)/checks/shift_access_1.0.txt; \
 	    status=$$?; grep -E '^(sram|SCAN)' $(BUILD)/checks/shift_access_1.0.txt; \
@@ -606,22 +642,22 @@ shift-access: eco1-netlist $(FLOW)/6_final.v
 	@echo "shift access: release 1.0's netlist fails as expected"
 
 # MEMORY TEST
-# The March C- set of the specification through the chains of the ECO's final
-# netlist, every read compared, in the compiled simulator; the four-state
+# The March C- set of the specification through the chains of the ECO build's
+# final netlist, every read compared, in the compiled simulator; the four-state
 # simulator runs the same set in about 16 minutes. The self-test plants a stuck
 # cell and an address fault in two SRAMs of the simulation, pulses dsp_rst_n
 # within the load of a write to the last word, and asks for a seventh SRAM.
-MEMORY_OUT  := $(ECO1)/checks/memory_test
-MEMORY_ARGS  = --netlist $(ECO1_NETLIST) --chains $(ECO1)/flow/scan_chains.tsv --models $(SIM_MODELS) \
+MEMORY_OUT  := $(TEST_BUILD)/checks/memory_test
+MEMORY_ARGS  = --netlist $(TEST_NETLIST) --chains $(TEST_BUILD)/flow/scan_chains.tsv --models $(SIM_MODELS) \
                --macro $(SRAM) $(addprefix --reset ,$(RESETS))
 .PHONY: memory-test memory-test-selftest memory-test-four-state
-memory-test: eco1-netlist
+memory-test: $(TEST_ECO)-netlist
 	$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 6 --out $(MEMORY_OUT)/set
 
-memory-test-four-state: eco1-netlist
+memory-test-four-state: $(TEST_ECO)-netlist
 	$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE)' $(MEMORY_ARGS) --srams 6 --out $(MEMORY_OUT)/four_state
 
-memory-test-selftest: eco1-netlist
+memory-test-selftest: $(TEST_ECO)-netlist
 	@$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 6 --plant \
 	    --out $(MEMORY_OUT)/planted > $(MEMORY_OUT)/planted.txt; status=$$?; grep -E '^(u_|planted|stopped|MEMORY)' \
 	    $(MEMORY_OUT)/planted.txt | grep -v ': chains '; test $$status -eq 1 \
@@ -760,7 +796,7 @@ $(STUCK_AT)/fault_sim: scripts/stuck_at/fault_sim.cpp
 stuck-at: $(STUCK_AT)/fault_sim $(STUCK_NETLIST) $(SCAN_CHAINS)
 	$(PYTHON) scripts/stuck_at/stuck_at.py $(STUCK_ARGS) --netlist $(STUCK_NETLIST) --chains $(SCAN_CHAINS) \
 	    --test-mode test_mode --scan-enable scan_en $(addprefix --reset ,$(RESETS)) \
-	    --patterns 65536 --stale 65536 --seed 1 --sat --out $(STUCK_AT)/final
+	    --patterns 65536 --stale 65536 --seed 1 --sat $(STUCK_EXTRA) --out $(STUCK_AT)/final
 
 stuck-at-selftest: $(STUCK_AT)/fault_sim
 	$(PYTHON) scripts/stuck_at/selftest.py $(STUCK_ARGS) --cases tests/cases --out $(STUCK_AT)/selftest
@@ -792,9 +828,17 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	echo $(EQ_NETLIST) > $@
 
 # SIGN-OFF
-# The whole run judges the final layout; the project's own checks run beside it.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the run.
-signoff: gds handoff picture check-place check-floorplan
+# Releases 1.0 and 1.1 are rebuilt and held to their listed checksums and
+# committed views. Release 1.2 (ECO 2) gets the whole run with the project's
+# own checks, and the metal-only trial its own configuration.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the release 1.2 run.
+signoff: released-builds released-builds-selftest
+	$(MAKE) eco2-signoff
+	$(MAKE) metal-trial-signoff
+
+# Release 1.0's whole run, as it was released; not part of make signoff.
+.PHONY: signoff-1.0 signoff-1.1
+signoff-1.0: gds handoff picture check-place check-floorplan
 	$(MAKE) scan-shift SCAN_NETLIST=$(FLOW)/6_final.v
 	$(MAKE) four-state
 	$(MAKE) clock-skew
@@ -804,17 +848,15 @@ signoff: gds handoff picture check-place check-floorplan
 	signoff run $(CONFIG) -j 8 $(SIGNOFF_ARGS)
 	$(MAKE) path-report
 	$(MAKE) fill-margin
-	$(MAKE) eco1-signoff
 
-# ECO 1 from the routed 1.0 database, with the same own checks, the memory
-# test, and its own sign-off configuration.
+# Release 1.1 (ECO 1 on the routed 1.0 database) as it was released; not part
+# of make signoff.
 ECO1_CONFIG := signoff/txdfe_eco1.toml
 ECO1_SIGNOFF := $(BUILD)/signoff/txdfe_eco1
-.PHONY: eco1-signoff
-eco1-signoff: eco1 eco1-equiv
-	$(MAKE) shift-access
-	$(MAKE) memory-test
-	$(MAKE) memory-test-selftest
+signoff-1.1: eco1 eco1-equiv
+	$(MAKE) shift-access TEST_ECO=eco1
+	$(MAKE) memory-test TEST_ECO=eco1
+	$(MAKE) memory-test-selftest TEST_ECO=eco1
 	$(ECO1_MAKE) four-state
 	$(ECO1_MAKE) clock-skew
 	$(ECO1_MAKE) crossing-report CROSS_MODE=capture
@@ -822,3 +864,26 @@ eco1-signoff: eco1 eco1-equiv
 	signoff run $(ECO1_CONFIG) -j 8 --out $(ECO1_SIGNOFF) $(SIGNOFF_ARGS)
 	$(ECO1_MAKE) path-report PATHS_SPEF=$(ECO1_SIGNOFF)/parasitics
 	$(ECO1_MAKE) fill-margin FILL_SPEF=$(ECO1_SIGNOFF)/parasitics
+
+# Release 1.2: ECO 2 on the routed ECO 1 database. The worst paths of 1.1 come
+# from sign-off's extraction of the 1.1 layout alone, for the comparison.
+ECO2_CONFIG     := signoff/txdfe_eco2.toml
+ECO2_SIGNOFF    := $(BUILD)/signoff/txdfe_eco2
+ECO1_PARASITICS := $(BUILD)/signoff/txdfe_eco1_parasitics
+.PHONY: eco2-signoff
+eco2-signoff: eco2 eco2-equiv
+	$(ECO2_MAKE) picture
+	$(MAKE) spare-report
+	$(MAKE) spare-report-selftest
+	$(MAKE) shift-access
+	$(MAKE) memory-test
+	$(MAKE) memory-test-selftest
+	$(ECO2_MAKE) four-state
+	$(ECO2_MAKE) clock-skew
+	$(ECO2_MAKE) crossing-report CROSS_MODE=capture
+	$(ECO2_MAKE) stuck-at STUCK_NETLIST=$(ECO2_NETLIST) STUCK_EXTRA="$(SPARE_ARGS)"
+	signoff run $(ECO2_CONFIG) -j 8 --out $(ECO2_SIGNOFF) $(SIGNOFF_ARGS)
+	signoff run $(ECO1_CONFIG) --only parasitics -j 4 --out $(ECO1_PARASITICS)
+	$(ECO1_MAKE) path-report PATHS_SPEF=$(ECO1_PARASITICS)/parasitics
+	$(ECO2_MAKE) path-report PATHS_SPEF=$(ECO2_SIGNOFF)/parasitics
+	$(ECO2_MAKE) fill-margin FILL_SPEF=$(ECO2_SIGNOFF)/parasitics

@@ -55,6 +55,8 @@ OVERSAMPLING = 3
 ROW_COLOR = 0xf0f0f0
 OUTLINE_COLOR = 0x000000
 TEXT_COLOR = 0x000000
+ISLAND_COLOR = 0x000000
+ISLAND_PX = 14
 
 # DEF orientation as quarter turns after an optional mirror at the x axis
 ORIENTATIONS = {
@@ -417,6 +419,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="Verilog netlist written from the same database")
     parser.add_argument("--lef", nargs="+", required=True, help="cell and macro LEFs")
     parser.add_argument("--width", type=int, default=800, help="pixels")
+    parser.add_argument("--islands", metavar="REGEX",
+                        help="cells whose name matches mark an island, which the first group names")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -479,6 +483,25 @@ def main():
         if name in units:
             cell_type, x, y, orient = layout["components"][name]
             cells[units[name]].insert(footprint(cell_type, x, y, orient))
+
+    # ISLANDS
+    # A hollow square at the centre of each island's cells
+    islands = collections.defaultdict(list)
+    if args.islands:
+        pattern = re.compile(args.islands)
+        for name, (cell_type, x, y, orient) in layout["components"].items():
+            match = pattern.match(name)
+            if match:
+                islands[match.group(1)].append(footprint(cell_type, x, y, orient).center())
+        if not islands:
+            sys.exit(f"no cell of {args.def_file} matches {args.islands}")
+        marks = layer(0xffffff, ISLAND_COLOR, hollow=True, width=2)
+        half = round(ISLAND_PX * pixel / 2)
+        for centres in islands.values():
+            x = round(sum(point.x for point in centres) / len(centres))
+            y = round(sum(point.y for point in centres) / len(centres))
+            marks.insert(db.Box(x - half, y - half, x + half, y + half))
+        print(f"islands: {len(islands)} marked")
 
     # MACROS
     colors = {key: color for key, _, color in UNITS}
@@ -551,6 +574,11 @@ def main():
         y -= line
         layer(color).insert(db.Box(left, y, left + swatch, y + swatch))
         labels.insert(text(legend, LEGEND_PX * pixel, picture.dbu).moved(left + round(1.6 * swatch), y))
+    if islands:
+        y -= line
+        layer(0xffffff, ISLAND_COLOR, hollow=True, width=2).insert(db.Box(left, y, left + swatch, y + swatch))
+        labels.insert(text(f"spare-cell island ({len(islands)})", LEGEND_PX * pixel, picture.dbu)
+                      .moved(left + round(1.6 * swatch), y))
     if y < notch.bottom:
         print("the legend runs past the notch")
     layer(TEXT_COLOR).insert(labels)
