@@ -425,6 +425,21 @@ spare-report-selftest: eco2-netlist
 	@rm -f $(SPARE_SELFTEST)/*.def
 	@echo "spare report: fails on a missing island, an untied input and a loaded output, as expected"
 
+# The floorplan and scan targets on the routed ECO 2 layout: the utilization
+# target is the logic's, and the spares are counted apart and left out of the
+# chains. Without that the same layout must fail on the 80 spare flops.
+.PHONY: eco2-check-floorplan
+eco2-check-floorplan: eco2-netlist
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO2)/flow/6_final.def --geometry $(ECO2)/flow/floorplan.json \
+	    --chains $(ECO2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS)
+	@$(PYTHON) scripts/check_floorplan.py --def $(ECO2)/flow/6_final.def --geometry $(ECO2)/flow/floorplan.json \
+	    --chains $(ECO2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed \
+	    > $(ECO2)/checks/floorplan_no_spares.txt; status=$$?; grep FAIL $(ECO2)/checks/floorplan_no_spares.txt; \
+	    test $$status -eq 1 || { echo "floorplan check: expected exit 1 with the spares counted as logic, got $$status"; exit 1; }
+	@grep -q 'every scan flop in one chain (80 left out)' $(ECO2)/checks/floorplan_no_spares.txt \
+	    || { echo "floorplan check: the spare flops were not reported"; exit 1; }
+	@echo "floorplan check: fails with the spares counted as logic, as expected"
+
 # METAL-ONLY CHANGES
 # flow/metal_eco.tcl takes a change list, picks free spares by query, adds and
 # moves no cell and reroutes the touched nets. The trial runs it on the ECO 2
@@ -873,6 +888,7 @@ ECO1_PARASITICS := $(BUILD)/signoff/txdfe_eco1_parasitics
 .PHONY: eco2-signoff
 eco2-signoff: eco2 eco2-equiv
 	$(ECO2_MAKE) picture
+	$(MAKE) eco2-check-floorplan
 	$(MAKE) spare-report
 	$(MAKE) spare-report-selftest
 	$(MAKE) shift-access

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import os
 import re
@@ -226,7 +227,7 @@ def check_notch(report, design, notch, settings):
     report.check(not pins, f"no pin in the notch ({len(pins)} found)")
 
 
-def check_utilization(report, design, lef, geometry, srams, notch, stage):
+def check_utilization(report, design, lef, geometry, srams, notch, stage, spares):
     die = design["die"]
     settings = geometry["settings"]
     width, height = settings["sram_size"]
@@ -240,18 +241,26 @@ def check_utilization(report, design, lef, geometry, srams, notch, stage):
         keepouts.append(floorplan.clip(rect, die))
     free = floorplan.rect_area(die) - floorplan.union_area(keepouts + [notch])
     cell_area = 0.0
-    for comp in design["components"].values():
+    spare_area = 0.0
+    for name, comp in design["components"].items():
         master = lef.get(comp["master"])
         if master is None:
             raise Failed(f"no LEF for {comp['master']}")
         if comp["master"] == settings["sram_master"] or NOT_COUNTED.match(comp["master"]):
             continue
-        cell_area += master["size"][0] * master["size"][1]
+        if name in spares:
+            spare_area += master["size"][0] * master["size"][1]
+        else:
+            cell_area += master["size"][0] * master["size"][1]
     placed = cell_area / free
     projected = placed * (1 + GROWTH[stage])
     tolerance = UTILIZATION_TOLERANCE[stage]
     print(f"      free area {free / 1e6:.4f} mm2, cell area {cell_area / 1e6:.4f} mm2, "
           f"utilization {100 * placed:.2f}% {stage}")
+    if spares:
+        # The target sized the outline for the logic; spares come on top of it.
+        print(f"      {len(spares)} spare cells, {spare_area / 1e6:.4f} mm2, utilization with them "
+              f"{100 * (cell_area + spare_area) / free:.2f}% (not judged)")
     report.check(abs(projected - settings["utilization"]) <= tolerance,
                  f"utilization {100 * projected:.2f}% with {100 * GROWTH[stage]:.1f}% growth "
                  f"(target {100 * settings['utilization']:.0f} +- {100 * tolerance:.1f})")
@@ -390,7 +399,7 @@ def trace_back(design, lef, pin_nets, inst, pin, through, net=None):
     return None
 
 
-def check_scan(report, design, lef, chain_file):
+def check_scan(report, design, lef, chain_file, spares):
     chains = defaultdict(list)
     clocks = defaultdict(set)
     with open(chain_file) as handle:
@@ -404,7 +413,10 @@ def check_scan(report, design, lef, chain_file):
             chains[int(fields[0])].append((int(fields[1]), fields[3].strip()))
             clocks[int(fields[0])].add(fields[2])
     pin_nets = build_pin_nets(design)
-    scan_flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c["master"])}
+    scan_flops = {n for n, c in design["components"].items() if SCAN_FLOP.match(c["master"]) and n not in spares}
+    spare_flops = [n for n in spares if SCAN_FLOP.match(design["components"][n]["master"])]
+    if spares:
+        print(f"      {len(spare_flops)} spare scan flops, left out of the chains")
     plain = [n for n, c in design["components"].items() if re.match(r"^sg13g2_(df|dl(?!ygate))", c["master"])]
     report.check(not plain, f"every flop is a scan flop ({len(plain)} plain flops or latches)")
 
@@ -468,6 +480,8 @@ def main():
     parser.add_argument("--chains", required=True, help="scan chain order written by the placement stage")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--stage", choices=sorted(GROWTH), default="placed")
+    parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
+                        help="spare cells, left out of the utilization and the chains")
     args = parser.parse_args()
 
     report = Report()
@@ -477,15 +491,20 @@ def main():
         lef = read_lef(args.lef)
         design = read_def(args.def_file)
         srams = find_srams(design, settings["sram_master"])
+        spares = {name for name in design["components"]
+                  if any(fnmatch.fnmatchcase(name, pattern) for pattern in args.spare)}
+        for pattern in args.spare:
+            if not any(fnmatch.fnmatchcase(name, pattern) for name in spares):
+                raise Failed(f"spare pattern '{pattern}' matches no cell")
         notch = check_outline(report, design, settings)
         if notch is not None:
             check_notch(report, design, notch, settings)
-            check_utilization(report, design, lef, geometry, srams, notch, args.stage)
+            check_utilization(report, design, lef, geometry, srams, notch, args.stage, spares)
             check_macros(report, design, srams, notch, settings)
             if len(srams) == 6:
                 check_pins(report, design, srams, notch, settings)
         check_layers(report, design, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
-        check_scan(report, design, lef, args.chains)
+        check_scan(report, design, lef, args.chains, spares)
     except (Failed, OSError, KeyError, ValueError, AttributeError) as error:
         print(f"ERROR {type(error).__name__}: {error}")
         return 2
