@@ -749,8 +749,9 @@ Spare cells
 Release 1.2 adds spare cells to the routed release 1.1 database, so that a
 later fix can be made on the metal masks alone in all four instances of the
 block. The cells are grouped in islands spread over the standard-cell area.
-They are added as an all-layer ECO into free sites, and every cell, wire and
-figure of 1.1 outside the islands stays as it was.
+They are added as an all-layer ECO into free sites. Every cell of 1.1 keeps
+its place, and the wires that the router moves to make room for the tie nets
+are counted in the frozen bounds below.
 
 Island content
 --------------
@@ -884,7 +885,10 @@ An island's cells are placed widest first, each into the run of free sites
 that puts its centre nearest the grid point, so that an island spreads over
 neighbouring rows where one gap is too short. Free sites are those of the
 start's filler cells. The flops need 16.8 um gaps, which are rare in the
-densest rows, and may stand up to about 80 um from the grid point.
+densest rows, and may stand up to about 80 um from the grid point. On the
+built layout every logic cell lies within 183.8 um of an island's centre,
+and within 191.4 um of a spare of each gate kind, but the nearest spare flop
+can be 200.9 um away (``make spare-report``).
 
 Area
 ----
@@ -909,6 +913,13 @@ area from the island content.
    * - Cells of release 1.2
      - 0.6451 mm2
      - 54.7%
+
+The logic stays within the floorplan check's 0.5 point of the 54% target.
+The spares come on top of it and take the total to 54.7%, which the check
+would fail if it counted them as logic. Two flops an island are a full
+point of utilization. Fewer spares would have kept the total within the
+target's tolerance, at the cost of the kinds that a fix most often needs,
+so the spares are counted apart (``make eco2-check-floorplan``).
 
 ECO 2
 -----
@@ -938,6 +949,11 @@ synthesized RTL of release 1.1.
      - five tie nets an island, 200 in all, and as many again for neighbours
        that the router moves
 
+The router moves start wires next to the new tie nets. The first build
+moved 182 start nets, among them 7 ``dsp_clk`` leaf nets and 8 nets behind
+clock gates, by a few micrometres each. The clock tree's cells, places and
+sinks stay as they were.
+
 The frozen check counts each added flop as a change of the clock tree. The
 spare flops are excepted there by name, because their clock pins are tied
 low and no clock net changes.
@@ -961,7 +977,16 @@ runs on the routed database of the release being fixed:
    disconnect CELL/PIN       the pin is left open
 
 A spare is free while its output is open and its inputs are on its own
-island's tie nets. The stage adds, removes and moves no cell, reroutes only
+island's tie nets.
+
+A spare flop needs a clock and a reset. Nearly every ``dsp_clk`` leaf
+already drives eight loads, the Liberty's fanout limit, so a leaf can't take
+the flop directly. The island's spare buffer becomes a tap on the nearest
+leaf and drives the flop and one load that it takes over from the leaf, as
+ECO 1's tap buffers do. The register that moves to the tap is timed with the
+change, and the change's configuration excepts the flop and the tap from the
+frozen clock-tree check with that reason. The flop's ``RESET_B`` leaves the
+tie-high for the reset net of its neighbours. The stage adds, removes and moves no cell, reroutes only
 the nets whose pins changed, and fails if any cell's master, place or
 orientation differs at the end. A change is then judged by its own sign-off
 configuration whose ``[frozen]`` check keeps ``base_layers`` against the
