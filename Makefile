@@ -555,17 +555,41 @@ $(FLOW)/views/txdfe_scan.txt: scripts/scan_description.py $(FLOW)/scan_chains.ts
 	    --liberty $(CELL_LIB) --top $(TOP) $(SCAN_DESCRIPTION_ARGS) -o $@
 
 # The same on copies of the scan order with a gap and with a flop listed twice must fail.
+# With spares (SCAN_DESCRIPTION_ARGS names them) it must also fail without them
+# named, on a copy of the netlist with one more scan flop in no chain, on a copy
+# with a spare flop clocked from dsp_clk, and on spare patterns that take in
+# chain flops or match nothing.
+SCAN_CHECKS := $(BUILD)/checks/scan_description
+
+# $(call scan_description_fails,case,netlist,options,message)
+scan_description_fails = $(PYTHON) scripts/scan_description.py --chains $(FLOW)/scan_chains.tsv --netlist $(2) \
+    --liberty $(CELL_LIB) --top $(TOP) $(3) -o $(SCAN_CHECKS)/$(1).txt 2> $(SCAN_CHECKS)/$(1).log; \
+    test $$? -eq 1 && grep -q "$(4)" $(SCAN_CHECKS)/$(1).log \
+    || { cat $(SCAN_CHECKS)/$(1).log; echo "scan description: expected exit 1 on the $(1) case"; exit 1; }
+
 scan-description-selftest: $(FLOW)/scan_chains.tsv $(FLOW)/6_final.v
-	@mkdir -p $(BUILD)/checks/scan_description
-	@awk -F'\t' '!($$1 == 3 && $$2 == 100)' $(FLOW)/scan_chains.tsv > $(BUILD)/checks/scan_description/gap.tsv
+	@mkdir -p $(SCAN_CHECKS)
+	@awk -F'\t' '!($$1 == 3 && $$2 == 100)' $(FLOW)/scan_chains.tsv > $(SCAN_CHECKS)/gap.tsv
 	@awk -F'\t' 'BEGIN { OFS = "\t" } $$1 == 2 && $$2 == 5 { kept = $$4 } $$1 == 2 && $$2 == 6 { $$4 = kept } { print }' \
-	    $(FLOW)/scan_chains.tsv > $(BUILD)/checks/scan_description/twice.tsv
+	    $(FLOW)/scan_chains.tsv > $(SCAN_CHECKS)/twice.tsv
 	@for case in gap twice; do \
-	    $(PYTHON) scripts/scan_description.py --chains $(BUILD)/checks/scan_description/$$case.tsv --netlist $(FLOW)/6_final.v \
-	        --liberty $(CELL_LIB) --top $(TOP) -o $(BUILD)/checks/scan_description/$$case.txt; \
+	    $(PYTHON) scripts/scan_description.py --chains $(SCAN_CHECKS)/$$case.tsv --netlist $(FLOW)/6_final.v \
+	        --liberty $(CELL_LIB) --top $(TOP) $(SCAN_DESCRIPTION_ARGS) -o $(SCAN_CHECKS)/$$case.txt; \
 	    test $$? -eq 1 || { echo "scan description: expected exit 1 on the $$case copy"; exit 1; }; \
 	done
+ifneq ($(SCAN_DESCRIPTION_ARGS),)
+	@awk '/^endmodule/ { print " sg13g2_sdfrbpq_1 stray_flop (.CLK(dsp_clk), .RESET_B(dsp_rst_n), .SCD(scan_en), .D(scan_en), .SCE(scan_en));" } { print }' \
+	    $(FLOW)/6_final.v > $(SCAN_CHECKS)/stray.v
+	@sed '0,/\.CLK(spare_[^)]*)/s//.CLK(dsp_clk)/' $(FLOW)/6_final.v > $(SCAN_CHECKS)/clocked.v
+	@$(call scan_description_fails,plain,$(FLOW)/6_final.v,,are in no chain)
+	@$(call scan_description_fails,stray,$(SCAN_CHECKS)/stray.v,$(SCAN_DESCRIPTION_ARGS),such as stray_flop)
+	@$(call scan_description_fails,clocked,$(SCAN_CHECKS)/clocked.v,$(SCAN_DESCRIPTION_ARGS),CLK is not tied)
+	@$(call scan_description_fails,chained,$(FLOW)/6_final.v,--spare '*',is in chain)
+	@$(call scan_description_fails,unmatched,$(FLOW)/6_final.v,--spare 'no_such_flop*',matches no scan flop)
+	@echo "scan description: fails on both damaged copies and on the five spare cases as expected"
+else
 	@echo "scan description: fails on both damaged copies as expected"
+endif
 
 # COMMITTED VIEWS
 # The integrator's interface of each release stands in views/RELEASE, and
@@ -898,6 +922,7 @@ eco2-signoff: eco2 eco2-equiv
 	$(ECO2_MAKE) clock-skew
 	$(ECO2_MAKE) crossing-report CROSS_MODE=capture
 	$(ECO2_MAKE) stuck-at STUCK_NETLIST=$(ECO2_NETLIST) STUCK_EXTRA="$(SPARE_ARGS)"
+	$(ECO2_MAKE) scan-description-selftest
 	signoff run $(ECO2_CONFIG) -j 8 --out $(ECO2_SIGNOFF) $(SIGNOFF_ARGS)
 	signoff run $(ECO1_CONFIG) --only parasitics -j 4 --out $(ECO1_PARASITICS)
 	$(ECO1_MAKE) path-report PATHS_SPEF=$(ECO1_PARASITICS)/parasitics

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import os
 import re
 import sys
@@ -272,7 +273,44 @@ def output_sense(netlist, name, pin):
     return 1 if view["ff"] and function == view["ff"][1] else 0
 
 
-def describe(chains, netlist):
+def tie_level(netlist, net):
+    if re.fullmatch(r"1'b[01]", net):
+        return "low" if net.endswith("0") else "high"
+    source, _, inversions = netlist.trace(net)
+    if source[0] == "port":
+        return None
+    cell = netlist.instances[source[0]][0]
+    function = (netlist.library[cell]["pins"][source[1]]["function"] or "").strip("() ")
+    if function not in ("0", "1"):
+        return None
+    return "high" if int(function) ^ (inversions & 1) else "low"
+
+
+# Spare scan flops stay out of the chains, with their clock and scan enable tied.
+def spares_of(netlist, names, patterns, listed):
+    rows = []
+    for pattern in patterns:
+        if not any(fnmatch.fnmatchcase(name, pattern) for name in names):
+            raise Inconsistent(f"spare pattern '{pattern}' matches no scan flop of the netlist")
+    for name in sorted(names):
+        if not any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns):
+            continue
+        if name in listed:
+            raise Inconsistent(f"spare flop {name} is in chain {listed[name]}")
+        cell, pins = netlist.instances[name]
+        levels = []
+        for pin in ("CLK", "SCE"):
+            if pin not in pins:
+                raise Inconsistent(f"spare flop {name} has no {pin} connection")
+            level = tie_level(netlist, pins[pin])
+            if level is None:
+                raise Inconsistent(f"spare flop {name}: {pin} is not tied")
+            levels.append(f"tied {level}")
+        rows.append((name, cell, *levels))
+    return rows
+
+
+def describe(chains, netlist, spare_patterns=()):
     rows = []
     orders = {}
     for chain in sorted(chains):
@@ -348,13 +386,16 @@ def describe(chains, netlist):
         })
         orders[chain] = order
 
-    listed = {instance for entry in chains.values() for instance in entry["members"]}
-    unlisted = sorted(name for name, (cell, _) in netlist.instances.items()
-                      if cell in netlist.library and netlist.library[cell]["ff"]
-                      and {"SCD", "SCE"} <= set(netlist.library[cell]["pins"]) and name not in listed)
+    listed = {instance: chain for chain, entry in chains.items() for instance in entry["members"]}
+    scan_flops = [name for name, (cell, _) in netlist.instances.items()
+                  if cell in netlist.library and netlist.library[cell]["ff"]
+                  and {"SCD", "SCE"} <= set(netlist.library[cell]["pins"])]
+    spares = spares_of(netlist, scan_flops, spare_patterns, listed) if spare_patterns else []
+    spare_names = {row[0] for row in spares}
+    unlisted = sorted(name for name in scan_flops if name not in listed and name not in spare_names)
     if unlisted:
         raise Inconsistent(f"{len(unlisted)} scan flops of the netlist are in no chain, such as {unlisted[0]}")
-    return rows, orders
+    return rows, orders, spares
 
 
 # TEXT
@@ -369,7 +410,7 @@ def path_text(path):
     return ", ".join(f"{name} ({cell})" for name, cell in path) or "none"
 
 
-def write(rows, orders, chains_path, netlist_path):
+def write(rows, orders, spares, chains_path, netlist_path):
     out = [f"# Written by make views from {chains_path} and {netlist_path}.", ""]
     out.append("CHAINS")
     out += table(["chain", "scan_in", "scan_out", "clock", "length", "first flop", "last flop"],
@@ -388,6 +429,12 @@ def write(rows, orders, chains_path, netlist_path):
     out += table(["chain", "flops marked -", "scan_out sense"],
                  [[row["chain"], sum(1 for line in orders[row["chain"]] if line[3] == "-"), row["out_sense"]]
                   for row in rows])
+    if spares:
+        out.append("")
+        out.append(f"UNSTITCHED SPARES, {len(spares)} FLOPS")
+        out.append("Spare scan flops in no chain. Their clock and scan enable are tied, so they never shift "
+                   "or capture.")
+        out += table(["instance", "cell", "CLK", "SCE"], spares)
     for row in rows:
         out.append("")
         out.append(f"CHAIN {row['chain']}, {row['scan_in']} TO {row['scan_out']}, {row['clock']}, "
@@ -402,6 +449,8 @@ def main():
     parser.add_argument("--netlist", required=True, help="final netlist")
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files of the cells")
     parser.add_argument("--top", default="txdfe")
+    parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
+                        help="instance names of spare scan flops (shell pattern), listed as unstitched spares")
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
 
@@ -410,20 +459,22 @@ def main():
         library = read_liberty(args.liberty)
         netlist = Netlist(args.netlist, args.top)
         netlist.index(library)
-        rows, orders = describe(chains, netlist)
+        rows, orders, spares = describe(chains, netlist, args.spare)
     except Inconsistent as error:
         print(f"scan description: {error}", file=sys.stderr)
         if os.path.exists(args.out):
             os.remove(args.out)
         return 1
 
-    text = write(rows, orders, args.chains, args.netlist)
+    text = write(rows, orders, spares, args.chains, args.netlist)
     partial = args.out + ".new"
     with open(partial, "w") as handle:
         handle.write(text)
     os.replace(partial, args.out)
     for row in rows:
         print(f"scan description: chain {row['chain']} on {row['clock']}, {row['length']} flops")
+    if spares:
+        print(f"scan description: {len(spares)} unstitched spare flops")
     return 0
 
 

@@ -4,7 +4,7 @@ HOLD_GROUPS = {"test_mode": 1, "reset": 2, "scan_enable": 3}
 
 
 class Fault:
-    __slots__ = ("id", "site", "value", "record", "credit")
+    __slots__ = ("id", "site", "value", "record", "credit", "spare")
 
     def __init__(self, site, value):
         self.id = None
@@ -12,17 +12,20 @@ class Fault:
         self.value = value
         self.record = None        # ("stem", net) or ("pin", gate, index), None when not modelled
         self.credit = None        # class credited to the chain flush
+        self.spare = False        # on a spare cell or its tie cell
 
 
 class Model:
     """Capture-cycle model of a full-scan netlist for the fault simulator."""
 
-    def __init__(self, netlist, cells, chains, holds):
+    def __init__(self, netlist, cells, chains, holds, spares=()):
         self.netlist = netlist
         self.instances = {instance.name: instance for instance in netlist.instances}
         self.cells = cells
         self.chains = chains
         self.holds = holds            # port to (value, group name)
+        self.spares = set(spares)     # instance names of spare cells
+        self.spare_flops = []
         self.net_ids = {}
         self.inputs = []              # (kind, net, value or source, hold group)
         self.gates = []               # (type, out, inputs)
@@ -182,6 +185,7 @@ class Model:
 
     def build(self):
         self.connect()
+        self.resolve_spares()
         self.trace_clocks()
         netlist, cells = self.netlist, self.cells
 
@@ -216,7 +220,14 @@ class Model:
         enables = {}
         for instance in netlist.instances:
             cell = cells[instance.cell]
-            if cell.kind == "flop":
+            if cell.kind == "flop" and instance.name in self.spares:
+                self.spare_flops.append(instance)
+                for pin in cell.outputs:
+                    nets = instance.pins.get(pin) or [f"<{instance.name}.{pin}>"]
+                    net = self.net(nets[0])
+                    self.inputs.append(("x", net, None, None))
+                    self.add_fault_pair(f"{instance.name}/{pin}", ("stem", net))
+            elif cell.kind == "flop":
                 flops.append(instance)
                 for pin in cell.outputs:
                     nets = instance.pins.get(pin) or [f"<{instance.name}.{pin}>"]
@@ -294,6 +305,21 @@ class Model:
             for index, pin in enumerate(cell.inputs):
                 self.add_fault_pair(f"{instance.name}/{pin}", ("pin", gate, index))
 
+        # Spare flops
+        # A tied clock never loads or captures them. Their state stays unknown,
+        # and none of their pins is observed, the clock pin included.
+        for instance in self.spare_flops:
+            cell = cells[instance.cell]
+            self.check_tied(instance, cell.clock)
+            pins = cell.inputs + [cell.clock]
+            program = ["i0"] + [token for index in range(1, len(pins)) for token in (f"i{index}", "^")]
+            type_name = f"<open{len(pins)}>"
+            self.add_type(type_name, len(pins), program)
+            inputs = [self.net(self.input_net(instance, pin)) for pin in pins]
+            gate = self.add_gate(type_name, self.fresh(f"{instance.name}.open"), inputs)
+            for index, pin in enumerate(pins):
+                self.add_fault_pair(f"{instance.name}/{pin}", ("pin", gate, index))
+
         # Output ports, observed before the capture edge
         self.add_type("<port>", 1, ["i0"])
         for direction, name in netlist.ports:
@@ -315,7 +341,43 @@ class Model:
 
         for number, fault in enumerate(self.faults):
             fault.id = number
+            fault.spare = "/" in fault.site and fault.site.split("/")[0] in self.spares
         self.credit_flush()
+
+    # SPARE CELLS
+
+    def resolve_spares(self):
+        """Tie cells whose every load is a spare cell join the spares."""
+        if not self.spares:
+            return
+        chained = {name: number for number, chain in self.chains.items() for name in chain["instances"]}
+        for name in sorted(self.spares):
+            if name in chained:
+                raise Unreadable(f"spare cell {name} is in scan chain {chained[name]}")
+        for instance in self.netlist.instances:
+            cell = self.cells[instance.cell]
+            if cell.kind != "tie" or instance.name in self.spares:
+                continue
+            nets = instance.pins.get(cell.outputs[0]) or []
+            loads = [load for net in nets for load in self.loads.get(net, [])]
+            if loads and all(load != "port" and load.name in self.spares for load, _ in loads):
+                self.spares.add(instance.name)
+
+    def check_tied(self, instance, pin):
+        net = self.input_net(instance, pin)
+        for _ in range(64):
+            if net.startswith("1'b"):
+                return
+            source, _ = self.drivers.get(net, (None, None))
+            if source is None or source == "port":
+                break
+            cell = self.cells[source.cell]
+            if cell.kind == "tie":
+                return
+            if cell.kind != "logic" or len(cell.inputs) != 1:
+                break
+            net = self.input_net(source, cell.inputs[0])
+        raise Unreadable(f"spare flop {instance.name}: {pin} is not tied (net {net})")
 
     # FLUSH CREDIT
 

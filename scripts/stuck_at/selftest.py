@@ -81,6 +81,25 @@ def main():
         detail += f", missing {sorted(expected - found)[:3]}, extra {sorted(found - expected)[:3]}"
     check("scan", found == expected, detail)
 
+    # Spare island beside the scan case: its faults in the spare classes, the rest as in the scan case
+    status, folder = run("spare", "stuck_at_spare.v", *scan, "--spare", "spare_*")
+    found = undetected(folder) if status == 0 else set()
+    spare = undetected(folder / "spare.tsv") if status == 0 else set()
+    report = (folder / "report.txt").read_text() if status == 0 else ""
+    expected_spare = undetected(cases / "stuck_at_spare.spare.tsv")
+    detail = f"{len(expected_spare)} spare faults in their classes, the other undetected faults as in the scan case"
+    if spare != expected_spare:
+        detail += f", missing {sorted(expected_spare - spare)[:3]}, extra {sorted(spare - expected_spare)[:3]}"
+    check("spare", found == expected and spare == expected_spare
+          and "spare faults       36, 4 detected" in report, detail)
+
+    # A spare flop must not pass as a scan flop, and a spare pattern must match
+    for name, netlist, extra in (("spare_not_given", "stuck_at_spare.v", []),
+                                 ("spare_unmatched", "stuck_at_scan.v", ["--spare", "spare_*"]),
+                                 ("spare_in_chain", "stuck_at_spare.v", ["--spare", "spare_*", "--spare", "u_f1"])):
+        status, _ = run(name, netlist, *scan, *extra)
+        check(name, status == 2, f"exit {status}")
+
     # Bad inputs must stop the check
     for name, netlist in (("unknown_cell", "stuck_at_unknown_cell.v"), ("unparsed", "stuck_at_unparsed.v")):
         status, _ = run(name, netlist, *scan)

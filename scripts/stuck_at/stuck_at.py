@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 
 import argparse
+import fnmatch
 import subprocess
 import sys
 import time
@@ -23,6 +24,9 @@ CREDITED = (CLOCK, "scan path (flush)", "scan enable tree (flush)", "scan enable
 UNTESTABLE = tuple(TIED.values()) + tuple(BLOCKED.values()) + ("unconnected", "redundant (proved)")
 SAT_CLASSES = {"redundant": "redundant (proved)", "needs macro data": "needs SRAM data",
                "aborted": "aborted by the SAT budget"}
+SPARE_TIED = "tied (stuck at its constant value)"
+SPARE_FLOP = "spare flop (clock tied, never captures)"
+SPARE_OPEN = "unobservable (open outputs, spare flops)"
 
 
 def left_by_random(patterns):
@@ -59,6 +63,19 @@ def classify(fields, patterns):
     return f"not detected by {patterns} patterns"
 
 
+# Spare classes, with the reason a fault stays undetected
+def spare_class(name, fault, spare_flops):
+    if name == TIED[0]:
+        return SPARE_TIED
+    if name == "detected" or name == "detected by SAT patterns":
+        return name
+    if fault.site.split("/")[0] in spare_flops:
+        return SPARE_FLOP
+    if name == "unconnected":
+        return SPARE_OPEN
+    return name
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
@@ -76,6 +93,9 @@ def main():
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--vectors", help="patterns applied ahead of the random ones")
     parser.add_argument("--sat", action="store_true", help="generate patterns for the faults left by SAT")
+    parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
+                        help="instance names of spare cells (shell pattern); their faults and those of their "
+                             "tie cells are counted apart")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -93,7 +113,13 @@ def main():
         holds = {port: (1, "test_mode") for port in args.test_mode}
         holds.update({port: (0, "scan_enable") for port in args.scan_enable})
         holds.update({port: (1, "reset") for port in args.reset})
-        model = Model(netlist, cells, chains, holds)
+        spares = set()
+        for pattern in args.spare:
+            matched = {instance.name for instance in netlist.instances if fnmatch.fnmatchcase(instance.name, pattern)}
+            if not matched:
+                raise Unreadable(f"spare pattern '{pattern}' matches no instance of {args.netlist}")
+            spares |= matched
+        model = Model(netlist, cells, chains, holds, spares)
     except (Unreadable, OSError) as error:
         print(f"stuck-at: {error}", file=sys.stderr)
         return 2
@@ -146,8 +172,11 @@ def main():
 
     # CLASSES
     flush_seen = flush.scan_enable_seen(model)
+    spare_flops = {instance.name for instance in model.spare_flops}
     classes = Counter()
+    spare_classes = Counter()
     undetected = []
+    spare_rows = []
     for fault in model.faults:
         if fault.record is None:
             name = CLOCK
@@ -168,10 +197,15 @@ def main():
                     name = "SAT pattern not confirmed"
                 else:
                     name = SAT_CLASSES[status]
+        if fault.spare:
+            name = spare_class(name, fault, spare_flops)
+            spare_classes[name] += 1
+            spare_rows.append((name, fault.site, fault.value))
+            continue
         classes[name] += 1
         if name != "detected":
             undetected.append((name, fault.site, fault.value))
-    total = len(model.faults)
+    total = len(model.faults) - len(spare_rows)
     detected = classes["detected"] + classes["detected by SAT patterns"]
     credited = sum(classes[name] for name in CREDITED)
     untestable = sum(classes[name] for name in UNTESTABLE)
@@ -181,6 +215,11 @@ def main():
         file.write("class\tsite\tstuck_at\n")
         for name, site, value in sorted(undetected):
             file.write(f"{name}\t{site}\t{value}\n")
+    if args.spare:
+        with open(out / "spare.tsv", "w") as file:
+            file.write("class\tsite\tstuck_at\n")
+            for name, site, value in sorted(spare_rows):
+                file.write(f"{name}\t{site}\t{value}\n")
 
     curve = [line for line in (out / "simulation.log").read_text().splitlines() if line.startswith("patterns")]
     lines = [
@@ -204,15 +243,29 @@ def main():
     ]
     for name, count in sorted(classes.items(), key=lambda item: (item[0] != "detected", -item[1])):
         lines.append(f"{name:<42} {count:>7}")
+    if args.spare:
+        spare_detected = spare_classes["detected"] + spare_classes["detected by SAT patterns"]
+        added = len(model.spares - spares)
+        lines += [
+            "",
+            f"spare cells        {len(spares)} matching {' '.join(args.spare)} ({len(spare_flops)} of them flops)"
+            + (f" and {added} tie cells whose loads are all spares" if added else ""),
+            f"spare faults       {len(spare_rows)}, {spare_detected} detected, left out of the figures above",
+            "",
+            "spare class                                faults",
+        ]
+        for name, count in sorted(spare_classes.items(), key=lambda item: (not item[0].startswith("detected"),
+                                                                          -item[1])):
+            lines.append(f"{name:<42} {count:>7}")
     lines += ["", "random patterns against the modelled faults"] + curve
     report = "\n".join(lines) + "\n"
     (out / "report.txt").write_text(report)
     print(report, end="")
 
     # A SAT pattern that the simulator does not confirm means the two models disagree.
-    if classes["SAT pattern not confirmed"]:
-        print(f"stuck-at: {classes['SAT pattern not confirmed']} SAT patterns not confirmed by the simulator",
-              file=sys.stderr)
+    unconfirmed = classes["SAT pattern not confirmed"] + spare_classes["SAT pattern not confirmed"]
+    if unconfirmed:
+        print(f"stuck-at: {unconfirmed} SAT patterns not confirmed by the simulator", file=sys.stderr)
         return 1
     return 0
 

@@ -1,0 +1,56 @@
+module spare_case (clk, rst_n, test_mode, scan_en, a, b, c, enable, y, z, w, scan_in, scan_out);
+ input clk;
+ input rst_n;
+ input test_mode;
+ input scan_en;
+ input a;
+ input b;
+ input c;
+ input enable;
+ output y;
+ output z;
+ output w;
+ input [0:0] scan_in;
+ output [0:0] scan_out;
+
+ wire q0;
+ wire q1;
+ wire q2;
+ wire n1;
+ wire n2;
+ wire n3;
+ wire high;
+ wire din0;
+ wire gated_clk;
+ wire scan_out_gated;
+ wire [63:0] dout;
+ wire spare_i00_lo_0;
+ wire spare_i00_lo_1;
+ wire spare_i00_hi_0;
+ wire spare_low;
+
+ sg13g2_sdfrbpq_1 u_f0 (.Q(q0), .CLK(clk), .RESET_B(rst_n), .SCD(scan_in[0]), .D(n2), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 u_f1 (.Q(q1), .CLK(clk), .RESET_B(rst_n), .SCD(q0), .D(n1), .SCE(scan_en));
+ sg13g2_sdfrbpq_1 u_f2 (.Q(q2), .CLK(gated_clk), .RESET_B(rst_n), .SCD(q1), .D(n3), .SCE(scan_en));
+ sg13g2_slgcp_1 u_gate (.GATE(enable), .SCE(scan_en), .CLK(clk), .GCLK(gated_clk));
+ sg13g2_xor2_1 u_xor (.A(a), .B(q0), .X(n1));
+ sg13g2_nand2_1 u_nand (.A(q1), .B(b), .Y(n2));
+ sg13g2_and2_1 u_memory_and (.A(dout[0]), .B(a), .X(n3));
+ sg13g2_or2_1 u_or (.A(q2), .B(q1), .X(y));
+ sg13g2_tiehi u_tie (.L_HI(high));
+ sg13g2_and2_1 u_tie_and (.A(high), .B(q0), .X(z));
+ sg13g2_buf_1 u_din (.A(c), .X(din0));
+ sg13g2_and2_1 u_scan_out (.A(q2), .B(test_mode), .X(scan_out_gated));
+ sg13g2_buf_1 u_scan_out_buffer (.A(scan_out_gated), .X(scan_out[0]));
+ sg13g2_fill_2 u_fill ();
+ RM_IHPSG13_1P_1024x64_c2_bm_bist u_memory (.A_CLK(clk), .A_DIN({63'b0, din0}), .A_DOUT(dout));
+ sg13g2_tielo spare_i00_tielo_0 (.L_LO(spare_i00_lo_0));
+ sg13g2_tielo spare_i00_tielo_1 (.L_LO(spare_i00_lo_1));
+ sg13g2_tiehi spare_i00_tiehi_0 (.L_HI(spare_i00_hi_0));
+ sg13g2_nand2_2 spare_i00_nand2_0 (.A(spare_i00_lo_0), .B(spare_i00_lo_0));
+ sg13g2_inv_2 spare_i00_inv_0 (.A(a), .Y(w));
+ sg13g2_sdfrbpq_1 spare_i00_flop_0 (.CLK(spare_i00_lo_1), .RESET_B(spare_i00_hi_0), .SCD(spare_i00_lo_1),
+    .D(spare_i00_lo_1), .SCE(spare_i00_lo_1));
+ sg13g2_tielo u_spare_tie (.L_LO(spare_low));
+ sg13g2_nor2_2 spare_i00_nor2_0 (.A(spare_low), .B(spare_low));
+endmodule
