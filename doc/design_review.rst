@@ -294,3 +294,90 @@ cases that were worked and held.
      - none
      - ``make shift-access``, ``make memory-test``, sign-off of
        ``signoff/txdfe_eco1.toml`` (frozen, goals, slack)
+
+ECO 2
+=====
+
+ECO 2 adds spare-cell islands to the routed 1.1 database and a stage for
+later metal-only changes (specification, Spare cells). Before the release,
+that text and the ECO plan as scripted were read against the requirements
+apart from their writing. Six cases were worked by query on the 1.1 database
+and on the first ECO 2 build, with timing on estimated wires after
+connection changes made in memory and no layout run. The first three rows
+are the faults that were shown, and the specification or a check was changed
+for each. The last row holds the cases that were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A one-flop fix in the densest ``dsp_clk`` region (around (1,075,
+       1,350) um): the nearest free spare flop, ``spare_i25_flop_0``, is
+       99 um from the target register, and its nearest leaf,
+       ``clkbuf_leaf_190_dsp_clk``, already drives eight loads, as do 358 of
+       the 363 ``dsp_clk`` leaves. Taking the flop onto it breaks the fanout
+       limit of eight, which sign-off applies to clocks. The nearest leaf
+       with room is 616 um away and gives the flop's clock pin a 196 ps slew
+       at the typical corner. The specification said nothing on how a spare
+       flop is clocked.
+     - major
+     - The specification's metal-only rules clock a spare flop through the
+       island's spare buffer as a tap on the nearest leaf, which takes over
+       one of the leaf's loads (setup +1.327 ns at the spare's D and hold
+       +0.263 ns into the target in the estimate), time the register that
+       moves to the tap, except the flop and the tap from the change's
+       frozen clock-tree check with that reason, and move the flop's
+       ``RESET_B`` onto its neighbours' reset net.
+     - The metal-only trial clocks ``spare_i25_flop_0`` so, and is judged
+       by ``signoff/txdfe_metal_trial.toml`` (frozen with ``base_layers``,
+       electrical, clocks, slack)
+   * - S2
+     - The specification said that every wire of 1.1 outside the islands
+       stays. The first build rerouted 182 start nets beside the 200 tie
+       nets, 7 ``dsp_clk`` leaf nets and 8 gated-clock nets among them, and
+       the frozen ``clock_tree`` keep, which compares cells, places and
+       sinks, does not see wires. Setup slack in ``func`` moved from
+       +1.4546 to +1.4533 ns.
+     - minor
+     - The specification states that the router moves start wires beside
+       the tie nets, names the clock nets among them, and counts them in
+       the ``nets_rerouted`` bound of 400.
+     - Sign-off of ``signoff/txdfe_eco2.toml`` (frozen, goals, slack)
+   * - S3
+     - The floorplan check on the routed ECO 2 layout fails: utilization
+       54.69% against 54 +- 0.5, and 80 scan flops in no chain. The
+       specification gave 54.7% without comparing it with the target, and
+       the check ran only on the placed 1.0 design.
+     - moderate
+     - The check counts cells matching ``--spare`` apart: the logic holds
+       53.71% against the target and the total with spares (54.69%) is
+       printed beside it, and spare flops are left out of the chains. It
+       runs on the ECO 2 layout in ``make signoff`` and must fail there
+       without the option. The specification states why the spares are
+       counted apart.
+     - ``make eco2-check-floorplan``
+   * - S4
+     - Cases that held: a 4-bit ``METAL_REV`` in ``CONFIG[11:8]`` takes one
+       spare MUX2 a bit, from islands 7, 10, 4 and 6 (85 to 254 um from
+       the read-data path), selected by the existing decode of the
+       ``CONFIG`` address (which goes to six loads), with ``hclk`` setup
+       slack of +3.45 to +3.62 ns and hold of +0.47 to +0.62 ns on
+       ``ahb_hrdata[11:8]``; inverting the ``STATUS.UNDERRUN`` condition
+       with ``spare_i10_inv_1`` (95 um away) leaves +13.49 ns of setup and
+       +0.444 ns of hold; the chains are unchanged, every spare input is
+       tied as planned and no spare switches in any mode; the routed layout
+       has no router, DRC-report or antenna violation, the longest tie net
+       is 103 um, and no spare stands in a halo; the frozen figures are
+       720 cells added, 0 removed, 0 moved and 382 nets rerouted against
+       the bounds 720, 0, 0 and 400, and the metal-only trial reroutes two
+       nets.
+     - none
+     - none
+     - ``make spare-report``, ``make stuck-at`` (spare class), sign-off of
+       ``signoff/txdfe_eco2.toml`` and ``signoff/txdfe_metal_trial.toml``

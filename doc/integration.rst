@@ -5,21 +5,26 @@ Integration notes
 The TXDFE is delivered as a hard macro, one for each of the chip's four
 lines. Every copy is the same GDS and abstract. Release 1.1 is release 1.0
 with ECO 1, which holds the SRAMs still during scan shift (specification,
-ECO 1). Its ports, pins, outline, clock tree and timing budgets are those of
-1.0.
+ECO 1). Release 1.2 is release 1.1 with 40 islands of spare cells, so that a
+later fix can be made on the metal masks alone (specification, Spare cells).
+The ports, pins, outline, clock tree and timing budgets of all three are
+those of 1.0.
 
 Deliverables
 ============
 
-The views that the chip's tools read are committed under ``views/1.1/`` for
-release 1.1 and ``views/1.0/`` for release 1.0. ``make handoff`` writes 1.0's
-from its final layout and ``make eco1`` writes 1.1's, and the rebuilt check
-of each release's sign-off configuration holds each committed copy equal to
-the one just built (Liberty figures within 1%). After a change that moves
-them, ``make update-views`` or ``make eco1-update-views`` copies the new set
-in. Each file's first line names the make target that writes it and its
-source. The abstract and the constraints of the two releases are the same
-bytes. The timing models differ in the last digit of a few table indices.
+The views that the chip's tools read are committed under ``views/1.2/``,
+``views/1.1/`` and ``views/1.0/`` for each release. ``make handoff`` writes
+1.0's from its final layout, ``make eco1`` writes 1.1's and ``make eco2``
+writes 1.2's. The rebuilt check of 1.2's sign-off configuration holds its
+committed copy equal to the one just built (Liberty figures within 1%), and
+``make signoff`` holds the older releases' copies equal to theirs. After a
+change that moves them, ``make update-views``, ``make eco1-update-views`` or
+``make eco2-update-views`` copies the new set in. Each file's first line
+names the make target that writes it and its source. The abstract and the
+constraints of the three releases are the same bytes. The timing models
+differ in the last digits of a few figures. The scan description of 1.2
+lists the spare flops as unstitched spares.
 
 .. list-table::
    :header-rows: 1
@@ -28,29 +33,29 @@ bytes. The timing models differ in the last digit of a few table indices.
      - File
      - Written from
    * - Abstract
-     - ``views/1.1/txdfe.lef``
+     - ``views/1.2/txdfe.lef``
      - the final layout
    * - Timing models
-     - ``views/1.1/txdfe_slow_1p08V_125C.lib``, ``txdfe_typ_1p20V_25C.lib``,
+     - ``views/1.2/txdfe_slow_1p08V_125C.lib``, ``txdfe_typ_1p20V_25C.lib``,
        ``txdfe_fast_1p32V_m40C.lib``
      - the final layout and that corner's parasitics, each in a session of its
        own
    * - Integration constraints
-     - ``views/1.1/txdfe.sdc``
+     - ``views/1.2/txdfe.sdc``
      - ``constraints/txdfe.sdc`` in functional mode, without port drivers
    * - Scan description
-     - ``views/1.1/txdfe_scan.txt``
+     - ``views/1.2/txdfe_scan.txt``
      - the flow's scan order and the final netlist
    * - Cell-list report
-     - ``views/1.1/txdfe_cells.txt``
+     - ``views/1.2/txdfe_cells.txt``
      - the netlist of every stage, synthesis to the final layout
 
 The GDS, the netlist and the parasitics are built and not committed:
-``build/eco1/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
-supplies and fill) and ``6_final.slow.spef``, ``typ`` and ``fast`` for 1.1,
-and the same names under ``build/flow/`` for 1.0. The README's release
-section gives the SHA-256 of the GDS and the netlist that the release run
-built. The GDS is streamed without dates, so ``make signoff`` on the release
+``build/eco2/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
+supplies and fill) and ``6_final.slow.spef``, ``typ`` and ``fast`` for 1.2,
+and the same names under ``build/eco1/flow/`` for 1.1 and ``build/flow/``
+for 1.0. ``views/released.tsv`` lists the SHA-256 of each release's GDS and
+netlist, and ``make signoff`` fails if a rebuild gives other bytes. The GDS is streamed without dates, so ``make signoff`` on the release
 commit rebuilds the same bytes. ``constraints/txdfe.sdc`` holds all three
 modes.
 
@@ -652,6 +657,50 @@ Not tested
 The functional check above has not been simulated on the netlist. If the
 product needs a memory BIST, that is a change to the block for the product
 team to ask for.
+
+Spare cells and metal-only changes
+==================================
+
+Release 1.2 carries 40 islands of 18 spare cells on a grid over the
+standard-cell area, the SRAM channels included (specification, Spare cells).
+Each island holds two NAND2, two NOR2, two inverters, an AOI21, an OAI21, a
+MUX2, an XOR2, a buffer, two scan flops with reset, four tie-low cells and a
+tie-high cell. Every logic cell of the block lies within 200 um of an
+island's centre. ``make spare-report`` lists each island with its position,
+the rows it spans and its cells (``build/eco2/checks/spare_report.txt``),
+and gives the largest distance from a logic cell to a spare of each kind.
+
+Spares are named ``spare_iNN_KIND_K`` and their tie nets
+``spare_iNN_lo_K`` and ``spare_iNN_hi_0``. Their inputs are tied, their
+outputs open, and the flops' clock and scan enable tied low, so no spare
+switches in any mode and the chains are those of 1.1. Their stuck-at
+faults can't be detected and are reported as a class of their own, apart
+from the coverage figures.
+
+A fix that the spares can carry is made on the metal masks of the block, in
+all four copies, and leaves the base layers as they are. It is made in four
+steps:
+
+#. The RTL change is a patch in ``eco/``, applied to a copy of the released
+   sources and synthesized as the reference of the equivalence check, as
+   for ECO 1.
+#. A change list for ``flow/metal_eco.tcl`` names the spares by kind and
+   place and the connections to make and break (specification, Metal-only
+   changes). The stage runs as the routed stage of a new ECO build whose
+   start is the released database, adds and moves no cell, reroutes only
+   the changed nets and fails if any cell differs.
+#. A spare flop is clocked through its island's spare buffer as a tap on
+   the nearest leaf, which takes over one of the leaf's loads, because the
+   leaves drive eight loads. Its reset joins a reset net of its neighbours
+   with room for a load.
+#. The change gets its own sign-off configuration, like
+   ``signoff/txdfe_metal_trial.toml``: the same limits, a ``[frozen]`` check
+   against the released database whose keep includes ``base_layers``, and
+   the clock-tree cells it changes excepted with their reason.
+
+The trial of ``make signoff`` makes two changes that keep the function, a
+NAND2 input moved to its tie-high and a spare flop clocked through a tap,
+and its result is in the run record of release 1.2.
 
 Estimates
 =========

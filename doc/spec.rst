@@ -993,7 +993,11 @@ configuration whose ``[frozen]`` check keeps ``base_layers`` against the
 database it started from, beside the usual equivalence check against the
 changed RTL.
 
-The trial (``eco/metal_trial.changes``) moves input A of the spare NAND2
-nearest (1,100, 600) um from its tie-low to its island's tie-high, which
-keeps the function. It runs in ``make signoff`` under
-``signoff/txdfe_metal_trial.toml`` and is no release.
+The trial (``eco/metal_trial.changes``) makes two changes that keep the
+function. It moves input A of the spare NAND2 nearest (1,100, 600) um from
+its tie-low to its island's tie-high. It also clocks a spare flop of island
+25 by the rule above: the island's spare buffer joins the nearest
+``dsp_clk`` leaf, takes over the leaf's nearest register and clocks the
+flop, whose reset joins a neighbouring reset net with room for a load. It
+runs in ``make signoff`` under ``signoff/txdfe_metal_trial.toml`` and is no
+release.

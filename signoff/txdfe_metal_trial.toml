@@ -15,9 +15,13 @@ gds = "$layout.gds"
 [frozen]
 start = "build/eco2/flow/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+except = ["spare_i25_buf_0", "spare_i25_flop_0", "u_interp.u_hb1.line[367]$_DFFE_PP0P_"]
+reason = "the trial clocks spare_i25_flop_0 through spare_i25_buf_0 as a tap on clknet_leaf_191_dsp_clk, which takes over line[367] from the full leaf (specification, Metal-only changes)"
 
-# One spare input changes net: the two nets it leaves and joins are rerouted,
-# and the bound allows as many again for neighbours that the router moves.
+# The change list edits eight nets (two for the NAND2 input, and the leaf,
+# the tap's output, the tie nets that the flop and the tap leave and the reset
+# net for the flop), and the bound allows as many again for neighbours that
+# the router moves.
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -32,7 +36,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 4
+max = 16
 
 # MODES
 [[mode]]
