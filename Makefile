@@ -381,7 +381,7 @@ $(ECO2_PLAN): $(ECO2)/plan.sha256
 	$(PYTHON) scripts/spare_plan.py --floorplan $(ECO1)/flow/floorplan.json --def $(ECO1)/flow/6_final.def \
 	    --lef $(CELL_LEF) --json $(ECO2)/flow/spare_plan.json --tcl $@
 
-.PHONY: eco2-plan eco2-route eco2 eco2-update-views eco2-netlist eco2-equiv
+.PHONY: eco2-plan eco2-route eco2 eco2-update-views eco2-netlist eco2-equiv eco2-picture
 eco2-plan: eco1-netlist
 	$(MAKE) $(ECO2_PLAN)
 
@@ -393,6 +393,9 @@ eco2: eco1 eco2-plan
 
 eco2-update-views: eco2
 	$(ECO2_MAKE) update-views
+
+eco2-picture: eco2-netlist
+	$(ECO2_MAKE) picture
 
 eco2-netlist: eco2-plan
 	$(ECO2_MAKE) synth $(ECO2_NETLIST)
@@ -911,7 +914,7 @@ ECO2_SIGNOFF    := $(BUILD)/signoff/txdfe_eco2
 ECO1_PARASITICS := $(BUILD)/signoff/txdfe_eco1_parasitics
 .PHONY: eco2-signoff
 eco2-signoff: eco2 eco2-equiv
-	$(ECO2_MAKE) picture
+	$(MAKE) eco2-picture
 	$(MAKE) eco2-check-floorplan
 	$(MAKE) spare-report
 	$(MAKE) spare-report-selftest

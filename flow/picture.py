@@ -564,7 +564,7 @@ def main():
     # The AFE notch holds none of the block's cells, so the legend goes there,
     # clear of the AFE labels along its inner edges.
     swatch = round(LEGEND_PX * pixel)
-    line = round(1.4 * LEGEND_PX * pixel)
+    line = round((1.25 if islands else 1.4) * LEGEND_PX * pixel)
     left = notch.left + round(5 * LABEL_PX * pixel)
     y = notch.top - line
     title = f"{os.path.basename(args.def_file)}: {len(logic)} logic cells"
