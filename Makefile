@@ -433,6 +433,7 @@ spare-report-selftest: eco2-netlist
 # chains. Without that the same layout must fail on the 80 spare flops.
 .PHONY: eco2-check-floorplan
 eco2-check-floorplan: eco2-netlist
+	@mkdir -p $(ECO2)/checks
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO2)/flow/6_final.def --geometry $(ECO2)/flow/floorplan.json \
 	    --chains $(ECO2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS)
 	@$(PYTHON) scripts/check_floorplan.py --def $(ECO2)/flow/6_final.def --geometry $(ECO2)/flow/floorplan.json \
