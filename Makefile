@@ -397,6 +397,14 @@ eco2-update-views: eco2
 eco2-picture: eco2-netlist
 	$(ECO2_MAKE) picture
 
+# The stage and its finish alone, on the ECO 1 database as it stands, for
+# sign-off's planted fault, whose copy of the project lacks the large files
+# of the earlier builds.
+.PHONY: eco2-stage
+eco2-stage:
+	$(MAKE) $(ECO2_PLAN)
+	$(ECO2_MAKE) $(ECO2)/flow/6_final.def
+
 eco2-netlist: eco2-plan
 	$(ECO2_MAKE) synth $(ECO2_NETLIST)
 
@@ -405,9 +413,10 @@ eco2-equiv: eco2-netlist
 
 # SPARE CELLS
 # The islands of release 1.2 against their plan: cells, tie nets, open
-# outputs and the distance from every logic cell to the nearest island.
+# outputs and the distance from every logic cell to the nearest island. It
+# reads the layout that make eco2 or eco2-netlist has built.
 .PHONY: spare-report spare-report-selftest
-spare-report: eco2-netlist
+spare-report:
 	@mkdir -p $(ECO2)/checks
 	$(PYTHON) scripts/spare_report.py --def $(ECO2)/flow/6_final.def --plan $(ECO2)/flow/spare_plan.json \
 	    --lef $(CELL_LEF) $(SRAM_LEF) --out $(ECO2)/checks/spare_report.txt

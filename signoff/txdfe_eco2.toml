@@ -184,9 +184,11 @@ built = "build/eco2/flow/views/txdfe_cells.txt"
 # One spare input is left off its tie net.
 [[fault]]
 patch = "tests/faults/eco2_spare_input_untied.patch"
-build = "make eco2-route"
+build = "make eco2-stage"
 command = "make spare-report"
 says = "untied input"
+needs = ["build/eco1/flow/6_final.odb", "build/eco1/flow/6_final.def", "build/eco1/flow/6_final.slow.spef",
+         "build/eco1/flow/6_final.fast.spef"]
 
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
