@@ -317,9 +317,11 @@ Chains
 
 The chain lengths below are from the flow's scan order of the final layout
 (``build/flow/scan_chains.tsv`` of a clean build of this revision). ``make
-views`` writes the scan description (``views/1.1/txdfe_scan.txt``) from that
+views`` writes the scan description (``views/1.2/txdfe_scan.txt``) from that
 order and the final netlist. It lists each chain's ports, the cells
 between the ports and the chain, and every flop in shift order with its cell.
+In release 1.2 it also lists the 80 spare flops as unstitched spares, with
+their clock and scan enable tied low.
 It checks every link against the netlist and fails on a gap, a flop listed
 twice, a flop missing from the netlist or a chain without ports.
 
@@ -432,6 +434,15 @@ inputs and outputs reach only SRAM inputs and 6 on their ``scan_en`` inputs
 are held by ``scan_en`` low in capture. The memory test below reaches the
 first kind.
 
+On release 1.2's final netlist (``make stuck-at`` with ``--spare
+'spare_i*'``, ``runs/009-eco2.rst``) the figures of the logic are 1.1's,
+94.69% and 97.84%, and the uncollapsed faults that are not detected are the
+same ones. The spares' 4,000 faults form a class of their own, apart from
+those figures: 1,920 on tied inputs at their tied value, 1,520 on open
+outputs and on spare flop pins that nothing observes, and 560 on the spare
+flops' other pins, which never capture. None of them can be detected until
+a metal-only change puts the cell to use.
+
 A pattern that pulses a reset between load and unload would test the reset
 class, and a model of the SRAM would reach the two SRAM classes. Neither was
 run. Transition faults were not measured. The self-test (``make
@@ -541,8 +552,8 @@ that they hold (specification, SRAM accesses in test).
 
 ``make shift-access`` shifts random data through every chain of the final
 netlist with the kit's SRAM model and counts the clock edges at which an
-SRAM's ``A_MEN`` is not low while ``scan_en`` is high. On release 1.1's
-netlist it counts no access in 750 shift edges. On release 1.0's it counts
+SRAM's ``A_MEN`` is not low while ``scan_en`` is high. On the netlists of
+releases 1.2 and 1.1 it counts no access in 750 shift edges. On release 1.0's it counts
 514 to 709 accesses a SRAM on the same patterns, most of them with ``A_MEN``
 unknown while the chains still hold unknown bits (``runs/008-eco1.rst``).
 
@@ -554,13 +565,13 @@ Memory test
 ~~~~~~~~~~~
 
 ``make memory-test`` writes the March C- set of the specification (Memory
-test through scan) and applies it to the final netlist of release 1.1 in the
+test through scan) and applies it to the final netlist of release 1.2 in the
 simulator, with the kit's cell and SRAM models, through the chains. Each
 pattern is one load of 654 shift cycles and one capture pulse, and tests the
 six SRAMs in parallel, so a block takes the same time as one SRAM. It
-passes on release 1.1, with 5,120 reads compared on each SRAM and no
-mismatch, and fails on release 1.0 in all six SRAMs, in the reads of
-the second element on (``runs/008-eco1.rst``).
+passes on releases 1.2 and 1.1, with 5,120 reads compared on each SRAM and
+no mismatch, and fails on release 1.0 in all six SRAMs, in the reads of the
+second element on (``runs/008-eco1.rst``, ``runs/009-eco2.rst``).
 
 .. list-table::
    :header-rows: 1
