@@ -466,7 +466,7 @@ metal-trial: eco2-netlist
 	$(METAL_TRIAL_MAKE) synth gds $(METAL_TRIAL)/flow/6_final.v
 
 metal-trial-signoff: metal-trial
-	signoff run signoff/txdfe_metal_trial.toml -j 8 --out $(BUILD)/signoff/txdfe_metal_trial
+	signoff run signoff/txdfe_metal_trial.toml -j 8 --out $(BUILD)/signoff/txdfe_metal_trial $(SIGNOFF_ARGS)
 
 # RELEASED BUILDS
 # Each release's GDS and netlist against the SHA-256 listed when it was
@@ -883,7 +883,8 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 # Releases 1.0 and 1.1 are rebuilt and held to their listed checksums and
 # committed views. Release 1.2 (ECO 2) gets the whole run with the project's
 # own checks, and the metal-only trial its own configuration.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the release 1.2 run.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from the release 1.2 run and
+# the metal-only trial.
 signoff: released-builds released-builds-selftest
 	$(MAKE) eco2-signoff
 	$(MAKE) metal-trial-signoff
