@@ -27,3 +27,17 @@ txdfe_eco1,setup_slack_ns,1.45456
 txdfe_eco1,synth_cells,32550
 txdfe_eco1,timed_endpoints,46362
 txdfe_eco1,wire_length_um,1.80364e+06
+txdfe_eco2,bench_symbol_cycles,26496
+txdfe_eco2,cell_area_um2,645104
+txdfe_eco2,core_area_um2,3.43793e+06
+txdfe_eco2,die_area_um2,3.44702e+06
+txdfe_eco2,excepted_endpoints,706
+txdfe_eco2,exceptions,12
+txdfe_eco2,hold_slack_ns,0.057398
+txdfe_eco2,max_delays_ns,9.435
+txdfe_eco2,period_ns,9.435
+txdfe_eco2,power_mw,32.52
+txdfe_eco2,setup_slack_ns,1.45332
+txdfe_eco2,synth_cells,32550
+txdfe_eco2,timed_endpoints,46362
+txdfe_eco2,wire_length_um,1.81356e+06
