@@ -41,3 +41,17 @@ txdfe_eco2,setup_slack_ns,1.45332
 txdfe_eco2,synth_cells,32550
 txdfe_eco2,timed_endpoints,46362
 txdfe_eco2,wire_length_um,1.81356e+06
+txdfe_metal_trial,bench_symbol_cycles,26496
+txdfe_metal_trial,cell_area_um2,645104
+txdfe_metal_trial,core_area_um2,3.43793e+06
+txdfe_metal_trial,die_area_um2,3.44702e+06
+txdfe_metal_trial,excepted_endpoints,706
+txdfe_metal_trial,exceptions,12
+txdfe_metal_trial,hold_slack_ns,0.057398
+txdfe_metal_trial,max_delays_ns,9.435
+txdfe_metal_trial,period_ns,9.435
+txdfe_metal_trial,power_mw,32.5291
+txdfe_metal_trial,setup_slack_ns,1.45332
+txdfe_metal_trial,synth_cells,32550
+txdfe_metal_trial,timed_endpoints,46365
+txdfe_metal_trial,wire_length_um,1.81364e+06
