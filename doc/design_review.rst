@@ -375,8 +375,9 @@ for each. The last row holds the cases that were worked and held.
        has no router, DRC-report or antenna violation, the longest tie net
        is 103 um, and no spare stands in a halo; the frozen figures are
        720 cells added, 0 removed, 0 moved and 382 nets rerouted against
-       the bounds 720, 0, 0 and 400, and the metal-only trial reroutes two
-       nets.
+       the bounds 720, 0, 0 and 400, and the metal-only trial with the
+       NAND2 change alone rerouted two nets (eight once the flop's tap was
+       added, ``runs/009-eco2.rst``).
      - none
      - none
      - ``make spare-report``, ``make stuck-at`` (spare class), sign-off of
