@@ -361,6 +361,22 @@ ECO 2 GDS and netlist are the same bytes as the development build of the
 ECO earlier that day, and the seven views that the build wrote equal
 ``views/1.2/``.
 
+Second clean run
+================
+
+``make signoff`` (no ``--record``) from a clean checkout of f557275, which
+holds both recorded rows, in 105 minutes on eight threads::
+
+   released builds: PASS, releases 1.0, 1.1, 1.2 rebuilt to their listed SHA-256
+   released builds: the committed views of 1.0 and 1.1 equal the rebuilt ones
+   released builds: fails on a changed checksum as expected
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS txdfe_eco2: 32 passed; not applicable: lock, levels
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS txdfe_metal_trial: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Its ECO 2 GDS and netlist and the trial's GDS are the first run's bytes.
+
 Not run or not checked
 ======================
 
