@@ -17,9 +17,8 @@ global_connect
 check_placement
 save_stage 6_final
 
-# NETLISTS
-# The plain netlist leaves out the fillers; the one with supplies keeps them for LVS.
-write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $final.v
+# NETLIST FOR LVS
+# The plain netlist has one writer, the netlist rule on the final database.
 write_verilog -include_pwr_gnd $final.pg.v
 
 # PARASITICS
