@@ -12,11 +12,15 @@ class Failed(Exception):
     pass
 
 
-def copy_sources(design, out):
+# With the bench, the copy also holds the testbench and the model, so that
+# patches may change them; without it the design names the released ones.
+def copy_sources(design, out, bench):
     source = out / "source"
     if source.exists():
         shutil.rmtree(source)
     paths = list(design["files"]) + list(design.get("inc") or [])
+    if bench:
+        paths += list(design["bench"]["files"]) + list(design["bench"].get("inc") or []) + [design["model"]]
     for name in paths:
         path = Path(name)
         if path.is_absolute() or ".." in path.parts:
@@ -56,6 +60,8 @@ def main():
     parser.add_argument("--design", required=True, help="the released design file")
     parser.add_argument("--patches", nargs="+", required=True)
     parser.add_argument("--out", required=True, help="folder of the ECO build, relative to the project")
+    parser.add_argument("--bench", action="store_true", help="copy the testbench and the model too")
+    parser.add_argument("--plusargs", default="", help="added to every run of the bench")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -65,12 +71,19 @@ def main():
         design = json.loads(Path(args.design).read_text())
         if not design.get("files"):
             raise Failed(f"{args.design}: no source files")
-        source = copy_sources(design, out)
+        source = copy_sources(design, out, args.bench)
         for patch in args.patches:
             apply_patch(Path(patch), source)
         design["files"] = [str(source / name) for name in design["files"]]
         if design.get("inc"):
             design["inc"] = [str(source / name) for name in design["inc"]]
+        if args.bench:
+            design["bench"]["files"] = [str(source / name) for name in design["bench"]["files"]]
+            if design["bench"].get("inc"):
+                design["bench"]["inc"] = [str(source / name) for name in design["bench"]["inc"]]
+            design["model"] = str(source / design["model"])
+        if args.plusargs:
+            design["bench"]["plusargs"] = [f"{run} {args.plusargs}" for run in design["bench"]["plusargs"]]
         (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
     except (Failed, OSError, ValueError) as error:
         print(f"eco source: {error}")
