@@ -19,6 +19,42 @@ proc cell_places {} {
 }
 set start_places [cell_places]
 
+# HELD LAYERS
+# A change list may hold masks (hold LAYER ...): a touched net then may have
+# no wire on them before or after, and the routing runs apart, in a session
+# that holds every other net (flow/metal_route.tcl).
+set held {}
+
+proc wire_layers {net} {
+  set layers {}
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return {}
+  }
+  set shapes [odb::dbWireShapeItr]
+  set shape [odb::dbShape]
+  $shapes begin $wire
+  while {[$shapes next $shape]} {
+    if {[$shape isVia]} {
+      foreach box [[$shape getTechVia] getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
+      }
+    } else {
+      dict set layers [[$shape getTechLayer] getName] 1
+    }
+  }
+  return [lsort [dict keys $layers]]
+}
+
+proc on_held_layers {net} {
+  foreach layer [wire_layers $net] {
+    if {[lsearch -exact $::held $layer] >= 0} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # SPARES
 proc output_iterm {inst} {
   foreach iterm [$inst getITerms] {
@@ -46,9 +82,42 @@ proc is_free {inst} {
     if {$net eq "NULL" || ![string match "[island_of $inst]_*" [$net getName]]} {
       return 0
     }
+    if {[on_held_layers $net]} {
+      return 0
+    }
+  }
+  # With held layers a later change must still find a tie of each polarity in
+  # the island whose wire is on free layers.
+  if {[llength $::held]} {
+    foreach polarity {hi lo} {
+      set found 0
+      foreach net [island_nets $inst] {
+        if {[string match "[island_of $inst]_${polarity}_*" [$net getName]] && ![on_held_layers $net]} {
+          set found 1
+        }
+      }
+      if {!$found} {
+        return 0
+      }
+    }
   }
   return 1
 }
+
+proc island_nets {inst} {
+  set island [island_of $inst]
+  if {![dict exists $::island_nets $island]} {
+    set nets {}
+    foreach net [[ord::get_db_block] getNets] {
+      if {[string match "${island}_*" [$net getName]]} {
+        lappend nets $net
+      }
+    }
+    dict set ::island_nets $island $nets
+  }
+  return [dict get $::island_nets $island]
+}
+set island_nets {}
 
 proc centre_distance {inst x y} {
   set box [$inst getBBox]
@@ -57,12 +126,21 @@ proc centre_distance {inst x y} {
   return [expr {abs($cx - $x) + abs($cy - $y)}]
 }
 
+proc cell_centre {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "no cell $name"
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+}
+
 proc nearest_spare {kind x y} {
   set best NULL
   set best_distance 1e30
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp "^spare_i\\d+_${kind}_\\d+\$" [$inst getName]]} continue
-    if {[lsearch -exact $::used $inst] >= 0 || ![is_free $inst]} continue
+    if {[lsearch -exact $::used $inst] >= 0 || [lsearch -exact $::unusable [$inst getName]] >= 0 || ![is_free $inst]} continue
     set distance [centre_distance $inst $x $y]
     if {$distance < $best_distance} {
       set best $inst
@@ -79,7 +157,7 @@ proc nearest_spare {kind x y} {
 proc tie_net {inst polarity} {
   set best NULL
   foreach net [[ord::get_db_block] getNets] {
-    if {![string match "[island_of $inst]_${polarity}_*" [$net getName]]} continue
+    if {![string match "[island_of $inst]_${polarity}_*" [$net getName]] || [on_held_layers $net]} continue
     if {$best eq "NULL" || [llength [$net getITerms]] < [llength [$best getITerms]]} {
       set best $net
     }
@@ -93,6 +171,8 @@ proc tie_net {inst polarity} {
 # CHANGES
 set labels {}
 set used {}
+set unusable {}
+set used_rows {}
 set touched {}
 set edits 0
 proc find_iterm {reference} {
@@ -132,13 +212,33 @@ while {[gets $file line] >= 0} {
   if {$line eq "" || [string index $line 0] eq "#"} continue
   set fields [regexp -all -inline {\S+} $line]
   switch -- [lindex $fields 0] {
+    hold {
+      set held [lrange $fields 1 end]
+      foreach layer $held {
+        if {[[ord::get_db_tech] findLayer $layer] eq "NULL"} {
+          error "line $number: no layer $layer"
+        }
+      }
+      puts "change $number: held layers $held"
+    }
+    unusable {
+      lappend unusable {*}[lrange $fields 1 end]
+    }
     spare {
-      lassign $fields - kind x y label
+      if {[llength $fields] == 4} {
+        lassign $fields - kind reference label
+        lassign [cell_centre $reference] x y
+        set from "$reference at ([format %.1f $x], [format %.1f $y])"
+      } else {
+        lassign $fields - kind x y label
+        set from "($x, $y)"
+      }
       set inst [nearest_spare $kind $x $y]
       lappend used $inst
       dict set labels $label $inst
-      puts [format "change %d: %s is %s, %.1f um from (%s, %s)" $number $label [$inst getName] \
-        [centre_distance $inst $x $y] $x $y]
+      set distance [format %.1f [centre_distance $inst $x $y]]
+      lappend used_rows [list $label [$inst getName] $kind $distance $from]
+      puts "change $number: $label is [$inst getName], $distance um from $from"
     }
     connect {
       lassign $fields - reference target
@@ -190,6 +290,15 @@ foreach inst [$block getInsts] {
   }
 }
 set touched [lsort -unique $touched]
+set blocked {}
+foreach net $touched {
+  if {[on_held_layers $net]} {
+    lappend blocked "[$net getName] ([wire_layers $net])"
+  }
+}
+if {[llength $blocked]} {
+  error "touched nets with wire on held layers: $blocked"
+}
 foreach net $touched {
   if {[string match spare_i* [$net getName]]} {
     $net setDoNotTouch 1
@@ -204,6 +313,27 @@ foreach net $touched {
   puts $file [$net getName]
 }
 close $file
+set file [open $reports/metal_eco_spares.rpt w]
+foreach row $used_rows {
+  lassign $row label name kind distance from
+  puts $file "$label $name $kind $distance $from"
+}
+close $file
+
+# With held layers the touched nets go to the routing session without wire.
+if {[llength $held]} {
+  set end_places [cell_places]
+  if {$end_places ne $start_places} {
+    error "base layers changed by the edits"
+  }
+  set file [open $reports/metal_eco_held.txt w]
+  puts $file $held
+  close $file
+  write_db $::env(FLOW_DIR)/metal_eco_open.odb
+  write_def $::env(FLOW_DIR)/metal_eco_open.def
+  puts "metal-only change: [llength $touched] nets to route, layers $held held"
+  exit
+}
 
 # INCREMENTAL ROUTE
 global_route -end_incremental
