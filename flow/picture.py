@@ -57,6 +57,8 @@ OUTLINE_COLOR = 0x000000
 TEXT_COLOR = 0x000000
 ISLAND_COLOR = 0x000000
 ISLAND_PX = 14
+USED_COLOR = 0xff00ff
+USED_PX = 8
 
 # DEF orientation as quarter turns after an optional mirror at the x axis
 ORIENTATIONS = {
@@ -421,6 +423,8 @@ def main():
     parser.add_argument("--width", type=int, default=800, help="pixels")
     parser.add_argument("--islands", metavar="REGEX",
                         help="cells whose name matches mark an island, which the first group names")
+    parser.add_argument("--used", metavar="FILE",
+                        help="spares in use, one a line: label, cell name, kind, distance and reference")
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
 
@@ -503,6 +507,28 @@ def main():
             marks.insert(db.Box(x - half, y - half, x + half, y + half))
         print(f"islands: {len(islands)} marked")
 
+    # SPARES IN USE
+    # A filled square on each spare that a metal-only change took
+    used = []
+    if args.used:
+        if not os.path.isfile(args.used):
+            sys.exit(f"missing input: {args.used}")
+        for line in open(args.used):
+            fields = line.split()
+            if not fields:
+                continue
+            if len(fields) < 2 or fields[1] not in layout["components"]:
+                sys.exit(f"{args.used}: no cell of {args.def_file} in '{line.strip()}'")
+            cell_type, x, y, orient = layout["components"][fields[1]]
+            used.append((fields[0], footprint(cell_type, x, y, orient).center()))
+        if not used:
+            sys.exit(f"{args.used} names no spare")
+        marks = layer(USED_COLOR, USED_COLOR)
+        half = round(USED_PX * pixel / 2)
+        for label, centre in used:
+            marks.insert(db.Box(centre.x - half, centre.y - half, centre.x + half, centre.y + half))
+        print(f"spares in use: {len(used)} marked")
+
     # MACROS
     colors = {key: color for key, _, color in UNITS}
     labels = db.Region()
@@ -579,6 +605,11 @@ def main():
         layer(0xffffff, ISLAND_COLOR, hollow=True, width=2).insert(db.Box(left, y, left + swatch, y + swatch))
         labels.insert(text(f"spare-cell island ({len(islands)})", LEGEND_PX * pixel, picture.dbu)
                       .moved(left + round(1.6 * swatch), y))
+    if used:
+        y -= line
+        layer(USED_COLOR, USED_COLOR).insert(db.Box(left, y, left + swatch, y + swatch))
+        labels.insert(text(f"spare in use ({', '.join(label for label, _ in used)})", LEGEND_PX * pixel,
+                           picture.dbu).moved(left + round(1.6 * swatch), y))
     if y < notch.bottom:
         print("the legend runs past the notch")
     layer(TEXT_COLOR).insert(labels)

@@ -128,6 +128,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--used", help="spares taken by a metal-only change: label, cell, kind, distance, reference")
     args = parser.parse_args()
 
     masters = read_lef(args.lef)
@@ -167,6 +168,26 @@ def main():
         for instance, pin in pins:
             if instance != "PIN" and (instance not in components or pin not in masters[components[instance][0]]["pins"]):
                 stop(f"net {net} connects {instance}/{pin}, which the layout does not have")
+
+    # SPARES IN USE
+    used = {}
+    if args.used:
+        try:
+            for line in open(args.used):
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) < 5:
+                    stop(f"unparsed line in {args.used}: {line.strip()}")
+                label, name, kind, distance = fields[:4]
+                used[name] = (label, kind, float(distance), " ".join(fields[4:]))
+        except (OSError, ValueError) as error:
+            stop(f"cannot read {args.used}: {error!r}")
+        if not used:
+            stop(f"{args.used} names no spare")
+        for name, (label, kind, _, _) in used.items():
+            if name not in planned or planned[name]["kind"] != kind:
+                stop(f"{args.used} names {name} as a spare {kind}, which the plan lacks")
 
     faults = []
     pin_net = {}
@@ -230,6 +251,12 @@ def main():
             else:
                 faults.append(f"cell off the rows {name} at ({x:.2f}, {y:.2f})")
             cells.append((cell["kind"], name, x, y))
+            if name in used:
+                # A spare in use drives logic, and its inputs may leave their ties.
+                net = pin_net.get((name, cell["output"]))
+                if not [instance for instance, _ in nets.get(net, []) if instance != name]:
+                    faults.append(f"spare in use without a load {name}/{cell['output']}")
+                continue
             spares[cell["kind"]].append((*centre(name), name))
 
             # Inputs on their tie nets
@@ -299,7 +326,13 @@ def main():
             by_kind[kind].append(f"({x:.2f}, {y:.2f})")
         for kind, places in by_kind.items():
             lines.append(f"i{island['index']:02d} {kind:6s} {' '.join(places)}")
-    lines += ["", f"Largest distance from a logic cell ({len(logic)} cells) to the nearest", ""]
+    if used:
+        lines += ["", "Spares in use", "", f"{'label':12s} {'cell':20s} {'kind':6s} {'distance':>9s}  from, inputs"]
+        for name, (label, kind, distance, reference) in sorted(used.items(), key=lambda item: item[1][0]):
+            inputs = ", ".join(f"{pin} {pin_net.get((name, pin), 'open')}" for pin in planned[name]["inputs"])
+            lines.append(f"{label:12s} {name:20s} {kind:6s} {distance:6.1f} um  {reference}; {inputs}")
+            print(f"spare in use: {label} {name}, {distance:.1f} um from {reference}")
+    lines += ["", f"Largest distance from a logic cell ({len(logic)} cells) to the nearest free", ""]
     for what, distance, name in distances:
         lines.append(f"{what:14s} {distance:8.1f} um  {name}")
     lines += ["", f"Faults: {len(faults)}"] + ([""] + faults if faults else [])

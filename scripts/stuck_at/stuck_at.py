@@ -96,6 +96,9 @@ def main():
     parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
                         help="instance names of spare cells (shell pattern); their faults and those of their "
                              "tie cells are counted apart")
+    parser.add_argument("--used", action="append", default=[], metavar="INSTANCE",
+                        help="a spare cell that a metal-only change put to use; it and the tie cells that hold "
+                             "its inputs count as logic, and their faults are also listed by class")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -119,6 +122,24 @@ def main():
             if not matched:
                 raise Unreadable(f"spare pattern '{pattern}' matches no instance of {args.netlist}")
             spares |= matched
+        instances = {instance.name: instance for instance in netlist.instances}
+        for name in args.used:
+            if name not in spares:
+                raise Unreadable(f"spare in use {name} is not a spare cell of {args.netlist}")
+        spares -= set(args.used)
+
+        # Tie cells that hold an input of a spare in use
+        used_group = set(args.used)
+        drivers = {}
+        for instance in netlist.instances:
+            if cells[instance.cell].kind == "tie":
+                for nets in instance.pins.values():
+                    for net in nets:
+                        drivers[net] = instance.name
+        for name in args.used:
+            for nets in instances[name].pins.values():
+                used_group |= {drivers[net] for net in nets if net in drivers}
+        spares -= used_group
         model = Model(netlist, cells, chains, holds, spares)
     except (Unreadable, OSError) as error:
         print(f"stuck-at: {error}", file=sys.stderr)
@@ -175,6 +196,7 @@ def main():
     spare_flops = {instance.name for instance in model.spare_flops}
     classes = Counter()
     spare_classes = Counter()
+    used_classes = Counter()
     undetected = []
     spare_rows = []
     for fault in model.faults:
@@ -203,6 +225,8 @@ def main():
             spare_rows.append((name, fault.site, fault.value))
             continue
         classes[name] += 1
+        if "/" in fault.site and fault.site.split("/")[0] in used_group:
+            used_classes[name] += 1
         if name != "detected":
             undetected.append((name, fault.site, fault.value))
     total = len(model.faults) - len(spare_rows)
@@ -256,6 +280,17 @@ def main():
         ]
         for name, count in sorted(spare_classes.items(), key=lambda item: (not item[0].startswith("detected"),
                                                                           -item[1])):
+            lines.append(f"{name:<42} {count:>7}")
+    if args.used:
+        lines += [
+            "",
+            f"spares in use      {' '.join(sorted(args.used))}",
+            f"their tie cells    {' '.join(sorted(used_group - set(args.used))) or 'none'}",
+            f"their faults       {sum(used_classes.values())}, counted as logic in the figures above",
+            "",
+            "class of their faults                      faults",
+        ]
+        for name, count in sorted(used_classes.items(), key=lambda item: (item[0] != "detected", -item[1])):
             lines.append(f"{name:<42} {count:>7}")
     lines += ["", "random patterns against the modelled faults"] + curve
     report = "\n".join(lines) + "\n"
