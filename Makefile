@@ -207,14 +207,21 @@ $(FLOW)/route.sha256: flow/route.tcl $(FLOW_COMMON) $(FLOW)/4_cts.def FORCE
 $(FLOW)/5_route.def: $(FLOW)/route.sha256
 	$(FLOW_ENV) $(LAYOUT) flow/route.tcl > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
 else
-$(FLOW)/route.sha256: flow/$(ECO_SCRIPT) $(FLOW_COMMON) $(ECO_START)/6_final.def $(ECO_START)/6_final.slow.spef \
-                      $(ECO_START)/6_final.fast.spef $(ECO_INPUTS) FORCE
+# ECO_HELD_ROUTE: the change list holds layers, so its nets are routed in a
+# session of their own and spliced back into the edited database.
+HELD_ROUTE := $(if $(ECO_HELD_ROUTE),flow/metal_route.tcl flow/metal_splice.tcl)
+$(FLOW)/route.sha256: flow/$(ECO_SCRIPT) $(HELD_ROUTE) $(FLOW_COMMON) $(ECO_START)/6_final.def \
+                      $(ECO_START)/6_final.slow.spef $(ECO_START)/6_final.fast.spef $(ECO_INPUTS) FORCE
 	$(stamp)
 
 $(FLOW)/5_route.def: $(FLOW)/route.sha256
 	cp $(ECO_START)/floorplan_geometry.tcl $(ECO_START)/floorplan.json $(ECO_START)/scan_chains.tsv $(FLOW)/
 	$(FLOW_ENV) FLOW_ECO_START=$(ECO_START) FLOW_ECO_INPUTS="$(ECO_INPUTS)" $(LAYOUT) flow/$(ECO_SCRIPT) \
 	    > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
+	$(if $(ECO_HELD_ROUTE),$(FLOW_ENV) $(LAYOUT) flow/metal_route.tcl > $(FLOW)/metal_route.log 2>&1 \
+	    || { tail -40 $(FLOW)/metal_route.log; exit 1; })
+	$(if $(ECO_HELD_ROUTE),$(FLOW_ENV) $(LAYOUT) flow/metal_splice.tcl > $(FLOW)/metal_splice.log 2>&1 \
+	    || { tail -40 $(FLOW)/metal_splice.log; exit 1; })
 endif
 
 finish: $(FLOW)/6_final.def
@@ -415,11 +422,15 @@ eco2-equiv: eco2-netlist
 # The islands of release 1.2 against their plan: cells, tie nets, open
 # outputs and the distance from every logic cell to the nearest island. It
 # reads the layout that make eco2 or eco2-netlist has built.
+# SPARE_BUILD and SPARE_USED give a later layout and the spares that its
+# metal-only change took, which then count as logic.
+SPARE_BUILD ?= $(ECO2)
+SPARE_USED  ?=
 .PHONY: spare-report spare-report-selftest
 spare-report:
-	@mkdir -p $(ECO2)/checks
-	$(PYTHON) scripts/spare_report.py --def $(ECO2)/flow/6_final.def --plan $(ECO2)/flow/spare_plan.json \
-	    --lef $(CELL_LEF) $(SRAM_LEF) --out $(ECO2)/checks/spare_report.txt
+	@mkdir -p $(SPARE_BUILD)/checks
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_BUILD)/flow/6_final.def --plan $(ECO2)/flow/spare_plan.json \
+	    --lef $(CELL_LEF) $(SRAM_LEF) $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(SPARE_BUILD)/checks/spare_report.txt
 
 # Copies without one island, with one spare input off its tie net and with a
 # spare output on a logic net must each fail with their own message.
@@ -468,6 +479,96 @@ metal-trial: eco2-netlist
 metal-trial-signoff: metal-trial
 	signoff run signoff/txdfe_metal_trial.toml -j 8 --out $(BUILD)/signoff/txdfe_metal_trial $(SIGNOFF_ARGS)
 
+# ECO 3
+# The metal revision field CONFIG[11:8], made from spares on the routed ECO 2
+# database with Metal1 to Metal3 and their vias alone. Its copy of the sources
+# takes ECO 1's patch and its own, and its testbench and model take theirs.
+ECO3          := $(BUILD)/eco3
+ECO3_PATCHES  := $(ECO1_PATCHES) $(sort $(wildcard eco/eco3_*.patch))
+ECO3_CHANGES  := eco/eco3_metal_rev.changes
+ECO3_NETLIST  := $(ECO3)/flow/6_final.v
+ECO3_USED     := $(ECO3)/flow/reports/metal_eco_spares.rpt
+ECO3_MAKE      = $(MAKE) --no-print-directory BUILD=$(ECO3) DESIGN=$(ECO3)/design.json ECO_START=$(ECO2)/flow \
+                 ECO_SCRIPT=metal_eco.tcl ECO_INPUTS=$(ECO3_CHANGES) ECO_HELD_ROUTE=1 HANDOFF_DIR=views/1.3 \
+                 SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=doc/images/txdfe_layout_1.3.png \
+                 PICTURE_ARGS="--islands '(spare_i[0-9]+)_' --used $(ECO3_USED)"
+
+$(ECO3)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
+                       $(ECO3_PATCHES) FORCE
+	$(stamp)
+
+$(ECO3)/design.json: $(ECO3)/source.sha256
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --bench --patches $(ECO3_PATCHES) --out $(ECO3)
+
+.PHONY: eco3-source eco3-synth eco3-route eco3 eco3-update-views eco3-netlist eco3-equiv eco3-picture
+eco3-source: $(ECO3)/design.json
+
+eco3-synth: eco3-source
+	$(ECO3_MAKE) synth
+
+eco3-route: eco3-source eco2-netlist
+	$(ECO3_MAKE) synth route
+
+eco3: eco3-source eco2
+	$(ECO3_MAKE) synth gds handoff
+
+eco3-update-views: eco3
+	$(ECO3_MAKE) update-views
+
+eco3-netlist: eco3-source eco2-netlist
+	$(ECO3_MAKE) synth $(ECO3_NETLIST)
+
+eco3-equiv: eco3-netlist
+	$(ECO3_MAKE) equiv EQ_NETLIST=$(ECO3_NETLIST)
+
+eco3-picture: eco3-netlist
+	$(ECO3_MAKE) picture
+
+# The stage and its finish alone, on the ECO 2 database as it stands, for
+# sign-off's planted fault, whose copy of the project lacks the earlier builds.
+.PHONY: eco3-stage eco3-gate-read eco3-gate-read-selftest
+eco3-stage:
+	$(ECO3_MAKE) $(ECO3_NETLIST)
+
+# The register read on the ECO 3 netlist. The self-test moves bit 8's A1 onto
+# a tie-low of the same island.
+ECO3_BIT8 = $(shell awk '$$1 == "rev_bit8" { print $$2 }' $(ECO3_USED) 2>/dev/null)
+ECO3_READ = GATE_READ_NETLIST=$(ECO3_NETLIST) GATE_READ_CONFIG=0x0000010D GATE_READ_OUT=$(ECO3)/checks/gate_read
+eco3-gate-read:
+	$(MAKE) gate-read $(ECO3_READ)
+
+eco3-gate-read-selftest:
+	@test -n "$(ECO3_BIT8)" || { echo "gate read: $(ECO3_USED) names no spare for rev_bit8"; exit 1; }
+	$(MAKE) gate-read-selftest $(ECO3_READ) \
+	    GATE_READ_REWIRE=$(ECO3_BIT8)/A1=$(patsubst %_mux2_0,%_lo_0,$(ECO3_BIT8))
+
+# The released testbench on the patched RTL must miss at its CONFIG reads and
+# nowhere else, with every run going on past its misses; the same check on a
+# copy of the logs with one more miss fails.
+ECO3_RTL_ONLY  := $(ECO3)/released_bench
+ECO3_BENCH_OUT := $(BUILD)/signoff/txdfe_eco3_released_bench
+.PHONY: eco3-released-bench
+eco3-released-bench: eco3-source
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --patches $(ECO1_PATCHES) eco/eco3_metal_rev.patch \
+	    --plusargs +max_errors=1000 --out $(ECO3_RTL_ONLY)
+	-signoff run signoff/txdfe_eco3_released_bench.toml --only design,bench -j 4 --out $(ECO3_BENCH_OUT) \
+	    > $(ECO3_RTL_ONLY)/signoff.txt 2>&1
+	@tail -1 $(ECO3_RTL_ONLY)/signoff.txt
+	$(PYTHON) scripts/bench_misses.py --logs $(ECO3_BENCH_OUT)/bench --only CONFIG --out $(ECO3)/checks/released_bench.txt
+	@rm -rf $(ECO3_RTL_ONLY)/stray && cp -r $(ECO3_BENCH_OUT)/bench $(ECO3_RTL_ONLY)/stray
+	@log=$$(ls $(ECO3_RTL_ONLY)/stray/run.*.log | head -1); \
+	    echo "ERROR 0 cycle 0: STATUS (008) reads 00000001, expected 00000000" >> $$log
+	@$(PYTHON) scripts/bench_misses.py --logs $(ECO3_RTL_ONLY)/stray --only CONFIG --out $(ECO3_RTL_ONLY)/stray.txt \
+	    > /dev/null; test $$? -eq 1 || { echo "bench misses: expected exit 1 with a STATUS miss added"; exit 1; }
+	@echo "bench misses: fails with a miss outside the CONFIG reads, as expected"
+
+# The floorplan check on the ECO 3 layout, with every spare counted apart
+.PHONY: eco3-check-floorplan
+eco3-check-floorplan: eco3-netlist
+	@mkdir -p $(ECO3)/checks
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO3)/flow/6_final.def --geometry $(ECO3)/flow/floorplan.json \
+	    --chains $(ECO3)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS)
+
 # RELEASED BUILDS
 # Each release's GDS and netlist against the SHA-256 listed when it was
 # released, and its committed views against the ones just built. The netlist
@@ -487,13 +588,13 @@ released-builds: handoff eco2
 	$(PYTHON) scripts/released_builds.py --list $(RELEASED) \
 	    $(foreach item,$(RELEASE_FLOWS),$(firstword $(subst :, ,$(item))):gds=$(lastword $(subst :, ,$(item)))/6_final.gds \
 	    $(firstword $(subst :, ,$(item))):netlist=$(RELEASED_OUT)/$(firstword $(subst :, ,$(item))).v)
-	@for item in 1.0:$(FLOW) 1.1:$(ECO1)/flow; do \
+	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
 	    for view in $(HANDOFF); do \
 	        cmp -s $$flow/views/$$view views/$$release/$$view || { echo "released builds: views/$$release/$$view differs"; exit 1; }; \
 	    done; \
 	done
-	@echo "released builds: the committed views of 1.0 and 1.1 equal the rebuilt ones"
+	@echo "released builds: the committed views of $(foreach item,$(RELEASE_FLOWS),$(firstword $(subst :, ,$(item)))) equal the rebuilt ones"
 
 released-builds-selftest: released-builds
 	@awk 'BEGIN { FS = OFS = "\t" } NR == 2 { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } { print }' \
@@ -624,9 +725,11 @@ update-views: handoff
 # CONTINUOUS INTEGRATION
 # The flow runs through global placement and global routing, and the
 # equivalence check proves its last netlist. ECO 1 is patched, synthesized and
-# built on the routed 1.0 database, and ECO 2 on ECO 1's. Both final netlists
-# are proved against the patched RTL, the spare islands are checked, and the
-# shifts of ECO 2 must leave the SRAMs alone.
+# built on the routed 1.0 database, ECO 2 on ECO 1's and ECO 3 on ECO 2's.
+# Their final netlists are proved against the patched RTL, the spare islands
+# are checked, the shifts of ECO 2 must leave the SRAMs alone, ECO 3's netlist
+# must read its CONFIG, and the released testbench must miss at the CONFIG
+# reads of ECO 3's RTL alone.
 ci:
 	$(MAKE) model-check
 	$(MAKE) check-cells-selftest
@@ -650,6 +753,10 @@ ci:
 	$(MAKE) spare-report
 	$(MAKE) spare-report-selftest
 	$(MAKE) shift-access
+	$(MAKE) eco3-equiv
+	$(MAKE) eco3-gate-read
+	$(MAKE) eco3-gate-read-selftest
+	$(MAKE) eco3-released-bench
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -692,6 +799,32 @@ shift-access: $(TEST_ECO)-netlist $(FLOW)/6_final.v
 	    status=$$?; grep -E '^(sram|SCAN)' $(BUILD)/checks/shift_access_1.0.txt; \
 	    test $$status -eq 1 || { echo "shift access: expected exit 1 on release 1.0's netlist, got $$status"; exit 1; }
 	@echo "shift access: release 1.0's netlist fails as expected"
+
+# REGISTER READ ON THE NETLIST
+# Single AHB-Lite reads of ID and CONFIG on a routed netlist, which is read as
+# it stands (make eco2-netlist builds release 1.2's). The self-test moves one
+# pin of the netlist onto another net (CELL/PIN=NET) and must then read a
+# wrong CONFIG. The default moves an input of release 1.2's CONFIG read select
+# onto a spare tie.
+GATE_READ_NETLIST ?= $(TEST_NETLIST)
+GATE_READ_CONFIG  ?= 0x0000000D
+GATE_READ_REWIRE  ?= _28186_/A_N=spare_i07_lo_2
+GATE_READ_OUT     ?= $(BUILD)/checks/gate_read
+GATE_READ_ARGS     = --sim '$(SIM_GATE)' --models $(SIM_MODELS) --netlist $(GATE_READ_NETLIST) \
+                     --expect-config $(GATE_READ_CONFIG)
+.PHONY: gate-read gate-read-selftest
+gate-read:
+	$(PYTHON) scripts/gate_read.py $(GATE_READ_ARGS) --out $(GATE_READ_OUT)/read
+
+gate-read-selftest:
+	@mkdir -p $(GATE_READ_OUT)
+	@$(PYTHON) scripts/gate_read.py $(GATE_READ_ARGS) $(foreach item,$(GATE_READ_REWIRE),--rewire '$(item)') \
+	    --out $(GATE_READ_OUT)/rewired > $(GATE_READ_OUT)/rewired.txt; \
+	    status=$$?; grep -E '^(rewired|gate read: CONFIG|  miss|GATE READ)' $(GATE_READ_OUT)/rewired.txt; \
+	    test $$status -eq 1 || { tail -5 $(GATE_READ_OUT)/rewired.txt; echo "gate read: expected exit 1 on the rewired copy, got $$status"; exit 1; }
+	@grep -q '^  miss: CONFIG ' $(GATE_READ_OUT)/rewired.txt \
+	    || { echo "gate read: the rewired copy gave no CONFIG miss"; exit 1; }
+	@echo "gate read: the rewired copy misses CONFIG as expected"
 
 # MEMORY TEST
 # The March C- set of the specification through the chains of the ECO build's
@@ -880,14 +1013,11 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	echo $(EQ_NETLIST) > $@
 
 # SIGN-OFF
-# Releases 1.0 and 1.1 are rebuilt and held to their listed checksums and
-# committed views. Release 1.2 (ECO 2) gets the whole run with the project's
-# own checks, and the metal-only trial its own configuration.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from the release 1.2 run and
-# the metal-only trial.
+# Releases 1.0 to 1.2 are rebuilt and held to their listed checksums and
+# committed views. Release 1.3 (ECO 3) gets the whole run with the project's
+# own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
 signoff: released-builds released-builds-selftest
-	$(MAKE) eco2-signoff
-	$(MAKE) metal-trial-signoff
+	$(MAKE) eco3-signoff
 
 # Release 1.0's whole run, as it was released; not part of make signoff.
 .PHONY: signoff-1.0 signoff-1.1
@@ -918,12 +1048,16 @@ signoff-1.1: eco1 eco1-equiv
 	$(ECO1_MAKE) path-report PATHS_SPEF=$(ECO1_SIGNOFF)/parasitics
 	$(ECO1_MAKE) fill-margin FILL_SPEF=$(ECO1_SIGNOFF)/parasitics
 
-# Release 1.2: ECO 2 on the routed ECO 1 database. The worst paths of 1.1 come
+# Release 1.2 (ECO 2 on the routed ECO 1 database) as it was released, with
+# the metal-only trial; not part of make signoff. The worst paths of 1.1 come
 # from sign-off's extraction of the 1.1 layout alone, for the comparison.
 ECO2_CONFIG     := signoff/txdfe_eco2.toml
 ECO2_SIGNOFF    := $(BUILD)/signoff/txdfe_eco2
 ECO1_PARASITICS := $(BUILD)/signoff/txdfe_eco1_parasitics
-.PHONY: eco2-signoff
+.PHONY: signoff-1.2 eco2-signoff
+signoff-1.2: eco2-signoff
+	$(MAKE) metal-trial-signoff
+
 eco2-signoff: eco2 eco2-equiv
 	$(MAKE) eco2-picture
 	$(MAKE) eco2-check-floorplan
@@ -942,3 +1076,33 @@ eco2-signoff: eco2 eco2-equiv
 	$(ECO1_MAKE) path-report PATHS_SPEF=$(ECO1_PARASITICS)/parasitics
 	$(ECO2_MAKE) path-report PATHS_SPEF=$(ECO2_SIGNOFF)/parasitics
 	$(ECO2_MAKE) fill-margin FILL_SPEF=$(ECO2_SIGNOFF)/parasitics
+
+# Release 1.3: ECO 3 on the routed ECO 2 database. The worst paths of 1.2 come
+# from sign-off's extraction of the 1.2 layout alone, for the comparison.
+ECO3_CONFIG     := signoff/txdfe_eco3.toml
+ECO3_SIGNOFF    := $(BUILD)/signoff/txdfe_eco3
+ECO2_PARASITICS := $(BUILD)/signoff/txdfe_eco2_parasitics
+ECO3_USED_ARGS   = $(addprefix --used ,$(shell awk '{ print $$2 }' $(ECO3_USED) 2>/dev/null))
+.PHONY: eco3-signoff eco3-stuck-at
+eco3-stuck-at: eco3-netlist
+	$(ECO3_MAKE) stuck-at STUCK_NETLIST=$(ECO3_NETLIST) STUCK_EXTRA="$(SPARE_ARGS) $(ECO3_USED_ARGS)"
+
+eco3-signoff: eco3 eco3-equiv
+	$(MAKE) eco3-picture
+	$(MAKE) eco3-check-floorplan
+	$(MAKE) spare-report SPARE_BUILD=$(ECO3) SPARE_USED=$(ECO3_USED)
+	$(MAKE) eco3-gate-read
+	$(MAKE) eco3-gate-read-selftest
+	$(MAKE) eco3-released-bench
+	$(MAKE) shift-access TEST_ECO=eco3
+	$(MAKE) memory-test TEST_ECO=eco3
+	$(MAKE) memory-test-selftest TEST_ECO=eco3
+	$(ECO3_MAKE) clock-skew
+	$(ECO3_MAKE) crossing-report CROSS_MODE=capture
+	$(ECO3_MAKE) scan-description-selftest
+	$(MAKE) eco3-stuck-at
+	signoff run $(ECO3_CONFIG) -j 8 --out $(ECO3_SIGNOFF) $(SIGNOFF_ARGS)
+	signoff run $(ECO2_CONFIG) --only parasitics -j 4 --out $(ECO2_PARASITICS)
+	$(ECO2_MAKE) path-report PATHS_SPEF=$(ECO2_PARASITICS)/parasitics
+	$(ECO3_MAKE) path-report PATHS_SPEF=$(ECO3_SIGNOFF)/parasitics
+	$(ECO3_MAKE) fill-margin FILL_SPEF=$(ECO3_SIGNOFF)/parasitics

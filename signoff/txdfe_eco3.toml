@@ -1,0 +1,211 @@
+include = "signoff/txdfe.limits.toml"
+design = "build/eco3/design.json"
+
+# ECO 3 on the routed ECO 2 database: the metal revision field CONFIG[11:8],
+# made by flow/metal_eco.tcl from eco/eco3_metal_rev.changes with spare cells,
+# on Metal1 to Metal3 and their vias alone. The design is the copy with ECO 1's
+# and ECO 3's patches, and its synthesis is the reference.
+[vars]
+layout = "build/eco3/flow/6_final"
+
+[files]
+synth = "build/eco3/synth/txdfe.v"
+def = "$layout.def"
+gds = "$layout.gds"
+
+# FROZEN
+# The start is the routed ECO 2 layout, which make rebuilds bit for bit. The
+# masks above Metal3 are held, with every cell and fill in its place.
+[frozen]
+start = "build/eco2/flow/6_final.def"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement", "base_layers"]
+layers = ["Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# The change list moves pins of 14 nets: the CONFIG select net, the four read
+# data nets ahead of their buffers, the four new multiplexer outputs, the
+# tie-low net that each multiplexer leaves and the tie-high net of bit 8. The
+# routing session holds every other net, so the bound is that count.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 14
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/txdfe.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txdfe.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/txdfe.sdc"]
+
+# PORTS
+# Ports that the specification's port groups leave out in functional mode.
+# hresetn is released by the fabric with the AHB-Lite signals, so it takes their budget.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# The scan ports carry no data in functional mode and keep the test modes'
+# share of the period there.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "dsp_clk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "hclk"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "dsp_rst_n"
+modes = ["func"]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_1024x64_c2_bm_bist"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = [
+    "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]",
+    "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]",
+]
+reason = "read data bits 31:16 carry only the block identifier, and these are its zero bits"
+
+[[allow]]
+what = "unread_input"
+names = [
+    "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+    "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+    "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
+]
+reason = "every register is 16 bits wide or less, and htrans[1] alone tells an active transfer from IDLE and BUSY"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops and stitched into eight chains after the first placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "other"
+from = ["dsp_rst_n"]
+modes = ["shift", "capture"]
+reason = "test_mode bypasses the reset synchronizers, so dsp_rst_n reaches the hclk side's view of the dsp reset directly; the tester drives it against both clocks from one edge, and the paths are timed"
+
+[[crossing]]
+scheme = "reset"
+from = ["dsp_rst_n"]
+modes = ["func"]
+reason = "dsp_rst_n is asserted asynchronously and released through a reset synchronizer in each clock domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_commit.request", "u_commit.acknowledge"]
+reason = "four-phase request and acknowledge of the configuration commit, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_status.request", "u_status.acknowledge"]
+reason = "four-phase request and acknowledge of the status copy, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.threshold", "u_regs.g_coef[*].value", "u_regs.g_notch[*].a", "u_regs.g_notch[*].b1",
+        "u_regs.g_notch[*].b2", "u_regs.g_notch[*].enable"]
+reason = "staging registers, held while a commit is pending, copied into the hold register when the synchronized request arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_status.hold_symbol", "u_status.hold_underrun", "u_status.hold_framing"]
+reason = "status counters held on the dsp_clk side and copied on hclk when the synchronized request arrives"
+
+# HAND-OFF VIEWS
+# Release 1.3's views against the ones that the ECO build's make handoff has just written.
+[[rebuilt]]
+committed = "views/1.3/txdfe.lef"
+built = "build/eco3/flow/views/txdfe.lef"
+
+[[rebuilt]]
+committed = "views/1.3/txdfe.sdc"
+built = "build/eco3/flow/views/txdfe.sdc"
+
+[[rebuilt]]
+committed = "views/1.3/txdfe_slow_1p08V_125C.lib"
+built = "build/eco3/flow/views/txdfe_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/1.3/txdfe_typ_1p20V_25C.lib"
+built = "build/eco3/flow/views/txdfe_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/1.3/txdfe_fast_1p32V_m40C.lib"
+built = "build/eco3/flow/views/txdfe_fast_1p32V_m40C.lib"
+
+[[rebuilt]]
+committed = "views/1.3/txdfe_scan.txt"
+built = "build/eco3/flow/views/txdfe_scan.txt"
+
+[[rebuilt]]
+committed = "views/1.3/txdfe_cells.txt"
+built = "build/eco3/flow/views/txdfe_cells.txt"
+
+# FAULTS
+# Bit 8 of METAL_REV is put on its island's tie-low.
+[[fault]]
+patch = "tests/faults/eco3_metal_rev_wrong_tie.patch"
+build = "make eco3-stage"
+command = "make eco3-gate-read"
+says = "miss: CONFIG reads"
+needs = ["build/eco2/flow/6_final.odb", "build/eco2/flow/6_final.def", "build/eco2/flow/6_final.slow.spef",
+         "build/eco2/flow/6_final.fast.spef", "build/eco2/flow/floorplan_geometry.tcl",
+         "build/eco2/flow/floorplan.json", "build/eco2/flow/scan_chains.tsv"]
+
+# POWER
+# Feed points where the chip's TopMetal2 straps are taken to cross the block's
+# TopMetal1 straps of the same net: one strap of each net every 200 um of height,
+# VDD from y = 50 um and VSS from y = 150 um. Written by flow/grid_budget.py --toml
+# from the floorplan; they follow the outline.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal1", 70.480, 50.000], ["TopMetal1", 70.480, 250.000], ["TopMetal1", 70.480, 450.000], ["TopMetal1", 70.480, 650.000], ["TopMetal1", 70.480, 850.000], ["TopMetal1", 70.480, 1050.000], ["TopMetal1", 70.480, 1250.000], ["TopMetal1", 70.480, 1450.000], ["TopMetal1", 170.480, 50.000], ["TopMetal1", 170.480, 250.000], ["TopMetal1", 170.480, 450.000], ["TopMetal1", 170.480, 650.000], ["TopMetal1", 170.480, 850.000], ["TopMetal1", 170.480, 1050.000], ["TopMetal1", 170.480, 1250.000], ["TopMetal1", 170.480, 1450.000], ["TopMetal1", 270.480, 50.000], ["TopMetal1", 270.480, 250.000], ["TopMetal1", 270.480, 450.000], ["TopMetal1", 270.480, 650.000], ["TopMetal1", 270.480, 850.000], ["TopMetal1", 270.480, 1050.000], ["TopMetal1", 270.480, 1250.000], ["TopMetal1", 270.480, 1450.000], ["TopMetal1", 370.480, 50.000], ["TopMetal1", 370.480, 250.000], ["TopMetal1", 370.480, 450.000], ["TopMetal1", 370.480, 650.000], ["TopMetal1", 370.480, 850.000], ["TopMetal1", 370.480, 1050.000], ["TopMetal1", 370.480, 1250.000], ["TopMetal1", 370.480, 1450.000], ["TopMetal1", 470.480, 50.000], ["TopMetal1", 470.480, 250.000], ["TopMetal1", 470.480, 450.000], ["TopMetal1", 470.480, 650.000], ["TopMetal1", 470.480, 850.000], ["TopMetal1", 470.480, 1050.000], ["TopMetal1", 470.480, 1250.000], ["TopMetal1", 470.480, 1450.000], ["TopMetal1", 570.480, 50.000], ["TopMetal1", 570.480, 250.000], ["TopMetal1", 570.480, 450.000], ["TopMetal1", 570.480, 650.000], ["TopMetal1", 570.480, 850.000], ["TopMetal1", 570.480, 1050.000], ["TopMetal1", 570.480, 1250.000], ["TopMetal1", 570.480, 1450.000], ["TopMetal1", 670.480, 50.000], ["TopMetal1", 670.480, 250.000], ["TopMetal1", 670.480, 450.000], ["TopMetal1", 670.480, 650.000], ["TopMetal1", 670.480, 850.000], ["TopMetal1", 670.480, 1050.000], ["TopMetal1", 670.480, 1250.000], ["TopMetal1", 670.480, 1450.000], ["TopMetal1", 770.480, 50.000], ["TopMetal1", 770.480, 250.000], ["TopMetal1", 770.480, 450.000], ["TopMetal1", 770.480, 650.000], ["TopMetal1", 770.480, 850.000], ["TopMetal1", 770.480, 1050.000], ["TopMetal1", 770.480, 1250.000], ["TopMetal1", 770.480, 1450.000], ["TopMetal1", 870.480, 50.000], ["TopMetal1", 870.480, 250.000], ["TopMetal1", 870.480, 450.000], ["TopMetal1", 870.480, 650.000], ["TopMetal1", 870.480, 850.000], ["TopMetal1", 870.480, 1050.000], ["TopMetal1", 870.480, 1250.000], ["TopMetal1", 870.480, 1450.000], ["TopMetal1", 970.480, 50.000], ["TopMetal1", 970.480, 250.000], ["TopMetal1", 970.480, 450.000], ["TopMetal1", 970.480, 650.000], ["TopMetal1", 970.480, 850.000], ["TopMetal1", 970.480, 1050.000], ["TopMetal1", 970.480, 1250.000], ["TopMetal1", 970.480, 1450.000], ["TopMetal1", 1070.480, 50.000], ["TopMetal1", 1070.480, 250.000], ["TopMetal1", 1070.480, 450.000], ["TopMetal1", 1070.480, 650.000], ["TopMetal1", 1070.480, 850.000], ["TopMetal1", 1070.480, 1050.000], ["TopMetal1", 1070.480, 1250.000], ["TopMetal1", 1070.480, 1450.000], ["TopMetal1", 1170.480, 50.000], ["TopMetal1", 1170.480, 250.000], ["TopMetal1", 1170.480, 450.000], ["TopMetal1", 1170.480, 650.000], ["TopMetal1", 1170.480, 850.000], ["TopMetal1", 1170.480, 1050.000], ["TopMetal1", 1170.480, 1250.000], ["TopMetal1", 1170.480, 1450.000], ["TopMetal1", 1270.480, 50.000], ["TopMetal1", 1270.480, 250.000], ["TopMetal1", 1270.480, 450.000], ["TopMetal1", 1270.480, 650.000], ["TopMetal1", 1270.480, 850.000], ["TopMetal1", 1270.480, 1050.000], ["TopMetal1", 1270.480, 1250.000], ["TopMetal1", 1270.480, 1450.000], ["TopMetal1", 1370.480, 50.000], ["TopMetal1", 1370.480, 250.000], ["TopMetal1", 1370.480, 450.000], ["TopMetal1", 1370.480, 650.000], ["TopMetal1", 1470.480, 50.000], ["TopMetal1", 1470.480, 250.000], ["TopMetal1", 1470.480, 450.000], ["TopMetal1", 1470.480, 650.000], ["TopMetal1", 1570.480, 50.000], ["TopMetal1", 1570.480, 250.000], ["TopMetal1", 1570.480, 450.000], ["TopMetal1", 1570.480, 650.000], ["TopMetal1", 1670.480, 50.000], ["TopMetal1", 1670.480, 250.000], ["TopMetal1", 1670.480, 450.000], ["TopMetal1", 1670.480, 650.000], ["TopMetal1", 1770.480, 50.000], ["TopMetal1", 1770.480, 250.000], ["TopMetal1", 1770.480, 450.000], ["TopMetal1", 1770.480, 650.000], ["TopMetal1", 1870.480, 50.000], ["TopMetal1", 1870.480, 250.000], ["TopMetal1", 1870.480, 450.000], ["TopMetal1", 1870.480, 650.000], ["TopMetal1", 1970.480, 50.000], ["TopMetal1", 1970.480, 250.000], ["TopMetal1", 1970.480, 450.000], ["TopMetal1", 1970.480, 650.000], ["TopMetal1", 2070.480, 50.000], ["TopMetal1", 2070.480, 250.000], ["TopMetal1", 2070.480, 450.000], ["TopMetal1", 2070.480, 650.000], ["TopMetal1", 2170.480, 50.000], ["TopMetal1", 2170.480, 250.000], ["TopMetal1", 2170.480, 450.000], ["TopMetal1", 2170.480, 650.000], ["TopMetal1", 2270.480, 50.000], ["TopMetal1", 2270.480, 250.000], ["TopMetal1", 2270.480, 450.000], ["TopMetal1", 2270.480, 650.000]]
+sources.VSS = [["TopMetal1", 20.480, 150.000], ["TopMetal1", 20.480, 350.000], ["TopMetal1", 20.480, 550.000], ["TopMetal1", 20.480, 750.000], ["TopMetal1", 20.480, 950.000], ["TopMetal1", 20.480, 1150.000], ["TopMetal1", 20.480, 1350.000], ["TopMetal1", 120.480, 150.000], ["TopMetal1", 120.480, 350.000], ["TopMetal1", 120.480, 550.000], ["TopMetal1", 120.480, 750.000], ["TopMetal1", 120.480, 950.000], ["TopMetal1", 120.480, 1150.000], ["TopMetal1", 120.480, 1350.000], ["TopMetal1", 220.480, 150.000], ["TopMetal1", 220.480, 350.000], ["TopMetal1", 220.480, 550.000], ["TopMetal1", 220.480, 750.000], ["TopMetal1", 220.480, 950.000], ["TopMetal1", 220.480, 1150.000], ["TopMetal1", 220.480, 1350.000], ["TopMetal1", 320.480, 150.000], ["TopMetal1", 320.480, 350.000], ["TopMetal1", 320.480, 550.000], ["TopMetal1", 320.480, 750.000], ["TopMetal1", 320.480, 950.000], ["TopMetal1", 320.480, 1150.000], ["TopMetal1", 320.480, 1350.000], ["TopMetal1", 420.480, 150.000], ["TopMetal1", 420.480, 350.000], ["TopMetal1", 420.480, 550.000], ["TopMetal1", 420.480, 750.000], ["TopMetal1", 420.480, 950.000], ["TopMetal1", 420.480, 1150.000], ["TopMetal1", 420.480, 1350.000], ["TopMetal1", 520.480, 150.000], ["TopMetal1", 520.480, 350.000], ["TopMetal1", 520.480, 550.000], ["TopMetal1", 520.480, 750.000], ["TopMetal1", 520.480, 950.000], ["TopMetal1", 520.480, 1150.000], ["TopMetal1", 520.480, 1350.000], ["TopMetal1", 620.480, 150.000], ["TopMetal1", 620.480, 350.000], ["TopMetal1", 620.480, 550.000], ["TopMetal1", 620.480, 750.000], ["TopMetal1", 620.480, 950.000], ["TopMetal1", 620.480, 1150.000], ["TopMetal1", 620.480, 1350.000], ["TopMetal1", 720.480, 150.000], ["TopMetal1", 720.480, 350.000], ["TopMetal1", 720.480, 550.000], ["TopMetal1", 720.480, 750.000], ["TopMetal1", 720.480, 950.000], ["TopMetal1", 720.480, 1150.000], ["TopMetal1", 720.480, 1350.000], ["TopMetal1", 820.480, 150.000], ["TopMetal1", 820.480, 350.000], ["TopMetal1", 820.480, 550.000], ["TopMetal1", 820.480, 750.000], ["TopMetal1", 820.480, 950.000], ["TopMetal1", 820.480, 1150.000], ["TopMetal1", 820.480, 1350.000], ["TopMetal1", 920.480, 150.000], ["TopMetal1", 920.480, 350.000], ["TopMetal1", 920.480, 550.000], ["TopMetal1", 920.480, 750.000], ["TopMetal1", 920.480, 950.000], ["TopMetal1", 920.480, 1150.000], ["TopMetal1", 920.480, 1350.000], ["TopMetal1", 1020.480, 150.000], ["TopMetal1", 1020.480, 350.000], ["TopMetal1", 1020.480, 550.000], ["TopMetal1", 1020.480, 750.000], ["TopMetal1", 1020.480, 950.000], ["TopMetal1", 1020.480, 1150.000], ["TopMetal1", 1020.480, 1350.000], ["TopMetal1", 1120.480, 150.000], ["TopMetal1", 1120.480, 350.000], ["TopMetal1", 1120.480, 550.000], ["TopMetal1", 1120.480, 750.000], ["TopMetal1", 1120.480, 950.000], ["TopMetal1", 1120.480, 1150.000], ["TopMetal1", 1120.480, 1350.000], ["TopMetal1", 1220.480, 150.000], ["TopMetal1", 1220.480, 350.000], ["TopMetal1", 1220.480, 550.000], ["TopMetal1", 1220.480, 750.000], ["TopMetal1", 1220.480, 950.000], ["TopMetal1", 1220.480, 1150.000], ["TopMetal1", 1220.480, 1350.000], ["TopMetal1", 1320.480, 150.000], ["TopMetal1", 1320.480, 350.000], ["TopMetal1", 1320.480, 550.000], ["TopMetal1", 1320.480, 750.000], ["TopMetal1", 1320.480, 950.000], ["TopMetal1", 1320.480, 1150.000], ["TopMetal1", 1320.480, 1350.000], ["TopMetal1", 1420.480, 150.000], ["TopMetal1", 1420.480, 350.000], ["TopMetal1", 1420.480, 550.000], ["TopMetal1", 1420.480, 750.000], ["TopMetal1", 1520.480, 150.000], ["TopMetal1", 1520.480, 350.000], ["TopMetal1", 1520.480, 550.000], ["TopMetal1", 1520.480, 750.000], ["TopMetal1", 1620.480, 150.000], ["TopMetal1", 1620.480, 350.000], ["TopMetal1", 1620.480, 550.000], ["TopMetal1", 1620.480, 750.000], ["TopMetal1", 1720.480, 150.000], ["TopMetal1", 1720.480, 350.000], ["TopMetal1", 1720.480, 550.000], ["TopMetal1", 1720.480, 750.000], ["TopMetal1", 1820.480, 150.000], ["TopMetal1", 1820.480, 350.000], ["TopMetal1", 1820.480, 550.000], ["TopMetal1", 1820.480, 750.000], ["TopMetal1", 1920.480, 150.000], ["TopMetal1", 1920.480, 350.000], ["TopMetal1", 1920.480, 550.000], ["TopMetal1", 1920.480, 750.000], ["TopMetal1", 2020.480, 150.000], ["TopMetal1", 2020.480, 350.000], ["TopMetal1", 2020.480, 550.000], ["TopMetal1", 2020.480, 750.000], ["TopMetal1", 2120.480, 150.000], ["TopMetal1", 2120.480, 350.000], ["TopMetal1", 2120.480, 550.000], ["TopMetal1", 2120.480, 750.000], ["TopMetal1", 2220.480, 150.000], ["TopMetal1", 2220.480, 350.000], ["TopMetal1", 2220.480, 550.000], ["TopMetal1", 2220.480, 750.000]]
