@@ -608,8 +608,8 @@ def main():
     if used:
         y -= line
         layer(USED_COLOR, USED_COLOR).insert(db.Box(left, y, left + swatch, y + swatch))
-        labels.insert(text(f"spare in use ({', '.join(label for label, _ in used)})", LEGEND_PX * pixel,
-                           picture.dbu).moved(left + round(1.6 * swatch), y))
+        labels.insert(text(f"spare in use ({len(used)})", LEGEND_PX * pixel, picture.dbu)
+                      .moved(left + round(1.6 * swatch), y))
     if y < notch.bottom:
         print("the legend runs past the notch")
     layer(TEXT_COLOR).insert(labels)
