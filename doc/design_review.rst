@@ -382,3 +382,76 @@ for each. The last row holds the cases that were worked and held.
      - none
      - ``make spare-report``, ``make stuck-at`` (spare class), sign-off of
        ``signoff/txdfe_eco2.toml`` and ``signoff/txdfe_metal_trial.toml``
+
+ECO 3
+=====
+
+ECO 3 gives ``CONFIG`` its ``METAL_REV`` field from four spare multiplexers,
+on the lower metal masks alone (specification, ECO 3). Before the release,
+the text, the change list and the mask plan were read against the
+requirements apart from their writing. Six cases were worked by query on the
+1.2 database, with timing and antennas also read on the first ECO 3 build
+(bit 11 then on island 8), and no layout was run for them. The first two
+rows are the faults that were shown, and the stage or a check was changed
+for each. The last row holds the cases that were worked and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - M1
+     - ``METAL_REV`` values 8 to 15 can't be made on Metal1 to Metal3. Bit
+       11's multiplexer was on island 8, whose only tie-high net,
+       ``spare_i08_hi_0``, has Metal4 wire and two Via3 cuts, so
+       ``connect ... tie_high`` for it stops in the stage. The spare search
+       checked only the tie net of the spare's own inputs.
+     - moderate
+     - A spare counts as free under ``hold`` only while its island has a
+       tie-high and a tie-low net with no wire on a held layer. Island 8 is
+       passed over, and bit 11 takes island 5's multiplexer (457.6 um from
+       its buffer). Island 16's multiplexer, the next candidate, has its
+       output pin under held Metal2 wire (DRT-0073) and is listed as
+       unusable in the change list.
+     - ``make eco3`` (stage log), the tie nets of islands 5, 6, 7 and 10 on
+       Metal1 to Metal3 alone in the 1.3 DEF
+   * - M2
+     - The stuck-at report listed the four tie cells that hold the used
+       multiplexers' ``A1`` as logic, but their eight faults stayed in the
+       spare class (``spare.tsv``), since the tie cells still match
+       ``spare_i*``.
+     - minor
+     - ``--used`` takes the tie cells that hold a used spare's inputs out
+       of the spare class too. Their faults and the multiplexers' count as
+       logic: 29 detected, 8 tied by the tie cells and 3 proved redundant
+       (``S`` stuck at 0 on bits 9 to 11, where ``A0`` and ``A1`` are both 0
+       whenever ``S`` is 1).
+     - ``make eco3-stuck-at``
+   * - M3
+     - Cases that held: ``_00576_`` depends on the ten ``data_word`` flops
+       alone and is 1 only for the word of ``CONFIG`` over all 1,024 values;
+       with every other state bit unknown, bits 8 to 11 of the read data
+       are 0 for that word, so ``A0`` is 0 whenever ``S`` is 1 after reset,
+       with a commit pending, after an ERROR response and in shift and
+       capture, and no other register's read changes; the netlists of 1.2
+       and 1.3 differ in the four multiplexers and the four buffer inputs
+       alone. On the first build, ``ahb_hrdata[11:8]`` had setup slack of
+       +2.751 ns slow (+3.957 ns in 1.2), +4.800 typical and +5.894 fast,
+       and hold of +1.314 ns slow and +0.464 ns fast, against the 8.0 ns
+       output budget on the 16 ns ``hclk``; ``_00576_`` carried 0.151 pF
+       against the NOR2's 0.3 pF limit with a 1.916 ns slew against 2.507.
+       ``METAL_REV`` = 2 moves bit 8's ``A1`` to a tie-low of island 10 and
+       bit 9's to island 7's tie-high, four tie nets on Metal1 to Metal3.
+       The 14 touched nets have no wire above Metal3 before or after, the
+       worst antenna ratio on them is 35.4 against 200, and island 9's
+       multiplexer output lies under the held Metal2 wire of ``_27488_``.
+       The frozen bound of 14 is the 10 rerouted nets and the 4 new
+       multiplexer outputs of the change list, and no cell changes.
+     - none
+     - none
+     - ``make eco3-gate-read``, sign-off of ``signoff/txdfe_eco3.toml``
+       (frozen, goals, slack, electrical, antenna)

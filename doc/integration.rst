@@ -7,22 +7,24 @@ lines. Every copy is the same GDS and abstract. Release 1.1 is release 1.0
 with ECO 1, which holds the SRAMs still during scan shift (specification,
 ECO 1). Release 1.2 is release 1.1 with 40 islands of spare cells, so that a
 later fix can be made on the metal masks alone (specification, Spare cells).
-The ports, pins, outline, clock tree and timing budgets of all three are
-those of 1.0.
+Release 1.3 is release 1.2 with ECO 3, the first such change: ``CONFIG``
+reads the metal revision in bits 11:8 (specification, ECO 3). It changes
+Metal1 to Metal3 and their vias, and every other mask is 1.2's. The ports,
+pins, outline, clock tree and timing budgets of all four are those of 1.0.
 
 Deliverables
 ============
 
-The views that the chip's tools read are committed under ``views/1.2/``,
-``views/1.1/`` and ``views/1.0/`` for each release. ``make handoff`` writes
-1.0's from its final layout, ``make eco1`` writes 1.1's and ``make eco2``
-writes 1.2's. The rebuilt check of 1.2's sign-off configuration holds its
-committed copy equal to the one just built (Liberty figures within 1%), and
-``make signoff`` holds the older releases' copies equal to theirs. After a
-change that moves them, ``make update-views``, ``make eco1-update-views`` or
-``make eco2-update-views`` copies the new set in. Each file's first line
+The views that the chip's tools read are committed under ``views/1.3/``,
+``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each release. ``make
+handoff`` writes 1.0's from its final layout, ``make eco1`` writes 1.1's,
+``make eco2`` 1.2's and ``make eco3`` 1.3's. The rebuilt check of 1.3's
+sign-off configuration holds its committed copy equal to the one just built
+(Liberty figures within 1%), and ``make signoff`` holds the older releases'
+copies equal to theirs. After a change that moves them, ``make
+update-views`` or ``make ecoN-update-views`` copies the new set in. Each file's first line
 names the make target that writes it and its source. The abstract and the
-constraints of the three releases are the same bytes. The timing models
+constraints of the four releases are the same bytes. The timing models
 differ in the last digits of a few figures. The scan description of 1.2
 lists the spare flops as unstitched spares.
 
@@ -51,10 +53,10 @@ lists the spare flops as unstitched spares.
      - the netlist of every stage, synthesis to the final layout
 
 The GDS, the netlist and the parasitics are built and not committed:
-``build/eco2/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
-supplies and fill) and ``6_final.slow.spef``, ``typ`` and ``fast`` for 1.2,
-and the same names under ``build/eco1/flow/`` for 1.1 and ``build/flow/``
-for 1.0. ``views/released.tsv`` lists the SHA-256 of each release's GDS and
+``build/eco3/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
+supplies and fill) and ``6_final.slow.spef``, ``typ`` and ``fast`` for 1.3,
+and the same names under ``build/eco2/flow/`` for 1.2, ``build/eco1/flow/``
+for 1.1 and ``build/flow/`` for 1.0. ``views/released.tsv`` lists the SHA-256 of each release's GDS and
 netlist, and ``make signoff`` fails if a rebuild gives other bytes. The GDS is streamed without dates, so ``make signoff`` on the release
 commit rebuilds the same bytes. ``constraints/txdfe.sdc`` holds all three
 modes.
@@ -709,9 +711,46 @@ steps:
    against the released database whose keep includes ``base_layers``, and
    the clock-tree cells it changes excepted with their reason.
 
-The trial of ``make signoff`` makes two changes that keep the function, a
-NAND2 input moved to its tie-high and a spare flop clocked through a tap,
-and its result is in the run record of release 1.2.
+The trial of ``make signoff-1.2`` makes two changes that keep the
+function, a NAND2 input moved to its tie-high and a spare flop clocked
+through a tap, and its result is in the run record of release 1.2.
+
+Metal revisions
+===============
+
+``CONFIG.METAL_REV`` gives the metal revision of a die: 0 for releases 1.0
+to 1.2 and 1 for release 1.3. Each bit is a spare MUX2 that passes a tie of
+its island while ``CONFIG`` is read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Multiplexer
+     - ``A1`` in 1.3
+   * - 8
+     - ``spare_i10_mux2_0``
+     - ``spare_i10_hi_0`` (tie-high)
+   * - 9
+     - ``spare_i07_mux2_0``
+     - ``spare_i07_lo_2`` (tie-low)
+   * - 10
+     - ``spare_i06_mux2_0``
+     - ``spare_i06_lo_2`` (tie-low)
+   * - 11
+     - ``spare_i05_mux2_0``
+     - ``spare_i05_lo_2`` (tie-low)
+
+Every island named here has a tie-high and a tie-low net on Metal1 to
+Metal3. The next revision is made as ECO 3 was, on the routed database of
+the release before it, with a change list that holds every mask above
+Metal3 and moves only the ``A1`` pins whose bit changes (``connect
+spare_i10_mux2_0/A1 tie_low``, ``connect spare_i07_mux2_0/A1 tie_high`` for
+``METAL_REV`` = 2), beside the change it carries. The tie nets that those
+pins leave and join are rerouted inside their islands, on Metal1 to Metal3
+and Via1 and Via2, so a revision of ``METAL_REV`` alone changes those five
+masks and holds the rest. The RTL patch of such a revision sets the new
+constant, and the testbench's patch its expected ``CONFIG``.
 
 Estimates
 =========

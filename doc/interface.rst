@@ -182,8 +182,8 @@ are copied to the dsp side by a commit.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0000000D
-     - 7:0 ``CFR_TAPS``
+     - 0x0000010D
+     - 7:0 ``CFR_TAPS``, 11:8 ``METAL_REV``
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -248,6 +248,29 @@ are copied to the dsp side by a commit.
      - 15:0 ``b2``, two's complement
 
 ``irq`` is high while any of ``STATUS`` bits 4:1 is set with its enable.
+
+``CONFIG.METAL_REV`` tells firmware and the tester which metal revision a
+die carries. It is a constant of the layout and reads the same in every
+cycle after ``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``METAL_REV``
+     - ``CONFIG``
+   * - 1.0, 1.1, 1.2
+     - 0
+     - 0x0000000D
+   * - 1.3
+     - 1
+     - 0x0000010D
+
+Each bit of the field comes from a tie cell of a spare-cell island through
+a spare multiplexer that the ``CONFIG`` read selects. A later metal
+revision sets the next value by moving the multiplexers' tie inputs between
+tie-high and tie-low, on the lower metal masks alone (see the integration
+notes, Metal revisions).
 
 Requests that meet
 ==================

@@ -971,7 +971,10 @@ runs on the routed database of the release being fixed:
 
 .. code-block:: text
 
+   hold LAYER ...            masks that the change must leave as they are
    spare KIND X Y LABEL      the free spare of KIND nearest (X, Y) um
+   spare KIND CELL LABEL     the free spare of KIND nearest the centre of CELL
+   unusable CELL ...         spares that the search passes over
    connect CELL/PIN TARGET   the pin leaves its net for TARGET: tie_high,
                              tie_low (the spare's own island), CELL/PIN or a net
    disconnect CELL/PIN       the pin is left open
@@ -1001,3 +1004,128 @@ its tie-low to its island's tie-high. It also clocks a spare flop of island
 flop, whose reset joins a neighbouring reset net with room for a load. It
 runs in ``make signoff`` under ``signoff/txdfe_metal_trial.toml`` and is no
 release.
+
+With ``hold``, a spare counts as free only while its tie nets have no wire
+on a held layer, and the stage fails if a net that the change touches has
+such wire. The touched nets then leave the stage without wire. A second
+session (``flow/metal_route.tcl``) reads that layout from DEF, makes every
+other net special with its wire as fixed shapes, and routes the touched nets
+on the free layers alone. A third (``flow/metal_splice.tcl``) writes their
+new wire into the edited database, whose other wires are the start's, fails
+on any shape on a held layer, and checks antennas and the route.
+
+ECO 3
+-----
+
+ECO 3 gives ``CONFIG`` a 4-bit metal revision field, ``METAL_REV`` in bits
+11:8, on release 1.2's routed database with the metal masks alone. Releases
+1.0 to 1.2 read 0 there and release 1.3 reads 1, so that ``CONFIG`` reads
+0x0000010D. The RTL models the field as a constant (``eco/eco3_metal_rev.patch``).
+
+In the layout, the read data of bits 8 to 11 runs from the read multiplexer
+through a buffer near the registers to an output buffer at the south edge.
+Each bit gets a spare MUX2 in front of the first buffer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Net
+   * - ``S``
+     - ``_00576_``, high exactly while ``data_word`` is ``CONFIG``'s word
+   * - ``A0``
+     - the bit's read data, as before
+   * - ``A1``
+     - a tie of the multiplexer's own island: tie-high for bit 8, the
+       tie-low that it already has for bits 9 to 11
+   * - ``X``
+     - the buffer's input
+
+The select net is the output of a NOR2 of the read multiplexer, which
+decodes ``CONFIG``'s word for bits 0 and 3 already, so the field follows the
+same data phase as the rest of the register, in every mode and after an
+ERROR response too. Bits 8 to 11 read 0
+for ``CONFIG`` before the change, so ``A0`` is 0 whenever ``S`` is high and
+no other register's read changes.
+
+The change list is ``eco/eco3_metal_rev.changes``. Its ``hold`` line keeps
+every mask above Metal3. The read data nets ahead of the buffers and the
+select net have wire on Metal1 to Metal3 only, while the nets from the
+buffers to the south edge use Metal4 and Metal5, which is why the
+multiplexers go in front of the first buffers. The island chosen for each
+bit is the nearest whose multiplexer's tie net, and at least one tie-high
+and one tie-low net, have wire on Metal1 to Metal3 alone, so that the next
+revision can move the tie on those layers too. Islands 4, 8 and 13 fail
+that, since the router took some of their tie nets onto Metal4 in ECO 2.
+Held Metal2 wire covers the output pins of the multiplexers of islands 9 and
+16, which the change list lists as unusable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Multiplexer
+     - Distance from the bit's buffer
+     - ``A1``
+   * - 8
+     - ``spare_i10_mux2_0``
+     - 109.1 um
+     - ``spare_i10_hi_0``
+   * - 9
+     - ``spare_i07_mux2_0``
+     - 101.4 um
+     - ``spare_i07_lo_2``
+   * - 10
+     - ``spare_i06_mux2_0``
+     - 213.7 um
+     - ``spare_i06_lo_2``
+   * - 11
+     - ``spare_i05_mux2_0``
+     - 457.6 um
+     - ``spare_i05_lo_2``
+
+Masks
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Masks
+     - ECO 3
+   * - Activ, GatPoly, implants, wells, Cont
+     - held (no cell is added, removed, moved or resized)
+   * - Metal1, Via1, Metal2, Via2, Metal3
+     - changed
+   * - Via3, Metal4, Via4, Metal5, TopVia1, TopMetal1, TopVia2, TopMetal2
+     - held
+
+Metal1 changes where Via1's landing pads and the old wires of the touched
+nets lie. The sign-off configuration (``signoff/txdfe_eco3.toml``) keeps
+the held layers by its frozen check, with the base layers and the clock
+tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derivation
+   * - ``cells_added``, ``cells_removed``, ``cells_moved``, ``cells_resized``
+     - 0
+     - a metal-only change
+   * - ``nets_rerouted``
+     - 14
+     - the select net, four read data nets, four multiplexer outputs, the
+       tie-low net that each multiplexer leaves and bit 8's tie-high net. The
+       routing session holds every other net.
+
+The next metal revision
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A later revision changes ``METAL_REV`` by the ``A1`` connections of the
+four multiplexers alone, in a change list with the same ``hold`` line and
+``connect`` lines with ``tie_high`` or ``tie_low``. For ``METAL_REV`` = 2,
+bit 8's ``A1`` goes to a tie-low of its island and bit 9's to its island's
+tie-high. That touches four tie nets inside two islands, on Metal1 to
+Metal3 and their vias. ECO 3's own wires stay as they are.
+
