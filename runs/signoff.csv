@@ -41,6 +41,20 @@ txdfe_eco2,setup_slack_ns,1.45332
 txdfe_eco2,synth_cells,32550
 txdfe_eco2,timed_endpoints,46362
 txdfe_eco2,wire_length_um,1.81356e+06
+txdfe_eco3,bench_symbol_cycles,26496
+txdfe_eco3,cell_area_um2,645104
+txdfe_eco3,core_area_um2,3.43793e+06
+txdfe_eco3,die_area_um2,3.44702e+06
+txdfe_eco3,excepted_endpoints,706
+txdfe_eco3,exceptions,12
+txdfe_eco3,hold_slack_ns,0.057515
+txdfe_eco3,max_delays_ns,9.435
+txdfe_eco3,period_ns,9.435
+txdfe_eco3,power_mw,32.5205
+txdfe_eco3,setup_slack_ns,1.45332
+txdfe_eco3,synth_cells,32882
+txdfe_eco3,timed_endpoints,46362
+txdfe_eco3,wire_length_um,1.81611e+06
 txdfe_metal_trial,bench_symbol_cycles,26496
 txdfe_metal_trial,cell_area_um2,645104
 txdfe_metal_trial,core_area_um2,3.43793e+06
