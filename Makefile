@@ -575,10 +575,10 @@ eco3-check-floorplan: eco3-netlist
 # is written from the final database by the netlist rule's script, as the
 # releases were. The self-test changes one listed checksum.
 RELEASED       := views/released.tsv
-RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow
+RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: handoff eco2
+released-builds: handoff eco3
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -1013,9 +1013,10 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	echo $(EQ_NETLIST) > $@
 
 # SIGN-OFF
-# Releases 1.0 to 1.2 are rebuilt and held to their listed checksums and
-# committed views. Release 1.3 (ECO 3) gets the whole run with the project's
-# own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
+# Releases 1.0 to 1.3 are rebuilt and held to their listed checksums and
+# committed views, and release 1.3 (ECO 3) gets the whole run with the
+# project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from
+# its run.
 signoff: released-builds released-builds-selftest
 	$(MAKE) eco3-signoff
 
