@@ -1002,7 +1002,7 @@ its tie-low to its island's tie-high. It also clocks a spare flop of island
 25 by the rule above: the island's spare buffer joins the nearest
 ``dsp_clk`` leaf, takes over the leaf's nearest register and clocks the
 flop, whose reset joins a neighbouring reset net with room for a load. It
-runs in ``make signoff`` under ``signoff/txdfe_metal_trial.toml`` and is no
+runs in ``make signoff-1.2`` under ``signoff/txdfe_metal_trial.toml`` and is no
 release.
 
 With ``hold``, a spare counts as free only while its tie nets have no wire
