@@ -22,3 +22,4 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 007,2026-12-21,e2a2ad4,13 taps and commit fix,release 1.0 from a clean checkout (make signoff and --release),+1.455,0,+0.057,0,0,0.633,007-release.rst
 008,2026-12-21,da75b17,13 taps and commit fix with ECO 1,release 1.1: ECO 1 on the 1.0 database from a clean checkout (make signoff and --release),+1.455,0,+0.057,0,0,0.634,008-eco1.rst
 009,2026-12-21,c6939c7,13 taps and commit fix with ECO 1 and ECO 2,release 1.2: ECO 2 spare islands on the 1.1 database from a clean checkout (make signoff and --release),+1.453,0,+0.057,0,0,0.645,009-eco2.rst
+010,2026-12-21,70eefd7,13 taps and commit fix with ECO 1 ECO 2 and ECO 3,release 1.3: ECO 3 metal revision field on the 1.2 database from a clean checkout (make signoff and --release),+1.453,0,+0.057,0,0,0.645,010-eco3.rst
