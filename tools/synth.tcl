@@ -40,6 +40,15 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # Keep the instantiated clock gates, including any that the RTL ties enabled.
 set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
+# Keep the tie cells that the RTL instantiates for revision fields, the unused
+# one of each pair too, and the nets that they drive, so that their constants
+# are not folded into the read logic.
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ sg13g2_tie*"]
+if {[llength $ties]} {
+    set_dont_touch $ties
+    set_dont_touch [get_nets -quiet -of_objects $ties]
+}
+
 # SYNTHESIS
 synthesize -stages $out/stages
 
