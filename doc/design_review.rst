@@ -415,7 +415,7 @@ for each. The last row holds the cases that were worked and held.
        tie-high and a tie-low net with no wire on a held layer. Island 8 is
        passed over, and bit 11 takes island 5's multiplexer (457.6 um from
        its buffer). Island 16's multiplexer, the next candidate, has its
-       output pin under held Metal2 wire (DRT-0073) and is listed as
+       output pin under held Metal2 wire, where the router finds no access point, and is listed as
        unusable in the change list.
      - ``make eco3`` (stage log), the tie nets of islands 5, 6, 7 and 10 on
        Metal1 to Metal3 alone in the 1.3 DEF

@@ -15,7 +15,7 @@
 hold Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2
 
 # Held Metal2 wire covers the output pins of the multiplexers of islands 9
-# and 16, so the router finds no way into them (DRT-0073).
+# and 16, so the router finds no way into them.
 unusable spare_i09_mux2_0 spare_i16_mux2_0
 
 # CONFIG[8], METAL_REV = 1

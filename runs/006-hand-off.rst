@@ -151,9 +151,10 @@ its run (4 of 4). Removing the status request's low time shows at no port
 and is listed, not applied.
 
 The RTL change cost two flops and a gate, but synthesis mapped the new
-netlist differently: 31,417 logic cells against 32,590 (FLOW-040: 32,673
-cells, area 2,092,175 um2 against 34,019 and 2,099,833, met by an estimate
-with 0.07 ns to spare against 0.00). The routed cell area is 0.633 mm2,
+netlist differently: 31,417 logic cells against 32,590 (synthesis's own
+count, in ``tools/README.rst``: 32,673 cells and 2,092,175 um2 against
+34,019 and 2,099,833, met by its estimate with 0.07 ns to spare against
+0.00). The routed cell area is 0.633 mm2,
 53.7% of the free area, against 0.637 mm2 at RTL freeze.
 
 Sign-off

@@ -28,7 +28,7 @@ own island. From the stage's log::
    metal-only change: 14 nets to route, layers Via3 ... TopMetal2 held
 
 The first builds took islands 10, 7, 6 and 9. The router found no access
-point for island 9's multiplexer output (DRT-0073), which held Metal2 wire
+point for island 9's multiplexer output, which held Metal2 wire
 covers, and the change list lists it as unusable. Island 8 then took bit 11,
 but its only tie-high net has Metal4 wire, so a later revision could not set
 bit 11 on the lower masks (``doc/design_review.rst``, M1). The stage now
@@ -59,11 +59,12 @@ the edited database and checks it::
    metal_eco_32    106.0 um
    metal_eco_38    211.4 um
    metal_eco_44    464.7 um
-   [INFO ANT-0002] Found 0 net violations.
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO DRT-9905] check_wiring: 0 faults.
 
-Every one of them uses Metal1 to Metal3 and Via1 and Via2 only. Metal1
+The router's antenna check, its rule check and its wiring check then find
+nothing on the spliced database (their log lines stand in
+``tools/README.rst``).
+
+Every one of the 14 nets uses Metal1 to Metal3 and Via1 and Via2 only. Metal1
 changes where Via1's pads and the removed wires lie. The masks that changed
 are Metal1, Via1, Metal2, Via2 and Metal3; Via3, Metal4, Via4, Metal5,
 TopVia1, TopMetal1, TopVia2 and TopMetal2 and every base layer are 1.2's.
