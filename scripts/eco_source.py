@@ -38,21 +38,32 @@ def copy_sources(design, out, bench):
 
 # A patch that does not apply whole and exactly, or that touches a file outside the
 # copied sources, stops the build.
-def apply_patch(patch, source):
+def apply_patch(patch, source, new_folder=None):
     if not patch.is_file():
         raise Failed(f"{patch}: not found")
+    created = []
+    if new_folder:
+        for line in patch.read_text().splitlines():
+            if line.startswith("+++ b/"):
+                name = line[len("+++ b/"):].split("\t")[0]
+                if not (source / name).exists():
+                    if Path(name).parent != Path(new_folder) or not name.endswith(".sv"):
+                        raise Failed(f"{patch}: {name} is new and not a source file in {new_folder}/")
+                    created.append(name)
     check = subprocess.run(["patch", "-p1", "--dry-run", "--batch", "--fuzz=0", "-i", str(patch.resolve())],
                            cwd=source, capture_output=True, text=True)
     if check.returncode != 0:
         raise Failed(f"{patch} does not apply:\n{check.stdout}{check.stderr}")
     for line in check.stdout.splitlines():
-        if line.startswith("checking file ") and not (source / line[len("checking file "):]).exists():
+        name = line[len("checking file "):]
+        if line.startswith("checking file ") and name not in created and not (source / name).exists():
             raise Failed(f"{patch}: {line[len('checking file '):]} is not a released source")
     run = subprocess.run(["patch", "-p1", "--batch", "--fuzz=0", "--no-backup-if-mismatch", "-i", str(patch.resolve())],
                          cwd=source, capture_output=True, text=True)
     if run.returncode != 0:
         raise Failed(f"{patch} failed:\n{run.stdout}{run.stderr}")
     print(run.stdout.rstrip())
+    return created
 
 
 def main():
@@ -62,6 +73,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the ECO build, relative to the project")
     parser.add_argument("--bench", action="store_true", help="copy the testbench and the model too")
     parser.add_argument("--plusargs", default="", help="added to every run of the bench")
+    parser.add_argument("--new-sources", metavar="FOLDER",
+                        help="patches may add source files in this folder, which join the design ahead of its top")
     args = parser.parse_args()
 
     out = Path(args.out)
@@ -72,8 +85,10 @@ def main():
         if not design.get("files"):
             raise Failed(f"{args.design}: no source files")
         source = copy_sources(design, out, args.bench)
+        added = []
         for patch in args.patches:
-            apply_patch(Path(patch), source)
+            added += apply_patch(Path(patch), source, args.new_sources)
+        design["files"] = design["files"][:-1] + added + design["files"][-1:]
         design["files"] = [str(source / name) for name in design["files"]]
         if design.get("inc"):
             design["inc"] = [str(source / name) for name in design["inc"]]
