@@ -70,8 +70,16 @@ foreach layer [$tech getLayers] {
   }
 }
 set top [lindex $free end]
-set_routing_layers -signal Metal2-$top -clock Metal2-$top
-global_route -guide_file $reports/metal_route.guide
+# With Metal2 the highest free layer, Metal1 carries the crossing direction.
+# Its gcells then count few free tracks, and the detailed route and the
+# checks after the splice judge the result.
+if {$top eq "Metal2"} {
+  set_routing_layers -signal Metal1-Metal2 -clock Metal1-Metal2
+  global_route -guide_file $reports/metal_route.guide -allow_congestion
+} else {
+  set_routing_layers -signal Metal2-$top -clock Metal2-$top
+  global_route -guide_file $reports/metal_route.guide
+}
 set_thread_count 8
 detailed_route -top_routing_layer $top -output_drc $reports/metal_route_drc.rpt -verbose 1
 set_thread_count 4

@@ -26,6 +26,47 @@ if {$timing_driven} {
   global_placement -density $density
 }
 
+# REVISION CELLS
+# Each revision bit is a pair of ties, of which one drives the CONFIG read
+# logic. The pair goes to that logic and is kept as it is, so that a metal
+# revision changes one short connection.
+set block [ord::get_db_block]
+set revision_cells 0
+foreach inst [$block getInsts] {
+  if {![string match {u_regs.g_revision*.u_bit.u_high} [$inst getName]]} continue
+  set low [$block findInst [string map {u_high u_low} [$inst getName]]]
+  set used NULL
+  foreach tie [list $inst $low] {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set used $tie
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$used eq "NULL"} {
+    error "[$inst getName]: neither tie of the pair drives logic"
+  }
+  set reader NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $used} {
+      set reader [$iterm getInst]
+    }
+  }
+  lassign [$reader getLocation] x y
+  $used setLocation $x $y
+  $used setPlacementStatus PLACED
+  set other [expr {$used eq $inst ? $low : $inst}]
+  $other setLocation [expr {$x + [[$used getMaster] getWidth]}] $y
+  $other setPlacementStatus PLACED
+  $inst setDoNotTouch 1
+  $low setDoNotTouch 1
+  incr revision_cells 2
+}
+if {$revision_cells} {
+  puts "revision cells: $revision_cells placed at the read logic"
+}
+
 # PORT BUFFERS AND ELECTRICAL REPAIR
 # scan_en is held by case analysis in the functional constraints, so slew and
 # load on its tree are repaired only with -case_ports.

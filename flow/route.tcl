@@ -22,6 +22,72 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
   }
 }
 
+# REVISION CELLS
+# Each revision bit's two ties go into the rows above and below the read logic
+# cell that the bit drives, with their output pins over the reader's input pin,
+# so that one Metal2 wire joins the used tie and a metal revision can join the
+# other with Metal2 alone. The cells that they displace are legalized around
+# them.
+set site_width [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
+set revision_cells {}
+foreach inst [$block getInsts] {
+  if {![string match {u_regs.g_revision*.u_bit.u_high} [$inst getName]]} continue
+  set low [$block findInst [string map {u_high u_low} [$inst getName]]]
+  set used NULL
+  foreach tie [list $inst $low] {
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [llength [[$iterm getNet] getITerms]] > 1} {
+        set used $tie
+        set net [$iterm getNet]
+      }
+    }
+  }
+  if {$used eq "NULL"} {
+    error "[$inst getName]: neither tie of the pair drives logic"
+  }
+  set pin NULL
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $used} {
+      set pin $iterm
+    }
+  }
+  set reader [$pin getInst]
+  set pin_box [$pin getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  lassign [$reader getLocation] reader_x reader_y
+  set row_height [[$reader getMaster] getHeight]
+  set other [expr {$used eq $inst ? $low : $inst}]
+  foreach tie [list $used $other] offset [list $row_height [expr {-$row_height}]] {
+    set row_y [expr {$reader_y + $offset}]
+    set orient ""
+    foreach row [$block getRows] {
+      if {[lindex [$row getOrigin] 1] == $row_y} {
+        set orient [$row getOrient]
+      }
+    }
+    if {$orient eq ""} {
+      error "[$tie getName]: no row at y = $row_y beside [$reader getName]"
+    }
+    $tie setOrient $orient
+    $tie setLocation 0 $row_y
+    foreach iterm [$tie getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set tie_box [$iterm getBBox]
+      }
+    }
+    set tie_pin_x [expr {([$tie_box xMin] + [$tie_box xMax]) / 2}]
+    set x [expr {round(double($pin_x - $tie_pin_x) / $site_width) * $site_width}]
+    $tie setLocation $x $row_y
+    $tie setPlacementStatus FIRM
+  }
+  lappend revision_cells [$inst getName] [$low getName]
+}
+if {[llength $revision_cells]} {
+  detailed_placement
+  check_placement
+  puts "revision cells: [llength $revision_cells] placed over their readers' pins"
+}
+
 # GLOBAL ROUTE
 routing_layers
 global_route -congestion_report_file $reports/route_congestion.rpt \
