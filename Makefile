@@ -425,11 +425,12 @@ eco2-equiv: eco2-netlist
 # SPARE_BUILD and SPARE_USED give a later layout and the spares that its
 # metal-only change took, which then count as logic.
 SPARE_BUILD ?= $(ECO2)
+SPARE_PLAN  ?= $(ECO2)/flow/spare_plan.json
 SPARE_USED  ?=
 .PHONY: spare-report spare-report-selftest
 spare-report:
 	@mkdir -p $(SPARE_BUILD)/checks
-	$(PYTHON) scripts/spare_report.py --def $(SPARE_BUILD)/flow/6_final.def --plan $(ECO2)/flow/spare_plan.json \
+	$(PYTHON) scripts/spare_report.py --def $(SPARE_BUILD)/flow/6_final.def --plan $(SPARE_PLAN) \
 	    --lef $(CELL_LEF) $(SRAM_LEF) $(if $(SPARE_USED),--used $(SPARE_USED)) --out $(SPARE_BUILD)/checks/spare_report.txt
 
 # Copies without one island, with one spare input off its tie net and with a
@@ -569,16 +570,170 @@ eco3-check-floorplan: eco3-netlist
 	$(PYTHON) scripts/check_floorplan.py --def $(ECO3)/flow/6_final.def --geometry $(ECO3)/flow/floorplan.json \
 	    --chains $(ECO3)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS)
 
+# POWER BREAKDOWN
+# Sign-off's instance power of a release summed by unit and by group, and the
+# load shares of its register groups over the workload from a probe bound
+# into the RTL. The self-tests drop a row of a copy of the instance table,
+# whose sum then misses the report's figure, and build the probe without the
+# hclk group's line.
+POWER_SIGNOFF ?= $(BUILD)/signoff/txdfe_eco3
+POWER_NETLIST ?= $(ECO3_NETLIST)
+POWER_OUT     ?= $(BUILD)/checks/power_breakdown
+POWER_ARGS     = --netlist $(POWER_NETLIST) --report $(POWER_SIGNOFF)/report.json
+.PHONY: power-breakdown power-breakdown-selftest register-activity register-activity-selftest
+power-breakdown:
+	$(PYTHON) scripts/power_breakdown.py $(POWER_ARGS) --instances $(POWER_SIGNOFF)/power/instances.tsv --out $(POWER_OUT)
+
+power-breakdown-selftest:
+	@mkdir -p $(POWER_OUT)/dropped
+	@awk 'NR != 1000' $(POWER_SIGNOFF)/power/instances.tsv > $(POWER_OUT)/dropped/instances.tsv
+	@$(PYTHON) scripts/power_breakdown.py $(POWER_ARGS) --instances $(POWER_OUT)/dropped/instances.tsv \
+	    --out $(POWER_OUT)/dropped > $(POWER_OUT)/dropped.txt 2>&1; status=$$?; tail -1 $(POWER_OUT)/dropped.txt; \
+	    test $$status -eq 1 || { echo "power breakdown: expected exit 1 on a table with a row dropped, got $$status"; exit 1; }
+	@echo "power breakdown: fails on a table with a row dropped as expected"
+
+REGISTER_ACTIVITY_OUT ?= $(BUILD)/checks/register_activity
+REGISTER_ACTIVITY_ARGS = --sim '$(SIM_RTL)' --models $(SIM_MODELS) --design $(DESIGN)
+register-activity:
+	$(PYTHON) scripts/register_activity.py $(REGISTER_ACTIVITY_ARGS) --out $(REGISTER_ACTIVITY_OUT)/workload
+
+register-activity-selftest:
+	@mkdir -p $(REGISTER_ACTIVITY_OUT)
+	@$(PYTHON) scripts/register_activity.py $(REGISTER_ACTIVITY_ARGS) --define POWER_PROBE_DROP_LINE \
+	    --out $(REGISTER_ACTIVITY_OUT)/dropped > $(REGISTER_ACTIVITY_OUT)/dropped.txt; \
+	    status=$$?; tail -2 $(REGISTER_ACTIVITY_OUT)/dropped.txt; \
+	    test $$status -eq 1 || { echo "register activity: expected exit 1 without the register_write line, got $$status"; exit 1; }
+	@grep -q '^no probe line for register_write u_regs$$' $(REGISTER_ACTIVITY_OUT)/dropped.txt \
+	    || { echo "register activity: the missing register_write line was not reported"; exit 1; }
+	@echo "register activity: fails on a missing probe line as expected"
+
+# RELEASE 2.0
+# A new build on every mask. The released sources take ECO 1's patch and the
+# series in rel2/ (clock gates for power, the revision fields, and the
+# testbench's and model's CONFIG), and run through the whole flow in a base
+# build. The release's own build then places the spare-cell islands on that
+# routed database with ECO 2's plan and stage, and routes the revision nets
+# again on Metal1 and Metal2 in a session that holds every other net.
+REL2           := $(BUILD)/rel2
+REL2_BASE      := $(REL2)/base
+REL2_PATCHES   := $(ECO1_PATCHES) $(sort $(wildcard rel2/*.patch))
+REL2_CONFIG    := signoff/txdfe_2_0.toml
+REL2_PLAN      := $(REL2)/flow/spare_plan.tcl
+REL2_NETLIST   := $(REL2)/flow/6_final.v
+REL2_BASE_MAKE  = $(MAKE) --no-print-directory BUILD=$(REL2_BASE) DESIGN=$(REL2)/design.json
+REL2_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL2) DESIGN=$(REL2)/design.json ECO_START=$(REL2_BASE)/flow \
+                  ECO_SCRIPT=rel2_route.tcl ECO_INPUTS="$(REL2_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 \
+                  HANDOFF_DIR=views/2.0 SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" \
+                  PICTURE=doc/images/txdfe_layout_2.0.png PICTURE_ARGS="--islands '(spare_i[0-9]+)_'"
+
+$(REL2)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
+                       $(REL2_PATCHES) FORCE
+	$(stamp)
+
+$(REL2)/design.json: $(REL2)/source.sha256
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --bench --new-sources rtl --patches $(REL2_PATCHES) --out $(REL2)
+
+$(REL2)/plan.sha256: scripts/spare_plan.py $(REL2_BASE)/flow/6_final.def $(REL2_BASE)/flow/floorplan.json $(CELL_LEF) FORCE
+	$(stamp)
+
+$(REL2_PLAN): $(REL2)/plan.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_plan.py --floorplan $(REL2_BASE)/flow/floorplan.json --def $(REL2_BASE)/flow/6_final.def \
+	    --lef $(CELL_LEF) --json $(REL2)/flow/spare_plan.json --tcl $@
+
+.PHONY: rel2-source rel2-synth rel2-place rel2-cts rel2-base rel2-plan rel2 rel2-update-views rel2-netlist \
+        rel2-equiv rel2-picture
+rel2-source: $(REL2)/design.json
+
+rel2-synth: rel2-source
+	$(REL2_BASE_MAKE) synth
+
+rel2-place: rel2-source
+	$(REL2_BASE_MAKE) synth place
+
+rel2-cts: rel2-source
+	$(REL2_BASE_MAKE) synth cts
+
+# The scan shift through the placed netlist's chains, for sign-off's planted
+# fault in a new clock gate
+.PHONY: rel2-scan-shift-place
+rel2-scan-shift-place: rel2-place
+	$(REL2_BASE_MAKE) scan-shift
+
+# For CI: the testbench on 2.0's RTL, and the placed netlist of the base
+# build proved equal to that RTL
+.PHONY: rel2-bench rel2-place-equiv
+rel2-bench: rel2-source
+	signoff run $(REL2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rel2_bench
+
+rel2-place-equiv: rel2-place
+	$(REL2_BASE_MAKE) $(REL2_BASE)/flow/2_place.v
+	$(REL2_BASE_MAKE) equiv EQ_NETLIST=$(REL2_BASE)/flow/2_place.v
+
+rel2-base: rel2-source
+	$(REL2_BASE_MAKE) synth gds
+
+rel2-plan: rel2-base
+	$(MAKE) --no-print-directory $(REL2_PLAN)
+
+rel2: rel2-plan
+	$(REL2_MAKE) synth gds handoff
+
+rel2-update-views: rel2
+	$(REL2_MAKE) update-views
+
+rel2-netlist: rel2-plan
+	$(REL2_MAKE) synth $(REL2_NETLIST)
+
+rel2-equiv: rel2-netlist
+	$(REL2_MAKE) equiv EQ_NETLIST=$(REL2_NETLIST)
+
+rel2-picture: rel2-netlist
+	$(REL2_MAKE) picture
+
+# The register read on 2.0's final netlist. The self-test moves the read
+# logic's input of BASE_REV bit 0 (CONFIG[12]) from its tie-high onto the
+# tie-low of the same revision cell, as a wrong revision cell would read.
+REL2_READ = GATE_READ_NETLIST=$(REL2_NETLIST) GATE_READ_CONFIG=0x0000100D GATE_READ_OUT=$(REL2)/checks/gate_read
+.PHONY: rel2-gate-read rel2-gate-read-selftest
+rel2-gate-read: rel2-netlist
+	$(MAKE) gate-read $(REL2_READ)
+
+rel2-gate-read-selftest: rel2-netlist
+	@reader=$$(awk '/^ *sg13g2_[a-z0-9_]+ / { cell = $$2 } \
+	    index($$0, "(\\u_regs.g_revision[4].u_bit.high )") && !index($$0, ".L_HI(") \
+	    { match($$0, /\.[A-Z0-9_]+\(/); print cell "/" substr($$0, RSTART + 1, RLENGTH - 2) }' $(REL2_NETLIST)); \
+	    test -n "$$reader" || { echo "gate read: no reader of CONFIG[12]'s tie-high in $(REL2_NETLIST)"; exit 1; }; \
+	    $(MAKE) gate-read-selftest $(REL2_READ) GATE_READ_REWIRE="$$reader=u_regs.g_revision[4].u_bit.low"
+
+# The released testbench, unchanged, on 2.0's RTL and on its synthesized and
+# final netlists must miss at its CONFIG reads and nowhere else, with every
+# run going on past its misses. The copy takes the RTL patches alone.
+REL2_RTL_ONLY  := $(REL2)/released_bench
+REL2_BENCH_OUT := $(BUILD)/signoff/txdfe_2_0_released_bench
+.PHONY: rel2-released-bench
+rel2-released-bench: rel2-netlist
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --new-sources rtl \
+	    --patches $(filter-out %_bench.patch %_model.patch,$(REL2_PATCHES)) --plusargs +max_errors=1000 --out $(REL2_RTL_ONLY)
+	-signoff run signoff/txdfe_2_0_released_bench.toml --only design,bench,gatesim -j 8 --out $(REL2_BENCH_OUT) \
+	    > $(REL2_RTL_ONLY)/signoff.txt 2>&1
+	@tail -1 $(REL2_RTL_ONLY)/signoff.txt
+	$(PYTHON) scripts/bench_misses.py --logs $(REL2_BENCH_OUT)/bench --only CONFIG --out $(REL2)/checks/released_bench.txt
+	@for netlist in $(REL2_BENCH_OUT)/gatesim/*/; do \
+	    $(PYTHON) scripts/bench_misses.py --logs $$netlist --only CONFIG \
+	        --out $(REL2)/checks/released_bench_$$(basename $$netlist).txt || exit 1; \
+	done
+
 # RELEASED BUILDS
 # Each release's GDS and netlist against the SHA-256 listed when it was
 # released, and its committed views against the ones just built. The netlist
 # is written from the final database by the netlist rule's script, as the
 # releases were. The self-test changes one listed checksum.
 RELEASED       := views/released.tsv
-RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow
+RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: handoff eco3
+released-builds: handoff eco3 rel2
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -757,6 +912,8 @@ ci:
 	$(MAKE) eco3-gate-read
 	$(MAKE) eco3-gate-read-selftest
 	$(MAKE) eco3-released-bench
+	$(MAKE) rel2-bench
+	$(MAKE) rel2-place-equiv
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -1013,12 +1170,11 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	echo $(EQ_NETLIST) > $@
 
 # SIGN-OFF
-# Releases 1.0 to 1.3 are rebuilt and held to their listed checksums and
-# committed views, and release 1.3 (ECO 3) gets the whole run with the
-# project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from
-# its run.
+# Releases 1.0 to 2.0 are rebuilt and held to their listed checksums and
+# committed views, and release 2.0 gets the whole run with the project's own
+# checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
 signoff: released-builds released-builds-selftest
-	$(MAKE) eco3-signoff
+	$(MAKE) rel2-signoff
 
 # Release 1.0's whole run, as it was released; not part of make signoff.
 .PHONY: signoff-1.0 signoff-1.1
@@ -1084,7 +1240,9 @@ ECO3_CONFIG     := signoff/txdfe_eco3.toml
 ECO3_SIGNOFF    := $(BUILD)/signoff/txdfe_eco3
 ECO2_PARASITICS := $(BUILD)/signoff/txdfe_eco2_parasitics
 ECO3_USED_ARGS   = $(addprefix --used ,$(shell awk '{ print $$2 }' $(ECO3_USED) 2>/dev/null))
-.PHONY: eco3-signoff eco3-stuck-at
+.PHONY: signoff-1.3 eco3-signoff eco3-stuck-at
+signoff-1.3: eco3-signoff
+
 eco3-stuck-at: eco3-netlist
 	$(ECO3_MAKE) stuck-at STUCK_NETLIST=$(ECO3_NETLIST) STUCK_EXTRA="$(SPARE_ARGS) $(ECO3_USED_ARGS)"
 
@@ -1107,3 +1265,35 @@ eco3-signoff: eco3 eco3-equiv
 	$(ECO2_MAKE) path-report PATHS_SPEF=$(ECO2_PARASITICS)/parasitics
 	$(ECO3_MAKE) path-report PATHS_SPEF=$(ECO3_SIGNOFF)/parasitics
 	$(ECO3_MAKE) fill-margin FILL_SPEF=$(ECO3_SIGNOFF)/parasitics
+
+# Release 2.0: the new build on every mask, its own checks and its sign-off,
+# then the breakdown of its power and the worst paths on sign-off's extraction.
+REL2_SIGNOFF := $(BUILD)/signoff/txdfe_2_0
+.PHONY: rel2-signoff rel2-check-floorplan
+rel2-check-floorplan: rel2-netlist
+	@mkdir -p $(REL2)/checks
+	$(PYTHON) scripts/check_floorplan.py --def $(REL2)/flow/6_final.def --geometry $(REL2)/flow/floorplan.json \
+	    --chains $(REL2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS)
+
+rel2-signoff: rel2 rel2-equiv
+	$(MAKE) rel2-picture
+	$(MAKE) rel2-check-floorplan
+	$(MAKE) spare-report SPARE_BUILD=$(REL2) SPARE_PLAN=$(REL2)/flow/spare_plan.json
+	$(MAKE) rel2-gate-read
+	$(MAKE) rel2-gate-read-selftest
+	$(MAKE) rel2-released-bench
+	$(MAKE) register-activity DESIGN=$(REL2)/design.json REGISTER_ACTIVITY_OUT=$(REL2)/checks/register_activity
+	$(REL2_MAKE) scan-shift SCAN_NETLIST=$(REL2_NETLIST)
+	$(MAKE) shift-access TEST_ECO=rel2
+	$(MAKE) memory-test TEST_ECO=rel2
+	$(MAKE) memory-test-selftest TEST_ECO=rel2
+	$(REL2_MAKE) four-state
+	$(REL2_MAKE) clock-skew
+	$(REL2_MAKE) crossing-report CROSS_MODE=capture
+	$(REL2_MAKE) scan-description-selftest
+	$(REL2_BASE_MAKE) mouths
+	$(REL2_MAKE) stuck-at STUCK_NETLIST=$(REL2_NETLIST) STUCK_EXTRA="$(SPARE_ARGS)"
+	signoff run $(REL2_CONFIG) -j 8 --out $(REL2_SIGNOFF) $(SIGNOFF_ARGS)
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(REL2_SIGNOFF) POWER_NETLIST=$(REL2_NETLIST) POWER_OUT=$(REL2)/checks/power_breakdown
+	$(REL2_MAKE) path-report PATHS_SPEF=$(REL2_SIGNOFF)/parasitics
+	$(REL2_MAKE) fill-margin FILL_SPEF=$(REL2_SIGNOFF)/parasitics
