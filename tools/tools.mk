@@ -41,3 +41,18 @@ SIM_GATE := $(SIM) sim -nospecify --threads 4 -f {files} --top {top}
 # from random values of a fixed seed, and the model runs on one thread.
 SIM_GATE_COMPILED := $(SIM) verilate --binary --timing --threads 1 -j 8 -f {files} --top {top} --Mdir {work} \
                      -o simulation && {work}/simulation +verilator+rand+reset+2 +verilator+seed+1
+
+# The same compiled run writing the activity of every net to the SAIF file
+# that the testbench names with $dumpfile, for the power estimate. Names that
+# start with an underscore are kept, because most of the netlist's are.
+SIM_GATE_ACTIVITY := $(SIM) verilate --binary --timing --threads 1 -j 8 --trace-saif --trace-underscore -f {files} \
+                     --top {top} --Mdir {work} -o simulation && {work}/simulation +verilator+rand+reset+2 +verilator+seed+1
+
+# POWER ESTIMATE
+# The estimate of a layout stage runs in OpenROAD on the stage's DEF. The
+# layout tool's report_power gave the flops half the clock pin internal power
+# that OpenROAD, which sign-off runs, gives them (26.2 against 32.5 mW on
+# release 1.3's routed layout).
+POWER_TOOL  := openroad -no_init -no_splash -exit -threads 4
+POWER_INPUT := def
+
