@@ -607,6 +607,29 @@ register-activity-selftest:
 	    || { echo "register activity: the missing register_write line was not reported"; exit 1; }
 	@echo "register activity: fails on a missing probe line as expected"
 
+# POWER ESTIMATE
+# Typical-corner power of one saved stage with the workload's activity, which
+# is simulated on that stage's own netlist (25 to 30 minutes), for judging a
+# change at placement or after the clock tree. Only sign-off's figure counts.
+FLOW_POWER_STAGE     ?= 4_cts
+POWER_ESTIMATE_FLOW  ?= $(FLOW)
+POWER_ESTIMATE_BENCH ?= tb/txdfe_tb.sv
+POWER_ESTIMATE_OUT    = $(BUILD)/checks/power/$(FLOW_POWER_STAGE)
+POWER_ESTIMATE_DB     = $(POWER_ESTIMATE_FLOW)/$(FLOW_POWER_STAGE)
+.PHONY: power-estimate rel2-power-estimate
+power-estimate: $(POWER_ESTIMATE_DB).def
+	@mkdir -p $(POWER_ESTIMATE_OUT)
+	NETLIST_DB=$(POWER_ESTIMATE_DB).odb NETLIST_OUT=$(POWER_ESTIMATE_OUT)/$(FLOW_POWER_STAGE).v $(LAYOUT) \
+	    scripts/write_netlist.tcl > $(POWER_ESTIMATE_OUT)/netlist.log 2>&1 || { tail -20 $(POWER_ESTIMATE_OUT)/netlist.log; exit 1; }
+	$(PYTHON) scripts/workload_activity.py --sim '$(SIM_GATE_ACTIVITY)' --netlist $(POWER_ESTIMATE_OUT)/$(FLOW_POWER_STAGE).v \
+	    --bench $(POWER_ESTIMATE_BENCH) --models $(SIM_MODELS) --plusargs '+test=workload +seed=1' \
+	    --out $(POWER_ESTIMATE_OUT)/activity
+	FLOW_SDC=$(SDC) FLOW_POWER_DB=$(POWER_ESTIMATE_DB).$(POWER_INPUT) FLOW_POWER_SAIF=$(POWER_ESTIMATE_OUT)/activity/workload.saif \
+	    FLOW_POWER_OUT=$(POWER_ESTIMATE_OUT) $(POWER_TOOL) flow/power.tcl > $(POWER_ESTIMATE_OUT)/power.log 2>&1 \
+	    || { tail -20 $(POWER_ESTIMATE_OUT)/power.log; exit 1; }
+	@grep '^power:' $(POWER_ESTIMATE_OUT)/power.log
+	@sed -n '/^Group/,/^Total/p' $(POWER_ESTIMATE_OUT)/power.rpt
+
 # RELEASE 2.0
 # A new build on every mask. The released sources take ECO 1's patch and the
 # series in rel2/ (clock gates for power, the revision fields, and the
@@ -669,6 +692,10 @@ rel2-bench: rel2-source
 rel2-place-equiv: rel2-place
 	$(REL2_BASE_MAKE) $(REL2_BASE)/flow/2_place.v
 	$(REL2_BASE_MAKE) equiv EQ_NETLIST=$(REL2_BASE)/flow/2_place.v
+
+# The power estimate of the base build's clock-tree stage, with 2.0's testbench copy
+rel2-power-estimate: rel2-source
+	$(REL2_BASE_MAKE) power-estimate POWER_ESTIMATE_BENCH=$(REL2)/source/tb/txdfe_tb.sv
 
 rel2-base: rel2-source
 	$(REL2_BASE_MAKE) synth gds
