@@ -455,3 +455,107 @@ for each. The last row holds the cases that were worked and held.
      - none
      - ``make eco3-gate-read``, sign-off of ``signoff/txdfe_eco3.toml``
        (frozen, goals, slack, electrical, antenna)
+
+Release 2.0
+===========
+
+Release 2.0 recovers power with clock gates on the register groups that
+load in few cycles, and adds the revision fields (specification, Release
+2.0). The plan, the patch series and the first 2.0 build were read against
+the requirements apart from their writing. Five cases were worked: each new
+gate in ``shift`` and ``capture`` with its test enable, chain position,
+stuck-at faults and enable timing at both corners; a gated register after
+each reset, at a notch update on a symbol boundary and on the AFE output;
+hold and skew between gated and ungated flops; the power goal against the
+breakdown; and the revision fields with the spare islands. The cases ran the
+project's check scripts and timing queries on the first 2.0 layout. The
+first rows are the faults that were shown, and the RTL, a document or the
+flow was changed for each. The last row holds the cases that were worked
+and held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The memory test through the chains fails on every SRAM: 2,048 of
+       5,120 reads wrong on each, the first at the r1 of element 3 at
+       address 0x000 (``ffffffffffffffff`` expected, 0 read). The read
+       capture register now loads through a gate enabled by ``read_done``,
+       a scan flop that each load sets to 0, so at the capture pulse the
+       register keeps the shifted zeros instead of ``A_DOUT``. The r0
+       reads passed only because of those zeros.
+     - major
+     - The capture gate is also enabled by ``test_mode``, so that every
+       capture pulse takes ``A_DOUT`` as in 1.3 and the memory test runs
+       unchanged. The specification's Release 2.0 section says so.
+     - ``make memory-test TEST_ECO=rel2`` and its self-test
+   * - P2
+     - The plan counted 34 new gates. The patches add 44 (12 in the
+       notches, 4 in the interpolator, 2 in the engine, 24 at the SRAMs and
+       1 in the IFFT receiver), 74 in all against 30 in 1.3, and they draw
+       0.12 mW.
+     - minor
+     - The specification gives 44 gates and their 0.12 mW.
+     - ``make power-breakdown`` on 2.0's sign-off
+   * - P3
+     - The per-flop clock pin figure of 3.41 uW came from the engine's
+       settings, whose clock runs in 75.3% of the cycles, and the plan then
+       applied the engine's clock share to it a second time. A flop clocked
+       in every cycle with constant data draws 4.27 uW (the notch settings).
+       The sentence that put 23 mW on the clock pins and leaves counted the
+       spare flops and the flops already gated.
+     - minor
+     - The specification and ``runs/011-power-breakdown.rst`` use 4.27 uW
+       and give about 13 mW for the 2,900 ungated ``dsp_clk`` flops and
+       3.4 mW for their leaves. The expected saving rises to 9.5 mW, which
+       overstates the measured groups by about 1 mW.
+     - ``make power-breakdown``
+   * - P4
+     - The integration notes described only 1.3's spare multiplexers for a
+       metal revision, and their list of releases stopped at 1.3.
+     - minor
+     - The integration notes give 2.0's revision cells, how a metal
+       revision of 2.0 is made, ``CONFIG`` in each release, 2.0's power
+       and drop, and its chains.
+     - none
+   * - P5
+     - The specification cited ``runs/012-release-2.0.rst``, which did not
+       exist.
+     - minor
+     - The record is written with the release runs.
+     - none
+   * - P6
+     - Cases that held. Every new gate takes ``scan_en`` as its test enable,
+       and the scan shift passes on the 2.0 netlist (8 chains, 5,013 flops,
+       no SRAM access with ``scan_en`` high). Stuck-at on the 2.0 netlist
+       gives 94.30% fault and 97.74% test coverage; the gate faults of 38 of
+       the 44 new gates are detected, those of the six capture gates show
+       as SRAM data, and one test enable stuck at 0 (the second halfband's
+       line gate) is not seen in the chain flush and counts as undetected.
+       Timing of the gate enables at both corners: worst setup 2.181 ns
+       (the IFFT gate, from ``ifft_tuser``) and worst hold 0.352 ns, and in
+       ``shift`` and ``capture`` at least 22.29 ns of setup. Every patch
+       loads its registers in the same cycles as the multiplexer it
+       replaces, including ``held`` on a sample with the load strobe and the
+       second halfband's clear on ``last_2``; the read capture register
+       differs from 1.3's only between a reset and the first read, when no
+       role reads it. The testbench passes its twelve runs on 2.0's RTL,
+       and the four-state run passes on the RTL and the netlist. Gated and
+       ungated flops arrive within 0.858 to 0.935 ns and 0.844 to 0.901 ns
+       at the fast corner; the thinnest hold between them is ``ifft_tdata``
+       to ``fill_data`` at +0.03 ns. The first build drew 23.96 mW, with
+       flops 6.18 mW, the clock tree 1.79 mW and logic 0.59 mW below 1.3.
+       ``CONFIG`` reads 0x0000100D on the netlist, and moving bit 8's
+       reader onto the other tie of its pair reads 0x0000110D. The spare
+       islands keep every point within 185.7 um of an island centre.
+     - none
+     - none
+     - ``make rel2-signoff`` (scan shift, stuck-at, four-state, gate read,
+       spare report), sign-off of ``signoff/txdfe_2_0.toml`` (slack,
+       clocks, power)

@@ -12,21 +12,34 @@ reads the metal revision in bits 11:8 (specification, ECO 3). It changes
 Metal1 to Metal3 and their vias, and every other mask is 1.2's. The ports,
 pins, outline, clock tree and timing budgets of all four are those of 1.0.
 
+Release 2.0 is a new build on every mask from 1.1's function with clock
+gates for power, ``CONFIG`` revision fields and 1.2's spare islands
+(specification, Release 2.0). It is a drop-in for 1.3: the same outline,
+pins, obstructions and timing budgets, and the function that the released
+testbench checks, with ``CONFIG`` reading 0x0000100D. It draws 24.0 mW on the
+workload at the typical corner against 1.3's 32.5 mW. The section Release
+2.0 below lists what changes for the chip.
+
 Deliverables
 ============
 
-The views that the chip's tools read are committed under ``views/1.3/``,
-``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each release. ``make
-handoff`` writes 1.0's from its final layout, ``make eco1`` writes 1.1's,
-``make eco2`` 1.2's and ``make eco3`` 1.3's. The rebuilt check of 1.3's
-sign-off configuration holds its committed copy equal to the one just built
-(Liberty figures within 1%), and ``make signoff`` holds the older releases'
-copies equal to theirs. After a change that moves them, ``make
-update-views`` or ``make ecoN-update-views`` copies the new set in. Each file's first line
+The views that the chip's tools read are committed under ``views/2.0/``,
+``views/1.3/``, ``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each
+release. ``make handoff`` writes 1.0's from its final layout, ``make eco1``
+writes 1.1's, ``make eco2`` 1.2's, ``make eco3`` 1.3's and ``make rel2``
+2.0's. The rebuilt check of 2.0's sign-off configuration holds its
+committed copy equal to the one just built (Liberty figures within 1%), and
+``make signoff`` holds the older releases' copies equal to theirs. After a
+change that moves them, ``make update-views``, ``make ecoN-update-views``
+or ``make rel2-update-views`` copies the new set in. Each file's first line
 names the make target that writes it and its source. The abstract and the
-constraints of the four releases are the same bytes. The timing models
-differ in the last digits of a few figures. The scan description of 1.2
-lists the spare flops as unstitched spares.
+constraints of releases 1.0 to 1.3 are the same bytes. 2.0's abstract has
+their outline, pins and obstructions, and differs in the antenna figures of
+some pins, which its own routing gives. 2.0's constraints give the same
+budgets, against other reference registers of its netlist. The timing models differ in the
+last digits of a few figures up to 1.3, and 2.0's in its clock insertion
+delay (Release 2.0 below). The scan descriptions of 1.2 and later list the
+spare flops as unstitched spares.
 
 .. list-table::
    :header-rows: 1
@@ -35,26 +48,27 @@ lists the spare flops as unstitched spares.
      - File
      - Written from
    * - Abstract
-     - ``views/1.2/txdfe.lef``
+     - ``views/2.0/txdfe.lef``
      - the final layout
    * - Timing models
-     - ``views/1.2/txdfe_slow_1p08V_125C.lib``, ``txdfe_typ_1p20V_25C.lib``,
+     - ``views/2.0/txdfe_slow_1p08V_125C.lib``, ``txdfe_typ_1p20V_25C.lib``,
        ``txdfe_fast_1p32V_m40C.lib``
      - the final layout and that corner's parasitics, each in a session of its
        own
    * - Integration constraints
-     - ``views/1.2/txdfe.sdc``
+     - ``views/2.0/txdfe.sdc``
      - ``constraints/txdfe.sdc`` in functional mode, without port drivers
    * - Scan description
-     - ``views/1.2/txdfe_scan.txt``
+     - ``views/2.0/txdfe_scan.txt``
      - the flow's scan order and the final netlist
    * - Cell-list report
-     - ``views/1.2/txdfe_cells.txt``
+     - ``views/2.0/txdfe_cells.txt``
      - the netlist of every stage, synthesis to the final layout
 
 The GDS, the netlist and the parasitics are built and not committed:
-``build/eco3/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
-supplies and fill) and ``6_final.slow.spef``, ``typ`` and ``fast`` for 1.3,
+``build/rel2/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
+supplies and fill) and ``6_final.slow.spef``, ``typ`` and ``fast`` for 2.0,
+the same names under ``build/eco3/flow/`` for 1.3,
 and the same names under ``build/eco2/flow/`` for 1.2, ``build/eco1/flow/``
 for 1.1 and ``build/flow/`` for 1.0. ``views/released.tsv`` lists the SHA-256 of each release's GDS and
 netlist, and ``make signoff`` fails if a rebuild gives other bytes. The GDS is streamed without dates, so ``make signoff`` on the release
@@ -718,9 +732,34 @@ through a tap, and its result is in the run record of release 1.2.
 Metal revisions
 ===============
 
-``CONFIG.METAL_REV`` gives the metal revision of a die: 0 for releases 1.0
-to 1.2 and 1 for release 1.3. Each bit is a spare MUX2 that passes a tie of
-its island while ``CONFIG`` is read:
+``CONFIG`` gives the revision of a die in two fields, ``BASE_REV`` in bits
+15:12 and ``METAL_REV`` in bits 11:8:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``BASE_REV``
+     - ``METAL_REV``
+     - ``CONFIG``
+   * - 1.0, 1.1, 1.2
+     - 0
+     - 0
+     - 0x0000000D
+   * - 1.3
+     - 0
+     - 1
+     - 0x0000010D
+   * - 2.0
+     - 1
+     - 0
+     - 0x0000100D
+
+Release 1.3
+-----------
+
+Each ``METAL_REV`` bit of 1.3 is a spare MUX2 that passes a tie of its
+island while ``CONFIG`` is read. ``BASE_REV`` reads 0 from the read logic.
 
 .. list-table::
    :header-rows: 1
@@ -742,15 +781,46 @@ its island while ``CONFIG`` is read:
      - ``spare_i05_lo_2`` (tie-low)
 
 Every island named here has a tie-high and a tie-low net on Metal1 to
-Metal3. The next revision is made as ECO 3 was, on the routed database of
-the release before it, with a change list that holds every mask above
-Metal3 and moves only the ``A1`` pins whose bit changes (``connect
+Metal3. The next revision of 1.3 is made as ECO 3 was, on the routed
+database of the release before it, with a change list that holds every mask
+above Metal3 and moves only the ``A1`` pins whose bit changes (``connect
 spare_i10_mux2_0/A1 tie_low``, ``connect spare_i07_mux2_0/A1 tie_high`` for
 ``METAL_REV`` = 2), beside the change it carries. The tie nets that those
 pins leave and join are rerouted inside their islands, on Metal1 to Metal3
 and Via1 and Via2, so a revision of ``METAL_REV`` alone changes those five
 masks and holds the rest. The RTL patch of such a revision sets the new
 constant, and the testbench's patch its expected ``CONFIG``.
+
+The four multiplexers' select net (``_00576_``) is driven by a NOR2 of size
+1 over 816 um of wire. Its slew at the slow corner is 1.916 ns against the
+2.507 ns limit, which sign-off's electrical check passes at every corner. A
+later revision of 1.3 that adds load to that net must buffer it from a
+spare buffer.
+
+Release 2.0
+-----------
+
+Each of 2.0's eight bits is a revision cell in ``u_regs``: a kept tie-high
+(``u_regs.g_revision[i].u_bit.u_high``) and tie-low (``u_low``), bit 8 + i
+of ``CONFIG``. The tie that gives the bit's value drives one input of the
+read logic, with its output pin over that input in the row above the
+reader, and the other tie of the pair stands in the row below at the same
+place. The eight nets run on Metal1, Via1 and Metal2 alone (2.3 to 6.7 um
+each), since 2.0's routed stage routes them again on those layers with
+every other net held.
+
+A metal revision of 2.0 moves the reader's input of each bit that changes
+from its net to the net of the other tie of the pair. Made as ECO 3 was,
+with a change list whose ``hold`` line holds Via2 and every layer above,
+and a ``connect READER/PIN u_regs.g_revision[i].u_bit.low`` (or ``high``)
+line for each bit, it changes a Metal2 wire of a few micrometres and its
+Via1 cuts for each bit, on the Metal1, Via1 and Metal2 masks alone, and
+takes no spare. For example ``METAL_REV`` = 1 moves bit 8's reader
+(``_24942_/A2`` in the 2.0 netlist of ``runs/012-release-2.0.rst``) from
+``u_regs.g_revision[0].u_bit.low`` to ``.high``, and ``CONFIG`` then reads
+0x0000110D (the gate-level read of a copy of the netlist rewired so gives that value).
+The RTL patch of such a revision sets ``METAL_REV`` in ``ahb_regs.sv``, and
+the testbench's patch its expected ``CONFIG``.
 
 Estimates
 =========

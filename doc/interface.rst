@@ -182,8 +182,8 @@ are copied to the dsp side by a commit.
    * - 0x004
      - ``CONFIG``
      - RO
-     - 0x0000010D
-     - 7:0 ``CFR_TAPS``, 11:8 ``METAL_REV``
+     - 0x0000100D
+     - 7:0 ``CFR_TAPS``, 11:8 ``METAL_REV``, 15:12 ``BASE_REV``
    * - 0x008
      - ``STATUS``
      - RO, W1C
@@ -249,28 +249,37 @@ are copied to the dsp side by a commit.
 
 ``irq`` is high while any of ``STATUS`` bits 4:1 is set with its enable.
 
-``CONFIG.METAL_REV`` tells firmware and the tester which metal revision a
-die carries. It is a constant of the layout and reads the same in every
-cycle after ``hresetn``.
+``CONFIG.BASE_REV`` and ``CONFIG.METAL_REV`` tell firmware and the tester
+which base-layer and which metal revision a die carries. They are constants
+of the layout and read the same in every cycle after ``hresetn``. The reset
+column above gives release 2.0's value.
 
 .. list-table::
    :header-rows: 1
 
    * - Release
+     - ``BASE_REV``
      - ``METAL_REV``
      - ``CONFIG``
    * - 1.0, 1.1, 1.2
      - 0
+     - 0
      - 0x0000000D
    * - 1.3
+     - 0
      - 1
      - 0x0000010D
+   * - 2.0
+     - 1
+     - 0
+     - 0x0000100D
 
-Each bit of the field comes from a tie cell of a spare-cell island through
-a spare multiplexer that the ``CONFIG`` read selects. A later metal
-revision sets the next value by moving the multiplexers' tie inputs between
-tie-high and tie-low, on the lower metal masks alone (see the integration
-notes, Metal revisions).
+In release 1.3 each ``METAL_REV`` bit comes from a tie cell of a spare-cell
+island through a spare multiplexer that the ``CONFIG`` read selects. In
+release 2.0 each of the eight bits comes from a revision cell, a kept
+tie-high and tie-low pair of which one drives the read logic. A later metal
+revision sets the next value by moving tie connections on the lower metal
+masks alone (see the integration notes, Metal revisions).
 
 Requests that meet
 ==================

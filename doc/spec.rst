@@ -1129,3 +1129,227 @@ bit 8's ``A1`` goes to a tie-low of its island and bit 9's to its island's
 tie-high. That touches four tie nets inside two islands, on Metal1 to
 Metal3 and their vias. ECO 3's own wires stay as they are.
 
+
+Release 2.0
+===========
+
+The chip carries four copies of this block, so every milliwatt of one line
+counts four times in the chip's power budget. Release 1.3 draws 32.52 mW on
+the workload at the typical corner. Release 2.0 is the next base-layer
+revision. It is built anew on every mask and must draw no more than
+27.6 mW (85% of 1.3) on the same workload at the same corner, while it stays
+a drop-in for 1.3: the same outline, pins and abstract, the same function and
+every limit of this specification. No function is removed, and the workload
+is the released testbench's.
+
+Where the power goes
+--------------------
+
+The breakdown of release 1.3 (``runs/011-power-breakdown.rst``) sums
+sign-off's instance power by unit and by group, and a probe in the RTL counts
+how often each register group loads over the workload. The figures that
+decide the plan:
+
+- Flops draw 18.3 of the 32.5 mW, the clock tree 6.2 mW, logic 7.3 mW and the
+  SRAMs 0.7 mW. A flop whose clock runs in every cycle and whose data never
+  changes (the notch settings ``held``) still draws 4.27 uW, all of it at its
+  clock pin, and every ``dsp_clk`` leaf buffer 9.2 uW for eight flops. The
+  2,900 or so ``dsp_clk`` flops that no gate stops draw about 13 mW, and
+  their leaves about 3.4 mW, whether the flops load or not.
+- Most register groups load in few cycles. The notches and the interpolator
+  take a sample in 27% of the cycles, and the notch settings change five
+  times in the run. The engine's copied settings load once per job and its
+  wrap registers in 0.1% of the cycles. Each SRAM's write data, read capture
+  and address registers load in 2.5 to 10% of the cycles. Only the engine's
+  datapath (75%, already gated between jobs), the notch and halfband
+  accumulators (every cycle of a sample) and the control registers load in
+  most cycles.
+- The configuration held through a symbol (the commit's hold and shadow
+  registers, and the AHB staging registers) is gated already and draws
+  0.2 mW in all.
+- The clip engine clips 1.65% of its samples, so its residue line and
+  products rarely change, and its logic draws 0.24 mW. The notch multipliers
+  draw 3.9 mW but work in each of the three cycles of a sample.
+
+Changes
+-------
+
+Each register group below gets a clock gate of its own, behind the
+``clock_gate`` wrapper, in place of the multiplexer that held its value. The
+enable is the load condition that the RTL had, so every register takes the
+same values in the same cycles. Each gate also opens during reset, as the
+existing gates do, and takes ``scan_en`` as its test enable. The expected
+saving counts 4.27 uW of clock pin and 1.15 uW of leaf buffer per flop, for
+the cycles in which the group's clock ran and its enable is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register group
+     - Flops
+     - Enable
+     - Loads in
+     - Breakdown row
+     - Expected saving
+   * - Notch settings (``held``)
+     - 196
+     - a sample that carries the load strobe
+     - 5 cycles
+     - notches, flop internal
+     - 1.06 mW
+   * - Notch input history
+     - 136
+     - ``in_valid``
+     - 27.0%
+     - notches, flop internal
+     - 0.54 mW
+   * - Notch state and output
+     - 144
+     - ``valid_pipe[3]``
+     - 27.0%
+     - notches, flop internal
+     - 0.57 mW
+   * - First halfband line and even output
+     - 384
+     - ``valid_2``
+     - 27.0%
+     - interpolator, flop internal
+     - 1.52 mW
+   * - First halfband odd output
+     - 16
+     - ``valid_3``
+     - 27.0%
+     - interpolator, flop internal
+     - 0.06 mW
+   * - Second halfband line
+     - 112
+     - ``in_valid``, ``valid_1`` or ``last_2``
+     - 54.0%
+     - interpolator, flop internal
+     - 0.28 mW
+   * - Second halfband first output
+     - 16
+     - ``valid_1``
+     - 27.0%
+     - interpolator, flop internal
+     - 0.06 mW
+   * - AFE data register
+     - 64
+     - ``quarter_valid``
+     - 27.0%
+     - interpolator, flop internal
+     - 0.25 mW
+   * - Engine settings
+     - 99
+     - ``start``
+     - 5 cycles
+     - clip engine, flop internal
+     - 0.40 mW
+   * - Engine wrap registers
+     - 96
+     - ``wrap_shift`` during a job
+     - 0.11%
+     - clip engine, flop internal
+     - 0.39 mW
+   * - SRAM address registers
+     - 60
+     - ``read`` or ``write``
+     - 5.0 to 10.2%
+     - symbol buffers, flop internal
+     - 0.30 mW
+   * - SRAM write data, each half
+     - 384
+     - ``load[0]``, ``load[1]``
+     - 2.5 to 5.0%
+     - symbol buffers, flop internal
+     - 1.99 mW
+   * - SRAM read capture
+     - 384
+     - ``read_done``, ``ren_q`` a cycle later
+     - 2.5 to 5.2%
+     - symbol buffers, flop internal
+     - 1.99 mW
+   * - IFFT bus registers
+     - 44
+     - an accepted beat
+     - 12.5%
+     - IFFT receiver, flop internal
+     - 0.21 mW
+
+The 44 new gates draw about 0.12 mW of their own, so the expected saving is
+9.5 mW, which would put 2.0 at about 23 mW. Sign-off measures 2.0 at about
+24 mW (``runs/012-release-2.0.rst`` gives the figure of the release run and
+the saving of each group). The expected saving counts each group's whole
+clock pin power as gone in its idle cycles, which overstates it by about
+1 mW against the measured groups.
+
+The read capture register used to take ``A_DOUT`` in every cycle. It now
+loads at the edge after the macro's read, and holds the word through the
+lanes, up to eleven cycles after ``ren_q``. The lanes read it only in that
+window, so the samples that leave the buffer are the same. A one-bit
+``read_done`` register per SRAM gives the gate an enable that leaves a
+register, because the macro's clock-to-output leaves no time for logic ahead
+of the capture register. In test mode that gate stays open, so that the
+capture register takes ``A_DOUT`` at every capture pulse as in 1.3, and the
+memory test through the chains (Memory test through scan) runs unchanged. The second halfband's line clears in the cycle of
+``last_2`` as before, now as the gated load's value when neither input is
+valid.
+
+Candidates that the breakdown did not support were not tried:
+
+- holding the multipliers' operands while their sample is not due, since
+  the notch multipliers work in every cycle of a sample and the engine's
+  operands are mostly zero (1.65% of samples clip);
+- a clock tree built for power, because the gates stop most leaves for
+  three cycles in four and the goal was met without it;
+- downsizing and fewer hold buffers, since repair and hold buffers draw
+  1.3 mW in all.
+
+Costs
+~~~~~
+
+- Timing: each gate's enable is a setup check at the gate, a clock cycle
+  from a register or, for the IFFT bus, from the stream's inputs after their
+  3.8 ns budget. The gated branches are balanced by the tree builder with
+  the rest, and hold is repaired at both corners as before.
+- Area: 44 gates and six ``read_done`` flops are added, and about 2,100
+  hold multiplexers go. The logic's cell area falls from 0.634 to about
+  0.606 mm2, so it fills about 51.4% of the free area that the frozen
+  outline leaves, against the 54% that sized the outline. The outline stays,
+  since 2.0 is a drop-in for 1.3, and no cell is added to reach the figure.
+- Test: the ``dsp_clk`` chains grow by the six ``read_done`` flops, to 655
+  flops on six chains and 654 on the seventh.
+- Test: in ``shift`` every gate is open by its test enable, so the chains
+  shift as before. In ``capture`` the gates follow their functional enables,
+  which scan loads, so the enable logic is tested through the gated
+  registers. The stuck-at report counts the new gates and their enables
+  with the rest.
+
+Revision fields
+---------------
+
+``CONFIG[15:12]`` is ``BASE_REV`` and ``CONFIG[11:8]`` is ``METAL_REV``.
+Release 2.0 reads ``BASE_REV`` = 1 and ``METAL_REV`` = 0, so ``CONFIG`` reads
+0x0000100D. Releases 1.0 to 1.3 read 0 in ``BASE_REV``.
+
+Each of the eight bits is a revision cell (``revision_bit``): a tie-high and
+a tie-low that synthesis keeps, of which one drives the bit into the read
+multiplexer. The placement stage puts each pair at the read logic of its
+bit. Before routing, the used tie goes into the row above the cell that it
+drives and the other tie into the row below, each with its output pin over
+the reader's input pin. After the spare islands, the eight nets are routed
+again on Metal1 and Metal2 alone, in a session that holds every other net
+(as ECO 3's held-layer routing does). A metal revision of 2.0 changes a bit
+by moving the reader's pin from one tie of the pair to the other, a Metal2
+wire of about 4 um and its two Via1 cuts, and takes no spare cell.
+
+Carried in
+----------
+
+- ECO 1's ``A_MEN`` hold in shift, as the first patch of the series.
+- ECO 2's spare-cell islands, placed on 2.0's routed database by the same
+  plan (``scripts/spare_plan.py``) and stage (``flow/eco2.tcl``), with an
+  island centre within 200 um of every point of the logic area.
+- The floorplan, pins, macro strips, power grid and feed points of 1.x, and
+  every flow setting. The 2.0 sources are 1.0's with the patch series in
+  ``rel2/``, which ``make`` applies to a copy.
