@@ -1296,15 +1296,33 @@ eco3-signoff: eco3 eco3-equiv
 # Release 2.0: the new build on every mask, its own checks and its sign-off,
 # then the breakdown of its power and the worst paths on sign-off's extraction.
 REL2_SIGNOFF := $(BUILD)/signoff/txdfe_2_0
-.PHONY: rel2-signoff rel2-check-floorplan
+# 2.0's utilization stands open in signoff/pending, which the check reads; a
+# copy of the file without that row must make it fail.
+.PHONY: rel2-signoff rel2-check-floorplan rel2-check-floorplan-selftest
 rel2-check-floorplan: rel2-netlist
 	@mkdir -p $(REL2)/checks
 	$(PYTHON) scripts/check_floorplan.py --def $(REL2)/flow/6_final.def --geometry $(REL2)/flow/floorplan.json \
-	    --chains $(REL2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS)
+	    --chains $(REL2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS) \
+	    --open utilization=utilization_2_0
+
+rel2-check-floorplan-selftest: rel2-netlist
+	@mkdir -p $(REL2)/checks
+	@grep -v '^utilization_2_0 ' signoff/pending > $(REL2)/checks/pending_without_row
+	@$(PYTHON) scripts/check_floorplan.py --def $(REL2)/flow/6_final.def --geometry $(REL2)/flow/floorplan.json \
+	    --chains $(REL2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS) \
+	    --open utilization=utilization_2_0 --pending $(REL2)/checks/pending_without_row > $(REL2)/checks/floorplan_selftest.txt; \
+	    status=$$?; tail -1 $(REL2)/checks/floorplan_selftest.txt; \
+	    test $$status -eq 2 || { echo "floorplan check: expected exit 2 without the pending row, got $$status"; exit 1; }
+	@$(PYTHON) scripts/check_floorplan.py --def $(REL2)/flow/6_final.def --geometry $(REL2)/flow/floorplan.json \
+	    --chains $(REL2)/flow/scan_chains.tsv --lef $(TECH_LEF) $(CELL_LEF) $(SRAM_LEF) --stage routed $(SPARE_ARGS) \
+	    > $(REL2)/checks/floorplan_not_open.txt; status=$$?; grep '^FAIL' $(REL2)/checks/floorplan_not_open.txt; \
+	    test $$status -eq 1 || { echo "floorplan check: expected exit 1 with utilization not open, got $$status"; exit 1; }
+	@echo "floorplan check: fails without the pending row and with utilization not open, as expected"
 
 rel2-signoff: rel2 rel2-equiv
 	$(MAKE) rel2-picture
 	$(MAKE) rel2-check-floorplan
+	$(MAKE) rel2-check-floorplan-selftest
 	$(MAKE) spare-report SPARE_BUILD=$(REL2) SPARE_PLAN=$(REL2)/flow/spare_plan.json
 	$(MAKE) rel2-gate-read
 	$(MAKE) rel2-gate-read-selftest

@@ -162,13 +162,39 @@ def near(a, b):
 
 
 class Report:
-    def __init__(self):
+    def __init__(self, open_items=None):
         self.failures = 0
+        self.open_items = open_items or {}
 
-    def check(self, ok, text):
+    # A check listed open in the pending file fails as OPEN and does not count;
+    # an open check that passes counts, since its row must then go.
+    def check(self, ok, text, item=None):
+        if item in self.open_items:
+            if ok:
+                print(f"FAIL  {text}, listed open as {self.open_items[item]}: remove the row")
+                self.failures += 1
+            else:
+                print(f"OPEN  {text} ({self.open_items[item]} in signoff/pending)")
+            return
         print(("PASS  " if ok else "FAIL  ") + text)
         if not ok:
             self.failures += 1
+
+
+def read_open_items(items, pending):
+    keys = set()
+    for line in open(pending):
+        if line.strip():
+            keys.add(line.split()[0])
+    found = {}
+    for item in items:
+        check, _, key = item.partition("=")
+        if not key:
+            raise Failed(f"--open {item}: not CHECK=KEY")
+        if key not in keys:
+            raise Failed(f"--open {item}: {pending} has no row {key}")
+        found[check] = key
+    return found
 
 
 # CHECKS
@@ -263,7 +289,7 @@ def check_utilization(report, design, lef, geometry, srams, notch, stage, spares
               f"{100 * (cell_area + spare_area) / free:.2f}% (not judged)")
     report.check(abs(projected - settings["utilization"]) <= tolerance,
                  f"utilization {100 * projected:.2f}% with {100 * GROWTH[stage]:.1f}% growth "
-                 f"(target {100 * settings['utilization']:.0f} +- {100 * tolerance:.1f})")
+                 f"(target {100 * settings['utilization']:.0f} +- {100 * tolerance:.1f})", item="utilization")
 
 
 def check_macros(report, design, srams, notch, settings):
@@ -482,9 +508,16 @@ def main():
     parser.add_argument("--stage", choices=sorted(GROWTH), default="placed")
     parser.add_argument("--spare", action="append", default=[], metavar="PATTERN",
                         help="spare cells, left out of the utilization and the chains")
+    parser.add_argument("--open", action="append", default=[], metavar="CHECK=KEY",
+                        help="a check that stands open under KEY in the pending file (utilization)")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    report = Report()
+    try:
+        report = Report(read_open_items(args.open, args.pending) if args.open else None)
+    except (Failed, OSError) as error:
+        print(f"ERROR {type(error).__name__}: {error}")
+        return 2
     try:
         geometry = json.load(open(args.geometry))
         settings = geometry["settings"]
