@@ -729,6 +729,69 @@ The trial of ``make signoff-1.2`` makes two changes that keep the
 function, a NAND2 input moved to its tie-high and a spare flop clocked
 through a tap, and its result is in the run record of release 1.2.
 
+Release 2.0
+===========
+
+Release 2.0 replaces 1.3 on the chip with no change to the chip's floorplan,
+routing, ports or budgets. What differs for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 1.3
+     - 2.0
+   * - ``CONFIG``
+     - 0x0000010D
+     - 0x0000100D (``BASE_REV`` = 1, ``METAL_REV`` = 0)
+   * - Power of one copy, workload, typical corner
+     - 32.52 mW
+     - 24.00 mW
+   * - Power of the chip's four copies
+     - 130.1 mW
+     - 96.0 mW
+   * - Static drop, VDD and VSS, sign-off's feed points
+     - 0.070%, 0.049%
+     - 0.062% (0.74 mV), 0.051% (0.61 mV)
+   * - ``dsp_clk`` latency, slow (typical, fast)
+     - 2.072 (1.299, 0.854) ns
+     - 2.510 (1.548, 1.006) ns
+   * - ``hclk`` latency, slow (typical, fast)
+     - 2.084 (1.303, 0.878) ns
+     - 2.505 (1.566, 1.057) ns
+   * - ``dsp_clk`` chains
+     - 7 x 654 flops
+     - 6 x 655 and 1 x 654 flops
+   * - Memory test, shift cycles and tester time at 25 MHz
+     - 6,698,268, 268.3 ms
+     - 6,708,510, 268.8 ms
+   * - Stuck-at, fault and test coverage
+     - 94.68%, 97.84%
+     - 94.09%, 97.52%
+
+* Power: the workload's figure falls by 8.5 mW a copy, 34.1 mW for the
+  chip, from 44 clock gates on register groups that load in few cycles. The
+  static drop scales with it, so the widest TopMetal2 pitch of the Supply
+  section stands with more margin.
+* Timing views: the registers are clocked about 0.44 ns later at the slow
+  corner and 0.15 ns later at the fast one, since the gates sit in the tree.
+  The models' ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs carry
+  the new insertion delay, so a chip tree that balances the block's clock
+  pins with those arcs needs no other change. The port budgets are 1.3's,
+  and the integration constraints give them against other reference
+  registers of 2.0's netlist.
+* Test: the protocol, the chains' ports and the memory test are 1.3's, with
+  one more flop in six ``dsp_clk`` chains (a ``read_done`` register beside
+  each SRAM). The gates are open while ``scan_en`` is high, and the read
+  capture gates stay open in ``test_mode``, so the read capture flops load
+  ``A_DOUT`` in every capture cycle as before and must be masked in the
+  unload by a pattern tool that treats the SRAM as a black box. The views
+  under ``views/2.0/`` give the new chain order.
+* Hold at the fast corner is +0.036 ns at the IFFT bus registers and the
+  capture crossing from ``dsp_clk`` to ``hclk`` holds by +0.034 ns (1.3:
+  +0.057 and +0.071 ns), both estimates on the kit's views; the tester rule
+  on the two clocks' arrival (Clocks and resets) is unchanged.
+
 Metal revisions
 ===============
 
