@@ -1314,7 +1314,7 @@ Costs
   the rest, and hold is repaired at both corners as before.
 - Area: 44 gates and six ``read_done`` flops are added, and about 2,100
   hold multiplexers go. The logic's cell area falls from 0.634 to about
-  0.606 mm2, so it fills about 51.4% of the free area that the frozen
+  0.606 mm2, so it fills about 51.3% of the free area that the frozen
   outline leaves, against the 54% that sized the outline. The outline stays,
   since 2.0 is a drop-in for 1.3, and no cell is added to reach the figure.
 - Test: the ``dsp_clk`` chains grow by the six ``read_done`` flops, to 655
