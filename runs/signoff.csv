@@ -13,6 +13,20 @@ txdfe,setup_slack_ns,1.45456
 txdfe,synth_cells,32667
 txdfe,timed_endpoints,46824
 txdfe,wire_length_um,1.80348e+06
+txdfe_2_0,bench_symbol_cycles,26496
+txdfe_2_0,cell_area_um2,617161
+txdfe_2_0,core_area_um2,3.43793e+06
+txdfe_2_0,die_area_um2,3.44702e+06
+txdfe_2_0,excepted_endpoints,706
+txdfe_2_0,exceptions,12
+txdfe_2_0,hold_slack_ns,0.036089
+txdfe_2_0,max_delays_ns,9.435
+txdfe_2_0,period_ns,9.435
+txdfe_2_0,power_mw,23.9956
+txdfe_2_0,setup_slack_ns,1.10814
+txdfe_2_0,synth_cells,29254
+txdfe_2_0,timed_endpoints,46536
+txdfe_2_0,wire_length_um,1.74709e+06
 txdfe_eco1,bench_symbol_cycles,26496
 txdfe_eco1,cell_area_um2,633565
 txdfe_eco1,core_area_um2,3.43793e+06
