@@ -220,4 +220,52 @@ final netlist            48    4 (``regs``)          12, all at ``CONFIG``
 Release runs
 ============
 
-RELEASE_RUNS
+The clean ``make signoff SIGNOFF_ARGS=--record`` of commit 9538699 (the
+code of 4296c14 with documents after it), from an empty build folder,
+rebuilt 1.0 to 1.3 to their listed bytes and views, built 2.0 to the bytes
+of the development build above, and passed every own check and the whole
+sign-off of ``signoff/txdfe_2_0.toml``::
+
+   released builds: PASS, releases 1.0, 1.1, 1.2, 1.3, 2.0 rebuilt to their listed SHA-256
+   released builds: the committed views of 1.0 1.1 1.2 1.3 2.0 equal the rebuilt ones
+   OPEN  utilization 51.34% with 0.0% growth (target 54 +- 0.5) (utilization_2_0 in signoff/pending)
+   spare report: PASS, 40 islands, 720 cells, largest distance to an island centre 183.9 um (limit 200)
+   GATE READ PASS: ID 54584446 and CONFIG 0000100d expected, 4 of 4 reads gave data in 0.2 s, build/rel2/flow/6_final.v
+   bench misses: PASS, 3 miss(es) in 1 of 12 runs, all at CONFIG
+   bench misses: PASS, 12 miss(es) in 4 of 48 runs, all at CONFIG
+   SCAN SHIFT PASS: 8 chains, 5013 flops, build/rel2/flow/6_final.v
+   MEMORY TEST PASS: 6 SRAMs, every read matched, build/rel2/flow/6_final.v
+   crossing hold: hclk to dsp_clk: 297 endpoints, worst slack 0.191 ns, 0 negative
+   crossing hold: dsp_clk to hclk: 55 endpoints, worst slack 0.034 ns, 0 negative
+   channel 1 mouth  Metal2 91%  Metal3 101%  Metal4 61%  Metal5 94%
+   fault coverage     81.35% in capture, 94.09% with the flush
+   test coverage      97.52% (with the flush, of the faults not proved untestable)
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS txdfe_2_0: 30 passed; not applicable: lock, frozen, levels, record
+
+The two ``bench misses`` lines after the first are the synthesized and the
+final netlists. The self-tests failed as they should: the released-builds
+check on a changed checksum, the floorplan check with its open row removed,
+the gate read on the rewired copy (``GATE READ FAIL``), the scan shift on
+1.0's netlist, and the memory test on planted faults, a reset within a load
+and a missing SRAM. The fill margin at +20% capacitance is setup +0.836 ns
+(slow, ``func``) and hold +0.037 ns fast and +0.140 ns slow. The run took 29
+minutes on eight threads; CI ran beside it for its first 12 minutes and
+passed on the same commit. Its 2.0 GDS is cf7d7cf4..., its netlist
+0b8bc4d3... (``views/released.tsv``).
+
+With the recorded rows committed (31e6eb8), ``signoff run
+signoff/txdfe_2_0.toml --release`` on that build, from a checkout of 31e6eb8
+that sees the lock, gave::
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 399 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 30 s
+   PASS  record       16 of 16 items passed, 0 s
+   figures: ... power_mw=23.996 period_ns=9.435 setup_slack_ns=1.1081 hold_slack_ns=0.036089 ...
+   SIGNOFF PASS txdfe_2_0: 32 passed; not applicable: frozen, levels
+
+in 9 minutes.
