@@ -269,3 +269,10 @@ that sees the lock, gave::
    SIGNOFF PASS txdfe_2_0: 32 passed; not applicable: frozen, levels
 
 in 9 minutes.
+
+A second clean ``make signoff`` (no ``--record``), of 3ba8e0e, which holds
+the recorded rows, rebuilt all five releases to their listed bytes and
+views, built the same 2.0 GDS and picture, and gave ``SIGNOFF PASS
+txdfe_2_0: 31 passed; not applicable: lock, frozen, levels`` with the record
+check comparing (16 of 16), in 27 minutes with CI beside it; CI passed on
+the same commit in 11 minutes.

@@ -27,3 +27,4 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 012,2026-12-21,before 82eef4e,13 taps with ECO 1 and the 2.0 series before its review's fixes,release 2.0 first build: sign-off power 23.96 mW and every check up to lvs passed; the review then found the memory test failing (P1),,,,,,,012-release-2.0.rst
 012,2026-12-21,15ed69d,13 taps with ECO 1 and the 2.0 series,release 2.0 development build: whole sign-off passed but record (no rows yet); power 23.996 mW,+1.108,0,+0.036,0,0,0.617,012-release-2.0.rst
 012,2026-12-21,9538699,13 taps with ECO 1 and the 2.0 series,release 2.0 from a clean checkout: make signoff --record rebuilt 1.0 to 2.0 to their listed bytes and gave SIGNOFF PASS; --release on 31e6eb8 gave SIGNOFF PASS with record (power 23.996 mW),+1.108,0,+0.036,0,0,0.617,012-release-2.0.rst
+012,2026-12-21,3ba8e0e,13 taps with ECO 1 and the 2.0 series,release 2.0 second clean make signoff with the recorded rows: same bytes and SIGNOFF PASS with record compared,+1.108,0,+0.036,0,0,0.617,012-release-2.0.rst
