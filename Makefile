@@ -751,6 +751,39 @@ rel2-released-bench: rel2-netlist
 	        --out $(REL2)/checks/released_bench_$$(basename $$netlist).txt || exit 1; \
 	done
 
+# RELEASE 3.0
+# A derivative with one 2048x64 SRAM for each symbol buffer, built through the
+# whole flow on an outline of its own, from 2.0's sources with the patches in
+# rel3/.
+REL3           := $(BUILD)/rel3
+REL3_PATCHES   := $(REL2_PATCHES) $(sort $(wildcard rel3/*.patch))
+REL3_CONFIG    := signoff/txdfe_3_0.toml
+REL3_SRAM      := RM_IHPSG13_1P_2048x64_c2_bm_bist
+REL3_SDC       := constraints/txdfe_3_0.sdc
+REL3_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL3) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) SDC=$(REL3_SDC)
+
+$(REL3)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
+                       $(REL3_PATCHES) FORCE
+	$(stamp)
+
+$(REL3)/design.json: $(REL3)/source.sha256
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --bench --new-sources rtl --patches $(REL3_PATCHES) --out $(REL3)
+
+.PHONY: rel3-source rel3-synth rel3-place rel3-bench rel3-lint
+rel3-source: $(REL3)/design.json
+
+rel3-lint: rel3-source
+	$(REL3_MAKE) rtl-lint
+
+rel3-synth: rel3-source
+	$(REL3_MAKE) synth
+
+rel3-place: rel3-source
+	$(REL3_MAKE) synth place
+
+rel3-bench: rel3-source
+	signoff run $(REL3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rel3_bench
+
 # RELEASED BUILDS
 # Each release's GDS and netlist against the SHA-256 listed when it was
 # released, and its committed views against the ones just built. The netlist

@@ -89,6 +89,10 @@ def main():
         for patch in args.patches:
             added += apply_patch(Path(patch), source, args.new_sources)
         design["files"] = design["files"][:-1] + added + design["files"][-1:]
+        removed = [name for name in design["files"] if not (source / name).exists()]
+        if removed and not args.new_sources:
+            raise Failed(f"the patches delete {' '.join(removed)}, which only a new-sources copy may do")
+        design["files"] = [name for name in design["files"] if name not in removed]
         design["files"] = [str(source / name) for name in design["files"]]
         if design.get("inc"):
             design["inc"] = [str(source / name) for name in design["inc"]]
@@ -103,6 +107,8 @@ def main():
     except (Failed, OSError, ValueError) as error:
         print(f"eco source: {error}")
         return 1
+    for name in removed:
+        print(f"eco source: {name} deleted by a patch and left out of the design")
     print(f"eco source: {len(args.patches)} patch(es) applied to a copy in {source}")
     return 0
 
