@@ -765,9 +765,11 @@ REL3_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL3) DESIGN=$(REL3)/desi
 $(REL3)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
                        $(REL3_PATCHES) FORCE
 	$(stamp)
+$(REL3)/source.sha256: STAMP_ARGS = $(REL3_SRAM) $(REL3_SDC)
 
 $(REL3)/design.json: $(REL3)/source.sha256
-	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --bench --new-sources rtl --patches $(REL3_PATCHES) --out $(REL3)
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --bench --new-sources rtl --patches $(REL3_PATCHES) \
+	    --macros $(REL3_SRAM) --sdc $(REL3_SDC) --out $(REL3)
 
 .PHONY: rel3-source rel3-synth rel3-place rel3-bench rel3-lint
 rel3-source: $(REL3)/design.json
@@ -783,6 +785,8 @@ rel3-place: rel3-source
 
 rel3-bench: rel3-source
 	signoff run $(REL3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rel3_bench
+
+# RELEASE 3.0: LAYOUT
 
 # RELEASED BUILDS
 # Each release's GDS and netlist against the SHA-256 listed when it was
@@ -1375,3 +1379,5 @@ rel2-signoff: rel2 rel2-equiv
 	$(MAKE) power-breakdown POWER_SIGNOFF=$(REL2_SIGNOFF) POWER_NETLIST=$(REL2_NETLIST) POWER_OUT=$(REL2)/checks/power_breakdown
 	$(REL2_MAKE) path-report PATHS_SPEF=$(REL2_SIGNOFF)/parasitics
 	$(REL2_MAKE) fill-margin FILL_SPEF=$(REL2_SIGNOFF)/parasitics
+
+# RELEASE 3.0: TEST CHECKS

@@ -73,6 +73,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder of the ECO build, relative to the project")
     parser.add_argument("--bench", action="store_true", help="copy the testbench and the model too")
     parser.add_argument("--plusargs", default="", help="added to every run of the bench")
+    parser.add_argument("--macros", nargs="+", help="the macros of a derivative, in place of the released ones")
+    parser.add_argument("--sdc", nargs="+", help="the constraints of a derivative, in place of the released ones")
     parser.add_argument("--new-sources", metavar="FOLDER",
                         help="patches may add source files in this folder, which join the design ahead of its top")
     args = parser.parse_args()
@@ -101,6 +103,10 @@ def main():
             if design["bench"].get("inc"):
                 design["bench"]["inc"] = [str(source / name) for name in design["bench"]["inc"]]
             design["model"] = str(source / design["model"])
+        if args.macros:
+            design["macros"] = args.macros
+        if args.sdc:
+            design["flow"]["sdc"] = args.sdc
         if args.plusargs:
             design["bench"]["plusargs"] = [f"{run} {args.plusargs}" for run in design["bench"]["plusargs"]]
         (out / "design.json").write_text(json.dumps(design, indent=2) + "\n")
