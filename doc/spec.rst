@@ -1353,3 +1353,215 @@ Carried in
 - The floorplan, pins, macro strips, power grid and feed points of 1.x, and
   every flow setting. The 2.0 sources are 1.0's with the patch series in
   ``rel2/``, which ``make`` applies to a copy.
+
+Release 3.0
+===========
+
+Release 3.0 is a derivative for the next chip. It keeps the function, the
+clocks, the modes and the port budgets of 2.0, and holds each symbol buffer
+in one ``RM_IHPSG13_1P_2048x64_c2_bm_bist`` (784.48 x 626.70 um) in place of
+two ``RM_IHPSG13_1P_1024x64_c2_bm_bist``. One 2048x64 macro takes
+491,634 um2 against 527,892 um2 for the two 1024x64 that hold a symbol today
+(the area line of each macro's datasheet), and three macros leave two
+channels where 2.0 has three. The outline is derived anew at the
+specification's 54%, so 3.0 is not a drop-in for 2.0: it has its own
+outline, pins and abstract, and the chip integrator places it anew.
+
+The sources are 2.0's with the patch series in ``rel3/``, which ``make``
+applies to a copy. ``CONFIG`` reads 0x0000200D (``BASE_REV`` = 2,
+``METAL_REV`` = 0, 13 taps) from revision cells built as in 2.0. ``ID`` is
+unchanged.
+
+Memory organisation
+-------------------
+
+Buffer ``k`` is SRAM ``k`` (``u_buffer.u_sram_k``, ``k`` = 0 to 2). Word
+``w`` (0 to 2,047) holds samples ``4w`` to ``4w+3``, sample ``4w`` in bits
+15:0. The fill, the engine and the drain keep their traffic, and the roles,
+the hand-overs and the buffer order of the symbol buffer section stand as
+they are. Each buffer has one port (``buffer_port``), which takes at most
+one request a cycle from its owner.
+
+Two-cycle read
+--------------
+
+The macro's clock to ``A_DOUT`` is 8.88 to 9.13 ns at the slow corner
+(1.08 V, 125 C), which the datasheet's timing table gives as 9.05 ns. With
+the 5% derate that is about 9.5 ns, more than the 9.435 ns period before
+0.28 ns of uncertainty and the capture flop's setup, so a one-cycle capture
+can't close. Two cycles leave 2 x 9.435 - 0.28 - 9.59 - 0.2 = 8.8 ns.
+
+The read is therefore a two-cycle path in functional mode:
+
+- The read's edge ``E`` is the edge at which the macro sees ``A_MEN`` and
+  ``A_REN`` high.
+- The read capture register (``rdata``) loads at ``E + 2``, on a clock that a
+  gate passes when the read's ``ren_q`` has come through two more flops
+  (``read_wait``, then ``read_done``). The gate's enable is a register, so
+  nothing stands between ``A_DOUT`` and the capture flops.
+- The port takes no access at ``E + 1``, so ``A_DOUT`` holds from shortly
+  after ``E`` until after ``E + 2``. A write also changes ``A_DOUT`` on this
+  macro, so a write is an access here too.
+- The constraints set a multicycle path of two for setup through every
+  ``A_DOUT`` pin in functional mode, with the hold check on the read's own
+  edge. In shift and capture at 40 ns the path is single-cycle, and test
+  mode holds the capture gate open, so every capture pulse takes ``A_DOUT``.
+- The testbench asserts, on the RTL and on both netlists, that no access
+  follows a read at the next edge and that the capture gate's enable is high
+  in functional mode in exactly the cycle that ends at ``E + 2``.
+
+Cycle by cycle, for a read requested in cycle ``R`` (``mem_read`` high):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - At the port
+   * - ``R``
+     - request; address and ``ren_q`` load at its end
+   * - ``R + 1``
+     - pin registers hold the read; the macro reads at its end (``E``)
+   * - ``R + 2``
+     - no request (``A_MEN`` low at ``E + 1``); ``read_wait`` high
+   * - ``R + 3``
+     - ``read_done`` high, capture gate open; ``rdata`` loads at its end
+       (``E + 2``)
+   * - ``R + 4``
+     - the word is in ``rdata``; the lane sequencer emits sample 0
+   * - ``R + 5``
+     - sample 0 reaches its owner
+
+A read word reaches ``rdata`` four cycles after its request, one cycle later
+than in 2.0, so the engine's read latency (request slot to sample at the
+engine) is six cycles and the drain's samples return one cycle later.
+
+Engine slot plan and pass
+-------------------------
+
+A pass requests one read every four cycles, in phase 1 of its four-cycle
+slot (``cycle mod 4`` = 1), and one write every four cycles. A word's write
+request follows its read request by ``D = (h + 6 + 6 + e - 1) mod 4``
+cycles of the slot, where six is the read latency, six the filter latency
+and ``e`` the number of extra result stages. ``e`` is chosen so that ``D``
+is 2 or 3, so a read, its free cycle and a write take three of every four
+cycles and the write never falls on the read's cycle or the free cycle
+after it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Taps
+     - ``h``
+     - Prime
+     - ``e``
+     - ``D``
+     - Pass (cycles)
+     - Job (cycles)
+   * - 13
+     - 6
+     - 8
+     - 1
+     - 2
+     - 8,220
+     - 24,660
+   * - 15
+     - 7
+     - 8
+     - 0
+     - 2
+     - 8,220
+     - 24,660
+   * - 17
+     - 8
+     - 8
+     - 0
+     - 3
+     - 8,221
+     - 24,663
+   * - 19
+     - 9
+     - 12
+     - 2
+     - 2
+     - 8,228
+     - 24,684
+   * - 21
+     - 10
+     - 12
+     - 1
+     - 2
+     - 8,228
+     - 24,684
+   * - 23
+     - 11
+     - 12
+     - 0
+     - 2
+     - 8,228
+     - 24,684
+   * - 25
+     - 12
+     - 12
+     - 0
+     - 3
+     - 8,229
+     - 24,687
+
+A pass takes ``prime + h + 8,192 + 6 + 6 + 1 + e`` cycles, three cycles
+longer than 2.0's at 13 taps (8,219), and within the clip-and-filter
+engine's bound of 8,192 + 2h + 30 at every tap count. The job is three
+passes, so the drain's first boundary 25,600 cycles after a fill completion
+still leaves 940 cycles for a late IFFT at 13 taps, and the symbol period of
+26,496 cycles holds.
+
+- Prime: the pass first reads the ``prime / 4`` words ahead of word 0
+  (words 2,048 - ``prime / 4`` to 2,047, the circular wrap), in the same read
+  slots, and then words 0 to 2,047. Reads end with that word.
+- Pass boundary: the last write request of a pass is in its last cycle, and
+  the first read request of the next pass comes two cycles later (cycle 1 of
+  the new pass), so a write always precedes the next pass's first read and
+  no access lands in the cycle after a read.
+- The third pass's last write has passed the pin registers when the buffer
+  becomes ready to drain.
+
+Fill and drain
+--------------
+
+The fill writes one word every two beats and never reads, so the free cycle
+doesn't touch it. The drain reads one word every twelve cycles: the request
+is at count 1 of every twelve, and the word's four samples reach the drain at
+counts 6, 9, 12 and 15 (2.0: 5, 8, 11 and 14). The first sample of a period
+leaves the drain at count 6, and the last word's last two samples run into
+the next period's counts 0 and 3. The drain's boundaries and its 25,600 and
+26,496-cycle rules are unchanged; its output moves one cycle later against
+them, which the interface does not specify.
+
+The drained buffer is freed two cycles after its last read request, and the
+fill's first write reaches the macro at the earliest two cycles after that
+(the role change and the pin registers), that is at ``E + 3`` of the last
+read, after the capture at ``E + 2``.
+
+Test
+----
+
+ECO 1's hold of ``A_MEN`` in shift, 2.0's clock gates (with the SRAM pin
+gates on three ports) and the scan structure are carried in: seven chains on
+``dsp_clk`` and one on ``hclk``, balanced. The memory test runs March C-
+through the chains on 2,048 words of each of the three SRAMs, as in
+"Memory test through scan".
+
+Power
+-----
+
+The goal is at most 24.5 mW on the workload at the typical corner: 2.0's
+24.00 mW plus what the kit's power table gives for the larger macro, 156.4
+against 118.1 uW/MHz typical, about 0.2 mW on the workload's accesses (each
+buffer's accesses now go to one macro of the larger kind).
+
+Spare cells and revision
+------------------------
+
+ECO 2's spare islands are placed on 3.0's routed database by the same plan
+and stage, with an island centre within 200 um of every point of the logic
+area. The revision cells are placed and routed as in 2.0, so a metal
+revision of 3.0 changes one connection for each bit that it sets.
