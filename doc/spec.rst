@@ -1536,10 +1536,11 @@ the next period's counts 0 and 3. The drain's boundaries and its 25,600 and
 26,496-cycle rules are unchanged; its output moves one cycle later against
 them, which the interface does not specify.
 
-The drained buffer is freed two cycles after its last read request, and the
-fill's first write reaches the macro at the earliest two cycles after that
-(the role change and the pin registers), that is at ``E + 3`` of the last
-read, after the capture at ``E + 2``.
+The drain releases its buffer in the cycle after its last read request, so
+the buffer is free from ``R + 2`` and filling from ``R + 3``. The fill's
+first write request comes at ``R + 3`` at the earliest and reaches the macro
+at the end of ``R + 4``, that is at ``E + 3`` of the last read, after the
+capture at ``E + 2``.
 
 Test
 ----
