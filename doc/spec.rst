@@ -1542,6 +1542,55 @@ first write request comes at ``R + 3`` at the earliest and reaches the macro
 at the end of ``R + 4``, that is at ``E + 3`` of the last read, after the
 capture at ``E + 2``.
 
+Floorplan
+---------
+
+The floorplan rules are the specification's: a 1.5:1 rectangle, the AFE
+interface's notch at the northeast (40% of the width by 45% of the height),
+the IFFT stream on the west edge, AHB-Lite on the south edge, the output bus
+on the notch's two inner edges, signals on Metal1 to Metal5 and the grid on
+Metal5 and TopMetal1.
+
+Two macros stand on the west arm and one under the notch, each with its pin
+edge toward the logic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - Place
+     - Orientation
+     - Pins face
+   * - ``u_sram_0``
+     - west edge, top
+     - R0
+     - channel 1 (south)
+   * - ``u_sram_1``
+     - west edge, bottom
+     - MX
+     - channel 1 (north)
+   * - ``u_sram_2``
+     - east edge, 20 um below the notch
+     - R0
+     - channel 2 (south)
+
+Channel 1 lies between ``u_sram_0`` and ``u_sram_1`` and takes the IFFT
+stream at its west end, where the fill's words are built. Channel 2 is the
+strip under ``u_sram_2``, open to the central region on its west side. The
+central region, between the west macros and ``u_sram_2`` and up to the
+notch, holds the engine, the notches and the interpolator, and the output
+bus leaves it at the notch's inner corner. Each macro has a 5 um halo, and
+the gap between ``u_sram_2`` and the notch is kept free.
+
+The outline is sized at RTL freeze so that the final cell area fills 54% of
+the area left by the macros, their halos and the notch. At the plan, 2.0's
+0.606 mm2 less three SRAM port sets (about 13,000 um2 each in pin registers,
+lanes and hold cells) gives about 0.57 mm2. The three macros with their
+halos, clipped to the die, take about 1.51 mm2, and the notch 18% of the die,
+so the die is about 0.57 / 0.54 + 1.51 = 0.82 of its area, about 3.1 mm2
+(2,165 x 1,443 um). Channel 1 is then about 180 um high (2.0: 77 um) and
+channel 2 about 140 um. The frozen figures replace these below.
+
 Test
 ----
 
