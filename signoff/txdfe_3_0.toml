@@ -1,9 +1,9 @@
 include = "signoff/txdfe.limits.toml"
 design = "build/rel3/design.json"
 
-# Release 2.0: a new build on every mask from the released sources with ECO 1's
-# patch and the patches in rel2/ (clock gates for power and the revision
-# fields), through the whole flow, with the spare-cell islands placed on its
+# Release 3.0: a derivative with one 2048x64 SRAM for each symbol buffer and a
+# two-cycle read, on an outline of its own, from 2.0's sources with the patches
+# in rel3/, through the whole flow, with the spare-cell islands placed on its
 # routed database by the ECO 2 stage.
 [vars]
 layout = "build/rel3/flow/6_final"
@@ -14,7 +14,9 @@ def = "$layout.def"
 gds = "$layout.gds"
 
 # POWER GOAL
-# 85% of release 1.3's 32.52 mW on the same workload at the same corner.
+# Release 2.0's 24.00 mW on the same workload at the same corner, plus about
+# 0.2 mW for the larger macro (156.4 against 118.1 uW/MHz typical in the kit's
+# power tables, on the workload's accesses), with margin.
 [[goal]]
 figure = "power_mw"
 max = 24.5
@@ -134,7 +136,7 @@ from = ["u_status.hold_symbol", "u_status.hold_underrun", "u_status.hold_framing
 reason = "status counters held on the dsp_clk side and copied on hclk when the synchronized request arrives"
 
 # HAND-OFF VIEWS
-# Release 2.0's views against the ones that its make handoff has just written.
+# Release 3.0's views against the ones that its make handoff has just written.
 [[rebuilt]]
 committed = "views/3.0/txdfe.lef"
 built = "build/rel3/flow/views/txdfe.lef"
@@ -162,166 +164,6 @@ built = "build/rel3/flow/views/txdfe_scan.txt"
 [[rebuilt]]
 committed = "views/3.0/txdfe_cells.txt"
 built = "build/rel3/flow/views/txdfe_cells.txt"
-
-# POWER GOAL
-# 85% of release 1.3's 32.52 mW on the same workload at the same corner.
-[[goal]]
-figure = "power_mw"
-max = 24.5
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/txdfe_3_0.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/txdfe_3_0.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/txdfe_3_0.sdc"]
-
-# PORTS
-# Ports that the specification's port groups leave out in functional mode.
-# hresetn is released by the fabric with the AHB-Lite signals, so it takes their budget.
-[[timing.port]]
-name = "hresetn"
-modes = ["func"]
-input_ns = [0.0, 8.0]
-driver = "sg13g2_buf_4"
-load_ff = 15
-
-# The scan ports carry no data in functional mode and keep the test modes'
-# share of the period there.
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_pct = [0.0, 25.0]
-output_pct = [0.0, 25.0]
-driver = "sg13g2_buf_4"
-load_ff = 15
-
-[[timing.port]]
-name = "dsp_clk"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 15
-
-[[timing.port]]
-name = "hclk"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 15
-
-[[timing.port]]
-name = "dsp_rst_n"
-modes = ["func"]
-driver = "sg13g2_buf_4"
-load_ff = 15
-
-# MACROS
-[[macro]]
-name = "RM_IHPSG13_1P_2048x64_c2_bm_bist"
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = [
-    "ahb_hrdata[16]", "ahb_hrdata[17]", "ahb_hrdata[18]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[24]",
-    "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]",
-]
-reason = "read data bits 31:16 carry only the block identifier, and these are its zero bits"
-
-[[allow]]
-what = "unread_input"
-names = [
-    "ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
-    "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
-    "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]",
-]
-reason = "every register is 16 bits wide or less, and htrans[1] alone tells an active transfer from IDLE and BUSY"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped for scan flops and stitched into eight chains after the first placement"
-
-# CROSSINGS
-[[crossing]]
-scheme = "other"
-from = ["dsp_rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizers, so dsp_rst_n reaches the hclk side's view of the dsp reset directly; the tester drives it against both clocks from one edge, and the paths are timed"
-
-[[crossing]]
-scheme = "reset"
-from = ["dsp_rst_n"]
-modes = ["func"]
-reason = "dsp_rst_n is asserted asynchronously and released through a reset synchronizer in each clock domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_commit.request", "u_commit.acknowledge"]
-reason = "four-phase request and acknowledge of the configuration commit, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_status.request", "u_status.acknowledge"]
-reason = "four-phase request and acknowledge of the status copy, each through a two-flop synchronizer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_regs.threshold", "u_regs.g_coef[*].value", "u_regs.g_notch[*].a", "u_regs.g_notch[*].b1",
-        "u_regs.g_notch[*].b2", "u_regs.g_notch[*].enable"]
-reason = "staging registers, held while a commit is pending, copied into the hold register when the synchronized request arrives"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_status.hold_symbol", "u_status.hold_underrun", "u_status.hold_framing"]
-reason = "status counters held on the dsp_clk side and copied on hclk when the synchronized request arrives"
-
-# HAND-OFF VIEWS
-# Release 2.0's views against the ones that its make handoff has just written.
-[[rebuilt]]
-committed = "views/3.0/txdfe.lef"
-built = "build/rel3/flow/views/txdfe.lef"
-
-[[rebuilt]]
-committed = "views/3.0/txdfe.sdc"
-built = "build/rel3/flow/views/txdfe.sdc"
-
-[[rebuilt]]
-committed = "views/3.0/txdfe_slow_1p08V_125C.lib"
-built = "build/rel3/flow/views/txdfe_slow_1p08V_125C.lib"
-
-[[rebuilt]]
-committed = "views/3.0/txdfe_typ_1p20V_25C.lib"
-built = "build/rel3/flow/views/txdfe_typ_1p20V_25C.lib"
-
-[[rebuilt]]
-committed = "views/3.0/txdfe_fast_1p32V_m40C.lib"
-built = "build/rel3/flow/views/txdfe_fast_1p32V_m40C.lib"
-
-[[rebuilt]]
-committed = "views/3.0/txdfe_scan.txt"
-built = "build/rel3/flow/views/txdfe_scan.txt"
-
-[[rebuilt]]
-committed = "views/3.0/txdfe_cells.txt"
-built = "build/rel3/flow/views/txdfe_cells.txt"
-
-# FAULTS
-# A new clock gate whose test enable is left low: the notch result gate, so
-# that in shift the state and output registers of the four notches take no
-# clock. The scan shift through the placed netlist's chains must fail.
-[[fault]]
-patch = "tests/faults/rel2_gate_test_enable_low.patch"
-build = "make rel2-place"
-command = "make rel2-scan-shift-place"
-says = "SCAN SHIFT FAIL"
 
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
