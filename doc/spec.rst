@@ -1368,7 +1368,10 @@ specification's 54%, so 3.0 is not a drop-in for 2.0: it has its own
 outline, pins and abstract, and the chip integrator places it anew.
 
 The sources are 2.0's with the patch series in ``rel3/``, which ``make``
-applies to a copy. ``CONFIG`` reads 0x0000200D (``BASE_REV`` = 2,
+applies to a copy. Where this section departs from the rest of the
+specification (three SRAMs in place of six, one SRAM to a buffer in place of
+two, the read latency, the pass length and the floorplan), it holds for 3.0
+alone, and releases 1.0 to 2.0 stay as the earlier sections describe them. ``CONFIG`` reads 0x0000200D (``BASE_REV`` = 2,
 ``METAL_REV`` = 0, 13 taps) from revision cells built as in 2.0. ``ID`` is
 unchanged.
 
@@ -1387,9 +1390,13 @@ Two-cycle read
 
 The macro's clock to ``A_DOUT`` is 8.88 to 9.13 ns at the slow corner
 (1.08 V, 125 C), which the datasheet's timing table gives as 9.05 ns. With
-the 5% derate that is about 9.5 ns, more than the 9.435 ns period before
-0.28 ns of uncertainty and the capture flop's setup, so a one-cycle capture
-can't close. Two cycles leave 2 x 9.435 - 0.28 - 9.59 - 0.2 = 8.8 ns.
+the 5% derate that is about 9.59 ns, more than the 9.435 ns period less
+0.28 ns of uncertainty and the capture flop's setup. The SRAM clock pins hang
+on the first net of the tree, as in 1.0 to 2.0, about 1.25 ns ahead of the
+flops at the slow corner, and with that lead a one-cycle capture would keep
+about +0.55 ns. That margin would rest on one tap's insertion delay at one
+corner, so the read is made a two-cycle path, which leaves
+2 x 9.435 - 0.28 - 9.59 - 0.2 = 8.8 ns without the lead.
 
 The read is therefore a two-cycle path in functional mode:
 
@@ -1400,8 +1407,10 @@ The read is therefore a two-cycle path in functional mode:
   (``read_wait``, then ``read_done``). The gate's enable is a register, so
   nothing stands between ``A_DOUT`` and the capture flops.
 - The port takes no access at ``E + 1``, so ``A_DOUT`` holds from shortly
-  after ``E`` until after ``E + 2``. A write also changes ``A_DOUT`` on this
-  macro, so a write is an access here too.
+  after ``E`` until after ``E + 2``. The datasheet's operation table changes
+  ``A_DOUT`` only at a read or a write-through, but the macro's Liberty times
+  ``A_CLK`` to ``A_DOUT`` at every edge, so a write at ``E + 1`` is held off
+  too, and the timer's two-cycle path then matches what the macro does.
 - The constraints set a multicycle path of two for setup through every
   ``A_DOUT`` pin in functional mode, with the hold check on the read's own
   edge. In shift and capture at 40 ns the path is single-cycle, and test
@@ -1420,9 +1429,11 @@ Cycle by cycle, for a read requested in cycle ``R`` (``mem_read`` high):
    * - ``R``
      - request; address and ``ren_q`` load at its end
    * - ``R + 1``
-     - pin registers hold the read; the macro reads at its end (``E``)
+     - pin registers hold the read; the macro reads at its end (``E``); no
+       request, since it would reach the macro at ``E + 1``
    * - ``R + 2``
-     - no request (``A_MEN`` low at ``E + 1``); ``read_wait`` high
+     - ``read_wait`` high; ``A_DOUT`` settles; a request may come, and
+       reaches the macro at ``E + 2``, after the capture has sampled
    * - ``R + 3``
      - ``read_done`` high, capture gate open; ``rdata`` loads at its end
        (``E + 2``)
@@ -1432,8 +1443,9 @@ Cycle by cycle, for a read requested in cycle ``R`` (``mem_read`` high):
      - sample 0 reaches its owner
 
 A read word reaches ``rdata`` four cycles after its request, one cycle later
-than in 2.0, so the engine's read latency (request slot to sample at the
-engine) is six cycles and the drain's samples return one cycle later.
+than in 2.0. The engine's read latency counts from its read slot, one cycle
+ahead of the request, to the sample at the engine, so it is six cycles
+(2.0: five), and the drain's samples return one cycle later.
 
 Engine slot plan and pass
 -------------------------
@@ -1443,9 +1455,9 @@ slot (``cycle mod 4`` = 1), and one write every four cycles. A word's write
 request follows its read request by ``D = (h + 6 + 6 + e - 1) mod 4``
 cycles of the slot, where six is the read latency, six the filter latency
 and ``e`` the number of extra result stages. ``e`` is chosen so that ``D``
-is 2 or 3, so a read, its free cycle and a write take three of every four
-cycles and the write never falls on the read's cycle or the free cycle
-after it:
+is 2 or 3. A read request, the free cycle after it and a write request then
+take three of every four cycles, and no write request falls on a read
+request's cycle or the cycle after it:
 
 .. list-table::
    :header-rows: 1
@@ -1507,8 +1519,8 @@ after it:
      - 8,229
      - 24,687
 
-A pass takes ``prime + h + 8,192 + 6 + 6 + 1 + e`` cycles, three cycles
-longer than 2.0's at 13 taps (8,219), and within the clip-and-filter
+A pass takes ``prime + h + 8,192 + 6 + 6 + 1 + e`` cycles, one cycle
+longer than 2.0's at 13 taps (8,219) and three a job, and within the clip-and-filter
 engine's bound of 8,192 + 2h + 30 at every tap count. The job is three
 passes, so the drain's first boundary 25,600 cycles after a fill completion
 still leaves 940 cycles for a late IFFT at 13 taps, and the symbol period of
@@ -1614,4 +1626,5 @@ Spare cells and revision
 ECO 2's spare islands are placed on 3.0's routed database by the same plan
 and stage, with an island centre within 200 um of every point of the logic
 area. The revision cells are placed and routed as in 2.0, so a metal
-revision of 3.0 changes one connection for each bit that it sets.
+revision of 3.0 moves one connection for each bit that differs from the
+revision before it (``METAL_REV`` 1 to 2 moves two).
