@@ -786,6 +786,21 @@ rel3-place: rel3-source
 rel3-bench: rel3-source
 	signoff run $(REL3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rel3_bench
 
+# The two-cycle read, asserted at every buffer SRAM's macro pins and capture
+# gate while each run of 3.0's testbench goes on, on the RTL and a netlist
+# (the synthesized one unless REL3_READ_NETLIST names another). Sign-off's
+# bench may not reach inside the design, so the checks are bound in from a
+# simulation of their own.
+REL3_READ_NETLIST ?= $(REL3)/synth/$(TOP).v
+REL3_READ_OUT     := $(REL3)/checks/read
+REL3_SIM_MODELS    = $(filter-out %/$(SRAM).v,$(SIM_MODELS)) $(SRAM_MODEL)/$(REL3_SRAM).v
+.PHONY: rel3-read-check
+rel3-read-check: rel3-synth
+	$(PYTHON) scripts/read_checks.py --sim '$(SIM_RTL)' --design $(REL3)/design.json --models $(REL3_SIM_MODELS) \
+	    --out $(REL3_READ_OUT)/rtl
+	$(PYTHON) scripts/read_checks.py --sim '$(SIM_GATE)' --design $(REL3)/design.json --models $(REL3_SIM_MODELS) \
+	    --netlist $(REL3_READ_NETLIST) --out $(REL3_READ_OUT)/$(subst /,_,$(REL3_READ_NETLIST:$(REL3)/%.v=%))
+
 # RELEASE 3.0: LAYOUT
 
 # RELEASED BUILDS
