@@ -794,10 +794,12 @@ rel3-bench: rel3-source
 REL3_READ_NETLIST ?= $(REL3)/synth/$(TOP).v
 REL3_READ_OUT     := $(REL3)/checks/read
 REL3_SIM_MODELS    = $(filter-out %/$(SRAM).v,$(SIM_MODELS)) $(SRAM_MODEL)/$(REL3_SRAM).v
-.PHONY: rel3-read-check
-rel3-read-check: rel3-synth
+.PHONY: rel3-read-check rel3-read-check-rtl
+rel3-read-check-rtl: rel3-source
 	$(PYTHON) scripts/read_checks.py --sim '$(SIM_RTL)' --design $(REL3)/design.json --models $(REL3_SIM_MODELS) \
 	    --out $(REL3_READ_OUT)/rtl
+
+rel3-read-check: rel3-read-check-rtl rel3-synth
 	$(PYTHON) scripts/read_checks.py --sim '$(SIM_GATE)' --design $(REL3)/design.json --models $(REL3_SIM_MODELS) \
 	    --netlist $(REL3_READ_NETLIST) --out $(REL3_READ_OUT)/$(subst /,_,$(REL3_READ_NETLIST:$(REL3)/%.v=%))
 

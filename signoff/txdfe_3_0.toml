@@ -165,6 +165,25 @@ built = "build/rel3/flow/views/txdfe_scan.txt"
 committed = "views/3.0/txdfe_cells.txt"
 built = "build/rel3/flow/views/txdfe_cells.txt"
 
+# FAULTS
+# Each SRAM's read capture enabled one cycle early, at the first edge after the
+# macro's read. The RTL's SRAM model gives its data at once, so only the
+# engine's lanes show it in the bench (the next capture overwrites the word
+# while its last lane is read); the read check's capture assertion catches it
+# directly.
+[[fault]]
+name = "capture_early_bench"
+patch = "tests/faults/rel3_capture_early.patch"
+build = "make rel3-source"
+fails = "bench"
+
+[[fault]]
+name = "capture_early_assertion"
+patch = "tests/faults/rel3_capture_early.patch"
+build = "make rel3-source"
+command = "make rel3-read-check-rtl"
+says = "capture enable is 1, the read two edges before was 0"
+
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
 # TopMetal1 straps of the same net: one strap of each net every 200 um of height,
