@@ -116,7 +116,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 # Stage scripts in flow/ read their inputs from FLOW_* variables and save an
 # .odb and a DEF after each stage in FLOW_DIR.
 FLOW      ?= $(BUILD)/flow
-FLOW_ENV  := FLOW_DIR=$(FLOW) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_SDC=$(SDC) \
+FLOW_ENV  := FLOW_DIR=$(FLOW) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_SDC=$(SDC) FLOW_SRAM=$(SRAM) \
              FLOW_DONT_USE=$(BUILD)/cells/dont_use.txt FLOW_GEOMETRY=$(FLOW)/floorplan_geometry.tcl \
              FLOW_HOOKS=tools/layout_hooks.tcl
 FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt tools/tools.mk tools/layout_hooks.tcl \

@@ -3,22 +3,26 @@
 # same copies, and their technology LEF names other via rules than the kit's, so
 # a DEF written with one can't be read with the other.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_master RM_IHPSG13_1P_1024x64_c2_bm_bist
+if {[info exists ::env(FLOW_SRAM)] && $::env(FLOW_SRAM) ne ""} {
+  set sram_master $::env(FLOW_SRAM)
+}
 set tech_lef $platform/lef/sg13g2_tech.lef
 set cell_lef $platform/lef/sg13g2_stdcell.lef
-set sram_lef $platform/lef/RM_IHPSG13_1P_1024x64_c2_bm_bist.lef
+set sram_lef $platform/lef/$sram_master.lef
 set slow_libs [list \
   $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_slow_1p08V_125C.lib]
+  $platform/lib/${sram_master}_slow_1p08V_125C.lib]
 
 set_thread_count 4
 
 # Corners for the clock tree, routing and the views
 set fast_libs [list \
   $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_fast_1p32V_m55C.lib]
+  $platform/lib/${sram_master}_fast_1p32V_m55C.lib]
 set typ_libs [list \
   $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $platform/lib/RM_IHPSG13_1P_1024x64_c2_bm_bist_typ_1p20V_25C.lib]
+  $platform/lib/${sram_master}_typ_1p20V_25C.lib]
 set rcx_rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 
 proc read_libraries {} {
