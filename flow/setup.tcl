@@ -122,7 +122,8 @@ if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
 }
 
 # Use of each layer in a 40 um window at the open end of every SRAM channel:
-# the west channels open to the east, channel 2 to the west.
+# the west channels open to the east, the east ones to the west. Channels go
+# by fp_channel_names where the geometry names them, else by their number.
 proc report_mouths {path} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -132,15 +133,19 @@ proc report_mouths {path} {
   set mouth_reports {}
   set index 0
   foreach box $::fp_channels {
+    set name $index
+    if {[info exists ::fp_channel_names]} {
+      set name [lindex $::fp_channel_names $index]
+    }
     lassign $box x0 y0 x1 y1
     if {$x0 < 1.0} {
       set x0 [expr {$x1 - 40}]
     } else {
       set x1 [expr {$x0 + 40}]
     }
-    set line "channel $index mouth"
-    foreach name {Metal2 Metal3 Metal4 Metal5} {
-      set layer [[ord::get_db_tech] findLayer $name]
+    set line "channel $name mouth"
+    foreach layer_name {Metal2 Metal3 Metal4 Metal5} {
+      set layer [[ord::get_db_tech] findLayer $layer_name]
       set usage 0
       set capacity 0
       for {set col 0} {$col < [llength $grid_x]} {incr col} {
@@ -154,7 +159,7 @@ proc report_mouths {path} {
         }
       }
       set share [expr {$capacity > 0 ? 100.0 * $usage / $capacity : 0}]
-      append line [format "  %s %.0f%%" $name $share]
+      append line [format "  %s %.0f%%" $layer_name $share]
     }
     puts $line
     lappend mouth_reports $line
