@@ -27,6 +27,7 @@ UNITS = [
     ("clock", "clock tree", 0x303030),
 ]
 UNIT_KEYS = [key for key, _, _ in UNITS]
+SRAMS_PER_BUFFER = 2               # release 3.0 has one
 BUFFER_UNIT = "u_buffer"
 CLOCK_UNIT = "clock"
 OTHER_UNIT = "other"
@@ -77,10 +78,10 @@ def unit_of(name):
         return None
     parts = name.split(".")
     if parts[0] == BUFFER_UNIT:
-        # Buffer k is SRAMs 2k and 2k+1, each with its own port logic.
+        # Buffer k is SRAMs 2k and 2k+1 (k alone in 3.0), each with its own port logic.
         match = re.fullmatch(r"u_(?:sram|port)_(\d+)", parts[1])
         if match:
-            return f"channel_{int(match.group(1)) // 2}"
+            return f"channel_{int(match.group(1)) // SRAMS_PER_BUFFER}"
         return BUFFER_UNIT
     if parts[0] in UNIT_KEYS:
         return parts[0]
@@ -425,8 +426,17 @@ def main():
                         help="cells whose name matches mark an island, which the first group names")
     parser.add_argument("--used", metavar="FILE",
                         help="spares in use, one a line: label, cell name, kind, distance and reference")
+    parser.add_argument("--srams-per-buffer", type=int, choices=(1, 2), default=2)
     parser.add_argument("-o", "--output", required=True)
     args = parser.parse_args()
+
+    global SRAMS_PER_BUFFER
+    SRAMS_PER_BUFFER = args.srams_per_buffer
+    for position, (key, legend, color) in enumerate(UNITS):
+        if key.startswith("channel_"):
+            buffer = int(key.split("_")[1])
+            srams = ", ".join(f"u_sram_{buffer * SRAMS_PER_BUFFER + k}" for k in range(SRAMS_PER_BUFFER))
+            UNITS[position] = (key, f"buffer {buffer} ({srams})", color)
 
     for path in [args.def_file, args.netlist] + args.lef:
         if not os.path.isfile(path):

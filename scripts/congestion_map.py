@@ -89,12 +89,13 @@ def main():
     # PANELS
     # A row a channel, a column a layer; each panel is moved next to the others.
     windows = []
-    for index, (x0, y0, x1, y1) in enumerate(floorplan["channel_boxes"]):
+    names = floorplan.get("channel_names") or range(len(floorplan["channel_boxes"]))
+    for channel_name, (x0, y0, x1, y1) in zip(names, floorplan["channel_boxes"]):
         mouth = x1 if x0 < 1.0 else x0
-        windows.append((index, mouth, (mouth - REACH, y0 - 60.0, mouth + REACH, y1 + 60.0), (x0, y0, x1, y1)))
+        windows.append((channel_name, mouth, (mouth - REACH, y0 - 60.0, mouth + REACH, y1 + 60.0), (x0, y0, x1, y1)))
     panel_width = 2 * REACH
     row_top = 0.0
-    for index, mouth, (wx0, wy0, wx1, wy1), channel in windows:
+    for channel_name, mouth, (wx0, wy0, wx1, wy1), channel in windows:
         height = wy1 - wy0
         for column, name in enumerate(LAYERS):
             left = column * (panel_width + PANEL_GAP)
@@ -119,7 +120,7 @@ def main():
             mouth_line = db.Box(round(mouth * units) - 600, round(wy0 * units), round(mouth * units) + 600,
                                 round(wy1 * units))
             top.shapes(line_layer).insert(mouth_line.moved(shift))
-            label = text(f"CHANNEL {index} {name.upper()}", LABEL, picture.dbu)
+            label = text(f"CHANNEL {channel_name} {name.upper()}", LABEL, picture.dbu)
             top.shapes(text_layer).insert(label.moved(round(left * units), round((row_top + 8.0) * units)))
         row_top -= height + PANEL_GAP + LABEL
 

@@ -115,16 +115,18 @@ def kind(net, components, channel, buffers):
 
 
 def windows(floorplan):
-    for index, (x0, y0, x1, y1) in enumerate(floorplan["channel_boxes"]):
+    """Each channel's name, box and mouth window; unnamed channels go by their place in the list."""
+    names = floorplan.get("channel_names") or range(len(floorplan["channel_boxes"]))
+    for name, (x0, y0, x1, y1) in zip(names, floorplan["channel_boxes"]):
         window = (x1 - WINDOW, y0, x1, y1) if x0 < 1.0 else (x0, y0, x0 + WINDOW, y1)
-        yield index, (x0, y0, x1, y1), window
+        yield name, (x0, y0, x1, y1), window
 
 
 def guide_table(args, floorplan, units, components, nets):
     guides = read_guides(args.guide, units)
     buffers = port_buffers(nets, components)
     reached = collections.defaultdict(collections.Counter)
-    for index, channel, window in windows(floorplan):
+    for label, channel, window in windows(floorplan):
         counts = collections.defaultdict(collections.Counter)
         for name, boxes in guides.items():
             layers = {layer for layer, box in boxes
@@ -135,8 +137,8 @@ def guide_table(args, floorplan, units, components, nets):
                 counts[kind(nets[name], components, channel, buffers)][layer] += 1
             if "Metal3" in layers:
                 units = sorted({unit_of(instance) for instance, _ in nets[name]["pins"]} - {None})
-                reached[index][" and ".join(units) if units else "flat cells only"] += 1
-        print(f"channel {index} mouth (x {window[0]:.1f} to {window[2]:.1f} um): nets with a global-route guide "
+                reached[label][" and ".join(units) if units else "flat cells only"] += 1
+        print(f"channel {label} mouth (x {window[0]:.1f} to {window[2]:.1f} um): nets with a global-route guide "
               f"on each layer")
         print(f"  {'kind':28s}" + "".join(f"{layer:>8s}" for layer in LAYERS))
         totals = collections.Counter()
@@ -145,7 +147,7 @@ def guide_table(args, floorplan, units, components, nets):
             print(f"  {name:28s}" + "".join(f"{counts[name][layer]:8d}" for layer in LAYERS))
         print(f"  {'total':28s}" + "".join(f"{totals[layer]:8d}" for layer in LAYERS))
         print("  Metal3 nets by the named registers they reach: " +
-              ", ".join(f"{name} {count}" for name, count in reached[index].most_common()))
+              ", ".join(f"{name} {count}" for name, count in reached[label].most_common()))
 
 
 def unit_of(instance):
@@ -159,9 +161,9 @@ def routed_table(args, floorplan, components, nets, masters):
     segments = [segment for net in nets.values() for segment in net["segments"]]
     if not segments:
         sys.exit(f"mouth nets: {args.def_file} has no routed wires")
-    for index, channel, window in windows(floorplan):
+    for label, channel, window in windows(floorplan):
         width, height = window[2] - window[0], window[3] - window[1]
-        print(f"channel {index} mouth (x {window[0]:.1f} to {window[2]:.1f} um): routed wire against the "
+        print(f"channel {label} mouth (x {window[0]:.1f} to {window[2]:.1f} um): routed wire against the "
               f"layer's tracks")
         for layer in LAYERS:
             length = 0.0

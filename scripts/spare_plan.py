@@ -63,8 +63,9 @@ def regions(floorplan):
         "central_south": [west, core[1], east, notch[1]],
         "central_north": [west, notch[1], notch[0], core[3]],
     }
-    for index, box in enumerate(floorplan["channel_boxes"]):
-        boxes[f"channel_{index}"] = [max(box[0], core[0]), box[1], min(box[2], core[2]), box[3]]
+    names = floorplan.get("channel_names") or range(len(floorplan["channel_boxes"]))
+    for name, box in zip(names, floorplan["channel_boxes"]):
+        boxes[f"channel_{name}"] = [max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3])]
     return boxes
 
 
