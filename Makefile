@@ -125,12 +125,15 @@ FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt t
 
 floorplan: $(FLOW)/1_floorplan.def
 
+# FLOORPLAN_ARGS picks another release's arrangement and final cell area.
+FLOORPLAN_ARGS ?=
 $(FLOW)/floorplan.sha256: flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) \
                           $(BUILD)/synth/$(TOP).v FORCE
 	$(stamp)
+$(FLOW)/floorplan.sha256: STAMP_ARGS = $(FLOORPLAN_ARGS)
 
 $(FLOW)/1_floorplan.def: $(FLOW)/floorplan.sha256
-	$(PYTHON) flow/floorplan.py \
+	$(PYTHON) flow/floorplan.py $(FLOORPLAN_ARGS) \
 	    --tcl $(FLOW)/floorplan_geometry.tcl --json $(FLOW)/floorplan.json
 	$(FLOW_ENV) $(LAYOUT) flow/floorplan.tcl > $(FLOW)/floorplan.log 2>&1 || { tail -40 $(FLOW)/floorplan.log; exit 1; }
 
@@ -780,9 +783,6 @@ rel3-lint: rel3-source
 rel3-synth: rel3-source
 	$(REL3_MAKE) synth
 
-rel3-place: rel3-source
-	$(REL3_MAKE) synth place
-
 rel3-bench: rel3-source
 	signoff run $(REL3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rel3_bench
 
@@ -804,6 +804,111 @@ rel3-read-check: rel3-read-check-rtl rel3-synth
 	    --netlist $(REL3_READ_NETLIST) --out $(REL3_READ_OUT)/$(subst /,_,$(REL3_READ_NETLIST:$(REL3)/%.v=%))
 
 # RELEASE 3.0: LAYOUT
+# The base build takes 3.0's sources through the whole flow on an outline of
+# its own, sized so that REL3_CELL_AREA fills 54% of the area left by the
+# macros, halos and notch. The release's build then places ECO 2's spare
+# islands on that routed database and routes the revision nets again, with
+# 2.0's stage.
+# REL3_CELL_AREA is the final standard-cell area in um2 (fill aside) and is
+# fixed at 3.0's RTL freeze. Until then it is 2.0's growth from synthesis to the
+# routed layout (0.481 to 0.606 mm2, 1.26 times) on 3.0's synthesized cells
+# (0.458 mm2).
+REL3_CELL_AREA     := 576000
+REL3_BASE          := $(REL3)/base
+REL3_SRAM_LEF      := $(PLATFORM)/lef/$(REL3_SRAM).lef
+REL3_FLOORPLAN     := --layout 3.0 --cell-area $(REL3_CELL_AREA)
+REL3_PLAN          := $(REL3)/flow/spare_plan.tcl
+REL3_NETLIST       := $(REL3)/flow/6_final.v
+REL3_BASE_MAKE      = $(MAKE) --no-print-directory BUILD=$(REL3_BASE) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) \
+                      SDC=$(REL3_SDC) FLOORPLAN_ARGS="$(REL3_FLOORPLAN)"
+REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_BASE)/flow ECO_SCRIPT=rel2_route.tcl \
+                      ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=views/3.0 \
+                      SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=doc/images/txdfe_layout_3.0.png \
+                      PICTURE_ARGS="--islands '(spare_i[0-9]+)_' --srams-per-buffer 1"
+REL3_CHECK_ARGS     = --lef $(TECH_LEF) $(CELL_LEF) $(REL3_SRAM_LEF)
+
+.PHONY: rel3-place rel3-groute rel3-base rel3-plan rel3 rel3-netlist rel3-check-floorplan \
+        rel3-check-floorplan-place rel3-check-floorplan-selftest rel3-mouths rel3-place-picture rel3-feeds
+rel3-place: rel3-source
+	$(REL3_BASE_MAKE) synth place
+
+rel3-groute: rel3-source
+	$(REL3_BASE_MAKE) synth groute
+
+rel3-base: rel3-source
+	$(REL3_BASE_MAKE) synth gds
+
+$(REL3)/plan.sha256: scripts/spare_plan.py $(REL3_BASE)/flow/6_final.def $(REL3_BASE)/flow/floorplan.json $(CELL_LEF) FORCE
+	$(stamp)
+
+$(REL3_PLAN): $(REL3)/plan.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/spare_plan.py --floorplan $(REL3_BASE)/flow/floorplan.json --def $(REL3_BASE)/flow/6_final.def \
+	    --lef $(CELL_LEF) --json $(REL3)/flow/spare_plan.json --tcl $@
+
+rel3-plan: rel3-base
+	$(MAKE) --no-print-directory $(REL3_PLAN)
+
+rel3: rel3-plan
+	$(REL3_RELEASE_MAKE) synth gds handoff
+
+rel3-netlist: rel3-plan
+	$(REL3_RELEASE_MAKE) synth $(REL3_NETLIST)
+
+# The placed base layout's picture, one SRAM a buffer
+rel3-place-picture: rel3-place
+	$(REL3_BASE_MAKE) $(REL3_BASE)/flow/2_place.v
+	$(KLAYOUT_PYTHON) flow/picture.py --def $(REL3_BASE)/flow/2_place.def --netlist $(REL3_BASE)/flow/2_place.v \
+	    --lef $(CELL_LEF) $(REL3_SRAM_LEF) --width 1600 --srams-per-buffer 1 -o $(REL3_BASE)/flow/place.png
+
+# Floorplan and scan targets on the placed base layout and on the release's
+# routed layout, whose spares are counted apart.
+rel3-check-floorplan-place: rel3-place
+	$(PYTHON) scripts/check_floorplan.py --def $(REL3_BASE)/flow/2_place.def --geometry $(REL3_BASE)/flow/floorplan.json \
+	    --chains $(REL3_BASE)/flow/scan_chains.tsv $(REL3_CHECK_ARGS) --stage placed
+
+rel3-check-floorplan: rel3-netlist
+	$(PYTHON) scripts/check_floorplan.py --def $(REL3)/flow/6_final.def --geometry $(REL3)/flow/floorplan.json \
+	    --chains $(REL3)/flow/scan_chains.tsv $(REL3_CHECK_ARGS) --stage routed $(SPARE_ARGS)
+
+# Copies of the placed base layout with sram2 mirrored, so that its pins face
+# the notch, and with sram0 moved 100 um down into channel 1 must each fail on
+# what they break.
+REL3_CHECK_SELFTEST := $(REL3_BASE)/checks/floorplan_selftest
+rel3-check-floorplan-selftest: rel3-place
+	@mkdir -p $(REL3_CHECK_SELFTEST)
+	@sed -E 's/^( *- u_buffer\.u_sram_2\.u_macro \S+ \+ (FIXED|FIRM|PLACED) \( -?[0-9]+ -?[0-9]+ \) )N ;/\1FS ;/' \
+	    $(REL3_BASE)/flow/2_place.def > $(REL3_CHECK_SELFTEST)/mirrored.def
+	@awk '/^ *- u_buffer\.u_sram_0\.u_macro / { for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i + 2) -= 100000; break } } \
+	    { print }' $(REL3_BASE)/flow/2_place.def > $(REL3_CHECK_SELFTEST)/moved.def
+	@for copy in mirrored moved; do \
+	    ! cmp -s $(REL3_BASE)/flow/2_place.def $(REL3_CHECK_SELFTEST)/$$copy.def \
+	        || { echo "floorplan check: the $$copy copy was not changed"; exit 1; }; \
+	    $(PYTHON) scripts/check_floorplan.py --def $(REL3_CHECK_SELFTEST)/$$copy.def \
+	        --geometry $(REL3_BASE)/flow/floorplan.json --chains $(REL3_BASE)/flow/scan_chains.tsv $(REL3_CHECK_ARGS) \
+	        --stage placed > $(REL3_CHECK_SELFTEST)/$$copy.txt; status=$$?; grep '^FAIL' $(REL3_CHECK_SELFTEST)/$$copy.txt; \
+	    test $$status -eq 1 || { echo "floorplan check: expected exit 1 on the $$copy copy, got $$status"; exit 1; }; \
+	done
+	@grep -q '^FAIL  sram2 orientation MX' $(REL3_CHECK_SELFTEST)/mirrored.txt \
+	    && grep -q '^FAIL  sram2 pins face north (target south)' $(REL3_CHECK_SELFTEST)/mirrored.txt \
+	    || { echo "floorplan check: sram2's orientation and pin side not failed on the mirrored copy"; exit 1; }
+	@grep -q '^FAIL  sram0 at ' $(REL3_CHECK_SELFTEST)/moved.txt \
+	    && grep -q '^FAIL  channel 1 ' $(REL3_CHECK_SELFTEST)/moved.txt \
+	    || { echo "floorplan check: sram0's place and channel 1 not failed on the moved copy"; exit 1; }
+	@echo "floorplan check: fails on a mirrored sram2 and on sram0 moved into channel 1, as expected"
+
+# The channel mouths after the base build's route-stage global route
+rel3-mouths: rel3-base
+	$(REL3_BASE_MAKE) mouths
+
+# The chip's feed points on 3.0's TopMetal1 straps, as the [power] table of
+# sign-off's configuration
+rel3-feeds: rel3-source
+	$(REL3_BASE_MAKE) floorplan
+	$(PYTHON) flow/grid_budget.py --def $(REL3_BASE)/flow/1_floorplan.def \
+	    --free-area-mm2 $$($(PYTHON) -c 'import json; print(round(json.load(open("$(REL3_BASE)/flow/floorplan.json"))["free_area"] / 1e6, 4))') \
+	    --toml $(REL3_BASE)/flow/power_sources.toml
+	@echo "feed points: $(REL3_BASE)/flow/power_sources.toml"
 
 # RELEASED BUILDS
 # Each release's GDS and netlist against the SHA-256 listed when it was
