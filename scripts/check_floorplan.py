@@ -318,6 +318,60 @@ def check_macros(report, design, srams, notch, settings):
     report.check(near(s[5]["y"], die[1]), "sram5 against the south edge")
 
 
+def pin_edge(orient):
+    """Side of the placed SRAM that carries its pins, which the LEF puts on the bottom edge."""
+    return {"R0": "south", "MY": "south", "MX": "north", "R180": "north"}.get(orient)
+
+
+def check_macros_3_0(report, design, srams, notch, geometry):
+    die = design["die"]
+    settings = geometry["settings"]
+    width, height = settings["sram_size"]
+    least = settings["min_channel"]
+    report.check(sorted(srams) == [0, 1, 2], f"three SRAMs u_sram_0..2 (found {sorted(srams)})")
+    if sorted(srams) != [0, 1, 2]:
+        return
+    planned = {macro["index"]: macro for macro in geometry["macros"]}
+    keepouts = {}
+    for index, comp in sorted(srams.items()):
+        left, bottom, right, top = planned[index]["halo"]
+        keepouts[index] = (comp["x"] - left, comp["y"] - bottom, comp["x"] + width + right, comp["y"] + height + top)
+    for index, comp in sorted(srams.items()):
+        plan = planned[index]
+        orient = ORIENT.get(comp["orient"], comp["orient"])
+        report.check(orient == plan["orient"], f"sram{index} orientation {orient} (target {plan['orient']})")
+        report.check(comp["status"] in ("FIXED", "FIRM"), f"sram{index} fixed ({comp['status']})")
+        report.check(near(comp["x"], plan["x"]) and near(comp["y"], plan["y"]),
+                     f"sram{index} at ({comp['x']:.2f}, {comp['y']:.2f}) (target ({plan['x']:.2f}, {plan['y']:.2f}))")
+
+        # The strip beyond the pin edge, as deep as the least channel, must be free
+        # for the SRAM's own logic: inside the die, off the notch and every other keep-out.
+        side = pin_edge(orient)
+        if side == "south":
+            strip = (comp["x"], comp["y"] - least, comp["x"] + width, comp["y"])
+        else:
+            strip = (comp["x"], comp["y"] + height, comp["x"] + width, comp["y"] + height + least)
+        blocked = [f"sram{other}" for other, box in keepouts.items() if other != index and overlaps(strip, box)]
+        if overlaps(strip, notch):
+            blocked.append("the notch")
+        inside = covers(die, strip)
+        report.check(side == plan["pins"] and inside and not blocked,
+                     f"sram{index} pins face {side} (target {plan['pins']}) onto {least:g} um of free rows"
+                     + ("" if inside else ", past the die edge") + (f", blocked by {' and '.join(blocked)}" if blocked else ""))
+
+    s = srams
+    report.check(near(s[0]["x"], die[0]) and near(s[1]["x"], die[0]), "sram0 and sram1 against the west edge")
+    report.check(near(s[0]["y"] + height, die[3]), "sram0 against the north edge")
+    report.check(near(s[1]["y"], die[1]), "sram1 against the south edge")
+    report.check(near(s[2]["x"] + width, die[2]), "sram2 against the east edge")
+    report.check(near(notch[1] - (s[2]["y"] + height), settings["notch_gap"]),
+                 f"sram2 {notch[1] - (s[2]['y'] + height):.2f} um below the notch (target {settings['notch_gap']})")
+    channels = {1: s[0]["y"] - (s[1]["y"] + height), 2: s[2]["y"] - die[1]}
+    for (name, size), planned_size in zip(channels.items(), geometry["channels"]):
+        report.check(near(size, planned_size) and size >= least,
+                     f"channel {name} {size:.2f} um (target {planned_size:.2f}, at least {least:g})")
+
+
 def pin_group(name):
     if name.startswith("ifft_") or name in ("dsp_clk", "dsp_rst_n"):
         return "ifft"
@@ -331,10 +385,36 @@ def pin_group(name):
     return None
 
 
-def check_pins(report, design, srams, notch, settings):
+def pin_windows(design, srams, notch, settings):
+    """Whether a pin at (x, y) lies in its group's window, and where that window is."""
     die = design["die"]
     width, height = settings["sram_size"]
     reach = settings["afe_reach"]
+    s = srams
+    if settings.get("layout") == "3.0":
+        inside = {
+            "ifft": lambda x, y: x - die[0] < 2 and s[1]["y"] + height < y < s[0]["y"],
+            "ahb": lambda x, y: y - die[1] < 2 and s[1]["x"] + width < x < s[2]["x"],
+            "afe_low": lambda x, y: 0 <= notch[0] - x < 2 and notch[1] <= y <= notch[1] + reach,
+            "afe_high": lambda x, y: 0 <= notch[1] - y < 2 and notch[0] <= x <= min(notch[0] + reach, s[2]["x"]),
+        }
+        where = {"ifft": "west edge between sram1 and sram0", "ahb": "south edge between sram1 and sram2",
+                 "afe_low": "notch west edge near the inner corner",
+                 "afe_high": "notch south edge between the inner corner and sram2"}
+        return inside, where
+    inside = {
+        "ifft": lambda x, y: x - die[0] < 2 and s[3]["y"] + height < y < s[2]["y"],
+        "ahb": lambda x, y: y - die[1] < 2 and s[3]["x"] + width < x < s[5]["x"],
+        "afe_low": lambda x, y: 0 <= notch[0] - x < 2 and notch[1] <= y <= notch[1] + reach,
+        "afe_high": lambda x, y: 0 <= notch[1] - y < 2 and notch[0] <= x <= notch[0] + reach,
+    }
+    where = {"ifft": "west edge between sram3 and sram2", "ahb": "south edge between sram3 and sram5",
+             "afe_low": "notch west edge near the inner corner", "afe_high": "notch south edge near the inner corner"}
+    return inside, where
+
+
+def check_pins(report, design, srams, notch, settings):
+    inside, where = pin_windows(design, srams, notch, settings)
     misplaced = defaultdict(list)
     counts = defaultdict(int)
     for name, pin in design["pins"].items():
@@ -348,18 +428,8 @@ def check_pins(report, design, srams, notch, settings):
         if x is None or pin["layer"] not in SIGNAL_LAYERS:
             misplaced[group].append(name)
             continue
-        if group == "ifft":
-            ok = x - die[0] < 2 and srams[3]["y"] + height < y < srams[2]["y"]
-        elif group == "ahb":
-            ok = y - die[1] < 2 and srams[3]["x"] + width < x < srams[5]["x"]
-        elif group == "afe_low":
-            ok = 0 <= notch[0] - x < 2 and notch[1] <= y <= notch[1] + reach
-        else:
-            ok = 0 <= notch[1] - y < 2 and notch[0] <= x <= notch[0] + reach
-        if not ok:
+        if not inside[group](x, y):
             misplaced[group].append(name)
-    where = {"ifft": "west edge between sram3 and sram2", "ahb": "south edge between sram3 and sram5",
-             "afe_low": "notch west edge near the inner corner", "afe_high": "notch south edge near the inner corner"}
     for group, text in where.items():
         bad = misplaced.get(group, [])
         report.check(counts[group] > 0 and not bad,
@@ -533,9 +603,14 @@ def main():
         if notch is not None:
             check_notch(report, design, notch, settings)
             check_utilization(report, design, lef, geometry, srams, notch, args.stage, spares)
-            check_macros(report, design, srams, notch, settings)
-            if len(srams) == 6:
-                check_pins(report, design, srams, notch, settings)
+            if settings.get("layout") == "3.0":
+                check_macros_3_0(report, design, srams, notch, geometry)
+                if sorted(srams) == [0, 1, 2]:
+                    check_pins(report, design, srams, notch, settings)
+            else:
+                check_macros(report, design, srams, notch, settings)
+                if len(srams) == 6:
+                    check_pins(report, design, srams, notch, settings)
         check_layers(report, design, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
         check_scan(report, design, lef, args.chains, spares)
     except (Failed, OSError, KeyError, ValueError, AttributeError) as error:
