@@ -810,10 +810,10 @@ rel3-read-check: rel3-read-check-rtl rel3-synth
 # islands on that routed database and routes the revision nets again, with
 # 2.0's stage.
 # REL3_CELL_AREA is the final standard-cell area in um2 (fill aside) and is
-# fixed at 3.0's RTL freeze. Until then it is 2.0's growth from synthesis to the
-# routed layout (0.481 to 0.606 mm2, 1.26 times) on 3.0's synthesized cells
-# (0.458 mm2).
-REL3_CELL_AREA     := 576000
+# fixed at 3.0's RTL freeze. Until then it is the routed cell area of the first
+# 3.0 base build, whose outline was sized from 2.0's growth between synthesis
+# and the routed layout (1.26 times) and came out 1.5% too large.
+REL3_CELL_AREA     := 567300
 REL3_BASE          := $(REL3)/base
 REL3_SRAM_LEF      := $(PLATFORM)/lef/$(REL3_SRAM).lef
 REL3_FLOORPLAN     := --layout 3.0 --cell-area $(REL3_CELL_AREA)
