@@ -161,7 +161,8 @@ def layout_3_0(width_sites):
 
     # halo: left, bottom, right, top in die orientation
     macros = [
-        dict(index=0, x=0.0, y=round(height - SRAM_HEIGHT_3_0, 4), orient="R0", pins="south", halo=(HALO, HALO, HALO, HALO)),
+        dict(index=0, x=0.0, y=round(height - SRAM_HEIGHT_3_0, 4), orient="R0", pins="south",
+             halo=(HALO, HALO, HALO, HALO)),
         dict(index=1, x=0.0, y=0.0, orient="MX", pins="north", halo=(HALO, HALO, HALO, HALO)),
         dict(index=2, x=east_x, y=sram2_y, orient="R0", pins="south", halo=(HALO, HALO, HALO, NOTCH_GAP)),
     ]

@@ -354,10 +354,11 @@ def check_macros_3_0(report, design, srams, notch, geometry):
         blocked = [f"sram{other}" for other, box in keepouts.items() if other != index and overlaps(strip, box)]
         if overlaps(strip, notch):
             blocked.append("the notch")
-        inside = covers(die, strip)
-        report.check(side == plan["pins"] and inside and not blocked,
+        if not covers(die, strip):
+            blocked.append("the die edge")
+        report.check(side == plan["pins"] and not blocked,
                      f"sram{index} pins face {side} (target {plan['pins']}) onto {least:g} um of free rows"
-                     + ("" if inside else ", past the die edge") + (f", blocked by {' and '.join(blocked)}" if blocked else ""))
+                     + (f", blocked by {' and '.join(blocked)}" if blocked else ""))
 
     s = srams
     report.check(near(s[0]["x"], die[0]) and near(s[1]["x"], die[0]), "sram0 and sram1 against the west edge")

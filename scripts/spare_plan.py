@@ -65,7 +65,8 @@ def regions(floorplan):
     }
     names = floorplan.get("channel_names") or range(len(floorplan["channel_boxes"]))
     for name, box in zip(names, floorplan["channel_boxes"]):
-        boxes[f"channel_{name}"] = [max(box[0], core[0]), max(box[1], core[1]), min(box[2], core[2]), min(box[3], core[3])]
+        boxes[f"channel_{name}"] = [max(box[0], core[0]), max(box[1], core[1]),
+                                    min(box[2], core[2]), min(box[3], core[3])]
     return boxes
 
 
