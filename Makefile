@@ -125,12 +125,14 @@ FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt t
 
 floorplan: $(FLOW)/1_floorplan.def
 
-# FLOORPLAN_ARGS picks another release's arrangement and final cell area.
+# FLOORPLAN_ARGS picks another release's arrangement and final cell area. Its
+# stamp setting is private, so that the synthesis and cell-list stamps that this
+# stamp pulls in don't take it and flip between runs.
 FLOORPLAN_ARGS ?=
 $(FLOW)/floorplan.sha256: flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) \
                           $(BUILD)/synth/$(TOP).v FORCE
 	$(stamp)
-$(FLOW)/floorplan.sha256: STAMP_ARGS = $(FLOORPLAN_ARGS)
+$(FLOW)/floorplan.sha256: private STAMP_ARGS = $(FLOORPLAN_ARGS)
 
 $(FLOW)/1_floorplan.def: $(FLOW)/floorplan.sha256
 	$(PYTHON) flow/floorplan.py $(FLOORPLAN_ARGS) \
