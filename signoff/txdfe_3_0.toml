@@ -13,6 +13,14 @@ synth = "build/rel3/synth/txdfe.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# OUTLINE
+# Frozen with 3.0's RTL: 2,165.28 x 1,443.54 um, the rectangle that gives 54%
+# utilization of the area left by the macros, halos and the notch at the
+# first base build's routed cell area (specification, Release 3.0).
+[[goal]]
+figure = "die_area_um2"
+max = 3125669
+
 # POWER GOAL
 # Release 2.0's 24.00 mW on the same workload at the same corner, plus about
 # 0.2 mW for the larger macro (156.4 against 118.1 uW/MHz typical in the kit's
@@ -191,5 +199,5 @@ says = "capture enable is 1, the read two edges before was 0"
 # from the floorplan; they follow the outline.
 [power]
 mode = "func"
-sources.VDD = [["TopMetal1", 70.480, 50.000], ["TopMetal1", 70.480, 250.000], ["TopMetal1", 70.480, 450.000], ["TopMetal1", 70.480, 650.000], ["TopMetal1", 70.480, 850.000], ["TopMetal1", 70.480, 1050.000], ["TopMetal1", 70.480, 1250.000], ["TopMetal1", 70.480, 1450.000], ["TopMetal1", 170.480, 50.000], ["TopMetal1", 170.480, 250.000], ["TopMetal1", 170.480, 450.000], ["TopMetal1", 170.480, 650.000], ["TopMetal1", 170.480, 850.000], ["TopMetal1", 170.480, 1050.000], ["TopMetal1", 170.480, 1250.000], ["TopMetal1", 170.480, 1450.000], ["TopMetal1", 270.480, 50.000], ["TopMetal1", 270.480, 250.000], ["TopMetal1", 270.480, 450.000], ["TopMetal1", 270.480, 650.000], ["TopMetal1", 270.480, 850.000], ["TopMetal1", 270.480, 1050.000], ["TopMetal1", 270.480, 1250.000], ["TopMetal1", 270.480, 1450.000], ["TopMetal1", 370.480, 50.000], ["TopMetal1", 370.480, 250.000], ["TopMetal1", 370.480, 450.000], ["TopMetal1", 370.480, 650.000], ["TopMetal1", 370.480, 850.000], ["TopMetal1", 370.480, 1050.000], ["TopMetal1", 370.480, 1250.000], ["TopMetal1", 370.480, 1450.000], ["TopMetal1", 470.480, 50.000], ["TopMetal1", 470.480, 250.000], ["TopMetal1", 470.480, 450.000], ["TopMetal1", 470.480, 650.000], ["TopMetal1", 470.480, 850.000], ["TopMetal1", 470.480, 1050.000], ["TopMetal1", 470.480, 1250.000], ["TopMetal1", 470.480, 1450.000], ["TopMetal1", 570.480, 50.000], ["TopMetal1", 570.480, 250.000], ["TopMetal1", 570.480, 450.000], ["TopMetal1", 570.480, 650.000], ["TopMetal1", 570.480, 850.000], ["TopMetal1", 570.480, 1050.000], ["TopMetal1", 570.480, 1250.000], ["TopMetal1", 570.480, 1450.000], ["TopMetal1", 670.480, 50.000], ["TopMetal1", 670.480, 250.000], ["TopMetal1", 670.480, 450.000], ["TopMetal1", 670.480, 650.000], ["TopMetal1", 670.480, 850.000], ["TopMetal1", 670.480, 1050.000], ["TopMetal1", 670.480, 1250.000], ["TopMetal1", 670.480, 1450.000], ["TopMetal1", 770.480, 50.000], ["TopMetal1", 770.480, 250.000], ["TopMetal1", 770.480, 450.000], ["TopMetal1", 770.480, 650.000], ["TopMetal1", 770.480, 850.000], ["TopMetal1", 770.480, 1050.000], ["TopMetal1", 770.480, 1250.000], ["TopMetal1", 770.480, 1450.000], ["TopMetal1", 870.480, 50.000], ["TopMetal1", 870.480, 250.000], ["TopMetal1", 870.480, 450.000], ["TopMetal1", 870.480, 650.000], ["TopMetal1", 870.480, 850.000], ["TopMetal1", 870.480, 1050.000], ["TopMetal1", 870.480, 1250.000], ["TopMetal1", 870.480, 1450.000], ["TopMetal1", 970.480, 50.000], ["TopMetal1", 970.480, 250.000], ["TopMetal1", 970.480, 450.000], ["TopMetal1", 970.480, 650.000], ["TopMetal1", 970.480, 850.000], ["TopMetal1", 970.480, 1050.000], ["TopMetal1", 970.480, 1250.000], ["TopMetal1", 970.480, 1450.000], ["TopMetal1", 1070.480, 50.000], ["TopMetal1", 1070.480, 250.000], ["TopMetal1", 1070.480, 450.000], ["TopMetal1", 1070.480, 650.000], ["TopMetal1", 1070.480, 850.000], ["TopMetal1", 1070.480, 1050.000], ["TopMetal1", 1070.480, 1250.000], ["TopMetal1", 1070.480, 1450.000], ["TopMetal1", 1170.480, 50.000], ["TopMetal1", 1170.480, 250.000], ["TopMetal1", 1170.480, 450.000], ["TopMetal1", 1170.480, 650.000], ["TopMetal1", 1170.480, 850.000], ["TopMetal1", 1170.480, 1050.000], ["TopMetal1", 1170.480, 1250.000], ["TopMetal1", 1170.480, 1450.000], ["TopMetal1", 1270.480, 50.000], ["TopMetal1", 1270.480, 250.000], ["TopMetal1", 1270.480, 450.000], ["TopMetal1", 1270.480, 650.000], ["TopMetal1", 1270.480, 850.000], ["TopMetal1", 1270.480, 1050.000], ["TopMetal1", 1270.480, 1250.000], ["TopMetal1", 1270.480, 1450.000], ["TopMetal1", 1370.480, 50.000], ["TopMetal1", 1370.480, 250.000], ["TopMetal1", 1370.480, 450.000], ["TopMetal1", 1370.480, 650.000], ["TopMetal1", 1470.480, 50.000], ["TopMetal1", 1470.480, 250.000], ["TopMetal1", 1470.480, 450.000], ["TopMetal1", 1470.480, 650.000], ["TopMetal1", 1570.480, 50.000], ["TopMetal1", 1570.480, 250.000], ["TopMetal1", 1570.480, 450.000], ["TopMetal1", 1570.480, 650.000], ["TopMetal1", 1670.480, 50.000], ["TopMetal1", 1670.480, 250.000], ["TopMetal1", 1670.480, 450.000], ["TopMetal1", 1670.480, 650.000], ["TopMetal1", 1770.480, 50.000], ["TopMetal1", 1770.480, 250.000], ["TopMetal1", 1770.480, 450.000], ["TopMetal1", 1770.480, 650.000], ["TopMetal1", 1870.480, 50.000], ["TopMetal1", 1870.480, 250.000], ["TopMetal1", 1870.480, 450.000], ["TopMetal1", 1870.480, 650.000], ["TopMetal1", 1970.480, 50.000], ["TopMetal1", 1970.480, 250.000], ["TopMetal1", 1970.480, 450.000], ["TopMetal1", 1970.480, 650.000], ["TopMetal1", 2070.480, 50.000], ["TopMetal1", 2070.480, 250.000], ["TopMetal1", 2070.480, 450.000], ["TopMetal1", 2070.480, 650.000], ["TopMetal1", 2170.480, 50.000], ["TopMetal1", 2170.480, 250.000], ["TopMetal1", 2170.480, 450.000], ["TopMetal1", 2170.480, 650.000], ["TopMetal1", 2270.480, 50.000], ["TopMetal1", 2270.480, 250.000], ["TopMetal1", 2270.480, 450.000], ["TopMetal1", 2270.480, 650.000]]
-sources.VSS = [["TopMetal1", 20.480, 150.000], ["TopMetal1", 20.480, 350.000], ["TopMetal1", 20.480, 550.000], ["TopMetal1", 20.480, 750.000], ["TopMetal1", 20.480, 950.000], ["TopMetal1", 20.480, 1150.000], ["TopMetal1", 20.480, 1350.000], ["TopMetal1", 120.480, 150.000], ["TopMetal1", 120.480, 350.000], ["TopMetal1", 120.480, 550.000], ["TopMetal1", 120.480, 750.000], ["TopMetal1", 120.480, 950.000], ["TopMetal1", 120.480, 1150.000], ["TopMetal1", 120.480, 1350.000], ["TopMetal1", 220.480, 150.000], ["TopMetal1", 220.480, 350.000], ["TopMetal1", 220.480, 550.000], ["TopMetal1", 220.480, 750.000], ["TopMetal1", 220.480, 950.000], ["TopMetal1", 220.480, 1150.000], ["TopMetal1", 220.480, 1350.000], ["TopMetal1", 320.480, 150.000], ["TopMetal1", 320.480, 350.000], ["TopMetal1", 320.480, 550.000], ["TopMetal1", 320.480, 750.000], ["TopMetal1", 320.480, 950.000], ["TopMetal1", 320.480, 1150.000], ["TopMetal1", 320.480, 1350.000], ["TopMetal1", 420.480, 150.000], ["TopMetal1", 420.480, 350.000], ["TopMetal1", 420.480, 550.000], ["TopMetal1", 420.480, 750.000], ["TopMetal1", 420.480, 950.000], ["TopMetal1", 420.480, 1150.000], ["TopMetal1", 420.480, 1350.000], ["TopMetal1", 520.480, 150.000], ["TopMetal1", 520.480, 350.000], ["TopMetal1", 520.480, 550.000], ["TopMetal1", 520.480, 750.000], ["TopMetal1", 520.480, 950.000], ["TopMetal1", 520.480, 1150.000], ["TopMetal1", 520.480, 1350.000], ["TopMetal1", 620.480, 150.000], ["TopMetal1", 620.480, 350.000], ["TopMetal1", 620.480, 550.000], ["TopMetal1", 620.480, 750.000], ["TopMetal1", 620.480, 950.000], ["TopMetal1", 620.480, 1150.000], ["TopMetal1", 620.480, 1350.000], ["TopMetal1", 720.480, 150.000], ["TopMetal1", 720.480, 350.000], ["TopMetal1", 720.480, 550.000], ["TopMetal1", 720.480, 750.000], ["TopMetal1", 720.480, 950.000], ["TopMetal1", 720.480, 1150.000], ["TopMetal1", 720.480, 1350.000], ["TopMetal1", 820.480, 150.000], ["TopMetal1", 820.480, 350.000], ["TopMetal1", 820.480, 550.000], ["TopMetal1", 820.480, 750.000], ["TopMetal1", 820.480, 950.000], ["TopMetal1", 820.480, 1150.000], ["TopMetal1", 820.480, 1350.000], ["TopMetal1", 920.480, 150.000], ["TopMetal1", 920.480, 350.000], ["TopMetal1", 920.480, 550.000], ["TopMetal1", 920.480, 750.000], ["TopMetal1", 920.480, 950.000], ["TopMetal1", 920.480, 1150.000], ["TopMetal1", 920.480, 1350.000], ["TopMetal1", 1020.480, 150.000], ["TopMetal1", 1020.480, 350.000], ["TopMetal1", 1020.480, 550.000], ["TopMetal1", 1020.480, 750.000], ["TopMetal1", 1020.480, 950.000], ["TopMetal1", 1020.480, 1150.000], ["TopMetal1", 1020.480, 1350.000], ["TopMetal1", 1120.480, 150.000], ["TopMetal1", 1120.480, 350.000], ["TopMetal1", 1120.480, 550.000], ["TopMetal1", 1120.480, 750.000], ["TopMetal1", 1120.480, 950.000], ["TopMetal1", 1120.480, 1150.000], ["TopMetal1", 1120.480, 1350.000], ["TopMetal1", 1220.480, 150.000], ["TopMetal1", 1220.480, 350.000], ["TopMetal1", 1220.480, 550.000], ["TopMetal1", 1220.480, 750.000], ["TopMetal1", 1220.480, 950.000], ["TopMetal1", 1220.480, 1150.000], ["TopMetal1", 1220.480, 1350.000], ["TopMetal1", 1320.480, 150.000], ["TopMetal1", 1320.480, 350.000], ["TopMetal1", 1320.480, 550.000], ["TopMetal1", 1320.480, 750.000], ["TopMetal1", 1320.480, 950.000], ["TopMetal1", 1320.480, 1150.000], ["TopMetal1", 1320.480, 1350.000], ["TopMetal1", 1420.480, 150.000], ["TopMetal1", 1420.480, 350.000], ["TopMetal1", 1420.480, 550.000], ["TopMetal1", 1420.480, 750.000], ["TopMetal1", 1520.480, 150.000], ["TopMetal1", 1520.480, 350.000], ["TopMetal1", 1520.480, 550.000], ["TopMetal1", 1520.480, 750.000], ["TopMetal1", 1620.480, 150.000], ["TopMetal1", 1620.480, 350.000], ["TopMetal1", 1620.480, 550.000], ["TopMetal1", 1620.480, 750.000], ["TopMetal1", 1720.480, 150.000], ["TopMetal1", 1720.480, 350.000], ["TopMetal1", 1720.480, 550.000], ["TopMetal1", 1720.480, 750.000], ["TopMetal1", 1820.480, 150.000], ["TopMetal1", 1820.480, 350.000], ["TopMetal1", 1820.480, 550.000], ["TopMetal1", 1820.480, 750.000], ["TopMetal1", 1920.480, 150.000], ["TopMetal1", 1920.480, 350.000], ["TopMetal1", 1920.480, 550.000], ["TopMetal1", 1920.480, 750.000], ["TopMetal1", 2020.480, 150.000], ["TopMetal1", 2020.480, 350.000], ["TopMetal1", 2020.480, 550.000], ["TopMetal1", 2020.480, 750.000], ["TopMetal1", 2120.480, 150.000], ["TopMetal1", 2120.480, 350.000], ["TopMetal1", 2120.480, 550.000], ["TopMetal1", 2120.480, 750.000], ["TopMetal1", 2220.480, 150.000], ["TopMetal1", 2220.480, 350.000], ["TopMetal1", 2220.480, 550.000], ["TopMetal1", 2220.480, 750.000]]
+sources.VDD = [["TopMetal1", 70.480, 50.000], ["TopMetal1", 70.480, 250.000], ["TopMetal1", 70.480, 450.000], ["TopMetal1", 70.480, 650.000], ["TopMetal1", 70.480, 850.000], ["TopMetal1", 70.480, 1050.000], ["TopMetal1", 70.480, 1250.000], ["TopMetal1", 170.480, 50.000], ["TopMetal1", 170.480, 250.000], ["TopMetal1", 170.480, 450.000], ["TopMetal1", 170.480, 650.000], ["TopMetal1", 170.480, 850.000], ["TopMetal1", 170.480, 1050.000], ["TopMetal1", 170.480, 1250.000], ["TopMetal1", 270.480, 50.000], ["TopMetal1", 270.480, 250.000], ["TopMetal1", 270.480, 450.000], ["TopMetal1", 270.480, 650.000], ["TopMetal1", 270.480, 850.000], ["TopMetal1", 270.480, 1050.000], ["TopMetal1", 270.480, 1250.000], ["TopMetal1", 370.480, 50.000], ["TopMetal1", 370.480, 250.000], ["TopMetal1", 370.480, 450.000], ["TopMetal1", 370.480, 650.000], ["TopMetal1", 370.480, 850.000], ["TopMetal1", 370.480, 1050.000], ["TopMetal1", 370.480, 1250.000], ["TopMetal1", 470.480, 50.000], ["TopMetal1", 470.480, 250.000], ["TopMetal1", 470.480, 450.000], ["TopMetal1", 470.480, 650.000], ["TopMetal1", 470.480, 850.000], ["TopMetal1", 470.480, 1050.000], ["TopMetal1", 470.480, 1250.000], ["TopMetal1", 570.480, 50.000], ["TopMetal1", 570.480, 250.000], ["TopMetal1", 570.480, 450.000], ["TopMetal1", 570.480, 650.000], ["TopMetal1", 570.480, 850.000], ["TopMetal1", 570.480, 1050.000], ["TopMetal1", 570.480, 1250.000], ["TopMetal1", 670.480, 50.000], ["TopMetal1", 670.480, 250.000], ["TopMetal1", 670.480, 450.000], ["TopMetal1", 670.480, 650.000], ["TopMetal1", 670.480, 850.000], ["TopMetal1", 670.480, 1050.000], ["TopMetal1", 670.480, 1250.000], ["TopMetal1", 770.480, 50.000], ["TopMetal1", 770.480, 250.000], ["TopMetal1", 770.480, 450.000], ["TopMetal1", 770.480, 650.000], ["TopMetal1", 770.480, 850.000], ["TopMetal1", 770.480, 1050.000], ["TopMetal1", 770.480, 1250.000], ["TopMetal1", 870.480, 50.000], ["TopMetal1", 870.480, 250.000], ["TopMetal1", 870.480, 450.000], ["TopMetal1", 870.480, 650.000], ["TopMetal1", 870.480, 850.000], ["TopMetal1", 870.480, 1050.000], ["TopMetal1", 870.480, 1250.000], ["TopMetal1", 970.480, 50.000], ["TopMetal1", 970.480, 250.000], ["TopMetal1", 970.480, 450.000], ["TopMetal1", 970.480, 650.000], ["TopMetal1", 970.480, 850.000], ["TopMetal1", 970.480, 1050.000], ["TopMetal1", 970.480, 1250.000], ["TopMetal1", 1070.480, 50.000], ["TopMetal1", 1070.480, 250.000], ["TopMetal1", 1070.480, 450.000], ["TopMetal1", 1070.480, 650.000], ["TopMetal1", 1070.480, 850.000], ["TopMetal1", 1070.480, 1050.000], ["TopMetal1", 1070.480, 1250.000], ["TopMetal1", 1170.480, 50.000], ["TopMetal1", 1170.480, 250.000], ["TopMetal1", 1170.480, 450.000], ["TopMetal1", 1170.480, 650.000], ["TopMetal1", 1170.480, 850.000], ["TopMetal1", 1170.480, 1050.000], ["TopMetal1", 1170.480, 1250.000], ["TopMetal1", 1270.480, 50.000], ["TopMetal1", 1270.480, 250.000], ["TopMetal1", 1270.480, 450.000], ["TopMetal1", 1270.480, 650.000], ["TopMetal1", 1270.480, 850.000], ["TopMetal1", 1270.480, 1050.000], ["TopMetal1", 1270.480, 1250.000], ["TopMetal1", 1370.480, 50.000], ["TopMetal1", 1370.480, 250.000], ["TopMetal1", 1370.480, 450.000], ["TopMetal1", 1370.480, 650.000], ["TopMetal1", 1470.480, 50.000], ["TopMetal1", 1470.480, 250.000], ["TopMetal1", 1470.480, 450.000], ["TopMetal1", 1470.480, 650.000], ["TopMetal1", 1570.480, 50.000], ["TopMetal1", 1570.480, 250.000], ["TopMetal1", 1570.480, 450.000], ["TopMetal1", 1570.480, 650.000], ["TopMetal1", 1670.480, 50.000], ["TopMetal1", 1670.480, 250.000], ["TopMetal1", 1670.480, 450.000], ["TopMetal1", 1670.480, 650.000], ["TopMetal1", 1770.480, 50.000], ["TopMetal1", 1770.480, 250.000], ["TopMetal1", 1770.480, 450.000], ["TopMetal1", 1770.480, 650.000], ["TopMetal1", 1870.480, 50.000], ["TopMetal1", 1870.480, 250.000], ["TopMetal1", 1870.480, 450.000], ["TopMetal1", 1870.480, 650.000], ["TopMetal1", 1970.480, 50.000], ["TopMetal1", 1970.480, 250.000], ["TopMetal1", 1970.480, 450.000], ["TopMetal1", 1970.480, 650.000], ["TopMetal1", 2070.480, 50.000], ["TopMetal1", 2070.480, 250.000], ["TopMetal1", 2070.480, 450.000], ["TopMetal1", 2070.480, 650.000]]
+sources.VSS = [["TopMetal1", 20.480, 150.000], ["TopMetal1", 20.480, 350.000], ["TopMetal1", 20.480, 550.000], ["TopMetal1", 20.480, 750.000], ["TopMetal1", 20.480, 950.000], ["TopMetal1", 20.480, 1150.000], ["TopMetal1", 20.480, 1350.000], ["TopMetal1", 120.480, 150.000], ["TopMetal1", 120.480, 350.000], ["TopMetal1", 120.480, 550.000], ["TopMetal1", 120.480, 750.000], ["TopMetal1", 120.480, 950.000], ["TopMetal1", 120.480, 1150.000], ["TopMetal1", 120.480, 1350.000], ["TopMetal1", 220.480, 150.000], ["TopMetal1", 220.480, 350.000], ["TopMetal1", 220.480, 550.000], ["TopMetal1", 220.480, 750.000], ["TopMetal1", 220.480, 950.000], ["TopMetal1", 220.480, 1150.000], ["TopMetal1", 220.480, 1350.000], ["TopMetal1", 320.480, 150.000], ["TopMetal1", 320.480, 350.000], ["TopMetal1", 320.480, 550.000], ["TopMetal1", 320.480, 750.000], ["TopMetal1", 320.480, 950.000], ["TopMetal1", 320.480, 1150.000], ["TopMetal1", 320.480, 1350.000], ["TopMetal1", 420.480, 150.000], ["TopMetal1", 420.480, 350.000], ["TopMetal1", 420.480, 550.000], ["TopMetal1", 420.480, 750.000], ["TopMetal1", 420.480, 950.000], ["TopMetal1", 420.480, 1150.000], ["TopMetal1", 420.480, 1350.000], ["TopMetal1", 520.480, 150.000], ["TopMetal1", 520.480, 350.000], ["TopMetal1", 520.480, 550.000], ["TopMetal1", 520.480, 750.000], ["TopMetal1", 520.480, 950.000], ["TopMetal1", 520.480, 1150.000], ["TopMetal1", 520.480, 1350.000], ["TopMetal1", 620.480, 150.000], ["TopMetal1", 620.480, 350.000], ["TopMetal1", 620.480, 550.000], ["TopMetal1", 620.480, 750.000], ["TopMetal1", 620.480, 950.000], ["TopMetal1", 620.480, 1150.000], ["TopMetal1", 620.480, 1350.000], ["TopMetal1", 720.480, 150.000], ["TopMetal1", 720.480, 350.000], ["TopMetal1", 720.480, 550.000], ["TopMetal1", 720.480, 750.000], ["TopMetal1", 720.480, 950.000], ["TopMetal1", 720.480, 1150.000], ["TopMetal1", 720.480, 1350.000], ["TopMetal1", 820.480, 150.000], ["TopMetal1", 820.480, 350.000], ["TopMetal1", 820.480, 550.000], ["TopMetal1", 820.480, 750.000], ["TopMetal1", 820.480, 950.000], ["TopMetal1", 820.480, 1150.000], ["TopMetal1", 820.480, 1350.000], ["TopMetal1", 920.480, 150.000], ["TopMetal1", 920.480, 350.000], ["TopMetal1", 920.480, 550.000], ["TopMetal1", 920.480, 750.000], ["TopMetal1", 920.480, 950.000], ["TopMetal1", 920.480, 1150.000], ["TopMetal1", 920.480, 1350.000], ["TopMetal1", 1020.480, 150.000], ["TopMetal1", 1020.480, 350.000], ["TopMetal1", 1020.480, 550.000], ["TopMetal1", 1020.480, 750.000], ["TopMetal1", 1020.480, 950.000], ["TopMetal1", 1020.480, 1150.000], ["TopMetal1", 1020.480, 1350.000], ["TopMetal1", 1120.480, 150.000], ["TopMetal1", 1120.480, 350.000], ["TopMetal1", 1120.480, 550.000], ["TopMetal1", 1120.480, 750.000], ["TopMetal1", 1120.480, 950.000], ["TopMetal1", 1120.480, 1150.000], ["TopMetal1", 1120.480, 1350.000], ["TopMetal1", 1220.480, 150.000], ["TopMetal1", 1220.480, 350.000], ["TopMetal1", 1220.480, 550.000], ["TopMetal1", 1220.480, 750.000], ["TopMetal1", 1220.480, 950.000], ["TopMetal1", 1220.480, 1150.000], ["TopMetal1", 1220.480, 1350.000], ["TopMetal1", 1320.480, 150.000], ["TopMetal1", 1320.480, 350.000], ["TopMetal1", 1320.480, 550.000], ["TopMetal1", 1320.480, 750.000], ["TopMetal1", 1420.480, 150.000], ["TopMetal1", 1420.480, 350.000], ["TopMetal1", 1420.480, 550.000], ["TopMetal1", 1420.480, 750.000], ["TopMetal1", 1520.480, 150.000], ["TopMetal1", 1520.480, 350.000], ["TopMetal1", 1520.480, 550.000], ["TopMetal1", 1520.480, 750.000], ["TopMetal1", 1620.480, 150.000], ["TopMetal1", 1620.480, 350.000], ["TopMetal1", 1620.480, 550.000], ["TopMetal1", 1620.480, 750.000], ["TopMetal1", 1720.480, 150.000], ["TopMetal1", 1720.480, 350.000], ["TopMetal1", 1720.480, 550.000], ["TopMetal1", 1720.480, 750.000], ["TopMetal1", 1820.480, 150.000], ["TopMetal1", 1820.480, 350.000], ["TopMetal1", 1820.480, 550.000], ["TopMetal1", 1820.480, 750.000], ["TopMetal1", 1920.480, 150.000], ["TopMetal1", 1920.480, 350.000], ["TopMetal1", 1920.480, 550.000], ["TopMetal1", 1920.480, 750.000], ["TopMetal1", 2020.480, 150.000], ["TopMetal1", 2020.480, 350.000], ["TopMetal1", 2020.480, 550.000], ["TopMetal1", 2020.480, 750.000], ["TopMetal1", 2120.480, 150.000], ["TopMetal1", 2120.480, 350.000], ["TopMetal1", 2120.480, 550.000], ["TopMetal1", 2120.480, 750.000]]
