@@ -559,3 +559,158 @@ and held.
      - ``make rel2-signoff`` (scan shift, stuck-at, four-state, gate read,
        spare report), sign-off of ``signoff/txdfe_2_0.toml`` (slack,
        clocks, power)
+
+Release 3.0
+===========
+
+Release 3.0 holds each symbol buffer in one 2048x64 SRAM, makes the SRAM
+read a two-cycle path, lengthens the engine's pass and takes an outline of
+its own (specification, Release 3.0). Its plan was read against the
+requirements, the kit's datasheets and its Liberty and LEF views before any
+layout, apart from its writing and without the RTL. Seven cases were worked:
+each role's port use cycle by cycle with the read's free cycle, at every tap
+count; the two-cycle path and its assertions in every mode, with hold at the
+fast corner; the memory test through the chains on 2,048 words with the
+hold in shift; the floorplan's arithmetic; the SRAM input paths of the
+larger macro; the power goal; and the revision fields with the spares. The
+first rows are the faults that were shown, each with its fix. The last row
+holds the cases that held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - Q1
+     - The power goal of 24.5 mW added 0.23 mW for the larger macro from
+       the kit's write-through figures (156.4 against 118.1 uW/MHz), an
+       operation the function never issues. On the kit's energy for each
+       read and write (122.39 and 155.37 pJ against 91.83 and 110.92 pJ)
+       and the workload's 33.4 M reads and 32.8 M writes a second, six
+       1024x64 draw 6.70 mW and three 2048x64 9.18 mW, 2.48 mW more.
+       Sign-off's figure of 0.66 mW for 2.0's macros is about a tenth of
+       that, since the timer takes the macro's enable, write and read pins
+       as independent when it weighs the Liberty's conditional energies.
+     - major
+     - The goal stays sign-off's figure, as 2.0's did, and sign-off gives
+       24.26 mW for 3.0 with 1.49 mW in the macros (2.0: 0.66 mW). The
+       specification and the integration notes also give the macros'
+       access power from the kit's energies (9.18 mW for 3.0, 6.70 mW for
+       2.0), which the chip's budget should carry in place of sign-off's
+       macro figure.
+     - sign-off of ``signoff/txdfe_3_0.toml`` (``power``, ``goals``)
+   * - Q2
+     - The central region (0.80 mm2 between the macros and up to the
+       notch) would hold about 0.53 mm2 of logic, 66.5%, if the channels
+       held only the SRAM port logic (about 0.04 mm2), against 54.4% in
+       2.0. The notch loop, the known critical path, sits there.
+     - medium
+     - No change. The placed and routed base build puts 0.070 mm2 of cells
+       in channel 1 (49.5% of its area) and 0.054 mm2 in channel 2 (47.8%,
+       most of it the clip engine), which leaves the central region at
+       about 55%. Setup holds +1.60 ns after the flow's extraction and
+       global routing overflows on 6 GCell edges by 7 tracks.
+     - base build (``make rel3-base``), ``runs/013-release-3.0-floorplan.rst``
+   * - Q3
+     - The plan's read table said "no request" in ``R + 2``, the cycle
+       that the engine's write takes at 13, 15, 19, 21 and 23 taps, where
+       the forbidden request is the one in ``R + 1`` (it would reach the
+       macro at ``E + 1``). The table also showed five cycles from request
+       to sample at the engine, where the slot formula used six.
+     - medium
+     - The table gives ``R + 1`` as the cycle without a request and
+       ``R + 2`` as free for one, and says that the engine's read latency
+       counts from its read slot, one cycle ahead of the request. The RTL
+       asserts ``mem_read |=> !(mem_read || mem_write)`` at each port,
+       which is the ``R + 1`` rule.
+     - sign-off ``bench`` on 3.0's RTL; ``make rel3-read-check``
+   * - Q4
+     - The clock gates open during reset, so an assertion that the capture
+       enable is high only in the second cycle after a read fires in every
+       cycle of a ``dsp_rst_n`` pulse in mid-traffic, which the testbench
+       must drive.
+     - medium
+     - The read check starts three ``dsp_clk`` edges after ``dsp_rst_n``
+       rises (when the reset synchronizer releases the buffer) and stops in
+       test mode; it checks both directions (enable without a read two
+       edges back, and a read without the enable).
+     - ``make rel3-read-check`` (runs ``resets``, ``commit_reset`` and
+       ``underruns`` drive the pulses)
+   * - Q5
+     - The plan's reason for the two-cycle read left out the SRAM clock's
+       lead of about 1.25 ns over the flops at the slow corner, with which
+       a one-cycle capture would keep about +0.55 ns, and didn't say where
+       3.0's SRAM clock pins hang.
+     - minor
+     - The specification gives the lead, keeps the SRAM clock pins on the
+       first net of the tree as in 1.0 to 2.0, and makes the read two
+       cycles because the one-cycle margin would rest on one tap's
+       insertion at one corner.
+     - sign-off ``slack`` (setup and hold through ``A_DOUT``)
+   * - Q6
+     - The plan said that a write also changes ``A_DOUT``, which the
+       datasheet's operation table and "SRAM accesses in test" contradict
+       (only a read or a write-through does).
+     - minor
+     - The specification holds a write off in the cycle after a read
+       because the macro's Liberty times ``A_CLK`` to ``A_DOUT`` at every
+       edge, so the timer's two-cycle path matches the macro only then.
+     - none
+   * - Q7
+     - The pass was "three cycles longer" than 2.0's at 13 taps; it is one
+       (8,220 against 8,219), three a job.
+     - minor
+     - Corrected in the specification.
+     - none
+   * - Q8
+     - The memory test's figures were 2.0's (1,024 words); on 2,048 words
+       March C- takes 20,481 patterns and 20,482 loads.
+     - minor
+     - The specification and the integration notes give 3.0's figures from
+       ``make rel3-memory-test``.
+     - ``make rel3-memory-test`` and its self-test
+   * - Q9
+     - The plan gave no output pin windows. The notch's south edge borders
+       the logic for only about 77 um before ``u_sram_2``'s keep-out, and
+       2.0's 120 um window would put pins over the gap above ``u_sram_2``.
+     - minor
+     - The floorplan ends the window of ``afe_data[63:32]`` 5 um short of
+       ``u_sram_2``'s keep-out (66.4 um for 32 pins, 15.4 um needed) and
+       stops with a message if a smaller outline would close it; the
+       specification gives every window, and the floorplan check holds the
+       pins to them.
+     - ``make rel3-check-floorplan`` and its self-test
+   * - Q10
+     - The plan didn't list where it departs from the earlier sections
+       (six SRAMs, two to a buffer), and its metal revision rule ("one
+       connection for each bit that it sets") is wrong for ``METAL_REV`` 1
+       to 2, which moves two.
+     - minor
+     - The specification lists the departures as 3.0's alone and counts
+       one connection for each bit that differs from the revision before.
+     - none
+   * - Q11
+     - Cases that held. At every tap count from 13 to 25 the write lands 2
+       or 3 cycles into its slot, and a job of 24,660 to 24,687 cycles
+       leaves 913 to 940 cycles of the 25,600 before the drain's first
+       boundary. The next pass's first read comes two cycles after the last
+       write, and word 2,047 is written before the next pass reads it.
+       Fill to engine and engine to drain end on a write; from drain to
+       fill the capture is at ``E + 2`` and the fill's first write at
+       ``E + 3`` at the earliest. The multicycle path keeps 8.8 ns of setup
+       without the lead, and hold at the fast corner about 2.8 ns; shift
+       and capture are single-cycle at 40 ns (9.6 ns needed). The hold in
+       shift keeps ``A_DOUT`` still and test mode holds the capture gate
+       open. The input setup and hold tables of the two macros agree
+       within 0.5 ps. The outline estimate is 3.13 mm2 with channels of
+       180.8 and 142.6 um, and channel 1 has about 430 tracks each on
+       Metal3 and Metal5 for about 200 signals. ``CONFIG`` 0x0000200D
+       decodes as intended, and 35 spare islands of 630 cells keep every
+       logic point within 200 um.
+     - none
+     - none
+     - sign-off of ``signoff/txdfe_3_0.toml``, ``make rel3-signoff``
