@@ -9,6 +9,10 @@ import sys
 from collections import Counter
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+from gate_read import Unrunnable, rewire  # noqa: E402
+
 PERIOD_NS = 40
 PREFIX = "1111000011001010"
 MARGIN = 64                 # shifts past the longest chain
@@ -368,6 +372,8 @@ def main():
                         help="number of chains on a clock")
     parser.add_argument("--break", dest="broken", choices=["swap", "cut"],
                         help="simulate a copy with one chain broken")
+    parser.add_argument("--rewire", action="append", default=[], metavar="CELL/PIN=NET",
+                        help="simulate a copy with the pin moved onto another net of the netlist")
     parser.add_argument("--break-chain", type=int, default=3)
     parser.add_argument("--sram", metavar="MACRO=N",
                         help="count the accesses of every instance of MACRO while scan_en is high; N are expected")
@@ -409,10 +415,16 @@ def main():
             netlist = out / "broken.v"
             netlist.write_text(text)
             print(f"broken copy: {change}")
+        if args.rewire:
+            text, changes = rewire(text, args.top, args.rewire)
+            netlist = out / "rewired.v"
+            netlist.write_text(text)
+            for change in changes:
+                print(f"rewired copy: {change}")
         (out / f"{TOP}.sv").write_text(harness(ports, chains, args.top, srams))
         files = [str((out / f"{TOP}.sv").resolve()), str(netlist.resolve())] + [str(Path(m).resolve()) for m in args.models]
         (out / "files.f").write_text("\n".join(files) + "\n")
-    except (Unreadable, OSError) as error:
+    except (Unreadable, Unrunnable, OSError) as error:
         print(f"scan shift: cannot run: {error}")
         return 2
 
@@ -435,7 +447,8 @@ def main():
     for failure in failures:
         print(f"  {failure}")
     print(f"SCAN SHIFT {'FAIL' if failures else 'PASS'}: {len(chains)} chains, "
-          f"{sum(len(entry['instances']) for entry in chains.values())} flops, {args.netlist}")
+          f"{sum(len(entry['instances']) for entry in chains.values())} flops, {args.netlist}"
+          f"{' (rewired copy)' if args.rewire else ''}")
     return 1 if failures else 0
 
 
