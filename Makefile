@@ -1505,3 +1505,106 @@ rel2-signoff: rel2 rel2-equiv
 	$(REL2_MAKE) fill-margin FILL_SPEF=$(REL2_SIGNOFF)/parasitics
 
 # RELEASE 3.0: TEST CHECKS
+# 2.0's own checks on 3.0's final netlist, with the 2048x64 model in every
+# simulation. The scripts are called here directly rather than through the
+# generic rules, whose netlist prerequisites could start a layout stage of a
+# build with other settings and overwrite the netlist that rel3-netlist left.
+REL3_TEST_NETLIST := $(REL3)/flow/6_final.v
+REL3_CHAINS       := $(REL3)/flow/scan_chains.tsv
+REL3_CHECKS       := $(REL3)/checks
+REL3_MODELS       := $(filter-out $(SRAM_MODEL)/$(SRAM).v,$(SIM_MODELS)) $(SRAM_MODEL)/$(REL3_SRAM).v
+REL3_SHIFT_ARGS    = --netlist $(REL3_TEST_NETLIST) --chains $(REL3_CHAINS) --models $(REL3_MODELS) \
+                     --expect dsp_clk=7 --expect hclk=1
+
+.PHONY: rel3-scan-shift rel3-shift-access rel3-memory-test rel3-memory-test-selftest rel3-gate-read \
+        rel3-gate-read-selftest rel3-stuck-at rel3-released-bench
+
+rel3-scan-shift: rel3-netlist
+	$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(REL3_SHIFT_ARGS) --out $(REL3_CHECKS)/scan
+
+# SRAM ACCESSES IN SHIFT
+# A copy whose u_sram_1 takes its memory enable straight from men_q, as in
+# release 1.0, must fail on that SRAM alone.
+REL3_ACCESS_ARGS = --sim '$(SIM_GATE)' $(REL3_SHIFT_ARGS) --sram $(REL3_SRAM)=3 --no-sram-access
+rel3-shift-access: rel3-netlist
+	$(PYTHON) scripts/scan_shift.py $(REL3_ACCESS_ARGS) --out $(REL3_CHECKS)/shift_access
+	@$(PYTHON) scripts/scan_shift.py $(REL3_ACCESS_ARGS) --rewire 'u_buffer.u_sram_1.u_macro/A_MEN=u_buffer.u_sram_1.men_q' \
+	    --out $(REL3_CHECKS)/shift_access_ungated > $(REL3_CHECKS)/shift_access_ungated.txt; status=$$?; \
+	    grep -E '^(rewired|sram|SCAN)' $(REL3_CHECKS)/shift_access_ungated.txt; \
+	    test $$status -eq 1 || { echo "shift access: expected exit 1 with u_sram_1 ungated, got $$status"; exit 1; }
+	@test "$$(grep -c ' accesses in shift$$' $(REL3_CHECKS)/shift_access_ungated.txt)" -eq 1 \
+	    && grep -q '^  u_buffer.u_sram_1.u_macro: [0-9]* accesses in shift$$' $(REL3_CHECKS)/shift_access_ungated.txt \
+	    || { echo "shift access: the ungated copy did not fail on u_sram_1 alone"; exit 1; }
+	@echo "shift access: the copy with u_sram_1 ungated fails as expected"
+
+# MEMORY TEST
+# The March C- set over the 2,048 words of each SRAM. The self-test plants a
+# stuck cell in u_sram_1 and an address fault in u_sram_2, pulses dsp_rst_n
+# within the load of the second element's write to the last word, and asks
+# for a fourth SRAM.
+REL3_MEMORY_OUT   := $(REL3_CHECKS)/memory_test
+REL3_MEMORY_ARGS   = --sim '$(SIM_GATE_COMPILED)' --netlist $(REL3_TEST_NETLIST) --chains $(REL3_CHAINS) \
+                     --models $(REL3_MODELS) --macro $(REL3_SRAM) $(addprefix --reset ,$(RESETS))
+REL3_RESET_PULSE  := 6143:247
+rel3-memory-test: rel3-netlist
+	$(PYTHON) scripts/memory_test.py $(REL3_MEMORY_ARGS) --srams 3 --out $(REL3_MEMORY_OUT)/set
+
+rel3-memory-test-selftest: rel3-netlist
+	@mkdir -p $(REL3_MEMORY_OUT)
+	@$(PYTHON) scripts/memory_test.py $(REL3_MEMORY_ARGS) --srams 3 --plant --address-fault 2:3 \
+	    --out $(REL3_MEMORY_OUT)/planted > $(REL3_MEMORY_OUT)/planted.txt; status=$$?; grep -E '^(u_|planted|stopped|MEMORY)' \
+	    $(REL3_MEMORY_OUT)/planted.txt | grep -v ': chains '; test $$status -eq 1 \
+	    || { echo "memory test: expected exit 1 with planted faults, got $$status"; exit 1; }
+	@grep -q '^planted faults found in ' $(REL3_MEMORY_OUT)/planted.txt \
+	    || { echo "memory test: a planted fault was not found"; exit 1; }
+	@$(PYTHON) scripts/memory_test.py $(REL3_MEMORY_ARGS) --srams 3 --reset-pulse $(REL3_RESET_PULSE) \
+	    --out $(REL3_MEMORY_OUT)/reset > $(REL3_MEMORY_OUT)/reset.txt; status=$$?; grep -E '^(reset pulse|MEMORY)' \
+	    $(REL3_MEMORY_OUT)/reset.txt; test $$status -eq 1 \
+	    || { echo "memory test: expected exit 1 with a reset within a load, got $$status"; exit 1; }
+	@$(PYTHON) scripts/memory_test.py $(REL3_MEMORY_ARGS) --srams 4 --out $(REL3_MEMORY_OUT)/four \
+	    > $(REL3_MEMORY_OUT)/four.txt; status=$$?; tail -1 $(REL3_MEMORY_OUT)/four.txt; \
+	    test $$status -eq 2 || { echo "memory test: expected exit 2 with four SRAMs asked for, got $$status"; exit 1; }
+	@echo "memory test: fails on planted faults and on a reset within a load, and stops on a missing SRAM, as expected"
+
+# REGISTER READ ON THE NETLIST
+# The self-test moves the read logic's input of BASE_REV bit 1 (CONFIG[13])
+# from its tie-high onto the tie-low of the same revision cell.
+REL3_READ = GATE_READ_NETLIST=$(REL3_TEST_NETLIST) GATE_READ_CONFIG=0x0000200D GATE_READ_OUT=$(REL3_CHECKS)/gate_read
+rel3-gate-read: rel3-netlist
+	$(REL3_MAKE) gate-read $(REL3_READ)
+
+rel3-gate-read-selftest: rel3-netlist
+	@reader=$$(awk '/^ *sg13g2_[a-z0-9_]+ / { cell = $$2 } \
+	    index($$0, "(\\u_regs.g_revision[5].u_bit.high )") && !index($$0, ".L_HI(") \
+	    { match($$0, /\.[A-Z0-9_]+\(/); print cell "/" substr($$0, RSTART + 1, RLENGTH - 2) }' $(REL3_TEST_NETLIST)); \
+	    test -n "$$reader" || { echo "gate read: no reader of CONFIG[13]'s tie-high in $(REL3_TEST_NETLIST)"; exit 1; }; \
+	    $(REL3_MAKE) gate-read-selftest $(REL3_READ) GATE_READ_REWIRE="$$reader=u_regs.g_revision[5].u_bit.low"
+
+# STUCK-AT COVERAGE
+# The spare islands are counted apart, as in 2.0.
+REL3_STUCK_ARGS = --liberty $(CELL_LIB_TYP) --macro-liberty $(PLATFORM)/lib/$(REL3_SRAM)_typ_1p20V_25C.lib \
+                  --sim $(STUCK_AT)/fault_sim --threads 4
+rel3-stuck-at: rel3-netlist $(STUCK_AT)/fault_sim
+	$(PYTHON) scripts/stuck_at/stuck_at.py $(REL3_STUCK_ARGS) --netlist $(REL3_TEST_NETLIST) --chains $(REL3_CHAINS) \
+	    --test-mode test_mode --scan-enable scan_en $(addprefix --reset ,$(RESETS)) \
+	    --patterns 65536 --stale 65536 --seed 1 --sat $(SPARE_ARGS) --out $(REL3_CHECKS)/stuck_at/final
+
+# The released testbench, unchanged, on 3.0's RTL and on its synthesized and
+# final netlists must miss at its CONFIG reads and nowhere else, with every
+# run going on past its misses. The copy takes the RTL patches alone.
+REL3_RTL_ONLY  := $(REL3)/released_bench
+REL3_BENCH_OUT := $(BUILD)/signoff/txdfe_3_0_released_bench
+rel3-released-bench: rel3-netlist
+	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --new-sources rtl \
+	    --patches $(filter-out %_bench.patch %_model.patch,$(REL3_PATCHES)) --macros $(REL3_SRAM) --sdc $(REL3_SDC) \
+	    --plusargs +max_errors=1000 --out $(REL3_RTL_ONLY)
+	-signoff run signoff/txdfe_3_0_released_bench.toml --only design,bench,gatesim -j 4 --out $(REL3_BENCH_OUT) \
+	    > $(REL3_RTL_ONLY)/signoff.txt 2>&1
+	@tail -1 $(REL3_RTL_ONLY)/signoff.txt
+	$(PYTHON) scripts/bench_misses.py --logs $(REL3_BENCH_OUT)/bench --only CONFIG --out $(REL3_CHECKS)/released_bench.txt
+	@test "$$(ls -d $(REL3_BENCH_OUT)/gatesim/*/ 2>/dev/null | wc -l)" -eq 2 \
+	    || { echo "bench misses: expected the gate-level runs of two netlists in $(REL3_BENCH_OUT)/gatesim"; exit 1; }
+	@for netlist in $(REL3_BENCH_OUT)/gatesim/*/; do \
+	    $(PYTHON) scripts/bench_misses.py --logs $$netlist --only CONFIG \
+	        --out $(REL3_CHECKS)/released_bench_$$(basename $$netlist).txt || exit 1; \
+	done
