@@ -1509,11 +1509,11 @@ rel2-signoff: rel2 rel2-equiv
 # simulation. The scripts are called here directly rather than through the
 # generic rules, whose netlist prerequisites could start a layout stage of a
 # build with other settings and overwrite the netlist that rel3-netlist left.
-REL3_TEST_NETLIST := $(REL3)/flow/6_final.v
+REL3_NETLIST      ?= $(REL3)/flow/6_final.v
 REL3_CHAINS       := $(REL3)/flow/scan_chains.tsv
 REL3_CHECKS       := $(REL3)/checks
 REL3_MODELS       := $(filter-out $(SRAM_MODEL)/$(SRAM).v,$(SIM_MODELS)) $(SRAM_MODEL)/$(REL3_SRAM).v
-REL3_SHIFT_ARGS    = --netlist $(REL3_TEST_NETLIST) --chains $(REL3_CHAINS) --models $(REL3_MODELS) \
+REL3_SHIFT_ARGS    = --netlist $(REL3_NETLIST) --chains $(REL3_CHAINS) --models $(REL3_MODELS) \
                      --expect dsp_clk=7 --expect hclk=1
 
 .PHONY: rel3-scan-shift rel3-shift-access rel3-memory-test rel3-memory-test-selftest rel3-gate-read \
@@ -1543,7 +1543,7 @@ rel3-shift-access: rel3-netlist
 # within the load of the second element's write to the last word, and asks
 # for a fourth SRAM.
 REL3_MEMORY_OUT   := $(REL3_CHECKS)/memory_test
-REL3_MEMORY_ARGS   = --sim '$(SIM_GATE_COMPILED)' --netlist $(REL3_TEST_NETLIST) --chains $(REL3_CHAINS) \
+REL3_MEMORY_ARGS   = --sim '$(SIM_GATE_COMPILED)' --netlist $(REL3_NETLIST) --chains $(REL3_CHAINS) \
                      --models $(REL3_MODELS) --macro $(REL3_SRAM) $(addprefix --reset ,$(RESETS))
 REL3_RESET_PULSE  := 6143:247
 rel3-memory-test: rel3-netlist
@@ -1569,15 +1569,15 @@ rel3-memory-test-selftest: rel3-netlist
 # REGISTER READ ON THE NETLIST
 # The self-test moves the read logic's input of BASE_REV bit 1 (CONFIG[13])
 # from its tie-high onto the tie-low of the same revision cell.
-REL3_READ = GATE_READ_NETLIST=$(REL3_TEST_NETLIST) GATE_READ_CONFIG=0x0000200D GATE_READ_OUT=$(REL3_CHECKS)/gate_read
+REL3_READ = GATE_READ_NETLIST=$(REL3_NETLIST) GATE_READ_CONFIG=0x0000200D GATE_READ_OUT=$(REL3_CHECKS)/gate_read
 rel3-gate-read: rel3-netlist
 	$(REL3_MAKE) gate-read $(REL3_READ)
 
 rel3-gate-read-selftest: rel3-netlist
 	@reader=$$(awk '/^ *sg13g2_[a-z0-9_]+ / { cell = $$2 } \
 	    index($$0, "(\\u_regs.g_revision[5].u_bit.high )") && !index($$0, ".L_HI(") \
-	    { match($$0, /\.[A-Z0-9_]+\(/); print cell "/" substr($$0, RSTART + 1, RLENGTH - 2) }' $(REL3_TEST_NETLIST)); \
-	    test -n "$$reader" || { echo "gate read: no reader of CONFIG[13]'s tie-high in $(REL3_TEST_NETLIST)"; exit 1; }; \
+	    { match($$0, /\.[A-Z0-9_]+\(/); print cell "/" substr($$0, RSTART + 1, RLENGTH - 2) }' $(REL3_NETLIST)); \
+	    test -n "$$reader" || { echo "gate read: no reader of CONFIG[13]'s tie-high in $(REL3_NETLIST)"; exit 1; }; \
 	    $(REL3_MAKE) gate-read-selftest $(REL3_READ) GATE_READ_REWIRE="$$reader=u_regs.g_revision[5].u_bit.low"
 
 # STUCK-AT COVERAGE
@@ -1585,7 +1585,7 @@ rel3-gate-read-selftest: rel3-netlist
 REL3_STUCK_ARGS = --liberty $(CELL_LIB_TYP) --macro-liberty $(PLATFORM)/lib/$(REL3_SRAM)_typ_1p20V_25C.lib \
                   --sim $(STUCK_AT)/fault_sim --threads 4
 rel3-stuck-at: rel3-netlist $(STUCK_AT)/fault_sim
-	$(PYTHON) scripts/stuck_at/stuck_at.py $(REL3_STUCK_ARGS) --netlist $(REL3_TEST_NETLIST) --chains $(REL3_CHAINS) \
+	$(PYTHON) scripts/stuck_at/stuck_at.py $(REL3_STUCK_ARGS) --netlist $(REL3_NETLIST) --chains $(REL3_CHAINS) \
 	    --test-mode test_mode --scan-enable scan_en $(addprefix --reset ,$(RESETS)) \
 	    --patterns 65536 --stale 65536 --seed 1 --sat $(SPARE_ARGS) --out $(REL3_CHECKS)/stuck_at/final
 
