@@ -918,10 +918,10 @@ rel3-feeds: rel3-source
 # is written from the final database by the netlist rule's script, as the
 # releases were. The self-test changes one listed checksum.
 RELEASED       := views/released.tsv
-RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow
+RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow 3.0:$(REL3)/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: handoff eco3 rel2
+released-builds: handoff eco3 rel2 rel3
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -1072,7 +1072,8 @@ update-views: handoff
 # Their final netlists are proved against the patched RTL, the spare islands
 # are checked, the shifts of ECO 2 must leave the SRAMs alone, ECO 3's netlist
 # must read its CONFIG, and the released testbench must miss at the CONFIG
-# reads of ECO 3's RTL alone.
+# reads of ECO 3's RTL alone. Release 3.0's testbench runs on its RTL, and its
+# base build is placed, held to its floorplan and proved equal to its RTL.
 ci:
 	$(MAKE) model-check
 	$(MAKE) check-cells-selftest
@@ -1102,6 +1103,12 @@ ci:
 	$(MAKE) eco3-released-bench
 	$(MAKE) rel2-bench
 	$(MAKE) rel2-place-equiv
+	$(MAKE) rel3-bench
+	$(MAKE) rel3-place
+	$(MAKE) rel3-check-floorplan-place
+	$(MAKE) rel3-check-floorplan-selftest
+	$(MAKE) rel3-place-equiv
+	$(MAKE) rel3-early
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -1358,11 +1365,11 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	echo $(EQ_NETLIST) > $@
 
 # SIGN-OFF
-# Releases 1.0 to 2.0 are rebuilt and held to their listed checksums and
-# committed views, and release 2.0 gets the whole run with the project's own
+# Releases 1.0 to 3.0 are rebuilt and held to their listed checksums and
+# committed views, and release 3.0 gets the whole run with the project's own
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
 signoff: released-builds released-builds-selftest
-	$(MAKE) rel2-signoff
+	$(MAKE) rel3-signoff
 
 # Release 1.0's whole run, as it was released; not part of make signoff.
 .PHONY: signoff-1.0 signoff-1.1
@@ -1608,3 +1615,58 @@ rel3-released-bench: rel3-netlist
 	    $(PYTHON) scripts/bench_misses.py --logs $$netlist --only CONFIG \
 	        --out $(REL3_CHECKS)/released_bench_$$(basename $$netlist).txt || exit 1; \
 	done
+
+# RELEASE 3.0: SIGN-OFF
+# Equivalence of the final netlist with 3.0's RTL, the committed views and
+# picture, and for CI the placed netlist of the base build proved equal to
+# that RTL.
+.PHONY: rel3-equiv rel3-picture rel3-update-views rel3-place-equiv rel3-early rel3-signoff signoff-2.0
+rel3-equiv: rel3-netlist
+	$(REL3_RELEASE_MAKE) equiv EQ_NETLIST=$(REL3_NETLIST)
+
+rel3-picture: rel3-netlist
+	$(REL3_RELEASE_MAKE) picture
+
+rel3-update-views: rel3
+	$(REL3_RELEASE_MAKE) update-views
+
+rel3-place-equiv: rel3-place
+	$(REL3_BASE_MAKE) $(REL3_BASE)/flow/2_place.v
+	$(REL3_BASE_MAKE) equiv EQ_NETLIST=$(REL3_BASE)/flow/2_place.v
+
+rel3-early: rel3-place
+	signoff run $(REL3_CONFIG) --early $(REL3_BASE)/flow/2_place.def --out $(BUILD)/signoff/rel3_early
+
+# Release 3.0's own checks and its sign-off, then the breakdown of its power
+# and the worst paths on sign-off's extraction. The read check runs 3.0's
+# testbench with its assertions bound in on the RTL, the synthesized netlist
+# and the final netlist.
+REL3_SIGNOFF := $(BUILD)/signoff/txdfe_3_0
+rel3-signoff: rel3 rel3-equiv
+	$(MAKE) rel3-picture
+	$(MAKE) rel3-check-floorplan
+	$(MAKE) rel3-check-floorplan-selftest
+	$(MAKE) spare-report SPARE_BUILD=$(REL3) SPARE_PLAN=$(REL3)/flow/spare_plan.json SRAM=$(REL3_SRAM)
+	$(MAKE) rel3-gate-read
+	$(MAKE) rel3-gate-read-selftest
+	$(MAKE) rel3-released-bench
+	$(MAKE) rel3-read-check
+	$(MAKE) rel3-read-check REL3_READ_NETLIST=$(REL3_NETLIST)
+	$(MAKE) register-activity DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) REGISTER_ACTIVITY_OUT=$(REL3)/checks/register_activity
+	$(MAKE) rel3-scan-shift
+	$(MAKE) rel3-shift-access
+	$(MAKE) rel3-memory-test
+	$(MAKE) rel3-memory-test-selftest
+	$(REL3_RELEASE_MAKE) four-state
+	$(REL3_RELEASE_MAKE) clock-skew
+	$(REL3_RELEASE_MAKE) crossing-report CROSS_MODE=capture
+	$(REL3_RELEASE_MAKE) scan-description-selftest
+	$(MAKE) rel3-mouths
+	$(MAKE) rel3-stuck-at
+	signoff run $(REL3_CONFIG) -j 8 --out $(REL3_SIGNOFF) $(SIGNOFF_ARGS)
+	$(MAKE) power-breakdown POWER_SIGNOFF=$(REL3_SIGNOFF) POWER_NETLIST=$(REL3_NETLIST) POWER_OUT=$(REL3)/checks/power_breakdown
+	$(REL3_RELEASE_MAKE) path-report PATHS_SPEF=$(REL3_SIGNOFF)/parasitics
+	$(REL3_RELEASE_MAKE) fill-margin FILL_SPEF=$(REL3_SIGNOFF)/parasitics
+
+# Release 2.0's whole run, as it was released; not part of make signoff.
+signoff-2.0: rel2-signoff
