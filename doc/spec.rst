@@ -1594,31 +1594,84 @@ notch, holds the engine, the notches and the interpolator, and the output
 bus leaves it at the notch's inner corner. Each macro has a 5 um halo, and
 the gap between ``u_sram_2`` and the notch is kept free.
 
-The outline is sized at RTL freeze so that the final cell area fills 54% of
-the area left by the macros, their halos and the notch. At the plan, 2.0's
-0.606 mm2 less three SRAM port sets (about 13,000 um2 each in pin registers,
-lanes and hold cells) gives about 0.57 mm2. The three macros with their
-halos, clipped to the die, take about 1.51 mm2, and the notch 18% of the die,
-so the die is about 0.57 / 0.54 + 1.51 = 0.82 of its area, about 3.1 mm2
-(2,165 x 1,443 um). Channel 1 is then about 180 um high (2.0: 77 um) and
-channel 2 about 140 um. The frozen figures replace these below.
+The outline is sized so that the final cell area fills 54% of the area left
+by the macros, their halos and the notch. At the plan, 2.0's 0.606 mm2 less
+three SRAM port sets gave about 0.57 mm2 and an outline of about 3.1 mm2.
+The RTL was then frozen with the ``rel3/`` series. A first build on an
+outline from 2.0's growth between synthesis and layout routed 0.5673 mm2 of
+cells, 1.5% under that estimate, and the outline was frozen at that area
+(``runs/013-release-3.0-floorplan.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 2,165.28 x 1,443.54 um (3.126 mm2 rectangle, 2.563 mm2 without the
+       notch)
+   * - Notch
+     - 865.92 x 649.74 um, from (1,299.36, 793.80) to the northeast corner
+   * - Area left by macros, halos and notch
+     - 1.051 mm2
+   * - Final cell area and utilization
+     - 0.567 mm2, 54.0% (the routed build: 0.5667 mm2, 53.91%)
+   * - Channel 1, channel 2
+     - 190.1 um, 147.1 um
+   * - ``u_sram_0``, ``u_sram_1``, ``u_sram_2`` lower left corners
+     - (0, 816.84), (0, 0) in MX, (1,380.80, 147.10)
+
+The pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+   * - ``ifft_*``, ``dsp_clk``, ``dsp_rst_n``
+     - west edge, in channel 1 (y = 636.7 to 806.8 um), Metal3
+   * - ``ahb_*``, ``irq``, ``hclk``, ``hresetn``, test and scan ports
+     - south edge between ``u_sram_1`` and channel 2 (x = 794.5 to
+       1,370.8 um), Metal4
+   * - ``afe_data[31:0]``, ``afe_valid``
+     - notch west edge, within 200 um of the inner corner, Metal3
+   * - ``afe_data[63:32]``
+     - notch south edge, from 5 um east of the inner corner to 5 um short of
+       ``u_sram_2``'s keep-out (66.4 um), Metal4
+
+The grid is 2.0's, with Metal5 straps over each macro and TopMetal1 straps
+at a 100 um pitch per net, and the feed points follow the outline (one
+strap of each net every 200 um of height, ``make rel3-feeds``).
 
 Test
 ----
 
 ECO 1's hold of ``A_MEN`` in shift, 2.0's clock gates (with the SRAM pin
 gates on three ports) and the scan structure are carried in: seven chains on
-``dsp_clk`` and one on ``hclk``, balanced. The memory test runs March C-
-through the chains on 2,048 words of each of the three SRAMs, as in
-"Memory test through scan".
+``dsp_clk`` and one on ``hclk``, balanced (4,563 flops: 591 or 590 in each
+``dsp_clk`` chain, 429 on ``hclk``). The memory test runs March C- through
+the chains on 2,048 words of each of the three SRAMs, as in "Memory test
+through scan": 20,481 patterns, 20,482 loads and unloads and 12,104,862
+shift cycles, 485.0 ms at 25 MHz (2.0: 10,241 patterns, 268.8 ms). The
+two-cycle read doesn't touch it, since test mode holds the capture gate
+open and every capture pulse takes ``A_DOUT``.
 
 Power
 -----
 
-The goal is at most 24.5 mW on the workload at the typical corner: 2.0's
-24.00 mW plus what the kit's power table gives for the larger macro, 156.4
-against 118.1 uW/MHz typical, about 0.2 mW on the workload's accesses (each
-buffer's accesses now go to one macro of the larger kind).
+The goal is at most 24.5 mW on the workload at the typical corner, in
+sign-off's figure: 2.0's 24.00 mW plus what the kit's power table gives for
+the larger macro, 156.4 against 118.1 uW/MHz typical, about 0.2 mW on the
+workload's accesses. Sign-off gives 24.26 mW, with 1.49 mW in the three
+macros (2.0: 0.66 mW in six).
+
+Sign-off weighs the macro's conditional energies with its enable, write and
+read pins taken as independent, which puts the macros at about a tenth of
+what the kit's energy for each access gives. On those energies (122.39 pJ a
+read and 155.37 pJ a write for the 2048x64, 91.83 and 110.92 pJ for the
+1024x64) and the workload's 33.4 M reads and 32.8 M writes a second, three
+2048x64 draw 9.18 mW and six 1024x64 6.70 mW, 2.48 mW more. The chip's
+budget should take the macros from these figures.
 
 Spare cells and revision
 ------------------------
