@@ -20,6 +20,15 @@ testbench checks, with ``CONFIG`` reading 0x0000100D. It draws 24.0 mW on the
 workload at the typical corner against 1.3's 32.5 mW. The section Release
 2.0 below lists what changes for the chip.
 
+Release 3.0 is a derivative for the next chip, built on every mask from
+2.0's function with one 2048x64 SRAM for each symbol buffer and a two-cycle
+SRAM read (specification, Release 3.0). It is not a drop-in: it has its own
+outline, pins, abstract and timing views, and the chip places it anew. The
+section Release 3.0 below gives what the chip sees, and its views stand
+under ``views/3.0/`` (``make rel3`` writes them, ``make rel3-update-views``
+copies them in). Its GDS and netlist are ``build/rel3/flow/6_final.gds`` and
+``6_final.v``.
+
 Deliverables
 ============
 
@@ -792,6 +801,90 @@ routing, ports or budgets. What differs for the chip:
   +0.057 and +0.071 ns), both estimates on the kit's views; the tester rule
   on the two clocks' arrival (Clocks and resets) is unchanged.
 
+Release 3.0
+===========
+
+Release 3.0 is placed as a block of its own. Its outline, pins and budgets
+for the chip:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.0
+     - 3.0
+   * - Outline (rectangle, notch)
+     - 2,274.72 x 1,515.36 um, 910.08 x 683.76 um
+     - 2,165.28 x 1,443.54 um, 865.92 x 649.74 um
+   * - Area less the notch
+     - 2.825 mm2
+     - 2.563 mm2
+   * - ``ifft_*``, ``dsp_clk``, ``dsp_rst_n``
+     - west edge, y = 346 to 404 um
+     - west edge, y = 636.7 to 806.8 um
+   * - AHB, ``irq``, ``hclk``, ``hresetn``, test and scan
+     - south edge, x = 794 to 1,480 um
+     - south edge, x = 794.5 to 1,370.8 um
+   * - ``afe_data[31:0]``, ``afe_valid``
+     - notch west edge, within 200 um of the inner corner
+     - the same
+   * - ``afe_data[63:32]``
+     - notch south edge, within 120 um of the inner corner
+     - notch south edge, 5 to 71.4 um east of the inner corner
+   * - ``CONFIG``
+     - 0x0000100D
+     - 0x0000200D (``BASE_REV`` = 2, ``METAL_REV`` = 0)
+   * - Power of one copy, workload, typical corner (sign-off)
+     - 24.00 mW
+     - 24.26 mW
+   * - Power of the chip's four copies (sign-off)
+     - 96.0 mW
+     - 97.0 mW
+   * - SRAM access power on the kit's energies, one copy
+     - 6.70 mW
+     - 9.18 mW
+   * - Static drop, VDD and VSS, sign-off's feed points
+     - 0.062%, 0.051%
+     - 0.054% (0.65 mV), 0.099% (1.18 mV)
+   * - ``dsp_clk`` latency, slow (typical, fast)
+     - 2.510 (1.548, 1.006) ns
+     - 2.253 (1.376, 0.882) ns
+   * - ``hclk`` latency, slow (typical, fast)
+     - 2.505 (1.566, 1.057) ns
+     - 2.270 (1.408, 0.932) ns
+   * - Chains
+     - 6 x 655 and 1 x 654 on ``dsp_clk``, 429 on ``hclk``
+     - 4 x 591 and 3 x 590 on ``dsp_clk``, 429 on ``hclk``
+   * - Memory test, patterns, shift cycles and tester time at 25 MHz
+     - 10,241, 6,708,510, 268.8 ms
+     - 20,481, 12,104,862, 485.0 ms
+   * - Metal revisions
+     - revision cells, Metal1, Via1 and Metal2
+     - the same
+
+* Placement: the abstract is the L-shaped outline on the ``OVERLAP``
+  layer, as before, with the notch free on every layer. The three SRAMs
+  stand at the west edge (two) and under the notch (one), so Metal1 to
+  Metal4 are blocked there; TopMetal2 is free over the whole block. The
+  feed points that sign-off assumed follow the new outline: one TopMetal2
+  strap of each net every 200 um of height, crossing the block's TopMetal1
+  straps.
+* Power: sign-off's figure rises by 0.26 mW a copy. Sign-off weighs the
+  SRAMs' conditional energies with their pins taken as independent, which
+  gives the macros 1.49 mW; on the kit's energy for each access the three
+  macros draw 9.18 mW (2.0's six: 6.70 mW), so the chip's budget should
+  carry about 2.5 mW a copy more than sign-off's difference shows, 10 mW for
+  the four copies.
+* Timing views: each corner's model is written in a session of its own.
+  The port budgets are 2.0's; the models' clock tree arcs carry the new
+  insertion delay, about 0.26 ns less than 2.0's at the slow corner.
+* Test: the protocol and the chains' ports are 2.0's. The memory test runs
+  the same March C- set on 2,048 words of each of three SRAMs, and its
+  tester time nearly doubles. The capture gates stay open in ``test_mode``,
+  as in 2.0.
+* Stuck-at: 95.43% fault and 98.51% test coverage, the spare islands
+  counted apart (2.0: 94.09% and 97.52%).
+
 Metal revisions
 ===============
 
@@ -817,6 +910,10 @@ Metal revisions
      - 1
      - 0
      - 0x0000100D
+   * - 3.0
+     - 2
+     - 0
+     - 0x0000200D
 
 Release 1.3
 -----------
@@ -884,6 +981,15 @@ takes no spare. For example ``METAL_REV`` = 1 moves bit 8's reader
 0x0000110D (the gate-level read of a copy of the netlist rewired so gives that value).
 The RTL patch of such a revision sets ``METAL_REV`` in ``ahb_regs.sv``, and
 the testbench's patch its expected ``CONFIG``.
+
+Release 3.0
+-----------
+
+Release 3.0's revision cells are 2.0's, placed and routed by the same stages,
+so a metal revision of 3.0 is made as one of 2.0 is. ``METAL_REV`` = 1 would
+move bit 8's reader (``_24714_/A2`` in the 3.0 netlist of
+``runs/014-release-3.0.rst``) from ``u_regs.g_revision[0].u_bit.low`` to
+``.high``, and ``CONFIG`` would then read 0x0000210D.
 
 Estimates
 =========
