@@ -986,10 +986,11 @@ Release 3.0
 -----------
 
 Release 3.0's revision cells are 2.0's, placed and routed by the same stages,
-so a metal revision of 3.0 is made as one of 2.0 is. ``METAL_REV`` = 1 would
-move bit 8's reader (``_24714_/A2`` in the 3.0 netlist of
+so a metal revision of 3.0 is made as one of 2.0 is. ``METAL_REV`` = 1
+moves bit 8's reader (``_24714_/A2`` in the 3.0 netlist of
 ``runs/014-release-3.0.rst``) from ``u_regs.g_revision[0].u_bit.low`` to
-``.high``, and ``CONFIG`` would then read 0x0000210D.
+``.high``, and ``CONFIG`` then reads 0x0000210D (the gate-level read of a
+copy of the netlist rewired so gives that value).
 
 Estimates
 =========
