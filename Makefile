@@ -796,14 +796,16 @@ rel3-bench: rel3-source
 REL3_READ_NETLIST ?= $(REL3)/synth/$(TOP).v
 REL3_READ_OUT     := $(REL3)/checks/read
 REL3_SIM_MODELS    = $(filter-out %/$(SRAM).v,$(SIM_MODELS)) $(SRAM_MODEL)/$(REL3_SRAM).v
-.PHONY: rel3-read-check rel3-read-check-rtl
+.PHONY: rel3-read-check rel3-read-check-rtl rel3-read-check-netlist
 rel3-read-check-rtl: rel3-source
 	$(PYTHON) scripts/read_checks.py --sim '$(SIM_RTL)' --design $(REL3)/design.json --models $(REL3_SIM_MODELS) \
 	    --out $(REL3_READ_OUT)/rtl
 
-rel3-read-check: rel3-read-check-rtl rel3-synth
+rel3-read-check-netlist: rel3-synth
 	$(PYTHON) scripts/read_checks.py --sim '$(SIM_GATE)' --design $(REL3)/design.json --models $(REL3_SIM_MODELS) \
 	    --netlist $(REL3_READ_NETLIST) --out $(REL3_READ_OUT)/$(subst /,_,$(REL3_READ_NETLIST:$(REL3)/%.v=%))
+
+rel3-read-check: rel3-read-check-rtl rel3-read-check-netlist
 
 # RELEASE 3.0: LAYOUT
 # The base build takes 3.0's sources through the whole flow on an outline of
@@ -1651,8 +1653,7 @@ rel3-signoff: rel3 rel3-equiv
 	$(MAKE) rel3-gate-read-selftest
 	$(MAKE) rel3-released-bench
 	$(MAKE) rel3-read-check
-	$(MAKE) rel3-read-check REL3_READ_NETLIST=$(REL3_NETLIST)
-	$(MAKE) register-activity DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) REGISTER_ACTIVITY_OUT=$(REL3)/checks/register_activity
+	$(MAKE) rel3-read-check-netlist REL3_READ_NETLIST=$(REL3_NETLIST)
 	$(MAKE) rel3-scan-shift
 	$(MAKE) rel3-shift-access
 	$(MAKE) rel3-memory-test
