@@ -1265,6 +1265,7 @@ crossing-report: $(SKEW_DB)
 # The worst path of each interface and path group, in every mode: setup at the
 # slow corner and hold at the fast one, on sign-off's extracted parasitics.
 PATHS_SPEF ?= $(BUILD)/signoff/txdfe/parasitics
+PATHS_SRAMS ?= 6
 path-report: $(SKEW_DB)
 	@mkdir -p $(BUILD)/checks
 	@for mode in func shift capture; do \
@@ -1274,7 +1275,7 @@ path-report: $(SKEW_DB)
 	        spef=$$(ls $(PATHS_SPEF)/$${corner}_*.spef 2>/dev/null | head -1); \
 	        test -n "$$spef" || { echo "path report: no $$corner parasitics in $(PATHS_SPEF)"; exit 1; }; \
 	        PATHS_DB=$(SKEW_DB) PATHS_LIBERTY="$$libs" PATHS_MODE=$$mode PATHS_SIDE=$$side PATHS_CORNER=$$corner \
-	        PATHS_SDC=$(SDC) PATHS_SPEF=$$spef $(LAYOUT) scripts/path_report.tcl \
+	        PATHS_SDC=$(SDC) PATHS_SPEF=$$spef PATHS_SRAMS=$(PATHS_SRAMS) $(LAYOUT) scripts/path_report.tcl \
 	            > $(BUILD)/checks/paths_$${mode}_$$corner.txt 2>&1 \
 	            || { tail -5 $(BUILD)/checks/paths_$${mode}_$$corner.txt; exit 1; }; \
 	        sed -n '/^path report:/,/^$$/p' $(BUILD)/checks/paths_$${mode}_$$corner.txt; \
@@ -1666,7 +1667,7 @@ rel3-signoff: rel3 rel3-equiv
 	$(MAKE) rel3-stuck-at
 	signoff run $(REL3_CONFIG) -j 8 --out $(REL3_SIGNOFF) $(SIGNOFF_ARGS)
 	$(MAKE) power-breakdown POWER_SIGNOFF=$(REL3_SIGNOFF) POWER_NETLIST=$(REL3_NETLIST) POWER_OUT=$(REL3)/checks/power_breakdown
-	$(REL3_RELEASE_MAKE) path-report PATHS_SPEF=$(REL3_SIGNOFF)/parasitics
+	$(REL3_RELEASE_MAKE) path-report PATHS_SPEF=$(REL3_SIGNOFF)/parasitics PATHS_SRAMS=3
 	$(REL3_RELEASE_MAKE) fill-margin FILL_SPEF=$(REL3_SIGNOFF)/parasitics
 
 # Release 2.0's whole run, as it was released; not part of make signoff.

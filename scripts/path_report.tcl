@@ -30,8 +30,8 @@ read_sdc [need PATHS_SDC]
 # GROUPS
 # Each group is a name and the report_checks arguments that select its paths.
 set srams [get_cells -hierarchical u_buffer.u_sram_*.u_macro]
-if {[llength $srams] != 6} {
-  cannot "found [llength $srams] SRAMs"
+if {[llength $srams] != [need PATHS_SRAMS]} {
+  cannot "found [llength $srams] SRAMs, expected $::env(PATHS_SRAMS)"
 }
 set sram_inputs {}
 foreach pattern {A_DIN* A_ADDR* A_MEN A_WEN A_REN} {
