@@ -258,10 +258,11 @@ views: $(foreach view,$(VIEWS),$(FLOW)/views/$(view).done) $(FLOW)/integration/t
 
 $(FLOW)/views/%.sha256: flow/views.tcl $(FLOW_COMMON) $(FLOW)/6_final.def FORCE
 	$(stamp)
+$(FLOW)/views/%.sha256: private STAMP_ARGS = $(VIEW_HEADER_ENV)
 .PRECIOUS: $(FLOW)/views/%.sha256
 
 $(FLOW)/views/%.done: $(FLOW)/views/%.sha256
-	$(FLOW_ENV) FLOW_VIEW=$* $(LAYOUT) flow/views.tcl > $(FLOW)/views/$*.log 2>&1 || { tail -40 $(FLOW)/views/$*.log; exit 1; }
+	$(FLOW_ENV) FLOW_VIEW=$* $(VIEW_HEADER_ENV) $(LAYOUT) flow/views.tcl > $(FLOW)/views/$*.log 2>&1 || { tail -40 $(FLOW)/views/$*.log; exit 1; }
 	touch $@
 
 # Files that the view stages write beside their targets
@@ -826,6 +827,7 @@ REL3_NETLIST       := $(REL3)/flow/6_final.v
 REL3_BASE_MAKE      = $(MAKE) --no-print-directory BUILD=$(REL3_BASE) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) \
                       SDC=$(REL3_SDC) FLOORPLAN_ARGS="$(REL3_FLOORPLAN)"
 REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_BASE)/flow ECO_SCRIPT=rel2_route.tcl \
+                      VIEW_HEADER_ENV="FLOW_VIEW_DB=$(REL3)/flow/6_final.odb FLOW_VIEW_SDC=$(REL3_SDC)" \
                       ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=views/3.0 \
                       SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=doc/images/txdfe_layout_3.0.png \
                       PICTURE_ARGS="--islands '(spare_i[0-9]+)_' --srams-per-buffer 1"

@@ -6,6 +6,17 @@ source [file dirname [info script]]/setup.tcl
 set view $::env(FLOW_VIEW)
 set final $::env(FLOW_DIR)/6_final
 set views $::env(FLOW_DIR)/views
+
+# Sources that the headers name. Releases 1.0 to 2.0 name build/flow and
+# constraints/txdfe.sdc whichever build wrote them, and keep those bytes.
+set header_db build/flow/6_final.odb
+if {[info exists ::env(FLOW_VIEW_DB)]} {
+  set header_db $::env(FLOW_VIEW_DB)
+}
+set header_sdc constraints/txdfe.sdc
+if {[info exists ::env(FLOW_VIEW_SDC)]} {
+  set header_sdc $::env(FLOW_VIEW_SDC)
+}
 file mkdir $views
 set corner_libs [dict create slow $slow_libs typ $typ_libs fast $fast_libs]
 set corner_names [dict create slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C]
@@ -132,12 +143,12 @@ if {$view eq "abstract"} {
   file delete $views/txdfe_die.lef
   puts "abstract: $cut obstructions cut back to the notch edges, outline on $overlap_layer"
   set_view_header $views/txdfe.lef \
-    "# Written by make views from the final layout (build/flow/6_final.odb); do not edit."
+    "# Written by make views from the final layout ($header_db); do not edit."
 
   read_spef $final.slow.spef
   write_sdc $views/txdfe.sdc
   set_view_header $views/txdfe.sdc \
-    "# Written by make views from constraints/txdfe.sdc (functional mode, port drivers left out) on the final layout; do not edit."
+    "# Written by make views from $header_sdc (functional mode, port drivers left out) on the final layout; do not edit."
 
 } else {
 
@@ -147,6 +158,6 @@ if {$view eq "abstract"} {
   set corner [dict get $corner_names $view]
   write_timing_model -library_name txdfe_$corner $views/txdfe_$corner.lib
   set_view_header $views/txdfe_$corner.lib \
-    "/* Written by make views from the final layout (build/flow/6_final.odb) and its $view parasitics; do not edit. */"
+    "/* Written by make views from the final layout ($header_db) and its $view parasitics; do not edit. */"
 
 }

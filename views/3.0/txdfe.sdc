@@ -1,4 +1,4 @@
-# Written by make views from constraints/txdfe.sdc (functional mode, port drivers left out) on the final layout; do not edit.
+# Written by make views from constraints/txdfe_3_0.sdc (functional mode, port drivers left out) on the final layout; do not edit.
 # libraries: sg13g2_stdcell_slow_1p08V_125C.lib, RM_IHPSG13_1P_2048x64_c2_bm_bist_slow_1p08V_125C.lib
 ###############################################################################
 # Created by write_sdc
