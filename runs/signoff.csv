@@ -27,6 +27,21 @@ txdfe_2_0,setup_slack_ns,1.10814
 txdfe_2_0,synth_cells,29254
 txdfe_2_0,timed_endpoints,46536
 txdfe_2_0,wire_length_um,1.74709e+06
+txdfe_3_0,bench_symbol_cycles,26496
+txdfe_3_0,cell_area_um2,576801
+txdfe_3_0,core_area_um2,3.11701e+06
+txdfe_3_0,die_area_um2,3.12567e+06
+txdfe_3_0,excepted_endpoints,1090
+txdfe_3_0,exceptions,14
+txdfe_3_0,hold_slack_ns,0.028192
+txdfe_3_0,max_delays_ns,9.435
+txdfe_3_0,multicycles,3
+txdfe_3_0,period_ns,9.435
+txdfe_3_0,power_mw,24.2546
+txdfe_3_0,setup_slack_ns,1.68807
+txdfe_3_0,synth_cells,28747
+txdfe_3_0,timed_endpoints,42000
+txdfe_3_0,wire_length_um,1.56984e+06
 txdfe_eco1,bench_symbol_cycles,26496
 txdfe_eco1,cell_area_um2,633565
 txdfe_eco1,core_area_um2,3.43793e+06
