@@ -1371,9 +1371,9 @@ The sources are 2.0's with the patch series in ``rel3/``, which ``make``
 applies to a copy. Where this section departs from the rest of the
 specification (three SRAMs in place of six, one SRAM to a buffer in place of
 two, the read latency, the pass length and the floorplan), it holds for 3.0
-alone, and releases 1.0 to 2.0 stay as the earlier sections describe them. ``CONFIG`` reads 0x0000200D (``BASE_REV`` = 2,
-``METAL_REV`` = 0, 13 taps) from revision cells built as in 2.0. ``ID`` is
-unchanged.
+alone, and releases 1.0 to 2.0 stay as the earlier sections describe them.
+``CONFIG`` reads 0x0000200D (``BASE_REV`` = 2, ``METAL_REV`` = 0, 13 taps)
+from revision cells built as in 2.0. ``ID`` is unchanged.
 
 Memory organisation
 -------------------
