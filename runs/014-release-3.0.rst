@@ -147,6 +147,11 @@ Not run or left out
   RTL comparison rests 200 of 14,654 compare points on random cycles (the
   engine's centre products), and the SRAM is a black box to DRC and LVS,
   whose pins alone are compared.
+* The DRC inside ``make signoff`` is no release run, so it runs the extra
+  rules: 862 rules in 860 s on 3.0's layout, and in 854 s on 2.0's
+  (``signoff run signoff/txdfe_2_0.toml --only drc`` on 2.0's layout as
+  ``make signoff`` rebuilt it, beside the second clean run), each with no
+  marker. 2.0's release run left them out, as 3.0's does.
 * The read assertions run outside sign-off's bench (``signoff/pending``,
   ``read_check``).
 * The power estimate of a layout stage was not run on 3.0; sign-off's
