@@ -137,7 +137,43 @@ sources, and the older views keep their bytes.
 Release runs
 ============
 
-@RELEASE@
+A clean clone of cd0e3e2 with an empty build folder ran ``make signoff
+SIGNOFF_ARGS=--record`` in 48 minutes: releases 1.0 to 3.0 rebuilt to their
+listed bytes and views, every own check of 3.0 passed, and::
+
+   PASS  drc          3 of 3 items passed, 935 s
+   PASS  faults       2 of 2 items passed, 222 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS txdfe_3_0: 30 passed; not applicable: lock, frozen, levels, record
+
+The make then stopped at the path report (``found 3 SRAMs``). The recorded
+rows were committed (96f7e90) with the fix, and a second clean clone, of
+6247e74, ran ``make signoff`` whole in 44 minutes, with CI beside it for 14
+minutes and a DRC run of 2.0 for another 14::
+
+   released builds: PASS, releases 1.0, 1.1, 1.2, 1.3, 2.0, 3.0 rebuilt to their listed SHA-256
+   READ CHECK PASS: build/rel3/flow/6_final.v, 12 runs, reads checked [227978, 143670, 73049]
+   MEMORY TEST PASS: 3 SRAMs, every read matched, build/rel3/flow/6_final.v
+   SIGNOFF PASS txdfe_3_0: 31 passed; not applicable: lock, frozen, levels
+
+Its GDS is f73dd0b9... and its netlist e92ee4e8..., the bytes of the
+development build (``views/released.tsv``). ``signoff run
+signoff/txdfe_3_0.toml --release`` on that build, from a checkout of
+f352c66 (the same code) that sees the lock, gave in 13 minutes::
+
+   PASS  rebuilt      7 of 7 items passed, 0 s
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 424 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+           note: density was not checked
+   PASS  rtl          7 of 7 items passed, 534 s
+           note: not a full proof: 200 of 14654 compare points rest on 20000 random cycles
+   PASS  goals        4 of 4 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 226 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS txdfe_3_0: 32 passed; not applicable: frozen, levels
+
+CI (``.ci/run`` with an empty ``HOME``) passed on 6247e74 in 14 minutes.
 
 Not run or left out
 ===================

@@ -31,3 +31,4 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 013,2026-12-22,30b63c1,13 taps with ECO 1 and the 2.0 and 3.0 series,release 3.0 base builds: the outline from 2.0's growth routed at 53.16%; the outline frozen at the first build's 0.5673 mm2 routes at 53.91% (the flow's own timer and global route),+1.600,0,+0.018,6,0,0.567,013-release-3.0-floorplan.rst
 014,2026-12-22,f9e3bf4,13 taps with ECO 1 and the 2.0 and 3.0 series,release 3.0 development build: sign-off passed 30 checks; rebuilt and record had nothing to compare yet; power 24.255 mW,+1.688,0,+0.028,0,0,0.577,014-release-3.0.rst
 014,2026-12-22,cd0e3e2,13 taps with ECO 1 and the 2.0 and 3.0 series,release 3.0 from a clean checkout: make signoff --record rebuilt 1.0 to 3.0 to their listed bytes and gave SIGNOFF PASS (30 passed); the make stopped after it at the path report,+1.688,0,+0.028,0,0,0.577,014-release-3.0.rst
+014,2026-12-22,6247e74,13 taps with ECO 1 and the 2.0 and 3.0 series,release 3.0 second clean make signoff with the recorded rows: SIGNOFF PASS (31 passed) and every own check; --release on that build gave SIGNOFF PASS (32 passed) with lock and record,+1.688,0,+0.028,0,0,0.577,014-release-3.0.rst
