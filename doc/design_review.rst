@@ -595,7 +595,7 @@ holds the cases that held.
        Sign-off's figure of 0.66 mW for 2.0's macros is about a tenth of
        that, since the timer takes the macro's enable, write and read pins
        as independent when it weighs the Liberty's conditional energies.
-     - major
+     - medium
      - The goal stays sign-off's figure, as 2.0's did, and sign-off gives
        24.26 mW for 3.0 with 1.49 mW in the macros (2.0: 0.66 mW). The
        specification and the integration notes also give the macros'
