@@ -173,7 +173,8 @@ f352c66 (the same code) that sees the lock, gave in 13 minutes::
    PASS  record       17 of 17 items passed, 0 s
    SIGNOFF PASS txdfe_3_0: 32 passed; not applicable: frozen, levels
 
-CI (``.ci/run`` with an empty ``HOME``) passed on 6247e74 in 14 minutes.
+CI (``.ci/run`` with an empty ``HOME``) passed on 6247e74 in 14 minutes,
+beside the clean run, and on a5807ba alone in 15 minutes.
 
 Not run or left out
 ===================
