@@ -1681,3 +1681,109 @@ and stage, with an island centre within 200 um of every point of the logic
 area. The revision cells are placed and routed as in 2.0, so a metal
 revision of 3.0 moves one connection for each bit that differs from the
 revision before it (``METAL_REV`` 1 to 2 moves two).
+
+Release 3.1
+===========
+
+Release 3.1 is a base-layer revision of 3.0 that draws less SRAM access
+power. It keeps 3.0's function, outline, pins and pin order, macro places
+and orientations, grid and feed points, so the chip takes it in place of 3.0
+without placing it anew. It is a new build on every mask. The sources are
+3.0's with the patch series in ``rel31/``, applied after ``rel3/``.
+``CONFIG`` reads 0x0000300D (``BASE_REV`` = 3, ``METAL_REV`` = 0, 13 taps)
+and ``ID`` is unchanged.
+
+Why
+---
+
+On the kit's energy for each access, 3.0's three 2048x64 macros draw
+9.18 mW a copy on the workload, against 6.70 mW for 2.0's six 1024x64
+(Release 3.0, Power). Of the 8,192 writes a symbol, the fill makes 2,048 and
+the engine 6,144, three passes of 2,048 write-backs. Away from the clipped
+peaks the filtered residue is zero, and such a write-back puts back the word
+as it was read. 3.1 skips those writes. The goal is at most 6.70 mW of SRAM
+access power a copy on the kit's energies, and at most 24.0 mW in
+sign-off's figure (3.0: 24.255 mW).
+
+Skipped write-backs
+-------------------
+
+The engine skips the write-back of a word whose four corrections are all
+zero. A 16-bit sample less a zero correction is the sample itself, with no
+saturation, so the word that would be written equals the word that was read.
+A clipped sample whose correction rounds to zero is skipped the same way,
+since the pass writes ``x - c`` and never the clipped value itself.
+
+- The pass schedule, its slots, its length and ``clip_done`` are 3.0's. A
+  skipped word leaves its write slot idle, and no other access takes it.
+- The hand-overs, the drain's 25,600-cycle start, the prime and the wrap are
+  unchanged, and the output is 3.0's bit for bit at every tap count.
+- The SRAM wrapper's write data and address registers load only for a word
+  that is written, since their gates open on ``load`` and ``write``.
+
+Each correction gets a zero flag one cycle after the correction register,
+beside the subtract and its saturation, so the flag adds no logic to the
+engine's worst path. The flags of a word's four samples are complete two
+cycles ahead of its write request ``W`` at every tap count: the last sample's
+correction is registered ``2 + e`` cycles ahead of ``W``, where ``e`` is the
+number of extra result stages (0 to 2). The word's two pair slots are then
+placed as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - 3.0
+     - 3.1
+   * - ``W - 2``
+     - low pair to the SRAM wrapper
+     - the four flags are known; skip decided
+   * - ``W - 1``
+     - none
+     - low pair to the SRAM wrapper, unless skipped
+   * - ``W``
+     - high pair and write request
+     - high pair and write request, unless skipped
+
+The low pair load is not an access, so moving it by one cycle leaves the
+port's use unchanged: ``W - 1`` is the cycle after a read request when
+``D`` = 2, where the port takes no access, or the cycle ahead of ``W`` when
+``D`` = 3. The pair register keeps the low pair through ``W - 1``, because the
+high pair loads at its end. The write index steps in both pair slots whether
+the word is written or skipped, so every later word keeps its address and
+slot, and the index is back at zero when ``clip_done`` rises.
+
+Two RTL assertions guard the change. The engine asserts that a skipped
+word's two pairs equal the four samples that it read for that word, and that
+no write comes outside a pair slot.
+
+Port use
+--------
+
+A skipped word removes a write request and makes none, so every rule of
+Release 3.0 holds: no access in the cycle after a read, a write always ahead
+of the next pass's first read, and the third pass's last write past the pin
+registers before the buffer is ready to drain. Where the last word of a pass
+is skipped, the buffer is idle in the pass's last cycle, and ``clip_done``
+still rises in the cycle after it.
+
+In reset, shift and capture nothing changes from 3.0. ``dsp_rst_n`` clears
+the pair slots and the write index with the rest of the engine, ECO 1's hold
+keeps the macros idle in shift, the memory test's accesses come through the
+chains as in 3.0, and test mode leaves the SRAM pin gates open as before.
+
+The capture assertion
+---------------------
+
+The SRAM wrapper asserts, from the reset's release and outside test mode,
+that the capture gate's enable is high at exactly the second edge after each
+read of the macro. The assertion is added to 3.0's wrapper as ``rel3/05``,
+after its released series, so 3.0's testbench runs it in sign-off. It adds
+no logic: 3.0's netlist and GDS rebuild to their listed bytes with it.
+
+Power
+-----
+
+The residue datapath is not held while its window is zero: its registers
+keep their 3.0 clocks, and the saving comes from the SRAM accesses and the
+write data registers alone.
