@@ -43,15 +43,23 @@ def signed(value, bits):
 
 
 # CLIP-AND-FILTER ENGINE
-def clip_pass(x, threshold, coef):
+def clip_residue(x, threshold):
     x = np.asarray(x, dtype=np.int64)
     threshold = int(threshold)
-    residue = x - np.clip(x, -threshold, threshold)
+    return x - np.clip(x, -threshold, threshold)
+
+
+def clip_correction(x, threshold, coef):
+    residue = clip_residue(x, threshold)
     total = int(coef[0]) * residue
     for k in range(1, len(coef)):
         total = total + int(coef[k]) * (np.roll(residue, k) + np.roll(residue, -k))
-    correction = (total + 1024) >> 11
-    return sat16(x - correction)
+    return (total + 1024) >> 11
+
+
+def clip_pass(x, threshold, coef):
+    x = np.asarray(x, dtype=np.int64)
+    return sat16(x - clip_correction(x, threshold, coef))
 
 
 def clip_job(x, clip_set):
