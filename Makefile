@@ -88,6 +88,26 @@ model-check:
 	    test $$? -eq 1 || { echo "model check: expected exit 1 with a perturbed notch"; exit 1; }
 	@echo "model check: passes, and fails on a perturbed coefficient as expected"
 
+# Write-backs of the clip engine whose word has a nonzero correction, counted
+# on the symbols and clip sets of the cases, with the SRAM accesses of a symbol
+# by role and their power on the kit's access energies. The self-test clips at
+# a threshold above full scale, where nothing is measured.
+.PHONY: writeback-count writeback-count-selftest
+writeback-count:
+	@mkdir -p $(BUILD)/checks
+	$(PYTHON) scripts/writeback_count.py > $(BUILD)/checks/writeback_count.txt \
+	    || { rm -f $(BUILD)/checks/writeback_count.txt; exit 1; }
+	@tail -2 $(BUILD)/checks/writeback_count.txt
+
+writeback-count-selftest:
+	@mkdir -p $(BUILD)/checks
+	@$(PYTHON) scripts/writeback_count.py --threshold 40000 > $(BUILD)/checks/writeback_count_nothing.txt 2>&1; \
+	    status=$$?; tail -1 $(BUILD)/checks/writeback_count_nothing.txt; \
+	    test $$status -eq 1 || { echo "writeback count: expected exit 1 with nothing clipped, got $$status"; exit 1; }
+	@grep -q 'nothing measured$$' $(BUILD)/checks/writeback_count_nothing.txt \
+	    || { echo "writeback count: the empty measurement was not reported"; exit 1; }
+	@echo "writeback count: fails with nothing clipped as expected"
+
 # The bench with coverage and mutants, as CI runs it; bench-only skips the two.
 bench:
 	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/bench
