@@ -1641,6 +1641,65 @@ rel3-released-bench: rel3-netlist
 	        --out $(REL3_CHECKS)/released_bench_$$(basename $$netlist).txt || exit 1; \
 	done
 
+# SRAM ACCESS POWER
+# Reads and writes of every macro in the workload run on a final netlist,
+# priced at the kit's typical energy for each access. The generic rules build
+# nothing, so that another release's build can call them with its own netlist,
+# design, macro and bound. The self-test ties one macro's A_MEN low in a copy
+# of the netlist, drops the read's condition from a copy of the Liberty, and
+# sets the bound under the figure.
+ACCESS_POWER_NETLIST ?= $(REL3_NETLIST)
+ACCESS_POWER_DESIGN  ?= $(REL3)/design.json
+ACCESS_POWER_MACRO   ?= $(REL3_SRAM)
+ACCESS_POWER_SRAMS   ?= 3
+ACCESS_POWER_MAX_MW  ?= 6.70
+ACCESS_POWER_LIB     ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(ACCESS_POWER_MACRO)_typ_1p20V_25C.lib
+ACCESS_POWER_TIE     ?= u_buffer.u_sram_1.u_macro
+ACCESS_POWER_OUT     ?= $(REL3_CHECKS)/access_power
+ACCESS_POWER_MODELS   = $(filter-out $(SRAM_MODEL)/$(SRAM).v,$(SIM_MODELS)) $(SRAM_MODEL)/$(ACCESS_POWER_MACRO).v
+ACCESS_POWER_ARGS     = --sim '$(SIM_GATE)' --design $(ACCESS_POWER_DESIGN) --models $(ACCESS_POWER_MODELS) \
+                        --macro $(ACCESS_POWER_MACRO) --srams $(ACCESS_POWER_SRAMS)
+ACCESS_POWER_SELFTEST = $(ACCESS_POWER_OUT)/selftest
+
+.PHONY: access-power access-power-selftest rel3-access-power rel3-access-power-selftest
+access-power:
+	$(PYTHON) scripts/sram_access_power.py $(ACCESS_POWER_ARGS) --netlist $(ACCESS_POWER_NETLIST) \
+	    --liberty $(ACCESS_POWER_LIB) --max-mw $(ACCESS_POWER_MAX_MW) --out $(ACCESS_POWER_OUT)/run
+
+access-power-selftest:
+	@mkdir -p $(ACCESS_POWER_SELFTEST)
+	@awk -v macro='\\$(ACCESS_POWER_TIE) ' 'index($$0, macro) && $$1 == "$(ACCESS_POWER_MACRO)" { inside = 1 } \
+	    inside && /\.A_MEN\(/ { sub(/\.A_MEN\([^)]*\)/, ".A_MEN(1'\''b0)"); inside = 0 } { print }' \
+	    $(ACCESS_POWER_NETLIST) > $(ACCESS_POWER_SELFTEST)/men_tied.v
+	@test "$$(diff $(ACCESS_POWER_NETLIST) $(ACCESS_POWER_SELFTEST)/men_tied.v | grep -c '^> *\.A_MEN(1'\''b0)')" -eq 1 \
+	    || { echo "access power: $(ACCESS_POWER_TIE)'s A_MEN was not tied in the copy"; exit 1; }
+	@$(PYTHON) scripts/sram_access_power.py $(ACCESS_POWER_ARGS) --netlist $(ACCESS_POWER_SELFTEST)/men_tied.v \
+	    --liberty $(ACCESS_POWER_LIB) --max-mw $(ACCESS_POWER_MAX_MW) --out $(ACCESS_POWER_SELFTEST)/men_tied \
+	    > $(ACCESS_POWER_SELFTEST)/men_tied.txt; status=$$?; grep -E '^(  |ACCESS)' $(ACCESS_POWER_SELFTEST)/men_tied.txt; \
+	    test $$status -eq 2 || { echo "access power: expected exit 2 with A_MEN tied low, got $$status"; exit 1; }
+	@grep -qx '  $(ACCESS_POWER_TIE): no access counted' $(ACCESS_POWER_SELFTEST)/men_tied.txt \
+	    || { echo "access power: the macro with A_MEN tied low was not reported"; exit 1; }
+	@grep -v '^\s*when : "A_MEN *& *!A_WEN *& *A_REN"' $(ACCESS_POWER_LIB) > $(ACCESS_POWER_SELFTEST)/no_read.lib
+	@$(PYTHON) scripts/sram_access_power.py $(ACCESS_POWER_ARGS) --netlist $(ACCESS_POWER_NETLIST) \
+	    --liberty $(ACCESS_POWER_SELFTEST)/no_read.lib --max-mw $(ACCESS_POWER_MAX_MW) \
+	    --out $(ACCESS_POWER_SELFTEST)/no_read > $(ACCESS_POWER_SELFTEST)/no_read.txt; status=$$?; \
+	    tail -1 $(ACCESS_POWER_SELFTEST)/no_read.txt; \
+	    test $$status -eq 2 || { echo "access power: expected exit 2 without the read energy, got $$status"; exit 1; }
+	@grep -q 'hold for a read' $(ACCESS_POWER_SELFTEST)/no_read.txt \
+	    || { echo "access power: the missing read energy was not reported"; exit 1; }
+	@$(PYTHON) scripts/sram_access_power.py $(ACCESS_POWER_ARGS) --netlist $(ACCESS_POWER_NETLIST) \
+	    --liberty $(ACCESS_POWER_LIB) --max-mw 1.0 --out $(ACCESS_POWER_SELFTEST)/low_bound \
+	    > $(ACCESS_POWER_SELFTEST)/low_bound.txt; status=$$?; tail -1 $(ACCESS_POWER_SELFTEST)/low_bound.txt; \
+	    test $$status -eq 1 && grep -q '^ACCESS POWER FAIL: ' $(ACCESS_POWER_SELFTEST)/low_bound.txt \
+	    || { echo "access power: expected FAIL and exit 1 with a bound of 1 mW, got $$status"; exit 1; }
+	@echo "access power: fails on a macro with A_MEN tied low, a Liberty without the read energy and a low bound, as expected"
+
+rel3-access-power: rel3-netlist
+	$(MAKE) access-power
+
+rel3-access-power-selftest: rel3-netlist
+	$(MAKE) access-power-selftest
+
 # RELEASE 3.0: SIGN-OFF
 # Equivalence of the final netlist with 3.0's RTL, the committed views and
 # picture, and for CI the placed netlist of the base build proved equal to
