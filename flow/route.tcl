@@ -30,6 +30,7 @@ foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
 # them.
 set site_width [expr {round(0.48 * [$block getDbUnitsPerMicron])}]
 set revision_cells {}
+set tie_boxes {}
 foreach inst [$block getInsts] {
   if {![string match {u_regs.g_revision*.u_bit.u_high} [$inst getName]]} continue
   set low [$block findInst [string map {u_high u_low} [$inst getName]]]
@@ -77,8 +78,32 @@ foreach inst [$block getInsts] {
     }
     set tie_pin_x [expr {([$tie_box xMin] + [$tie_box xMax]) / 2}]
     set x [expr {round(double($pin_x - $tie_pin_x) / $site_width) * $site_width}]
-    $tie setLocation $x $row_y
+
+    # Readers of two bits can stand closer than a tie's width. A tie that
+    # would overlap one already placed moves along its row to the nearest free
+    # sites, and its wire takes a Metal1 jog to the reader's pin.
+    set width [[$tie getMaster] getWidth]
+    set free_x ""
+    foreach shift {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8 9 -9 10 -10} {
+      set try_x [expr {$x + $shift * $site_width}]
+      set free 1
+      foreach box $tie_boxes {
+        lassign $box box_x0 box_x1 box_y
+        if {$box_y == $row_y && $try_x < $box_x1 && $box_x0 < $try_x + $width} {
+          set free 0
+        }
+      }
+      if {$free} {
+        set free_x $try_x
+        break
+      }
+    }
+    if {$free_x eq ""} {
+      error "[$tie getName]: no free sites within ten of [$reader getName]'s pin"
+    }
+    $tie setLocation $free_x $row_y
     $tie setPlacementStatus FIRM
+    lappend tie_boxes [list $free_x [expr {$free_x + $width}] $row_y]
   }
   lappend revision_cells [$inst getName] [$low getName]
 }
