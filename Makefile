@@ -781,11 +781,22 @@ rel2-released-bench: rel2-netlist
 # A derivative with one 2048x64 SRAM for each symbol buffer, built through the
 # whole flow on an outline of its own, from 2.0's sources with the patches in
 # rel3/.
-REL3           := $(BUILD)/rel3
-REL3_PATCHES   := $(REL2_PATCHES) $(sort $(wildcard rel3/*.patch))
-REL3_CONFIG    := signoff/txdfe_3_0.toml
+# The settings are 3.0's unless a caller gives another release's (see
+# RELEASE 3.1). The build folder is named rather than given as a path, so
+# that the rules for its sources are never defined inside the builds that
+# read them.
+REL3_NAME      ?= rel3
+REL3_RELEASE   ?= 3.0
+REL3_SERIES    ?= rel3
+REL3_CONFIG_WORD ?= 0x0000200D
+REL3_FILE      := txdfe_$(subst .,_,$(REL3_RELEASE))
+REL3           := $(BUILD)/$(REL3_NAME)
+REL3_PATCHES   := $(REL2_PATCHES) $(foreach series,$(REL3_SERIES),$(sort $(wildcard $(series)/*.patch)))
+REL3_CONFIG    := signoff/$(REL3_FILE).toml
 REL3_SRAM      := RM_IHPSG13_1P_2048x64_c2_bm_bist
 REL3_SDC       := constraints/txdfe_3_0.sdc
+REL3_VIEWS     := views/$(REL3_RELEASE)
+REL3_PICTURE   := doc/images/txdfe_layout_$(REL3_RELEASE).png
 REL3_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL3) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) SDC=$(REL3_SDC)
 
 $(REL3)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
@@ -807,7 +818,7 @@ rel3-synth: rel3-source
 	$(REL3_MAKE) synth
 
 rel3-bench: rel3-source
-	signoff run $(REL3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rel3_bench
+	signoff run $(REL3_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(REL3_NAME)_bench
 
 # The two-cycle read, asserted at every buffer SRAM's macro pins and capture
 # gate while each run of 3.0's testbench goes on, on the RTL and a netlist
@@ -848,8 +859,8 @@ REL3_BASE_MAKE      = $(MAKE) --no-print-directory BUILD=$(REL3_BASE) DESIGN=$(R
                       SDC=$(REL3_SDC) FLOORPLAN_ARGS="$(REL3_FLOORPLAN)"
 REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_BASE)/flow ECO_SCRIPT=rel2_route.tcl \
                       VIEW_HEADER_ENV="FLOW_VIEW_DB=$(REL3)/flow/6_final.odb FLOW_VIEW_SDC=$(REL3_SDC)" \
-                      ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=views/3.0 \
-                      SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=doc/images/txdfe_layout_3.0.png \
+                      ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=$(REL3_VIEWS) \
+                      SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=$(REL3_PICTURE) \
                       PICTURE_ARGS="--islands '(spare_i[0-9]+)_' --srams-per-buffer 1"
 REL3_CHECK_ARGS     = --lef $(TECH_LEF) $(CELL_LEF) $(REL3_SRAM_LEF)
 
@@ -1601,7 +1612,7 @@ rel3-memory-test-selftest: rel3-netlist
 # REGISTER READ ON THE NETLIST
 # The self-test moves the read logic's input of BASE_REV bit 1 (CONFIG[13])
 # from its tie-high onto the tie-low of the same revision cell.
-REL3_READ = GATE_READ_NETLIST=$(REL3_NETLIST) GATE_READ_CONFIG=0x0000200D GATE_READ_OUT=$(REL3_CHECKS)/gate_read
+REL3_READ = GATE_READ_NETLIST=$(REL3_NETLIST) GATE_READ_CONFIG=$(REL3_CONFIG_WORD) GATE_READ_OUT=$(REL3_CHECKS)/gate_read
 rel3-gate-read: rel3-netlist
 	$(REL3_MAKE) gate-read $(REL3_READ)
 
@@ -1625,12 +1636,12 @@ rel3-stuck-at: rel3-netlist $(STUCK_AT)/fault_sim
 # final netlists must miss at its CONFIG reads and nowhere else, with every
 # run going on past its misses. The copy takes the RTL patches alone.
 REL3_RTL_ONLY  := $(REL3)/released_bench
-REL3_BENCH_OUT := $(BUILD)/signoff/txdfe_3_0_released_bench
+REL3_BENCH_OUT := $(BUILD)/signoff/$(REL3_FILE)_released_bench
 rel3-released-bench: rel3-netlist
 	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --new-sources rtl \
 	    --patches $(filter-out %_bench.patch %_model.patch,$(REL3_PATCHES)) --macros $(REL3_SRAM) --sdc $(REL3_SDC) \
 	    --plusargs +max_errors=1000 --out $(REL3_RTL_ONLY)
-	-signoff run signoff/txdfe_3_0_released_bench.toml --only design,bench,gatesim -j 4 --out $(REL3_BENCH_OUT) \
+	-signoff run signoff/$(REL3_FILE)_released_bench.toml --only design,bench,gatesim -j 4 --out $(REL3_BENCH_OUT) \
 	    > $(REL3_RTL_ONLY)/signoff.txt 2>&1
 	@tail -1 $(REL3_RTL_ONLY)/signoff.txt
 	$(PYTHON) scripts/bench_misses.py --logs $(REL3_BENCH_OUT)/bench --only CONFIG --out $(REL3_CHECKS)/released_bench.txt
@@ -1719,13 +1730,13 @@ rel3-place-equiv: rel3-place
 	$(REL3_BASE_MAKE) equiv EQ_NETLIST=$(REL3_BASE)/flow/2_place.v
 
 rel3-early: rel3-place
-	signoff run $(REL3_CONFIG) --early $(REL3_BASE)/flow/2_place.def --out $(BUILD)/signoff/rel3_early
+	signoff run $(REL3_CONFIG) --early $(REL3_BASE)/flow/2_place.def --out $(BUILD)/signoff/$(REL3_NAME)_early
 
 # Release 3.0's own checks and its sign-off, then the breakdown of its power
 # and the worst paths on sign-off's extraction. The read check runs 3.0's
 # testbench with its assertions bound in on the RTL, the synthesized netlist
 # and the final netlist.
-REL3_SIGNOFF := $(BUILD)/signoff/txdfe_3_0
+REL3_SIGNOFF := $(BUILD)/signoff/$(REL3_FILE)
 rel3-signoff: rel3 rel3-equiv
 	$(MAKE) rel3-picture
 	$(MAKE) rel3-check-floorplan
@@ -1753,3 +1764,23 @@ rel3-signoff: rel3 rel3-equiv
 
 # Release 2.0's whole run, as it was released; not part of make signoff.
 signoff-2.0: rel2-signoff
+
+# RELEASE 3.1
+# Release 3.0 with the clip engine's write-backs of unchanged words skipped
+# and CONFIG 0x0000300D. Its sources take the series in rel31/ after 3.0's,
+# and the rules above build it in build/rel31 on every mask, with 3.0's
+# floorplan arguments, so that its outline, pins, macro places and grid are
+# 3.0's and the chip takes it in place of 3.0. Every rel3 target has its 3.1
+# twin: make rel31-place, rel31-bench, rel31-signoff and so on.
+REL31_SETTINGS := REL3_NAME=rel31 REL3_RELEASE=3.1 REL3_SERIES="rel3 rel31" REL3_CONFIG_WORD=0x0000300D
+
+.PHONY: rel31 rel31-signoff
+rel31:
+	$(MAKE) --no-print-directory $(REL31_SETTINGS) rel3
+
+rel31-%:
+	$(MAKE) --no-print-directory $(REL31_SETTINGS) rel3-$*
+
+# Sign-off's frozen check reads 3.0's routed layout as make rebuilds it.
+rel31-signoff: rel3
+	$(MAKE) --no-print-directory $(REL31_SETTINGS) rel3-signoff
