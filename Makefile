@@ -257,6 +257,11 @@ $(FLOW)/finish.sha256: flow/finish.tcl $(FLOW_COMMON) $(FLOW)/5_route.def FORCE
 $(FLOW)/6_final.def: $(FLOW)/finish.sha256
 	$(FLOW_ENV) $(LAYOUT) flow/finish.tcl > $(FLOW)/finish.log 2>&1 || { tail -40 $(FLOW)/finish.log; exit 1; }
 
+# Files that the stages write beside their DEF, for the checks that read them
+# (an ECO build copies its scan order with its routed stage)
+$(FLOW)/6_final.odb: $(FLOW)/6_final.def ;
+$(FLOW)/scan_chains.tsv: $(if $(ECO_START),$(FLOW)/5_route.def,$(FLOW)/2_place.def) ;
+
 # The stream-out runs in the Python that carries the layout viewer's module.
 KLAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),$(PYTHON))
 CELL_GDS := $(PLATFORM)/gds/sg13g2_stdcell.gds
@@ -1179,6 +1184,7 @@ TEST_NETLIST := $(TEST_BUILD)/flow/6_final.v
 ACCESS_ARGS = --sram $(SRAM)=6 --no-sram-access
 .PHONY: shift-access
 shift-access: $(TEST_ECO)-netlist $(FLOW)/6_final.v
+	@mkdir -p $(BUILD)/checks
 	$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SHIFT_ARGS) $(ACCESS_ARGS) --netlist $(TEST_NETLIST) \
 	    --chains $(TEST_BUILD)/flow/scan_chains.tsv --out $(TEST_BUILD)/checks/shift_access
 	@$(PYTHON) scripts/scan_shift.py --sim '$(SIM_GATE)' $(SHIFT_ARGS) $(ACCESS_ARGS) --netlist $(FLOW)/6_final.v \
@@ -1224,12 +1230,15 @@ MEMORY_ARGS  = --netlist $(TEST_NETLIST) --chains $(TEST_BUILD)/flow/scan_chains
                --macro $(SRAM) $(addprefix --reset ,$(RESETS))
 .PHONY: memory-test memory-test-selftest memory-test-four-state
 memory-test: $(TEST_ECO)-netlist
+	@mkdir -p $(MEMORY_OUT)
 	$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 6 --out $(MEMORY_OUT)/set
 
 memory-test-four-state: $(TEST_ECO)-netlist
+	@mkdir -p $(MEMORY_OUT)
 	$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE)' $(MEMORY_ARGS) --srams 6 --out $(MEMORY_OUT)/four_state
 
 memory-test-selftest: $(TEST_ECO)-netlist
+	@mkdir -p $(MEMORY_OUT)
 	@$(PYTHON) scripts/memory_test.py --sim '$(SIM_GATE_COMPILED)' $(MEMORY_ARGS) --srams 6 --plant \
 	    --out $(MEMORY_OUT)/planted > $(MEMORY_OUT)/planted.txt; status=$$?; grep -E '^(u_|planted|stopped|MEMORY)' \
 	    $(MEMORY_OUT)/planted.txt | grep -v ': chains '; test $$status -eq 1 \
@@ -1263,6 +1272,7 @@ four-state-selftest: $(BUILD)/synth/$(TOP).v
 SKEW_DB     ?= $(FLOW)/6_final.odb
 SKEW_SPEF   ?= $(FLOW)/6_final
 clock-skew: $(SKEW_DB)
+	@mkdir -p $(BUILD)/checks
 	SKEW_DB=$(SKEW_DB) SKEW_SPEF=$(SKEW_SPEF).slow.spef SKEW_CORNER=slow SKEW_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" \
 	SKEW_SDC=$(SDC) $(LAYOUT) scripts/clock_skew.tcl > $(BUILD)/checks/clock_skew_slow.log 2>&1; \
 	    status=$$?; grep -E '^(corner|slow|clock skew)' $(BUILD)/checks/clock_skew_slow.log; test $$status -eq 0
