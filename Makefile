@@ -35,7 +35,9 @@ all: synth
 # STAMPS
 # A stage's inputs.sha256 holds the content hash of each of its inputs, and is
 # rewritten only when one of them changes, so stages follow content and not dates.
-# STAMP_ARGS adds settings that are not files.
+# STAMP_ARGS adds settings that are not files. Each stamp sets it as private:
+# a plain target-specific value also reaches every stamp below it, so a stage
+# would rerun whenever a goal reaches it by another path.
 define stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_ARGS)'; } > $@.new
@@ -145,9 +147,7 @@ FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt t
 
 floorplan: $(FLOW)/1_floorplan.def
 
-# FLOORPLAN_ARGS picks another release's arrangement and final cell area. Its
-# stamp setting is private, so that the synthesis and cell-list stamps that this
-# stamp pulls in don't take it and flip between runs.
+# FLOORPLAN_ARGS picks another release's arrangement and final cell area.
 FLOORPLAN_ARGS ?=
 $(FLOW)/floorplan.sha256: flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) \
                           $(BUILD)/synth/$(TOP).v FORCE
@@ -215,7 +215,7 @@ cts: $(FLOW)/4_cts.def
 
 $(FLOW)/cts.sha256: flow/cts.tcl $(FLOW_COMMON) $(FLOW)/2_place.def FORCE
 	$(stamp)
-$(FLOW)/cts.sha256: STAMP_ARGS = sram early $(FLOW_SRAM_EARLY)
+$(FLOW)/cts.sha256: private STAMP_ARGS = sram early $(FLOW_SRAM_EARLY)
 
 $(FLOW)/4_cts.def: $(FLOW)/cts.sha256
 	$(FLOW_ENV) FLOW_SRAM_EARLY=$(FLOW_SRAM_EARLY) $(LAYOUT) flow/cts.tcl > $(FLOW)/cts.log 2>&1 \
@@ -339,7 +339,7 @@ eco: $(ECO)/5_route.def
 
 $(ECO)/eco.sha256: flow/eco.tcl $(FLOW_COMMON) $(FLOW)/6_final.def FORCE
 	$(stamp)
-$(ECO)/eco.sha256: STAMP_ARGS = $(ECO_SPEF) $(FLOW_ECO_HOLD_MARGIN)
+$(ECO)/eco.sha256: private STAMP_ARGS = $(ECO_SPEF) $(FLOW_ECO_HOLD_MARGIN)
 
 $(ECO)/5_route.def: $(ECO)/eco.sha256
 	cp $(FLOW)/floorplan_geometry.tcl $(FLOW)/floorplan.json $(FLOW)/scan_chains.tsv $(ECO)/
@@ -807,7 +807,7 @@ REL3_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL3) DESIGN=$(REL3)/desi
 $(REL3)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
                        $(REL3_PATCHES) FORCE
 	$(stamp)
-$(REL3)/source.sha256: STAMP_ARGS = $(REL3_SRAM) $(REL3_SDC)
+$(REL3)/source.sha256: private STAMP_ARGS = $(REL3_SRAM) $(REL3_SDC)
 
 $(REL3)/design.json: $(REL3)/source.sha256
 	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --bench --new-sources rtl --patches $(REL3_PATCHES) \
@@ -1395,7 +1395,7 @@ equiv: $(BUILD)/equiv/pass
 $(BUILD)/equiv/inputs.sha256: $(DESIGN) $(RTL) $(EQ_NETLIST) $(EQUIV_JOB) $(EQUIV_STRIP) $(CELL_LIB) $(SRAM_LIB) \
                                 $(BUILD)/synth/$(TOP).v $(BUILD)/tools.version FORCE
 	$(stamp)
-$(BUILD)/equiv/inputs.sha256: STAMP_ARGS = $(EQ_NETLIST) $(EQUIV_WALL_S)
+$(BUILD)/equiv/inputs.sha256: private STAMP_ARGS = $(EQ_NETLIST) $(EQUIV_WALL_S)
 
 $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	rm -rf $(EQ_DIR)/in $(EQ_DIR)/pass
