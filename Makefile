@@ -1412,10 +1412,10 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 
 # SIGN-OFF
 # Releases 1.0 to 3.0 are rebuilt and held to their listed checksums and
-# committed views, and release 3.0 gets the whole run with the project's own
+# committed views, and release 3.1 gets the whole run with the project's own
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
 signoff: released-builds released-builds-selftest
-	$(MAKE) rel3-signoff
+	$(MAKE) rel31-signoff
 
 # Release 1.0's whole run, as it was released; not part of make signoff.
 .PHONY: signoff-1.0 signoff-1.1
@@ -1725,7 +1725,7 @@ rel3-access-power-selftest: rel3-netlist
 # Equivalence of the final netlist with 3.0's RTL, the committed views and
 # picture, and for CI the placed netlist of the base build proved equal to
 # that RTL.
-.PHONY: rel3-equiv rel3-picture rel3-update-views rel3-place-equiv rel3-early rel3-signoff signoff-2.0
+.PHONY: rel3-equiv rel3-picture rel3-update-views rel3-place-equiv rel3-early rel3-signoff signoff-2.0 signoff-3.0
 rel3-equiv: rel3-netlist
 	$(REL3_RELEASE_MAKE) equiv EQ_NETLIST=$(REL3_NETLIST)
 
@@ -1774,6 +1774,9 @@ rel3-signoff: rel3 rel3-equiv
 
 # Release 2.0's whole run, as it was released; not part of make signoff.
 signoff-2.0: rel2-signoff
+
+# Release 3.0's whole run, as it was released; not part of make signoff.
+signoff-3.0: rel3-signoff
 
 # RELEASE 3.1
 # Release 3.0 with the clip engine's write-backs of unchanged words skipped
