@@ -1112,8 +1112,9 @@ update-views: handoff
 # Their final netlists are proved against the patched RTL, the spare islands
 # are checked, the shifts of ECO 2 must leave the SRAMs alone, ECO 3's netlist
 # must read its CONFIG, and the released testbench must miss at the CONFIG
-# reads of ECO 3's RTL alone. Release 3.0's testbench runs on its RTL, and its
-# base build is placed, held to its floorplan and proved equal to its RTL.
+# reads of ECO 3's RTL alone. The testbenches of releases 3.0 and 3.1 run on
+# their RTL, and the base build of each is placed, held to its floorplan,
+# proved equal to its RTL and put through the early sign-off.
 ci:
 	$(MAKE) model-check
 	$(MAKE) check-cells-selftest
@@ -1149,6 +1150,12 @@ ci:
 	$(MAKE) rel3-check-floorplan-selftest
 	$(MAKE) rel3-place-equiv
 	$(MAKE) rel3-early
+	$(MAKE) rel31-bench
+	$(MAKE) rel31-place
+	$(MAKE) rel31-check-floorplan-place
+	$(MAKE) rel31-check-floorplan-selftest
+	$(MAKE) rel31-place-equiv
+	$(MAKE) rel31-early
 	@echo "ci: every step passed"
 
 # OWN CHECKS
