@@ -1790,8 +1790,9 @@ signoff-3.0: rel3-signoff
 # and CONFIG 0x0000300D. Its sources take the series in rel31/ after 3.0's,
 # and the rules above build it in build/rel31 on every mask, with 3.0's
 # floorplan arguments, so that its outline, pins, macro places and grid are
-# 3.0's and the chip takes it in place of 3.0. Every rel3 target has its 3.1
-# twin: make rel31-place, rel31-bench, rel31-signoff and so on.
+# 3.0's and the chip takes it in place of 3.0. Each rel3 target runs for 3.1
+# as the rel31 target of the same name (make rel31-place, rel31-bench,
+# rel31-signoff and so on).
 REL31_SETTINGS := REL3_NAME=rel31 REL3_RELEASE=3.1 REL3_SERIES="rel3 rel31" REL3_CONFIG_WORD=0x0000300D
 
 .PHONY: rel31 rel31-signoff
