@@ -184,10 +184,8 @@ built = "build/rel31/flow/views/txdfe_cells.txt"
 
 # FAULTS
 # Each SRAM's read capture enabled one cycle early, at the first edge after the
-# macro's read. The RTL's SRAM model gives its data at once, so only the
-# engine's lanes show it in the bench (the next capture overwrites the word
-# while its last lane is read); the read check's capture assertion catches it
-# directly.
+# macro's read. The wrapper's capture assertion stops the bench at the first
+# such read, and the read check's bound assertion catches it on its own.
 [[fault]]
 name = "capture_early_bench"
 patch = "tests/faults/rel3_capture_early.patch"
@@ -201,11 +199,19 @@ build = "make rel31-source"
 command = "make rel31-read-check-rtl"
 says = "capture enable is 1, the read two edges before was 0"
 
-# The clip engine's test for an unchanged word blind to lane 0, so a word
-# whose only change is its first sample is not written back.
+# The engine skips a word's write-back when the correction of its first sample
+# alone is zero, so words clipped only in lanes 1 to 3 keep their samples as
+# read. The assertion on skipped words stops the bench; in the second copy that
+# assertion is vacuous, and the testbench's output data must catch the fault.
 [[fault]]
-name = "skip_lane0_bench"
+name = "skip_lane0_assertion"
 patch = "tests/faults/rel31_skip_lane0.patch"
+build = "make rel31-source"
+fails = "bench"
+
+[[fault]]
+name = "skip_lane0_data"
+patch = "tests/faults/rel31_skip_lane0_data.patch"
 build = "make rel31-source"
 fails = "bench"
 
