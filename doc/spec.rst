@@ -1721,13 +1721,15 @@ since the pass writes ``x - c`` and never the clipped value itself.
 - The SRAM wrapper's write data and address registers load only for a word
   that is written, since their gates open on ``load`` and ``write``.
 
-Each correction gets a zero flag one cycle after the correction register,
-beside the subtract and its saturation, so the flag adds no logic to the
-engine's worst path. The flags of a word's four samples are complete two
-cycles ahead of its write request ``W`` at every tap count: the last sample's
-correction is registered ``2 + e`` cycles ahead of ``W``, where ``e`` is the
-number of extra result stages (0 to 2). The word's two pair slots are then
-placed as follows:
+Each correction gets a zero flag, detected on the correction register and
+registered beside the subtract and its saturation, so the flag adds no logic
+to the engine's worst path. The flags of a word's four samples are complete
+two cycles ahead of its write request ``W`` at every tap count: the last
+sample's correction is registered ``2 + e`` cycles ahead of ``W``, where
+``e`` is the number of extra result stages (0 to 2). Where ``e`` is 0 (15,
+17, 23 and 25 taps), the last sample's flag comes straight from the detect
+into the skip decision, a path of its own from the correction register. The
+word's two pair slots are then placed as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1753,9 +1755,13 @@ high pair loads at its end. The write index steps in both pair slots whether
 the word is written or skipped, so every later word keeps its address and
 slot, and the index is back at zero when ``clip_done`` rises.
 
-Two RTL assertions guard the change. The engine asserts that a skipped
-word's two pairs equal the four samples that it read for that word, and that
-no write comes outside a pair slot.
+Two RTL assertions guard the change. The engine asserts that a word is
+written exactly when one of its four corrections, each taken from the
+correction register at its own cycle, is not zero, and that a skipped word's
+two pairs equal the four samples that it read for that word. The first
+catches a write that could have been skipped, which no output sample shows.
+The SRAM access count on the final netlist must also equal the reference
+model's count of the workload run.
 
 Port use
 --------
@@ -1770,19 +1776,41 @@ still rises in the cycle after it.
 In reset, shift and capture nothing changes from 3.0. ``dsp_rst_n`` clears
 the pair slots and the write index with the rest of the engine, ECO 1's hold
 keeps the macros idle in shift, the memory test's accesses come through the
-chains as in 3.0, and test mode leaves the SRAM pin gates open as before.
+chains as in 3.0, and ``scan_en`` opens the SRAM pin gates in shift as
+before. The six new flops join the ``dsp_clk`` chains, so the chains and the
+memory test's shift cycles come from 3.1's own scan description.
 
 The capture assertion
 ---------------------
 
 The SRAM wrapper asserts, from the reset's release and outside test mode,
 that the capture gate's enable is high at exactly the second edge after each
-read of the macro. The assertion is added to 3.0's wrapper as ``rel3/05``,
+read of the macro. The two edges after test mode ends are left out, because
+shift leaves its own bits in the two flops that carry the read to the gate. The assertion is added to 3.0's wrapper as ``rel3/05``,
 after its released series, so 3.0's testbench runs it in sign-off. It adds
 no logic: 3.0's netlist and GDS rebuild to their listed bytes with it.
 
 Power
 -----
+
+On the kit's energies a read costs 122.39 pJ and a write 155.37 pJ. On the
+workload, a symbol takes 8,358 reads (6,150 by the engine and 2,208 by the
+drain) and 2,048 fill writes whatever the engine does, 5.365 mW at 4,000
+symbols a second. 2.0's 6.70 mW then leaves room for 2,156 engine writes a
+symbol, so at least 65% of the 6,144 write-backs must be skipped. The
+reference model counts 1,363 left on the workload (22%), 6.21 mW
+(``runs/015-release-3.1-count.rst``). The goal holds for the workload's
+clipping, threshold 12,000 on symbols of RMS 5,000: below a threshold of
+about 10,700 more words change than the goal allows, and the testbench's
+low-threshold cases draw up to 9 mW on this count.
+
+Sign-off weighs the macro's conditional energies with its enable, write and
+read pins taken as independent, so fewer writes lower its figure through
+both the write and the enable probability. On 3.0's run the macros' share
+is 1.49 mW. With 22% of the engine writes left, the same weighting puts it
+near 0.65 mW, and the write data registers of skipped words stop loading, so
+3.1 should come near 23.5 mW. The goal of 24.0 mW asks for at least 0.25 mW
+less than 3.0, about a third of that estimate.
 
 The residue datapath is not held while its window is zero: its registers
 keep their 3.0 clocks, and the saving comes from the SRAM accesses and the
