@@ -1801,7 +1801,7 @@ symbol, so at least 65% of the 6,144 write-backs must be skipped. The
 reference model counts 1,363 left on the workload (22%), 6.21 mW
 (``runs/015-release-3.1-count.rst``). The goal holds for the workload's
 clipping, threshold 12,000 on symbols of RMS 5,000: below a threshold of
-about 10,700 more words change than the goal allows, and the testbench's
+about 10,900 more words change than the goal allows, and the testbench's
 low-threshold cases draw up to 9 mW on this count.
 
 Sign-off weighs the macro's conditional energies with its enable, write and
