@@ -1117,6 +1117,8 @@ update-views: handoff
 # proved equal to its RTL and put through the early sign-off.
 ci:
 	$(MAKE) model-check
+	$(MAKE) writeback-count
+	$(MAKE) writeback-count-selftest
 	$(MAKE) check-cells-selftest
 	$(MAKE) bench
 	$(MAKE) rtl-lint
@@ -1686,7 +1688,7 @@ ACCESS_POWER_TIE     ?= u_buffer.u_sram_1.u_macro
 ACCESS_POWER_OUT     ?= $(REL3_CHECKS)/access_power
 ACCESS_POWER_MODELS   = $(filter-out $(SRAM_MODEL)/$(SRAM).v,$(SIM_MODELS)) $(SRAM_MODEL)/$(ACCESS_POWER_MACRO).v
 ACCESS_POWER_ARGS     = --sim '$(SIM_GATE)' --design $(ACCESS_POWER_DESIGN) --models $(ACCESS_POWER_MODELS) \
-                        --macro $(ACCESS_POWER_MACRO) --srams $(ACCESS_POWER_SRAMS)
+                        --macro $(ACCESS_POWER_MACRO) --srams $(ACCESS_POWER_SRAMS) $(ACCESS_POWER_EXPECT)
 ACCESS_POWER_SELFTEST = $(ACCESS_POWER_OUT)/selftest
 
 .PHONY: access-power access-power-selftest rel3-access-power rel3-access-power-selftest
@@ -1722,11 +1724,27 @@ access-power-selftest:
 	    || { echo "access power: expected FAIL and exit 1 with a bound of 1 mW, got $$status"; exit 1; }
 	@echo "access power: fails on a macro with A_MEN tied low, a Liberty without the read energy and a low bound, as expected"
 
-rel3-access-power: rel3-netlist
-	$(MAKE) access-power
+# The workload run's writes and reads must equal the reference model's count
+# of the same run, with every unchanged word skipped; the self-test asks for
+# one write more.
+ACCESS_POWER_COUNT = $$(sed -n 's/^workload run: \([0-9]*\) writes and \([0-9]*\) reads in all$$/--expect-writes \1 --expect-reads \2/p' \
+                     $(BUILD)/checks/writeback_count.txt)
+rel3-access-power: rel3-netlist writeback-count
+	@grep -q '^workload run: ' $(BUILD)/checks/writeback_count.txt \
+	    || { echo "access power: no workload count in $(BUILD)/checks/writeback_count.txt"; exit 1; }
+	$(MAKE) access-power ACCESS_POWER_EXPECT="$(ACCESS_POWER_COUNT)"
 
-rel3-access-power-selftest: rel3-netlist
+rel3-access-power-selftest: rel3-netlist writeback-count
 	$(MAKE) access-power-selftest
+	@expect="$(ACCESS_POWER_COUNT)"; set -- $$expect; \
+	    $(PYTHON) scripts/sram_access_power.py $(ACCESS_POWER_ARGS) --netlist $(ACCESS_POWER_NETLIST) \
+	    --liberty $(ACCESS_POWER_LIB) --max-mw $(ACCESS_POWER_MAX_MW) --expect-writes $$(($$2 + 1)) --expect-reads $$4 \
+	    --out $(ACCESS_POWER_SELFTEST)/one_more > $(ACCESS_POWER_SELFTEST)/one_more.txt; status=$$?; \
+	    grep -E '^access power: writes|^ACCESS' $(ACCESS_POWER_SELFTEST)/one_more.txt; \
+	    test $$status -eq 1 && grep -q "^access power: writes [0-9]*, the model's count $$(($$2 + 1))$$" \
+	        $(ACCESS_POWER_SELFTEST)/one_more.txt \
+	    || { echo "access power: expected FAIL and exit 1 with one write more expected, got $$status"; exit 1; }
+	@echo "access power: fails on a count one write off the model's, as expected"
 
 # RELEASE 3.0: SIGN-OFF
 # Equivalence of the final netlist with 3.0's RTL, the committed views and
@@ -1774,6 +1792,8 @@ rel3-signoff: rel3 rel3-equiv
 	$(REL3_RELEASE_MAKE) scan-description-selftest
 	$(MAKE) rel3-mouths
 	$(MAKE) rel3-stuck-at
+	$(if $(REL3_ACCESS_POWER),$(MAKE) rel3-access-power)
+	$(if $(REL3_ACCESS_POWER),$(MAKE) rel3-access-power-selftest)
 	signoff run $(REL3_CONFIG) -j 8 --out $(REL3_SIGNOFF) $(SIGNOFF_ARGS)
 	$(MAKE) power-breakdown POWER_SIGNOFF=$(REL3_SIGNOFF) POWER_NETLIST=$(REL3_NETLIST) POWER_OUT=$(REL3)/checks/power_breakdown
 	$(REL3_RELEASE_MAKE) path-report PATHS_SPEF=$(REL3_SIGNOFF)/parasitics PATHS_SRAMS=3
@@ -1793,7 +1813,10 @@ signoff-3.0: rel3-signoff
 # 3.0's and the chip takes it in place of 3.0. Each rel3 target runs for 3.1
 # as the rel31 target of the same name (make rel31-place, rel31-bench,
 # rel31-signoff and so on).
-REL31_SETTINGS := REL3_NAME=rel31 REL3_RELEASE=3.1 REL3_SERIES="rel3 rel31" REL3_CONFIG_WORD=0x0000300D
+# 3.1's own goal, SRAM access power on the kit's energies at most 2.0's
+# 6.70 mW, is measured on its final netlist in its sign-off run.
+REL31_SETTINGS := REL3_NAME=rel31 REL3_RELEASE=3.1 REL3_SERIES="rel3 rel31" REL3_CONFIG_WORD=0x0000300D \
+                  REL3_ACCESS_POWER=1
 
 .PHONY: rel31 rel31-signoff
 rel31:

@@ -249,6 +249,8 @@ def main():
     parser.add_argument("--run", default="+test=workload", help="start of the plusargs of the run to count")
     parser.add_argument("--symbol-rate", type=float, default=4000.0, help="symbols a second")
     parser.add_argument("--max-mw", type=float, required=True, help="bound on the access power of one copy")
+    parser.add_argument("--expect-writes", type=int, help="writes the whole run must make, in all macros")
+    parser.add_argument("--expect-reads", type=int, help="reads the whole run must make, in all macros")
     parser.add_argument("--out", required=True)
     parser.add_argument("--timeout", type=int, default=1800, help="seconds")
     args = parser.parse_args()
@@ -404,8 +406,19 @@ def main():
         print(f"access power: {through} of the writes are write-throughs, priced at "
               f"{energies['write-through'][0]:.2f} pJ")
 
+    # The reference model's count of the same run, where one is given, so that
+    # a write that could have been skipped shows as well as one too few.
+    mismatches = [f"{kind} {counted}, the model's count {expected}"
+                  for kind, counted, expected in (("writes", total[2], args.expect_writes),
+                                                  ("reads", total[1], args.expect_reads))
+                  if expected is not None and counted != expected]
+    for mismatch in mismatches:
+        print(f"access power: {mismatch}")
+    if args.expect_writes is not None and not mismatches:
+        print(f"access power: {total[2]} writes and {total[1]} reads, as the model counts them")
+
     milliwatts = total[3] + total[4]
-    verdict = "PASS" if milliwatts <= args.max_mw else "FAIL"
+    verdict = "PASS" if milliwatts <= args.max_mw and not mismatches else "FAIL"
     print(f"ACCESS POWER {verdict}: {milliwatts:.3f} mW a copy on {args.netlist}, bound {args.max_mw:.3f} mW")
     return 0 if verdict == "PASS" else 1
 

@@ -354,6 +354,11 @@ def main():
                         "3.1 (mW)", "Goal"], rows)
 
         mean_power = fixed + power_mw(0, engine_writes, write_pj, read_pj, rate)
+
+        # The workload run's SRAM accesses in all, for the netlist count to match.
+        run_writes = len(workload) * fill_writes + int(workload[:, 0].sum())
+        run_reads = len(workload) * reads
+        lines += ["", f"workload run: {run_writes} writes and {run_reads} reads in all"]
         lines += ["", f"writeback count: {taps} taps, workload {engine_writes:.1f} of {model.CLIP_PASSES * WORDS} "
                   f"engine writes a symbol remain, {mean_power:.3f} mW against the goal of {goal:.3f} mW; "
                   f"the goal allows {allowed:.0f} engine writes a symbol",
