@@ -201,8 +201,8 @@ says = "capture enable is 1, the read two edges before was 0"
 
 # The engine skips a word's write-back when the correction of its first sample
 # alone is zero, so words clipped only in lanes 1 to 3 keep their samples as
-# read. The assertion on skipped words stops the bench; in the second copy that
-# assertion is vacuous, and the testbench's output data must catch the fault.
+# read. The assertions on the write decision stop the bench; in the second copy
+# they are vacuous, and the testbench's output data must catch the fault.
 [[fault]]
 name = "skip_lane0_assertion"
 patch = "tests/faults/rel31_skip_lane0.patch"
@@ -212,6 +212,15 @@ fails = "bench"
 [[fault]]
 name = "skip_lane0_data"
 patch = "tests/faults/rel31_skip_lane0_data.patch"
+build = "make rel31-source"
+fails = "bench"
+
+# The engine never skips a write-back, as in 3.0. Every output sample stays
+# right, so only the assertion that a word is written exactly when one of its
+# corrections is not zero can stop the bench.
+[[fault]]
+name = "skip_never"
+patch = "tests/faults/rel31_skip_never.patch"
 build = "make rel31-source"
 fails = "bench"
 
