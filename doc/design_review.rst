@@ -714,3 +714,123 @@ holds the cases that held.
      - none
      - none
      - sign-off of ``signoff/txdfe_3_0.toml``, ``make rel3-signoff``
+
+Release 3.1
+===========
+
+Release 3.1 skips the engine's write-back of a word whose four corrections
+are zero (specification, Release 3.1). The plan and the first patch of
+``rel31/`` were read before any 3.1 layout, apart from their writing,
+against the requirements, the Release 3.0 sections, the kit's Liberty of the
+2048x64 and the patched sources. Eight cases were worked: bit-exactness
+against the model with saturation, corrections that round to zero, every tap
+count from 13 to 25 and the wrap; the port use cycle by cycle with skipped
+writes; ``dsp_rst_n`` in mid-pass, shift with ECO 1's hold, the memory test
+and test mode; the zero detect's timing; the power goals' arithmetic; the
+capture assertion of ``rel3/05``; the planted faults; and the text against
+the RTL. An engine-level testbench of the review's own ran ``symbol_buffer``
+and ``cfr_engine`` against the model at each tap count. It is not part of the
+project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - No check saw a word written when it could have been skipped. The
+       output is the same either way, and the first patch's assertion
+       looked at skipped words alone. A copy that never skips passed
+       sign-off's bench on 16 of 16 items.
+     - medium
+     - The engine asserts that a word is written exactly when one of its
+       four corrections, each taken from the correction register at its
+       own cycle, is not zero. The SRAM access count on the final netlist
+       must equal the reference model's count of the workload run (17,056
+       writes and 41,790 reads).
+     - fault ``skip_never`` of ``signoff/txdfe_3_1.toml``; ``make
+       rel31-access-power`` and its self-test (one write more fails)
+   * - R2
+     - Neither power goal was derived, and both hold only for the
+       workload's clipping. 6.70 mW allows about 2,150 engine writes a
+       symbol (65% skipped); the workload leaves 1,363 (6.21 mW), but the
+       testbench's cases at thresholds of 10,000 and below draw 7.2 to
+       8.7 mW. Sign-off's weighting shows about a quarter of the real
+       saving, through the enable and write probabilities.
+     - medium
+     - The specification derives both goals, states that the 6.70 mW goal
+       is the workload's, and gives the threshold below which it fails.
+       The access power is measured on the final netlist by the project's
+       own check.
+     - ``make writeback-count``; ``make rel31-access-power``; sign-off's
+       ``power`` and ``goals``
+   * - R3
+     - The capture assertion of ``rel3/05`` fired falsely when
+       ``test_mode`` and ``scan_en`` fell together while reads ran, since
+       shift leaves its own bits in ``read_wait`` and ``read_done``. In the
+       four-state simulator it also fired after a ``dsp_rst_n`` pulse
+       shorter than a clock period just after a read. It checks
+       ``read_done``, not the gate's enable pin, so a copy with the gate
+       enabled by ``read_wait`` passes it.
+     - minor
+     - The two edges after test mode ends are left out. The testbench
+       drives whole-cycle resets, so the short pulse is left as it is and
+       listed. A fault in the gate's enable expression is caught by the
+       testbench's data (11 of 12 runs) and by ``make rel31-read-check``,
+       which binds at the gate's pins.
+     - sign-off's bench with the fault ``capture_early_bench``; 3.0's
+       netlist unchanged (8ae4e469...)
+   * - R4
+     - The assertion that a write comes only in a pair slot could never
+       fail, by the slot and write registers' own equations, and the plan
+       counted it as a guard.
+     - minor
+     - Removed, and replaced by R1's assertion.
+     - none
+   * - R5
+     - Three places where the text and the RTL disagreed: without extra
+       result stages the last lane's flag is not registered; the SRAM pin
+       gates open in shift, not in test mode; the revision table had no
+       3.1 row.
+     - minor
+     - The specification and the interface are corrected.
+     - none
+   * - R6
+     - The six new flops join the ``dsp_clk`` chains, so 3.1's chains and
+       memory test length differ from 3.0's, which the plan said were
+       unchanged.
+     - minor
+     - The chip's test program comes from 3.1's scan description
+       (``views/3.1/txdfe_scan.txt``), and the figures come from 3.1's own
+       memory test run.
+     - ``make rel31-memory-test``
+   * - R7
+     - Nothing built or signed off 3.1 in the reviewed tree, and the
+       top-level testbench runs at 13 taps only, so no project run compiles
+       the flag logic for 0 or 2 extra result stages.
+     - minor
+     - ``make rel31-*`` and ``signoff/txdfe_3_1.toml`` build and sign off
+       3.1. The other tap counts stay covered only by the review's own
+       engine testbench, and are listed as open.
+     - ``make rel31-signoff``
+   * - R8
+     - Cases that held. The skip is bit for bit the model's at every tap
+       count from 13 to 25, with saturation, corrections that round to
+       zero, one changed lane a word, all words skipped and none, and the
+       wrap (63 cases in two simulators, buffer words and each pass's write
+       count equal to the model's). Job lengths match the specification's
+       table, and 28 runs with ``dsp_rst_n`` in mid-pass passed. No access
+       lands in the cycle after a read, the next pass's first read follows
+       the last slot, and ``clip_done`` rises with the index at zero
+       whether the last word is written or skipped. ``rel3/05`` adds no
+       logic. The new paths keep 7.4 to 8.3 ns of setup on the synthesized
+       netlist and the subtract loses 0.35 ns, off the engine's worst path.
+       The planted faults fail 9 of 12 runs at the assertion and, with it
+       vacuous, 9 of 12 on the data; the early capture fails 11 of 12.
+     - none
+     - none
+     - sign-off of ``signoff/txdfe_3_1.toml``, ``make rel31-signoff``
