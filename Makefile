@@ -958,10 +958,11 @@ rel3-feeds: rel3-source
 # is written from the final database by the netlist rule's script, as the
 # releases were. The self-test changes one listed checksum.
 RELEASED       := views/released.tsv
-RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow 3.0:$(REL3)/flow
+RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow 3.0:$(REL3)/flow \
+                  3.1:$(BUILD)/rel31/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: handoff eco3 rel2 rel3
+released-builds: handoff eco3 rel2 rel3 rel31
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -1420,7 +1421,7 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	echo $(EQ_NETLIST) > $@
 
 # SIGN-OFF
-# Releases 1.0 to 3.0 are rebuilt and held to their listed checksums and
+# Releases 1.0 to 3.1 are rebuilt and held to their listed checksums and
 # committed views, and release 3.1 gets the whole run with the project's own
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
 signoff: released-builds released-builds-selftest
