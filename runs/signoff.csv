@@ -42,6 +42,21 @@ txdfe_3_0,setup_slack_ns,1.68807
 txdfe_3_0,synth_cells,28747
 txdfe_3_0,timed_endpoints,42000
 txdfe_3_0,wire_length_um,1.56984e+06
+txdfe_3_1,bench_symbol_cycles,26496
+txdfe_3_1,cell_area_um2,577021
+txdfe_3_1,core_area_um2,3.11701e+06
+txdfe_3_1,die_area_um2,3.12567e+06
+txdfe_3_1,excepted_endpoints,1090
+txdfe_3_1,exceptions,14
+txdfe_3_1,hold_slack_ns,0.048187
+txdfe_3_1,max_delays_ns,9.435
+txdfe_3_1,multicycles,3
+txdfe_3_1,period_ns,9.435
+txdfe_3_1,power_mw,23.2484
+txdfe_3_1,setup_slack_ns,1.43632
+txdfe_3_1,synth_cells,28376
+txdfe_3_1,timed_endpoints,42054
+txdfe_3_1,wire_length_um,1.56986e+06
 txdfe_eco1,bench_symbol_cycles,26496
 txdfe_eco1,cell_area_um2,633565
 txdfe_eco1,core_area_um2,3.43793e+06
