@@ -29,6 +29,15 @@ under ``views/3.0/`` (``make rel3`` writes them, ``make rel3-update-views``
 copies them in). Its GDS and netlist are ``build/rel3/flow/6_final.gds`` and
 ``6_final.v``.
 
+Release 3.1 is a new build of 3.0 on every mask that skips the clip engine's
+write-backs of unchanged words (specification, Release 3.1). It is a
+drop-in for 3.0: the same outline, pins, pin order, obstructions, macro
+places, grid, feed points and timing budgets, and the function that the
+released testbench checks, with ``CONFIG`` reading 0x0000300D. The section
+Release 3.1 below lists what the chip keeps from 3.0 and what changes. Its
+views stand under ``views/3.1/`` and its GDS and netlist are
+``build/rel31/flow/6_final.gds`` and ``6_final.v``.
+
 Deliverables
 ============
 
@@ -885,6 +894,74 @@ for the chip:
 * Stuck-at: 95.43% fault and 98.51% test coverage, the spare islands
   counted apart (2.0: 94.09% and 97.52%).
 
+Release 3.1
+===========
+
+The chip takes 3.1 in place of 3.0 without placing it anew. It keeps:
+
+* the outline, the notch, every pin shape and layer and the pin order
+  (sign-off's ``frozen`` check on 3.0's routed layout), the ``OVERLAP``
+  abstract and the obstructions; the LEF differs from 3.0's only in its
+  first line and the antenna figures of 61 pins;
+* the macro places and orientations, the power grid and the feed points
+  that sign-off assumed;
+* the clocks, modes, port budgets, the protocol of the test ports and the
+  eight chains' ports.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 3.0
+     - 3.1
+   * - ``CONFIG``
+     - 0x0000200D
+     - 0x0000300D (``BASE_REV`` = 3, ``METAL_REV`` = 0)
+   * - Power of one copy, workload, typical corner (sign-off)
+     - 24.26 mW
+     - 23.25 mW
+   * - Power of the chip's four copies (sign-off)
+     - 97.0 mW
+     - 93.0 mW
+   * - SRAM access power on the kit's energies, one copy (four)
+     - 9.18 mW (36.7 mW)
+     - 6.21 mW (24.8 mW)
+   * - Block on the kit's energies, one copy (four)
+     - 31.95 mW (127.8 mW)
+     - 28.73 mW (114.9 mW)
+   * - Static drop, VDD and VSS, sign-off's feed points
+     - 0.054%, 0.099%
+     - 0.065% (0.79 mV), 0.052%
+   * - ``dsp_clk`` latency, slow (typical, fast)
+     - 2.253 (1.376, 0.882) ns
+     - 1.986 (1.245, 0.824) ns
+   * - ``hclk`` latency, slow (typical, fast)
+     - 2.270 (1.408, 0.932) ns
+     - 1.942 (1.204, 0.798) ns
+   * - Chains
+     - 4 x 591 and 3 x 590 on ``dsp_clk``, 429 on ``hclk``
+     - 3 x 592 and 4 x 591 on ``dsp_clk``, 429 on ``hclk``
+   * - Memory test, patterns, shift cycles and tester time at 25 MHz
+     - 20,481, 12,104,862, 485.0 ms
+     - 20,481, 12,125,344, 485.8 ms
+   * - Stuck-at, fault and test coverage
+     - 95.43%, 98.51%
+     - 95.33%, 98.42%
+
+* Power: the block's figure in the chip's budget should come from the
+  access count, since sign-off weighs the SRAMs at about a tenth of the
+  kit's energies. The access power of 6.21 mW is the workload's, with its
+  clipping threshold of 12,000; a line that clips more writes more words
+  back, up to 3.0's 9.18 mW when every word changes.
+* Timing views: 3.1's own, written one corner to a session; the clock
+  insertion delay is about 0.27 ns shorter than 3.0's at the slow corner.
+* Test: the chip's test program must be built from 3.1's scan description
+  (``views/3.1/txdfe_scan.txt``), since six new flops join the ``dsp_clk``
+  chains and move the order of the chains' flops. The memory test is the
+  same March C- set.
+
 Metal revisions
 ===============
 
@@ -991,6 +1068,16 @@ moves bit 8's reader (``_24714_/A2`` in the 3.0 netlist of
 ``runs/014-release-3.0.rst``) from ``u_regs.g_revision[0].u_bit.low`` to
 ``.high``, and ``CONFIG`` then reads 0x0000210D (the gate-level read of a
 copy of the netlist rewired so gives that value).
+
+Release 3.1
+-----------
+
+Release 3.1's revision cells are placed and routed by the same stages as
+3.0's, so a metal revision of 3.1 is made as one of 3.0 is, and
+``METAL_REV`` = 1 reads 0x0000310D. Two of its readers stood closer than a
+tie's width, so a tie of bit 3 is moved along its row to free sites, away
+from the point over its reader's pin, and its wire takes a Metal1 jog
+(``runs/015-release-3.1-count.rst``).
 
 Estimates
 =========
