@@ -32,3 +32,6 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 014,2026-12-22,f9e3bf4,13 taps with ECO 1 and the 2.0 and 3.0 series,release 3.0 development build: sign-off passed 30 checks; rebuilt and record had nothing to compare yet; power 24.255 mW,+1.688,0,+0.028,0,0,0.577,014-release-3.0.rst
 014,2026-12-22,cd0e3e2,13 taps with ECO 1 and the 2.0 and 3.0 series,release 3.0 from a clean checkout: make signoff --record rebuilt 1.0 to 3.0 to their listed bytes and gave SIGNOFF PASS (30 passed); the make stopped after it at the path report,+1.688,0,+0.028,0,0,0.577,014-release-3.0.rst
 014,2026-12-22,6247e74,13 taps with ECO 1 and the 2.0 and 3.0 series,release 3.0 second clean make signoff with the recorded rows: SIGNOFF PASS (31 passed) and every own check; --release on that build gave SIGNOFF PASS (32 passed) with lock and record,+1.688,0,+0.028,0,0,0.577,014-release-3.0.rst
+015,2026-12-22,a7e1127,13 taps with ECO 1 and the 2.0 3.0 and 3.1 series,release 3.1 first build: base placement +0.922 ns; the route stage stopped on overlapping revision ties and the held route left 3 faults until the ties moved along their rows; then routed with no violation,+1.35,0,+0.06,0,0,0.577,015-release-3.1-count.rst
+016,2026-12-22,d9bd3a6,13 taps with ECO 1 and the 2.0 3.0 and 3.1 series,release 3.1 development build: make rel31-signoff --record gave SIGNOFF PASS (32 passed); power 23.248 mW; access power 6.212 mW,+1.436,0,+0.048,0,0,0.577,016-release-3.1.rst
+016,2026-12-22,8145207,13 taps with ECO 1 and the 2.0 3.0 and 3.1 series,release 3.1 clean make signoff: 1.0 to 3.1 at their listed bytes and SIGNOFF PASS (33 passed) with record; --release SIGNOFF PASS (33 passed),+1.436,0,+0.048,0,0,0.577,016-release-3.1.rst
