@@ -96,7 +96,12 @@ assertion, which the SRAM wrapper and the read check give.
 CI
 ==
 
-@CI_SECTION@
+``.ci/run`` with an empty ``HOME`` on a clean clone passed on f92740c in
+14 minutes 41 seconds, beside the development sign-off, and on a8dc7fb, whose
+changes since 8145207 are documents and records, in 12 minutes 28 seconds
+alone. It now runs the write-back count and its self-test, and 3.1's
+testbench, placement, floorplan check and its self-test, placed-netlist
+equivalence and early sign-off beside 3.0's steps.
 
 Also in this release
 ====================
