@@ -1747,6 +1747,50 @@ rel3-access-power-selftest: rel3-netlist writeback-count
 	    || { echo "access power: expected FAIL and exit 1 with one write more expected, got $$status"; exit 1; }
 	@echo "access power: fails on a count one write off the model's, as expected"
 
+# ENGINE AT EVERY TAP COUNT
+# The symbol buffer and the clip engine in a testbench of their own, at each
+# odd tap count from 13 to 25, against the reference model of the release in
+# ENGINE_SOURCE (3.1's unless a caller names another release and its folder).
+# The self-test plants three faults in copies of those sources: zero flags
+# taken for one extra result stage, which only 19 taps shows; no skipped
+# write-back without extra stages, which only the write counts at 15 taps
+# show; and a clip_done that never comes.
+ENGINE_RELEASE ?= rel31
+ENGINE_SOURCE  ?= $(BUILD)/$(ENGINE_RELEASE)/source
+ENGINE_OUT     := $(BUILD)/checks/engine_bench
+ENGINE_ARGS     = --sim '$(SIM_RTL)' --models $(REL3_SIM_MODELS)
+
+# $(call engine_fault,patch name,tap counts): the bench on a patched copy, which must exit 1
+define engine_fault
+	@rm -rf $(ENGINE_OUT)/$(1) && mkdir -p $(ENGINE_OUT)/$(1) && cp -r $(ENGINE_SOURCE) $(ENGINE_OUT)/$(1)/source
+	@patch -d $(ENGINE_OUT)/$(1)/source -p1 --batch --fuzz=0 --silent -i $(abspath tests/faults/$(1).patch) \
+	    || { echo "engine bench: tests/faults/$(1).patch does not apply"; exit 1; }
+	@$(PYTHON) scripts/engine_bench.py $(ENGINE_ARGS) --source $(ENGINE_OUT)/$(1)/source --taps $(2) \
+	    --out $(ENGINE_OUT)/$(1)/run > $(ENGINE_OUT)/$(1).txt; status=$$?; cat $(ENGINE_OUT)/$(1).txt; \
+	    test $$status -eq 1 || { echo "engine bench: expected exit 1 with $(1), got $$status"; exit 1; }
+endef
+
+.PHONY: engine-bench engine-bench-selftest
+engine-bench: $(ENGINE_RELEASE)-source
+	$(PYTHON) scripts/engine_bench.py $(ENGINE_ARGS) --source $(ENGINE_SOURCE) --out $(ENGINE_OUT)/run
+
+engine-bench-selftest: $(ENGINE_RELEASE)-source
+	$(call engine_fault,engine_flag_two_stages,13 19)
+	@grep -q '^engine bench: 13 taps, .*, PASS$$' $(ENGINE_OUT)/engine_flag_two_stages.txt \
+	    && grep -q '^engine bench: 19 taps, .*, FAIL$$' $(ENGINE_OUT)/engine_flag_two_stages.txt \
+	    && grep -q '^  symbol [0-9] (.*): [1-9][0-9]* of 2048 words differ from the model$$' \
+	        $(ENGINE_OUT)/engine_flag_two_stages.txt \
+	    || { echo "engine bench: the flag fault did not fail at 19 taps alone on the data"; exit 1; }
+	$(call engine_fault,engine_never_skip_no_extra,13 15)
+	@grep -q '^engine bench: 13 taps, .*, PASS$$' $(ENGINE_OUT)/engine_never_skip_no_extra.txt \
+	    && grep -q '^  symbol [0-9] (.*): writes a pass ' $(ENGINE_OUT)/engine_never_skip_no_extra.txt \
+	    && ! grep -q 'words differ' $(ENGINE_OUT)/engine_never_skip_no_extra.txt \
+	    || { echo "engine bench: the copy that never skips did not fail at 15 taps on the write counts alone"; exit 1; }
+	$(call engine_fault,engine_done_lost,13)
+	@grep -q '^  the bench ended with 1 time-out(s)' $(ENGINE_OUT)/engine_done_lost.txt \
+	    || { echo "engine bench: the lost clip_done did not end in a time-out"; exit 1; }
+	@echo "engine bench: fails on the three planted faults as expected"
+
 # RELEASE 3.0: SIGN-OFF
 # Equivalence of the final netlist with 3.0's RTL, the committed views and
 # picture, and for CI the placed netlist of the base build proved equal to
