@@ -10,6 +10,11 @@ set density 0.62
 set reports $::env(FLOW_DIR)/reports
 file mkdir $reports
 
+# PLACEMENT PLAN
+if {[info exists ::env(FLOW_PLACE_PLAN)] && $::env(FLOW_PLACE_PLAN) ne ""} {
+  source $::env(FLOW_PLACE_PLAN)
+}
+
 # FIRST PLACEMENT FOR THE SCAN ORDER
 global_placement -density $density -skip_routability
 
@@ -24,6 +29,9 @@ if {$timing_driven} {
   global_placement -density $density -timing_driven
 } else {
   global_placement -density $density
+}
+if {[llength [info procs lift_placement_plan]]} {
+  lift_placement_plan
 }
 
 # REVISION CELLS

@@ -1,0 +1,163 @@
+# Placement plan: units held where the data flow puts them. The boxes are taken
+# from the floorplan's geometry, and each unit's cells are found by name and by
+# the logic that serves them alone, so the plan follows the outline it is given.
+source $::env(FLOW_GEOMETRY)
+
+# SETTINGS
+set engine_fill 0.55                  ;# share of the engine's box that its cells take
+set mouth_depth 40                    ;# um into channel 2 from its open end, as the mouth report
+set sample_side 60                    ;# um, side of the read samples' box
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc dbu {value} {
+  return [expr {round($value * $::dbu)}]
+}
+
+proc cell_area {cells} {
+  set area 0
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($::dbu) / $::dbu}]
+  }
+  return $area
+}
+
+# Named cells of a unit (glob patterns)
+proc named_cells {patterns} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  if {[llength $cells] == 0} {
+    error "placement plan: no cell matches $patterns"
+  }
+  return $cells
+}
+
+# A unit's named cells and the unnamed logic whose every load is one of them,
+# followed back from the unit's inputs. Scan inputs are not loads.
+proc unit_logic {patterns} {
+  set members [dict create]
+  foreach inst [named_cells $patterns] {
+    dict set members [$inst getName] $inst
+  }
+  set queue [dict values $members]
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach source [[$iterm getNet] getITerms] {
+        if {![$source isOutputSignal]} continue
+        set driver [$source getInst]
+        set name [$driver getName]
+        if {[dict exists $members $name] || [string first . $name] >= 0} continue
+        if {[[$driver getMaster] isSequential] || [[$driver getMaster] isBlock]} continue
+        if {[serves_only $driver $members]} {
+          dict set members $name $driver
+          lappend queue $driver
+        }
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+proc serves_only {inst members} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+      if {[[$load getMTerm] getName] in {SCD SCE}} continue
+      if {![dict exists $members [[$load getInst] getName]]} {
+        return 0
+      }
+      incr loads
+    }
+  }
+  return [expr {$loads > 0}]
+}
+
+# Region of a unit: its cells are held inside the box, and global placement
+# keeps other cells out of it.
+proc hold_cells {name box cells} {
+  lassign $box x0 y0 x1 y1
+  set region [odb::dbRegion_create $::block $name]
+  odb::dbBox_create $region [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $cells {
+    $group addInst $inst
+  }
+  puts [format "placement plan: %s holds %d cells (%.0f um2) in x %.1f to %.1f, y %.1f to %.1f um" \
+          $name [llength $cells] [cell_area $cells] $x0 $x1 $y0 $y1]
+}
+
+# The regions hold only the cells that exist now, so they are lifted once
+# global placement is done, before buffering and legalization.
+proc lift_placement_plan {} {
+  foreach region [$::block getRegions] {
+    set name [$region getName]
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    puts "placement plan: $name lifted"
+  }
+}
+
+# CHANNELS
+# The west channel opens to the east and the east one to the west; the central
+# column lies between their open ends.
+lassign [lindex $fp_channels 0] west_x0 west_y0 west_x1 west_y1
+lassign [lindex $fp_channels 1] east_x0 east_y0 east_x1 east_y1
+if {$west_x0 > 1.0 || $east_x0 <= $west_x1} {
+  error "placement plan: expected a west and an east channel, got $fp_channels"
+}
+
+# CLIP ENGINE
+# The engine reads samples and writes corrections to all three buffers, so it
+# is held in the central column between the channels' open ends, along the
+# south edge where channel 2 opens, in a box sized from its own logic.
+set engine [unit_logic {u_engine.*}]
+set engine_top [expr {[lindex $fp_die 1] + [cell_area $engine] / $engine_fill / ($east_x0 - $west_x1)}]
+hold_cells engine [list $west_x1 [lindex $fp_die 1] $east_x0 $engine_top] $engine
+
+# READ SAMPLES
+# The engine's and the drain's read sample registers take a word lane from any
+# of the three SRAMs in one cycle, so they stand halfway between the channels'
+# open ends, on top of the engine's box, and no path from an SRAM's read
+# register to them crosses the whole die.
+set sample_x [expr {($west_x1 + $east_x0) / 2.0}]
+hold_cells read_samples [list [expr {$sample_x - $sample_side / 2.0}] $engine_top \
+  [expr {$sample_x + $sample_side / 2.0}] [expr {$engine_top + $sample_side}]] \
+  [named_cells {u_buffer.engine_read_sample* u_buffer.drain_read_sample*}]
+
+# BUFFER 2
+# SRAM 2's wrapper and port sequencer are held in channel 2 by the SRAM's pins,
+# as those of buffers 0 and 1 stand in channel 1, which keeps other logic out
+# of the channel. Their input multiplexers stay outside, where fewer nets cross
+# the mouth.
+hold_cells buffer_2 [list [expr {$east_x0 + $mouth_depth}] $east_y0 $east_x1 $east_y1] \
+  [named_cells {u_buffer.u_sram_2.* u_buffer.u_port_2.*}]
+
+# CHANNEL 2'S MOUTH
+# Every net between the central column and channel 2 crosses the mouth on
+# Metal2 to Metal5, so no cells are placed there.
+create_blockage -region [list $east_x0 $east_y0 [expr {$east_x0 + $mouth_depth}] $east_y1]
+puts "placement plan: no cells in channel 2's mouth over $mouth_depth um"
