@@ -124,6 +124,7 @@ $(BUILD)/synth/inputs.sha256: $(DESIGN) $(RTL) $(SDC) $(SYNTH_SCRIPT) tools/tool
                               $(BUILD)/cells/dont_use.txt $(BUILD)/tools.version FORCE
 	$(stamp)
 
+ifeq ($(SYNTH_FROM),)
 $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
 	SYNTH_TOP=$(TOP) SYNTH_OUT=$(BUILD)/synth SYNTH_FILES="$(RTL)" SYNTH_INCLUDE="$(RTL_INC)" SYNTH_RESETS="$(RESETS)" \
@@ -131,6 +132,20 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 	SYNTH_LIBERTY="$(CELL_LIB) $(SRAM_LIB)" SYNTH_LEF="$(TECH_LEF) $(CELL_LEF) $(SRAM_LEF)" \
 	    $(SYNTH) $(SYNTH_SCRIPT) > $(BUILD)/synth/synth.log 2>&1 || { tail -40 $(BUILD)/synth/synth.log; exit 1; }
 	@$(SYNTH_SUMMARY) $(BUILD)/synth/synth.log
+else
+# SYNTH_FROM names an earlier release's synthesized netlist, which a base-layer
+# revision that changes only CONFIG's revision field takes with the revision
+# readers moved. A new synthesis would draw the cells anew from the changed
+# text, so the netlist would differ everywhere. The earlier synthesis's
+# stages serve the equivalence check as they are.
+$(BUILD)/synth/inputs.sha256: scripts/revision_edit.py $(SYNTH_FROM)
+$(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	$(PYTHON) scripts/revision_edit.py --netlist $(SYNTH_FROM) --rtl $(filter %/ahb_regs.sv,$(RTL)) --out $@ \
+	    > $(BUILD)/synth/synth.log || { cat $(BUILD)/synth/synth.log; exit 1; }
+	cat $(BUILD)/synth/synth.log
+	cp -r $(dir $(SYNTH_FROM))stages $(BUILD)/synth/stages
+endif
 	$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
 	    --macro $(SRAM) --report $(BUILD)/synth/cells_report.txt synth=$@
 
@@ -140,7 +155,7 @@ $(BUILD)/synth/$(TOP).v: $(BUILD)/synth/inputs.sha256
 FLOW      ?= $(BUILD)/flow
 FLOW_ENV  := FLOW_DIR=$(FLOW) FLOW_NETLIST=$(BUILD)/synth/$(TOP).v FLOW_SDC=$(SDC) FLOW_SRAM=$(SRAM) \
              FLOW_DONT_USE=$(BUILD)/cells/dont_use.txt FLOW_GEOMETRY=$(FLOW)/floorplan_geometry.tcl \
-             FLOW_HOOKS=tools/layout_hooks.tcl
+             FLOW_HOOKS=tools/layout_hooks.tcl FLOW_PLACE_PLAN=$(PLACE_PLAN)
 FLOW_COMMON := flow/setup.tcl flow/scan.tcl $(SDC) $(BUILD)/cells/dont_use.txt tools/tools.mk tools/layout_hooks.tcl \
                $(BUILD)/tools.version
 
@@ -149,6 +164,7 @@ floorplan: $(FLOW)/1_floorplan.def
 
 # FLOORPLAN_ARGS picks another release's arrangement and final cell area.
 FLOORPLAN_ARGS ?=
+PLACE_PLAN     ?=
 $(FLOW)/floorplan.sha256: flow/floorplan.py flow/floorplan.tcl flow/pdn.tcl $(FLOW_COMMON) \
                           $(BUILD)/synth/$(TOP).v FORCE
 	$(stamp)
@@ -161,7 +177,7 @@ $(FLOW)/1_floorplan.def: $(FLOW)/floorplan.sha256
 
 place: $(FLOW)/2_place.def
 
-$(FLOW)/place.sha256: flow/place.tcl $(FLOW_COMMON) $(FLOW)/1_floorplan.def FORCE
+$(FLOW)/place.sha256: flow/place.tcl $(FLOW_COMMON) $(FLOW)/1_floorplan.def $(PLACE_PLAN) FORCE
 	$(stamp)
 
 $(FLOW)/2_place.def: $(FLOW)/place.sha256
@@ -794,6 +810,8 @@ REL3_NAME      ?= rel3
 REL3_RELEASE   ?= 3.0
 REL3_SERIES    ?= rel3
 REL3_CONFIG_WORD ?= 0x0000200D
+REL3_PLACE_PLAN ?=
+REL3_SYNTH_FROM ?=
 REL3_FILE      := txdfe_$(subst .,_,$(REL3_RELEASE))
 REL3           := $(BUILD)/$(REL3_NAME)
 REL3_PATCHES   := $(REL2_PATCHES) $(foreach series,$(REL3_SERIES),$(sort $(wildcard $(series)/*.patch)))
@@ -802,7 +820,8 @@ REL3_SRAM      := RM_IHPSG13_1P_2048x64_c2_bm_bist
 REL3_SDC       := constraints/txdfe_3_0.sdc
 REL3_VIEWS     := views/$(REL3_RELEASE)
 REL3_PICTURE   := doc/images/txdfe_layout_$(REL3_RELEASE).png
-REL3_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL3) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) SDC=$(REL3_SDC)
+REL3_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL3) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) SDC=$(REL3_SDC) \
+                  SYNTH_FROM=$(REL3_SYNTH_FROM)
 
 $(REL3)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
                        $(REL3_PATCHES) FORCE
@@ -861,7 +880,8 @@ REL3_FLOORPLAN     := --layout 3.0 --cell-area $(REL3_CELL_AREA)
 REL3_PLAN          := $(REL3)/flow/spare_plan.tcl
 REL3_NETLIST       := $(REL3)/flow/6_final.v
 REL3_BASE_MAKE      = $(MAKE) --no-print-directory BUILD=$(REL3_BASE) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) \
-                      SDC=$(REL3_SDC) FLOORPLAN_ARGS="$(REL3_FLOORPLAN)"
+                      SDC=$(REL3_SDC) FLOORPLAN_ARGS="$(REL3_FLOORPLAN)" PLACE_PLAN=$(REL3_PLACE_PLAN) \
+                      SYNTH_FROM=$(REL3_SYNTH_FROM)
 REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_BASE)/flow ECO_SCRIPT=rel2_route.tcl \
                       VIEW_HEADER_ENV="FLOW_VIEW_DB=$(REL3)/flow/6_final.odb FLOW_VIEW_SDC=$(REL3_SDC)" \
                       ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=$(REL3_VIEWS) \
@@ -1755,7 +1775,7 @@ rel3-access-power-selftest: rel3-netlist writeback-count
 # taken for one extra result stage, which only 19 taps shows; no skipped
 # write-back without extra stages, which only the write counts at 15 taps
 # show; and a clip_done that never comes.
-ENGINE_RELEASE ?= rel31
+ENGINE_RELEASE ?= rel32
 ENGINE_SOURCE  ?= $(BUILD)/$(ENGINE_RELEASE)/source
 ENGINE_OUT     := $(BUILD)/checks/engine_bench
 ENGINE_ARGS     = --sim '$(SIM_RTL)' --models $(REL3_SIM_MODELS)
@@ -1873,3 +1893,38 @@ rel31-%:
 # Sign-off's frozen check reads 3.0's routed layout as make rebuilds it.
 rel31-signoff: rel3
 	$(MAKE) --no-print-directory $(REL31_SETTINGS) rel3-signoff
+
+# Release 3.1's whole run, as it was released; not part of make signoff.
+signoff-3.1: rel31-signoff
+
+# RELEASE 3.2
+# Release 3.1 on every mask with a placement plan (flow/place_plan.tcl): the
+# clip engine is held in the central column between the channels' open ends,
+# buffer 2's SRAM wrapper and port sequencer in channel 2 by their SRAM, and
+# channel 2's mouth is kept free of cells. Its sources take the series in
+# rel32/ after 3.1's (CONFIG 0x0000400D), and 3.0's floorplan arguments keep
+# the outline, pins, macro places and grid, so that the chip takes it in place
+# of 3.1. Its netlist is 3.1's synthesized one with the revision readers
+# moved (SYNTH_FROM). Each rel3 target runs for 3.2 as the rel32 target of the
+# same name.
+REL32_SETTINGS := REL3_NAME=rel32 REL3_RELEASE=3.2 REL3_SERIES="rel3 rel31 rel32" REL3_CONFIG_WORD=0x0000400D \
+                  REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(BUILD)/rel31/synth/txdfe.v
+
+.PHONY: rel32 rel32-signoff
+rel32:
+	$(MAKE) --no-print-directory rel31-synth
+	$(MAKE) --no-print-directory $(REL32_SETTINGS) rel3
+
+rel32-%:
+	$(MAKE) --no-print-directory rel31-synth
+	$(MAKE) --no-print-directory $(REL32_SETTINGS) rel3-$*
+
+# Targets that read the sources alone need no 3.1 netlist
+REL32_SOURCE_ONLY := rel32-source rel32-bench rel32-lint rel32-read-check-rtl
+.PHONY: $(REL32_SOURCE_ONLY)
+$(REL32_SOURCE_ONLY):
+	$(MAKE) --no-print-directory $(REL32_SETTINGS) $(patsubst rel32-%,rel3-%,$@)
+
+# Sign-off's frozen check reads 3.1's routed layout as make rebuilds it.
+rel32-signoff: rel31
+	$(MAKE) --no-print-directory $(REL32_SETTINGS) rel3-signoff
