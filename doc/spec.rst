@@ -1815,3 +1815,121 @@ less than 3.0, about a third of that estimate.
 The residue datapath is not held while its window is zero: its registers
 keep their 3.0 clocks, and the saving comes from the SRAM accesses and the
 write data registers alone.
+
+Release 3.2
+===========
+
+Release 3.2 is a base-layer revision of 3.1 that places the clip engine and
+buffer 2's SRAM interface by a plan drawn from the data flow. It keeps 3.1's
+function, outline, pins and pin order, macro places and orientations, grid
+and feed points, so the chip takes it in place of 3.1 without placing it
+anew. It is a new build on every mask. The sources are 3.1's with the patch
+series in ``rel32/``, which sets ``BASE_REV`` to 4, so ``CONFIG`` reads
+0x0000400D (``METAL_REV`` = 0, 13 taps). The synthesized netlist differs
+from 3.1's only in the revision ties.
+
+Why
+---
+
+3.1 kept 3.0's floorplan, but its placement moved with a netlist change of
+about 1%, and two figures fell with it (``runs/017-release-3.2-plan.rst``):
+
+- Channel 2's mouth. About a quarter of the engine's cell area stands in
+  channel 2, along the south edge, and the engine's nets cross the mouth on
+  Metal3. The mouth's Metal3 reaches 93% of global-route capacity in the
+  route stage (3.0: 85%), against the aim of 90%.
+- The fill margin. At +20% capacitance, setup at the slow corner fell from
+  +1.574 ns to +0.647 ns. The path starts at buffer 2's port sequencer, which
+  the placer put in the central column, runs to the lane selects by
+  ``u_sram_2``'s read registers in channel 2 and back across the die to the
+  read sample registers at channel 1's mouth.
+
+Neither depends on the RTL. A production floorplan should not depend on where
+the placer happens to put a unit, so 3.2 holds them by a plan.
+
+Placement plan
+--------------
+
+The plan (``flow/place_plan.tcl``) draws its boxes from the floorplan's
+geometry: channel 1 opens to the east at x = 789.48 um, channel 2 opens to
+the west at x = 1,375.80 um, and the central column lies between them. It
+finds each unit's cells by name, and the engine's also by logic: an unnamed
+cell belongs to it when every load of its outputs is one of the engine's
+cells, scan inputs aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells held
+     - Box
+     - Reason
+   * - Clip engine
+     - ``u_engine.*`` and the logic that serves it alone
+     - central column, from the south edge to the height at which the
+       engine's cells fill 55% of the box
+     - it reads samples from all three buffers and writes corrections to
+       all three, so it stands between both channels' open ends, next to
+       channel 2's and out of both channels
+   * - Read samples
+     - ``u_buffer.engine_read_sample*``, ``u_buffer.drain_read_sample*``
+     - 60 x 60 um on top of the engine's box, halfway between the channels'
+       open ends
+     - each takes a word lane from any SRAM in one cycle, so no path from a
+       read register to them crosses the whole die
+   * - Buffer 2
+     - ``u_buffer.u_sram_2.*``, ``u_buffer.u_port_2.*`` (named cells)
+     - channel 2, from 40 um past its open end to the east edge
+     - the wrapper and port sequencer stand by their SRAM's pins, as buffers
+       0 and 1 stand in channel 1; the input multiplexers of the wrapper
+       stay outside, where fewer nets cross the mouth
+   * - Channel 2's mouth
+     - none
+     - the first 40 um of channel 2, the window of the mouth report
+     - every net between the central column and channel 2 crosses it
+
+The boxes are regions in both global placements, the one that orders the
+scan chains and the timing-driven one. Global placement keeps every other
+cell out of a region, and cells that are added later join none, so the
+regions are lifted once global placement is done: buffering, legalization,
+the clock tree and repair then place their cells freely, and the placed
+units move only as far as legalization takes them. The mouth's placement
+blockage stays through the flow.
+
+The plan's probe on 3.1's netlist, at global route (``runs/017``): channel 2's
+mouth at Metal2 70%, Metal3 68%, Metal4 26%, Metal5 45% (3.1: 81%, 89%, 43%,
+82% at the same step), channel 1's at 83%, 78%, 46%, 64%.
+
+Goals
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Goal
+     - 3.1
+   * - Both channel mouths, route stage global route, Metal2 to Metal5
+     - under 90% each
+     - channel 2 Metal3 93%
+   * - Fill margin, setup at +20% capacitance, slow corner
+     - at least +1.2 ns
+     - +0.647 ns
+   * - Hold, both corners, every mode
+     - met
+     - +0.048 ns fast, +0.248 ns slow
+   * - SRAM access power on the kit's energies, workload, final netlist
+     - at most 6.70 mW
+     - 6.212 mW
+   * - Sign-off power
+     - at most 23.5 mW
+     - 23.248 mW
+   * - Utilization of the area left by macros, halos and notch
+     - 54% +- 0.5
+     - 53.94%
+   * - Die area
+     - at most 3,125,669 um2
+     - 3,125,668 um2
+
+The power goal allows about 1% for the wires, which is what a placement
+change may move; the netlist's cells are 3.1's.
