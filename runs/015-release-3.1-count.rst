@@ -184,7 +184,8 @@ placed paths are the engine's coefficient to its centre product, as in 3.0::
 
 Two faults showed in the first build, both in the revision ties:
 
-- The route stage stopped on ``DPL-0033``: the readers of revision bits 2
+- The route stage stopped where the detailed placer found two cells
+  overlapping (``tools/README.rst``, log excerpts): the readers of revision bits 2
   and 3 stand closer than a tie's width, so bit 3's low tie overlapped bit
   2's high tie (``check_placement -verbose`` on the stage's database). A first
   fix moved such a tie one row further out; the base build then routed with
