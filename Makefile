@@ -1133,9 +1133,11 @@ update-views: handoff
 # Their final netlists are proved against the patched RTL, the spare islands
 # are checked, the shifts of ECO 2 must leave the SRAMs alone, ECO 3's netlist
 # must read its CONFIG, and the released testbench must miss at the CONFIG
-# reads of ECO 3's RTL alone. The testbenches of releases 3.0 and 3.1 run on
+# reads of ECO 3's RTL alone. The testbenches of releases 3.0 and 3.2 run on
 # their RTL, and the base build of each is placed, held to its floorplan,
-# proved equal to its RTL and put through the early sign-off.
+# proved equal to its RTL and put through the early sign-off; 3.2's under its
+# placement plan. The engine testbench runs at every tap count. Release 3.1,
+# whose RTL is 3.2's but for CONFIG, is rebuilt in make signoff alone.
 ci:
 	$(MAKE) model-check
 	$(MAKE) writeback-count
@@ -1173,12 +1175,14 @@ ci:
 	$(MAKE) rel3-check-floorplan-selftest
 	$(MAKE) rel3-place-equiv
 	$(MAKE) rel3-early
-	$(MAKE) rel31-bench
-	$(MAKE) rel31-place
-	$(MAKE) rel31-check-floorplan-place
-	$(MAKE) rel31-check-floorplan-selftest
-	$(MAKE) rel31-place-equiv
-	$(MAKE) rel31-early
+	$(MAKE) engine-bench
+	$(MAKE) engine-bench-selftest
+	$(MAKE) rel32-bench
+	$(MAKE) rel32-place
+	$(MAKE) rel32-check-floorplan-place
+	$(MAKE) rel32-check-floorplan-selftest
+	$(MAKE) rel32-place-equiv
+	$(MAKE) rel32-early
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -1441,11 +1445,11 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 	echo $(EQ_NETLIST) > $@
 
 # SIGN-OFF
-# Releases 1.0 to 3.1 are rebuilt and held to their listed checksums and
-# committed views, and release 3.1 gets the whole run with the project's own
+# The released builds are rebuilt and held to their listed checksums and
+# committed views, and release 3.2 gets the whole run with the project's own
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
 signoff: released-builds released-builds-selftest
-	$(MAKE) rel31-signoff
+	$(MAKE) rel32-signoff
 
 # Release 1.0's whole run, as it was released; not part of make signoff.
 .PHONY: signoff-1.0 signoff-1.1
