@@ -1867,6 +1867,25 @@ rel3-signoff: rel3 rel3-equiv
 	$(MAKE) power-breakdown POWER_SIGNOFF=$(REL3_SIGNOFF) POWER_NETLIST=$(REL3_NETLIST) POWER_OUT=$(REL3)/checks/power_breakdown
 	$(REL3_RELEASE_MAKE) path-report PATHS_SPEF=$(REL3_SIGNOFF)/parasitics PATHS_SRAMS=3
 	$(REL3_RELEASE_MAKE) fill-margin FILL_SPEF=$(REL3_SIGNOFF)/parasitics
+	$(if $(REL3_PLACE_PLAN),$(MAKE) rel3-plan-goals)
+	$(if $(REL3_PLACE_PLAN),$(MAKE) rel3-plan-goals-selftest)
+
+# PLACEMENT GOALS
+# A release placed under a plan keeps every channel mouth under 90% on Metal2
+# to Metal5 in the base build's route stage, and at +20% capacitance at least
+# +1.2 ns of setup at the slow corner with hold met at both corners. The
+# self-test asks for 50% and +5 ns of the same reports and must fail.
+REL3_GOAL_ARGS = --mouths $(REL3_BASE)/flow/reports/route_mouths.rpt --fill $(REL3)/checks/fill_margin --factor 1.20
+.PHONY: rel3-plan-goals rel3-plan-goals-selftest
+rel3-plan-goals:
+	@$(PYTHON) scripts/plan_goals.py $(REL3_GOAL_ARGS) --mouth-max 90 --setup-min 1.2 > $(REL3)/checks/plan_goals.txt; \
+	    status=$$?; cat $(REL3)/checks/plan_goals.txt; exit $$status
+
+rel3-plan-goals-selftest:
+	@$(PYTHON) scripts/plan_goals.py $(REL3_GOAL_ARGS) --mouth-max 50 --setup-min 5 > $(REL3)/checks/plan_goals_strict.txt; \
+	    status=$$?; tail -1 $(REL3)/checks/plan_goals_strict.txt; \
+	    test $$status -eq 1 || { echo "plan goals: expected exit 1 on 50% and +5 ns, got $$status"; exit 1; }
+	@echo "plan goals: fails on stricter goals as expected"
 
 # Release 2.0's whole run, as it was released; not part of make signoff.
 signoff-2.0: rel2-signoff
