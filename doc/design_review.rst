@@ -834,3 +834,213 @@ project.
      - none
      - none
      - sign-off of ``signoff/txdfe_3_1.toml``, ``make rel31-signoff``
+
+Release 3.2
+===========
+
+Release 3.2 keeps 3.1's floorplan and netlist and adds a placement plan that
+holds the clip engine, the read sample registers and buffer 2's SRAM
+interface in boxes during global placement (specification, Release 3.2). The
+placement plan and its description were read against the requirements and
+the Release 3.0, 3.1 and 3.2 sections, and worked on the plan's one probe on
+3.1's netlist, which stops at global route. We compared that probe with 3.1's
+base build at the same steps (placement and global route), and with 3.1's
+routed build and sign-off figures where a goal needs them. Our own probes
+were the unit and density report, the mouth crossing count and the spare
+grid on both placements, the worst setup paths with their cell places under
+ideal clocks (placement estimates and global-route parasitics, slow corner,
+functional mode), the scan chains' wire from the chain order, and the signal
+wire weighted by 3.1's sign-off activity. No clock tree, detailed route,
+hold analysis or sign-off was run on the plan, so hold, the route-stage
+mouths, the fill margin at +20% capacitance and both power figures are
+unmeasured. The fix and test columns are proposals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The fill-margin path, which the release was made to mend, gets worse.
+       From ``u_port_2.issue_q[3]`` to the read samples the setup slack is
+       2.389 ns on the plan's placement against 2.601 ns on 3.1's (ideal
+       clocks), and 3.312 against 3.607 ns on global-route parasitics. The
+       plan holds the port's named registers in channel 2 but not the
+       unnamed lane-select decode, which the placer leaves west of the
+       mouth. The select now runs from ``issue_q[3]`` at (1450, 96) out to
+       (1297, 149) and (1313, 213), back into the channel to the lane
+       multiplexers at (1754, 134), and out again to the read samples at
+       (1051, 459), crossing the mouth three times. The register's
+       clock-to-output rises from 0.373 to 0.564 ns on that load. The
+       specification's +1.2 ns at +20% capacitance rests on no figure.
+     - serious
+     - Hold the port's and the wrapper's whole logic in the channel, named
+       cells and the unnamed cells that serve them alone, by the rule that
+       the engine's box already uses. Run the plan through the route stage
+       and the fill margin before the plan is accepted.
+     - ``make rel32-signoff`` (fill margin, functional, slow, 1.20: at
+       least +1.2 ns); the worst paths from ``u_buffer.u_port_2.*`` on
+       3.2's placement, crossing the mouth once at most
+   * - P2
+     - Buffer 2's region is exclusive, so channel 2 stands empty and the
+       rest of the die fills up. The region (749.5 x 142.1 um) holds 162
+       cells of 10,157 um2, 9.8% in global placement. Cell density in
+       channel 2 falls from 47% to 12%, and rises elsewhere: the central
+       column beside the notch from 52% to 58%, channel 1 from
+       52% to 58%, and the strip under the notch's south edge (x 1,299 to
+       1,376 um, y 594 to 794 um) from 52% to 59%. About 94,000 um2, 9% of
+       the free area, stands idle, so the rest of the logic is placed at 57%
+       of its area, and at about 59% with the routed cell area, against the
+       specification's 54%. At the AFE output window
+       the global route's tightest area, (1,296, 792) to (1,325, 821) at
+       the inner corner, asks for 98% of what detailed routing fills with
+       ease (3.1: 92%), and 25 tracks pass 115% (3.1: 16). In a 40 um strip
+       under the notch's south edge Metal3 rises from 66% to 74% and Metal5
+       from 42% to 50%. Channel 1's mouth goes from 53% to 64% on Metal5.
+       3.1 gained 4 points between global route and the route stage (89% to
+       93% on channel 2's Metal3), which the probe did not reach.
+     - serious
+     - Let other logic into channel 2: hold buffer 2's cells in a strip
+       along the pin edge, or make the region a guide that keeps its own
+       cells without keeping others out. Keep channel 2's cell density near
+       3.1's.
+     - ``make rel32-groute``: tightest area at the notch's corner no worse
+       than 3.1's 92%; ``make rel32-mouths`` on the route stage, both
+       mouths and the AFE window under 90% on Metal2 to Metal5
+   * - P3
+     - The wrapper does not stand by its SRAM's pins, which is the box's
+       stated reason. ``u_sram_2``'s ``A_DIN`` pins run from x = 1,384 to
+       2,162 um, and its control pins lie near x = 1,770 um. In the probe
+       the 64 ``din_q`` registers span only x = 1,424 to 1,802 um, 186 um
+       from their pins on average and up to 420 um (``din_q[62]``), against
+       55 um in 3.1. No register stands under the east 360 um of the pin
+       edge. ``ren_q`` is 379 um from ``A_REN`` (3.1: 20 um), ``men_q``
+       148 um (30 um) and ``wen_q`` 133 um (45 um). Only ``addr_q`` comes
+       closer (236 um against 3.1's 1,741 um from channel 1). The
+       registers' inputs come from the multiplexers that the plan leaves
+       outside, so the placer pulls every register toward the mouth. Hold at
+       the SRAM pins was not probed. With ``addr_q`` close to its pins,
+       ``A_ADDR`` loses most of its wire delay and its hold comes near that
+       of ``A_DIN``, which 3.1 met with 0.15 ns at the fast corner and no
+       wire.
+     - medium
+     - Place each register of the wrapper by its own pin (a box per pin
+       group along the edge, or a placement by pin after global placement)
+       and bring the multiplexers into the channel as in P1. After the
+       clock tree, check hold at every ``A_ADDR``, ``A_DIN`` and control pin
+       at both corners.
+     - ``scripts/place_units.py`` named-cell places on 3.2's placement
+       (every wrapper register within 40 um of its pin in x); the clock
+       tree stage's SRAM hold reports, both corners
+   * - P4
+     - The engine's box takes the south edge where the floorplan brings in
+       AHB-Lite, ``irq``, ``hclk``, ``hresetn`` and the test and scan ports
+       (x = 794.5 to 1,370.8 um, all of it inside the box's x = 789.5 to
+       1,375.8 um). The logic behind those ports moves north: the centre of
+       ``u_regs`` from y = 433 to 621 um, that of ``u_status`` from 381 to
+       595 um, and every port net crosses 444 um of the engine's box. In
+       the box the gcells at capacity grow from 544 to 818 on Metal2 and
+       from 155 to 283 on Metal4, and Metal4's use from 53% to 63%.
+     - medium
+     - Start the engine's box above a strip along the south edge that is
+       left to the port logic, or move the box off the port span.
+     - ``make rel32-groute`` (gcells at capacity in the engine's box no
+       more than 3.1's); setup and hold on the AHB-Lite ports at both
+       corners
+   * - P5
+     - Cells added between the two global placements join no region and
+       are kept out of every region in the second. The scan-enable tree
+       (665 buffers) is built by location after the first placement, and
+       the timing-driven placement adds 15,680 um2 of buffers. All 1,120
+       engine flops lie in the box (3.1: 771), but only 21 scan-enable
+       buffers do (3.1: 193), so the engine's scan-enable nets come in from
+       outside its box. Legalization then moves a cell up to 239.7 um
+       (3.1: 90.6 um), against the specification's statement that the
+       placed units move only as far as legalization takes them.
+     - medium
+     - Add the scan-enable buffers to the group of the flops that they
+       drive, or build the tree after the regions are lifted. State the
+       legalizer's largest move in the description, with its cell.
+     - ``make rel32-place``: scan-enable buffers in the engine's box in
+       proportion to its flops; largest legalization move below 3.1's
+   * - P6
+     - The power goal is not shown and the wire budget behind it is not
+       derived. The goal leaves 0.252 mW (1.1%) over 3.1's 23.248 mW.
+       Legalized HPWL rises by 7.0% (1,446,965 against 1,352,589 um). The
+       signal wire of both placements, weighted by 3.1's sign-off activity
+       at 0.175 fF/um and 1.2 V, gives 2.464 mW against 2.284 mW, 0.18 mW
+       more on HPWL alone, before the clock tree and the routed detours. Part
+       of it is the drain's samples (P7). The SRAM access power is 3.1's
+       6.212 mW, since the netlist and the access count are unchanged, and
+       the utilization check passes at 53.74% with the same cells.
+     - medium
+     - Derive the wire allowance in the specification from 3.1's switching
+       power (7.248 mW) and measure 3.2's sign-off power on the routed build
+       before the plan is accepted. P1 to P4 shorten the detours that cost
+       the most wire.
+     - ``make rel32-signoff`` (``power`` at most 23.5 mW);
+       ``make rel32-access-power``
+   * - P7
+     - The drain's read samples are held with the engine's in the central
+       box, at (1,052 to 1,113, 444 to 504 um), while the drain stays at
+       the west end of channel 1 (centre of ``u_drain`` at (413, 675)).
+       Every drain sample now goes from its SRAM to the centre and back,
+       about 750 um each way more than in 3.1, where the registers stood at
+       channel 1's mouth, by (600, 743). The box's description also puts
+       it halfway between the channels' open ends. The midpoint of the two
+       mouths is (1,083, 396) and the box's centre is 78 um above it.
+     - minor
+     - Hold ``drain_read_sample`` by the drain, at channel 1's mouth, and
+       only ``engine_read_sample`` by the engine. Describe the box as it is
+       drawn.
+     - worst paths to ``u_buffer.drain_read_sample*`` and from them to
+       ``u_drain`` on 3.2's placement
+   * - P8
+     - Three figures of the plan have no derivation. The engine's box is
+       sized at 55% (``engine_fill``) and is 56% full after placement, and
+       the spare grid's three
+       sites in the box are then 86% to 98% full within 10 um of their
+       centres (3.1: at most 83%). An island takes 288.5 um2, and the
+       placement margin of the spare grid is 10 um. The mouth's blockage
+       (``mouth_depth``, 40 um) is sized to the window that the mouth goal
+       measures, so the goal partly measures the blockage. The
+       read samples' box of 60 um is not derived either.
+     - minor
+     - Derive the engine's fill from the placement density and the spare
+       islands, or reserve the island sites during placement. Measure the
+       mouth goal also in the 40 um ahead of the open end (in the probe
+       80%, 65%, 51% and 45% on Metal2 to Metal5, 3.1: 84%, 83%, 62% and
+       70%).
+     - ``make rel32-plan`` and the spare report (every logic cell within
+       200 um of an island's placed centre)
+   * - P9
+     - The specification cites a run record of the plan and its probe by
+       file name, and that record is not in the tree (``runs/`` ends at
+       016). The hold goal and the route-stage mouth goal are stated as if
+       measured, but the probe has neither.
+     - minor
+     - Add the run record with the probe's figures and the comparison with
+       3.1 at the same steps. Cite it by title. Mark the unmeasured goals as
+       open.
+     - none
+   * - P10
+     - Cases that held. Channel 2's mouth comes from 81%, 89%, 43% and 82%
+       to 70%, 68%, 26% and 45% at global route, and the nets with a guide
+       in it fall from 439 to 73 on Metal3, since about a quarter of the
+       engine's cell area had stood in the channel. The engine's worst path keeps 1.030 ns on the
+       placement (3.1: 0.815 ns) and 1.009 ns on global routes (3.1:
+       1.027 ns). From ``u_sram_2``'s read registers to the read samples the
+       path keeps 4.974 ns (3.1: 4.473 ns), and the paths into the three
+       wrappers' registers keep at least 3.2 ns. The scan chains keep 3.1's lengths
+       (three of 592 and four of 591 on ``dsp_clk``, 429 on ``hclk``), the
+       floorplan check passes every chain, and their wire falls from 123.8
+       to 115.0 mm with 28 hops over 200 um against 69. The spare grid still
+       reaches every logic cell (185.5 um at most), and no island centre
+       falls in the mouth's blockage, the nearest being 58.6 um east of it.
+     - none
+     - none
+     - ``make rel32-check-floorplan-place``; ``make rel32-scan-shift``
