@@ -21,6 +21,9 @@ global_placement -density $density -skip_routability
 # SCAN CHAINS
 scan_stitch $::env(FLOW_DIR)/scan_chains.tsv
 scan_enable_tree
+if {[llength [info procs join_placement_plan]]} {
+  join_placement_plan
+}
 
 # PLACEMENT
 # The placer times paths here; FLOW_TIMING_DRIVEN=0 turns that off where scan breaks it.

@@ -4,9 +4,8 @@
 source $::env(FLOW_GEOMETRY)
 
 # SETTINGS
-set engine_fill 0.55                  ;# share of the engine's box that its cells take
-set mouth_depth 40                    ;# um into channel 2 from its open end, as the mouth report
-set sample_side 60                    ;# um, side of the read samples' box
+set engine_fill 0.50                  ;# share of the engine's box that its cells take
+set mouth_depth 40                    ;# um into channel 2 from its open end
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -91,6 +90,54 @@ proc serves_only {inst members} {
   return [expr {$loads > 0}]
 }
 
+# A unit's named cells and the unnamed logic that they alone drive: cells whose
+# every input comes from the unit or a tie, followed forward from its outputs.
+proc unit_fanout {patterns} {
+  set members [dict create]
+  foreach inst [named_cells $patterns] {
+    dict set members [$inst getName] $inst
+  }
+  set queue [dict values $members]
+  while {[llength $queue]} {
+    set inst [lindex $queue end]
+    set queue [lrange $queue 0 end-1]
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set reader [$load getInst]
+        set name [$reader getName]
+        if {[dict exists $members $name] || [string first . $name] >= 0} continue
+        if {[[$reader getMaster] isSequential] || [[$reader getMaster] isBlock]} continue
+        if {[driven_only $reader $members]} {
+          dict set members $name $reader
+          lappend queue $reader
+        }
+      }
+    }
+  }
+  return [dict values $members]
+}
+
+proc driven_only {inst members} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach source [$net getITerms] {
+      if {![$source isOutputSignal]} continue
+      set driver [$source getInst]
+      if {[string match sg13g2_tie* [[$driver getMaster] getName]]} continue
+      if {![dict exists $members [$driver getName]]} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Region of a unit: its cells are held inside the box, and global placement
 # keeps other cells out of it.
 proc hold_cells {name box cells} {
@@ -121,6 +168,44 @@ proc lift_placement_plan {} {
   }
 }
 
+# Cells added after the plan was drawn, such as the scan enable's buffers,
+# join a region when every load of theirs is already in it.
+proc join_placement_plan {} {
+  foreach group [$::block getGroups] {
+    set members [dict create]
+    foreach inst [$group getInsts] {
+      dict set members [$inst getName] 1
+    }
+    set joined 0
+    set changed 1
+    while {$changed} {
+      set changed 0
+      foreach inst [$::block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} continue
+        set loads 0
+        set inside 1
+        foreach iterm [$inst getITerms] {
+          if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+          foreach load [[$iterm getNet] getITerms] {
+            if {![$load isInputSignal] || [$load getInst] eq $inst} continue
+            incr loads
+            if {![dict exists $members [[$load getInst] getName]]} {
+              set inside 0
+            }
+          }
+        }
+        if {$inside && $loads > 0} {
+          $group addInst $inst
+          dict set members [$inst getName] 1
+          incr joined
+          set changed 1
+        }
+      }
+    }
+    puts "placement plan: $joined added cells join [$group getName]"
+  }
+}
+
 # CHANNELS
 # The west channel opens to the east and the east one to the west; the central
 # column lies between their open ends.
@@ -131,33 +216,32 @@ if {$west_x0 > 1.0 || $east_x0 <= $west_x1} {
 }
 
 # CLIP ENGINE
-# The engine reads samples and writes corrections to all three buffers, so it
-# is held in the central column between the channels' open ends, along the
-# south edge where channel 2 opens, in a box sized from its own logic.
-set engine [unit_logic {u_engine.*}]
+# The engine reads samples from all three buffers and writes corrections to
+# all three, so it is held in the central column between the channels' open
+# ends, along the south edge where channel 2 opens, and out of both channels.
+# Its read sample register, the engine's input, goes with it, but not the
+# lane multiplexers ahead of it, which stay by their SRAMs' read registers so
+# that lanes of 16 bits cross the die rather than words of 64. Its cells take
+# half of the box, about the share of the rows that they had in 3.1's central
+# column, so its wires keep the room they had there. The AHB-Lite registers
+# stand above it, as in 3.0 and 3.1.
+set engine [concat [unit_logic {u_engine.*}] [named_cells {u_buffer.engine_read_sample*}]]
 set engine_top [expr {[lindex $fp_die 1] + [cell_area $engine] / $engine_fill / ($east_x0 - $west_x1)}]
 hold_cells engine [list $west_x1 [lindex $fp_die 1] $east_x0 $engine_top] $engine
 
-# READ SAMPLES
-# The engine's and the drain's read sample registers take a word lane from any
-# of the three SRAMs in one cycle, so they stand halfway between the channels'
-# open ends, on top of the engine's box, and no path from an SRAM's read
-# register to them crosses the whole die.
-set sample_x [expr {($west_x1 + $east_x0) / 2.0}]
-hold_cells read_samples [list [expr {$sample_x - $sample_side / 2.0}] $engine_top \
-  [expr {$sample_x + $sample_side / 2.0}] [expr {$engine_top + $sample_side}]] \
-  [named_cells {u_buffer.engine_read_sample* u_buffer.drain_read_sample*}]
-
 # BUFFER 2
-# SRAM 2's wrapper and port sequencer are held in channel 2 by the SRAM's pins,
-# as those of buffers 0 and 1 stand in channel 1, which keeps other logic out
-# of the channel. Their input multiplexers stay outside, where fewer nets cross
-# the mouth.
+# SRAM 2's wrapper and port sequencer, with the lane selects and multiplexers
+# that they alone drive, are held in channel 2 past its mouth, by the SRAM's
+# pins, as buffers 0 and 1 stand in channel 1. Global placement keeps other
+# cells out of the box: channel 2 is open only at its mouth, so any other
+# logic there would add nets across it. The wrapper's input multiplexers stay
+# outside, where fewer nets cross the mouth.
 hold_cells buffer_2 [list [expr {$east_x0 + $mouth_depth}] $east_y0 $east_x1 $east_y1] \
-  [named_cells {u_buffer.u_sram_2.* u_buffer.u_port_2.*}]
+  [unit_fanout {u_buffer.u_sram_2.* u_buffer.u_port_2.*}]
 
 # CHANNEL 2'S MOUTH
-# Every net between the central column and channel 2 crosses the mouth on
-# Metal2 to Metal5, so no cells are placed there.
+# Every net between the central column and channel 2 crosses the mouth, and
+# the channel is only 142 um high there, so no cells are placed in its first
+# 40 um, where the mouth report measures.
 create_blockage -region [list $east_x0 $east_y0 [expr {$east_x0 + $mouth_depth}] $east_y1]
 puts "placement plan: no cells in channel 2's mouth over $mouth_depth um"
