@@ -1819,12 +1819,19 @@ engine-bench-selftest: $(ENGINE_RELEASE)-source
 # Equivalence of the final netlist with 3.0's RTL, the committed views and
 # picture, and for CI the placed netlist of the base build proved equal to
 # that RTL.
-.PHONY: rel3-equiv rel3-picture rel3-update-views rel3-place-equiv rel3-early rel3-signoff signoff-2.0 signoff-3.0
+.PHONY: rel3-equiv rel3-picture rel3-fill-margin rel3-update-views rel3-place-equiv rel3-early rel3-signoff signoff-2.0 signoff-3.0
 rel3-equiv: rel3-netlist
 	$(REL3_RELEASE_MAKE) equiv EQ_NETLIST=$(REL3_NETLIST)
 
 rel3-picture: rel3-netlist
 	$(REL3_RELEASE_MAKE) picture
+
+# The fill margin alone, on sign-off's parasitics unless REL3_FILL_SPEF names
+# another folder of slow_*.spef and fast_*.spef (the flow's own, for a look
+# before sign-off)
+REL3_FILL_SPEF ?= $(BUILD)/signoff/$(REL3_FILE)/parasitics
+rel3-fill-margin: rel3-netlist
+	$(REL3_RELEASE_MAKE) fill-margin FILL_SPEF=$(REL3_FILL_SPEF)
 
 rel3-update-views: rel3
 	$(REL3_RELEASE_MAKE) update-views

@@ -6,6 +6,7 @@ source $::env(FLOW_GEOMETRY)
 # SETTINGS
 set engine_fill 0.50                  ;# share of the engine's box that its cells take
 set mouth_depth 40                    ;# um into channel 2 from its open end
+set sample_side 40                    ;# um, side of the drain's read samples' box
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -228,6 +229,15 @@ if {$west_x0 > 1.0 || $east_x0 <= $west_x1} {
 set engine [concat [unit_logic {u_engine.*}] [named_cells {u_buffer.engine_read_sample*}]]
 set engine_top [expr {[lindex $fp_die 1] + [cell_area $engine] / $engine_fill / ($east_x0 - $west_x1)}]
 hold_cells engine [list $west_x1 [lindex $fp_die 1] $east_x0 $engine_top] $engine
+
+# DRAIN'S READ SAMPLES
+# The drain's read sample register takes a 16-bit lane from any of the three
+# SRAMs in one cycle. It is held at channel 1's open end, where SRAM 0's and
+# 1's lanes leave the channel and SRAM 2's come in, as 3.0 and 3.1 had it, and
+# not at the drain's west end, which would add half a die to SRAM 2's path.
+set sample_y [expr {($west_y0 + $west_y1) / 2.0}]
+hold_cells drain_samples [list $west_x1 [expr {$sample_y - $sample_side / 2.0}] [expr {$west_x1 + $sample_side}] \
+  [expr {$sample_y + $sample_side / 2.0}]] [named_cells {u_buffer.drain_read_sample*}]
 
 # BUFFER 2
 # SRAM 2's wrapper and port sequencer, with the lane selects and multiplexers
