@@ -254,10 +254,12 @@ HELD_ROUTE := $(if $(ECO_HELD_ROUTE),flow/metal_route.tcl flow/metal_splice.tcl)
 $(FLOW)/route.sha256: flow/$(ECO_SCRIPT) $(HELD_ROUTE) $(FLOW_COMMON) $(ECO_START)/6_final.def \
                       $(ECO_START)/6_final.slow.spef $(ECO_START)/6_final.fast.spef $(ECO_INPUTS) FORCE
 	$(stamp)
+$(FLOW)/route.sha256: private STAMP_ARGS = $(FLOW_FILL_SETUP)
 
 $(FLOW)/5_route.def: $(FLOW)/route.sha256
 	cp $(ECO_START)/floorplan_geometry.tcl $(ECO_START)/floorplan.json $(ECO_START)/scan_chains.tsv $(FLOW)/
-	$(FLOW_ENV) FLOW_ECO_START=$(ECO_START) FLOW_ECO_INPUTS="$(ECO_INPUTS)" $(LAYOUT) flow/$(ECO_SCRIPT) \
+	$(FLOW_ENV) FLOW_ECO_START=$(ECO_START) FLOW_ECO_INPUTS="$(ECO_INPUTS)" FLOW_FILL_SETUP=$(FLOW_FILL_SETUP) \
+	    $(LAYOUT) flow/$(ECO_SCRIPT) \
 	    > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
 	$(if $(ECO_HELD_ROUTE),$(FLOW_ENV) $(LAYOUT) flow/metal_route.tcl > $(FLOW)/metal_route.log 2>&1 \
 	    || { tail -40 $(FLOW)/metal_route.log; exit 1; })
@@ -882,7 +884,22 @@ REL3_NETLIST       := $(REL3)/flow/6_final.v
 REL3_BASE_MAKE      = $(MAKE) --no-print-directory BUILD=$(REL3_BASE) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) \
                       SDC=$(REL3_SDC) FLOORPLAN_ARGS="$(REL3_FLOORPLAN)" PLACE_PLAN=$(REL3_PLACE_PLAN) \
                       SYNTH_FROM=$(REL3_SYNTH_FROM)
-REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_BASE)/flow ECO_SCRIPT=rel2_route.tcl \
+
+# FILL-MARGIN ECO
+# Where REL3_FILL_ECO gives a setup margin in ns, the endpoints that keep less
+# than that at the slow corner with every wire's capacitance raised by a fifth
+# are repaired by an ECO on the base build's routed database, on its own
+# extraction scaled so (flow/fill_eco.tcl). The release's islands are then
+# placed on the ECO's layout. Without it the release starts from the base.
+REL3_FILL_ECO  ?=
+REL3_FILL      := $(REL3)/fill_eco
+REL3_START     := $(if $(REL3_FILL_ECO),$(REL3_FILL)/flow,$(REL3_BASE)/flow)
+REL3_FILL_INPUTS := $(REL3_FILL)/spef/slow.spef $(REL3_FILL)/spef/fast.spef
+REL3_FILL_MAKE  = $(MAKE) --no-print-directory BUILD=$(REL3_FILL) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) \
+                  SDC=$(REL3_SDC) SYNTH_FROM=$(REL3_SYNTH_FROM) ECO_START=$(REL3_BASE)/flow ECO_SCRIPT=fill_eco.tcl \
+                  ECO_INPUTS="$(REL3_FILL_INPUTS)" FLOW_FILL_SETUP=$(REL3_FILL_ECO)
+
+REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_START) ECO_SCRIPT=rel2_route.tcl \
                       VIEW_HEADER_ENV="FLOW_VIEW_DB=$(REL3)/flow/6_final.odb FLOW_VIEW_SDC=$(REL3_SDC)" \
                       ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=$(REL3_VIEWS) \
                       SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=$(REL3_PICTURE) \
@@ -900,15 +917,29 @@ rel3-groute: rel3-source
 rel3-base: rel3-source
 	$(REL3_BASE_MAKE) synth gds
 
-$(REL3)/plan.sha256: scripts/spare_plan.py $(REL3_BASE)/flow/6_final.def $(REL3_BASE)/flow/floorplan.json $(CELL_LEF) FORCE
+$(REL3)/plan.sha256: scripts/spare_plan.py $(REL3_START)/6_final.def $(REL3_START)/floorplan.json $(CELL_LEF) FORCE
 	$(stamp)
 
 $(REL3_PLAN): $(REL3)/plan.sha256
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_plan.py --floorplan $(REL3_BASE)/flow/floorplan.json --def $(REL3_BASE)/flow/6_final.def \
+	$(PYTHON) scripts/spare_plan.py --floorplan $(REL3_START)/floorplan.json --def $(REL3_START)/6_final.def \
 	    --lef $(CELL_LEF) --json $(REL3)/flow/spare_plan.json --tcl $@
 
-rel3-plan: rel3-base
+# FILL-MARGIN ECO RULES
+$(REL3_FILL)/spef.sha256: scripts/scale_spef.py $(REL3_BASE)/flow/6_final.slow.spef $(REL3_BASE)/flow/6_final.fast.spef FORCE
+	$(stamp)
+
+$(REL3_FILL)/spef/slow.spef: $(REL3_FILL)/spef.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_spef.py $(REL3_BASE)/flow/6_final.slow.spef --factor 1.2 -o $@ > /dev/null
+	$(PYTHON) scripts/scale_spef.py $(REL3_BASE)/flow/6_final.fast.spef --factor 1.2 -o $(@D)/fast.spef > /dev/null
+
+.PHONY: rel3-fill
+rel3-fill: rel3-base
+	$(if $(REL3_FILL_ECO),$(MAKE) --no-print-directory $(REL3_FILL)/spef/slow.spef)
+	$(if $(REL3_FILL_ECO),$(REL3_FILL_MAKE) synth finish)
+
+rel3-plan: rel3-fill
 	$(MAKE) --no-print-directory $(REL3_PLAN)
 
 rel3: rel3-plan
@@ -1938,7 +1969,8 @@ signoff-3.1: rel31-signoff
 # moved (SYNTH_FROM). Each rel3 target runs for 3.2 as the rel32 target of the
 # same name.
 REL32_SETTINGS := REL3_NAME=rel32 REL3_RELEASE=3.2 REL3_SERIES="rel3 rel31 rel32" REL3_CONFIG_WORD=0x0000400D \
-                  REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(BUILD)/rel31/synth/txdfe.v
+                  REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(BUILD)/rel31/synth/txdfe.v \
+                  REL3_FILL_ECO=1.25
 
 .PHONY: rel32 rel32-signoff
 rel32:
