@@ -23,6 +23,12 @@ proc hook_eco_setup_options {} {
   return {-few_cells}
 }
 
+# The fill-margin ECO pays area for slack past the point where the default
+# price of area stops the repair
+proc hook_fill_eco_settings {} {
+  set_opt_config -area_per_period 20
+}
+
 # ECO hold repair only on ends that miss
 proc hook_eco_hold_options {} {
   return {-hold_missed_only}
