@@ -813,6 +813,7 @@ REL3_RELEASE   ?= 3.0
 REL3_SERIES    ?= rel3
 REL3_CONFIG_WORD ?= 0x0000200D
 REL3_PLACE_PLAN ?=
+REL3_PLAN_OPEN ?=
 REL3_SYNTH_FROM ?=
 REL3_FILE      := txdfe_$(subst .,_,$(REL3_RELEASE))
 REL3           := $(BUILD)/$(REL3_NAME)
@@ -1010,10 +1011,10 @@ rel3-feeds: rel3-source
 # releases were. The self-test changes one listed checksum.
 RELEASED       := views/released.tsv
 RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow 3.0:$(REL3)/flow \
-                  3.1:$(BUILD)/rel31/flow
+                  3.1:$(BUILD)/rel31/flow 3.2:$(BUILD)/rel32/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: handoff eco3 rel2 rel3 rel31
+released-builds: handoff eco3 rel2 rel3 rel31 rel32
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -1912,8 +1913,10 @@ rel3-signoff: rel3 rel3-equiv
 # A release placed under a plan keeps every channel mouth under 90% on Metal2
 # to Metal5 in the base build's route stage, and at +20% capacitance at least
 # +1.2 ns of setup at the slow corner with hold met at both corners. The
-# self-test asks for 50% and +5 ns of the same reports and must fail.
-REL3_GOAL_ARGS = --mouths $(REL3_BASE)/flow/reports/route_mouths.rpt --fill $(REL3)/checks/fill_margin --factor 1.20
+# self-test asks for 50% and +5 ns of the same reports and must fail. A goal
+# in REL3_PLAN_OPEN (GOAL=ROW) stands open under that row of signoff/pending.
+REL3_GOAL_ARGS = --mouths $(REL3_BASE)/flow/reports/route_mouths.rpt --fill $(REL3)/checks/fill_margin --factor 1.20 \
+                 $(addprefix --open ,$(REL3_PLAN_OPEN))
 .PHONY: rel3-plan-goals rel3-plan-goals-selftest
 rel3-plan-goals:
 	@$(PYTHON) scripts/plan_goals.py $(REL3_GOAL_ARGS) --mouth-max 90 --setup-min 1.2 > $(REL3)/checks/plan_goals.txt; \
@@ -1968,9 +1971,13 @@ signoff-3.1: rel31-signoff
 # of 3.1. Its netlist is 3.1's synthesized one with the revision readers
 # moved (SYNTH_FROM). Each rel3 target runs for 3.2 as the rel32 target of the
 # same name.
+# The fill-margin ECO (REL32_FILL_ECO=1.25) is not part of the release: its
+# repair closed the margin only for more power than the goal allows
+# (runs/017-release-3.2-plan.rst).
+REL32_FILL_ECO ?=
 REL32_SETTINGS := REL3_NAME=rel32 REL3_RELEASE=3.2 REL3_SERIES="rel3 rel31 rel32" REL3_CONFIG_WORD=0x0000400D \
                   REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(BUILD)/rel31/synth/txdfe.v \
-                  REL3_FILL_ECO=1.25
+                  REL3_FILL_ECO=$(REL32_FILL_ECO) REL3_PLAN_OPEN=fill_setup=fill_margin_3_2
 
 .PHONY: rel32 rel32-signoff
 rel32:

@@ -43,7 +43,7 @@ remove_fillers
 routing_layers
 global_route -start_incremental
 tool_hook fill_eco_settings
-repair_timing -setup -setup_margin $margin -skip_last_gasp
+repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering
 repair_timing -hold -hold_margin 0.0 {*}[tool_hook eco_hold_options]
 set changed {}
 foreach inst [$block getInsts] {

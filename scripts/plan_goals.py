@@ -4,8 +4,11 @@
 Every channel mouth must stay under the limit on each of Metal2 to Metal5 in
 the route stage's global route, and at the scaled capacitance setup at the
 slow corner must keep the margin and hold must be met at both corners, in
-every mode. Exit 1 on a missed goal, 2 on a report that is missing or
-unparsed.
+every mode. A goal given with --open GOAL=ROW stands open under that row of
+the pending file: its miss is reported as OPEN and does not count, and if it
+is met the row must go, so that counts as a miss. Exit 1 on a missed goal, 2
+on a report that is missing or unparsed or on an open row that the pending
+file lacks.
 """
 import argparse
 import os
@@ -28,9 +31,28 @@ def main():
     parser.add_argument("--fill", required=True, help="folder of the fill-margin reports")
     parser.add_argument("--factor", default="1.20", help="capacitance factor of the goal")
     parser.add_argument("--setup-min", type=float, required=True, help="ns at the slow corner")
+    parser.add_argument("--open", action="append", default=[], metavar="GOAL=ROW",
+                        help="goal (mouths, fill_setup, fill_hold) that stands open under ROW of the pending file")
+    parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
 
-    missed = 0
+    open_rows = {}
+    if args.open:
+        if not os.path.isfile(args.pending):
+            cannot(f"{args.pending} not found")
+        rows = {line.split()[0] for line in open(args.pending) if line.strip()}
+        for item in args.open:
+            goal, _, row = item.partition("=")
+            if goal not in ("mouths", "fill_setup", "fill_hold") or not row:
+                cannot(f"--open {item}: not GOAL=ROW with a known goal")
+            if row not in rows:
+                cannot(f"--open {item}: {args.pending} has no row {row}")
+            open_rows[goal] = row
+    results = []
+
+    def judge(goal, ok, text):
+        results.append((goal, ok, text))
+
     if not os.path.isfile(args.mouths):
         cannot(f"{args.mouths} not found")
     channels = 0
@@ -42,10 +64,8 @@ def main():
             cannot(f"unparsed line in {args.mouths}: {line.strip()}")
         channels += 1
         for layer, value in zip(LAYERS, match.groups()[1:]):
-            ok = float(value) < args.mouth_max
-            missed += not ok
-            print(f"{'PASS' if ok else 'FAIL'}  channel {match.group(1)} mouth {layer} {value}% "
-                  f"(under {args.mouth_max:g}%)")
+            judge("mouths", float(value) < args.mouth_max,
+                  f"channel {match.group(1)} mouth {layer} {value}% (under {args.mouth_max:g}%)")
     if channels == 0:
         cannot(f"no channel in {args.mouths}")
 
@@ -63,14 +83,24 @@ def main():
             if set(found) != {"setup", "hold"}:
                 cannot(f"{path} lacks its setup or hold line")
             if corner == "slow":
-                ok = found["setup"] >= args.setup_min
-                missed += not ok
-                print(f"{'PASS' if ok else 'FAIL'}  {mode} slow x{args.factor} setup {found['setup']:+.3f} ns "
-                      f"(at least {args.setup_min:+.3f})")
-            ok = found["hold"] >= 0.0
-            missed += not ok
-            print(f"{'PASS' if ok else 'FAIL'}  {mode} {corner} x{args.factor} hold {found['hold']:+.3f} ns (met)")
+                judge("fill_setup", found["setup"] >= args.setup_min,
+                      f"{mode} slow x{args.factor} setup {found['setup']:+.3f} ns (at least {args.setup_min:+.3f})")
+            judge("fill_hold", found["hold"] >= 0.0, f"{mode} {corner} x{args.factor} hold {found['hold']:+.3f} ns (met)")
 
+    # An open goal that is met everywhere counts as a miss, since its row must go
+    missed = 0
+    for goal, ok, text in results:
+        if goal in open_rows:
+            if not ok:
+                print(f"OPEN  {text} ({open_rows[goal]} in {args.pending})")
+            elif all(other_ok for other_goal, other_ok, _ in results if other_goal == goal):
+                print(f"FAIL  {text}, while {goal} stands open as {open_rows[goal]}: remove the row")
+                missed += 1
+            else:
+                print(f"PASS  {text}")
+            continue
+        print(f"{'PASS' if ok else 'FAIL'}  {text}")
+        missed += not ok
     print(f"plan goals: {'PASS' if missed == 0 else f'FAIL, {missed} missed'}")
     sys.exit(1 if missed else 0)
 
