@@ -1686,18 +1686,23 @@ rel3-memory-test-selftest: rel3-netlist
 	@echo "memory test: fails on planted faults and on a reset within a load, and stops on a missing SRAM, as expected"
 
 # REGISTER READ ON THE NETLIST
-# The self-test moves the read logic's input of BASE_REV bit 1 (CONFIG[13])
-# from its tie-high onto the tie-low of the same revision cell.
+# The self-test moves the read logic's input of one revision bit that reads
+# its tie-high from that tie onto the tie-low of the same revision cell:
+# BASE_REV bit 1 (CONFIG[13], revision cell 5) for 3.0 and 3.1, whose BASE_REV
+# is 2 and 3; a release sets REL3_READ_BIT to a cell whose bit is 1 in its word.
+REL3_READ_BIT ?= 5
 REL3_READ = GATE_READ_NETLIST=$(REL3_NETLIST) GATE_READ_CONFIG=$(REL3_CONFIG_WORD) GATE_READ_OUT=$(REL3_CHECKS)/gate_read
 rel3-gate-read: rel3-netlist
 	$(REL3_MAKE) gate-read $(REL3_READ)
 
 rel3-gate-read-selftest: rel3-netlist
+	@test $$(( ($(REL3_CONFIG_WORD) >> ($(REL3_READ_BIT) + 8)) & 1 )) -eq 1 \
+	    || { echo "gate read: CONFIG[$$(( $(REL3_READ_BIT) + 8 ))] is 0 in $(REL3_CONFIG_WORD); set REL3_READ_BIT to a revision bit that is 1"; exit 1; }
 	@reader=$$(awk '/^ *sg13g2_[a-z0-9_]+ / { cell = $$2 } \
-	    index($$0, "(\\u_regs.g_revision[5].u_bit.high )") && !index($$0, ".L_HI(") \
+	    index($$0, "(\\u_regs.g_revision[$(REL3_READ_BIT)].u_bit.high )") && !index($$0, ".L_HI(") \
 	    { match($$0, /\.[A-Z0-9_]+\(/); print cell "/" substr($$0, RSTART + 1, RLENGTH - 2) }' $(REL3_NETLIST)); \
-	    test -n "$$reader" || { echo "gate read: no reader of CONFIG[13]'s tie-high in $(REL3_NETLIST)"; exit 1; }; \
-	    $(REL3_MAKE) gate-read-selftest $(REL3_READ) GATE_READ_REWIRE="$$reader=u_regs.g_revision[5].u_bit.low"
+	    test -n "$$reader" || { echo "gate read: no reader of CONFIG[$$(( $(REL3_READ_BIT) + 8 ))]'s tie-high in $(REL3_NETLIST)"; exit 1; }; \
+	    $(REL3_MAKE) gate-read-selftest $(REL3_READ) GATE_READ_REWIRE="$$reader=u_regs.g_revision[$(REL3_READ_BIT)].u_bit.low"
 
 # STUCK-AT COVERAGE
 # The spare islands are counted apart, as in 2.0.
@@ -1971,13 +1976,15 @@ signoff-3.1: rel31-signoff
 # of 3.1. Its netlist is 3.1's synthesized one with the revision readers
 # moved (SYNTH_FROM). Each rel3 target runs for 3.2 as the rel32 target of the
 # same name.
+# BASE_REV 4 reads 0 in revision cell 5, so the gate-level read's self-test
+# moves cell 6's reader (CONFIG[14]) instead.
 # The fill-margin ECO (REL32_FILL_ECO=1.25) is not part of the release: its
 # repair closed the margin only for more power than the goal allows
 # (runs/017-release-3.2-plan.rst).
 REL32_FILL_ECO ?=
 REL32_SETTINGS := REL3_NAME=rel32 REL3_RELEASE=3.2 REL3_SERIES="rel3 rel31 rel32" REL3_CONFIG_WORD=0x0000400D \
                   REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(BUILD)/rel31/synth/txdfe.v \
-                  REL3_FILL_ECO=$(REL32_FILL_ECO) REL3_PLAN_OPEN=fill_setup=fill_margin_3_2
+                  REL3_FILL_ECO=$(REL32_FILL_ECO) REL3_PLAN_OPEN=fill_setup=fill_margin_3_2 REL3_READ_BIT=6
 
 .PHONY: rel32 rel32-signoff
 rel32:
