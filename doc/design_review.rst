@@ -853,7 +853,7 @@ functional mode), the scan chains' wire from the chain order, and the signal
 wire weighted by 3.1's sign-off activity. No clock tree, detailed route,
 hold analysis or sign-off was run on the plan, so hold, the route-stage
 mouths, the fill margin at +20% capacitance and both power figures are
-unmeasured. The fix and test columns are proposals.
+unmeasured. The fix and test columns say what was done and which run shows it.
 
 .. list-table::
    :header-rows: 1
@@ -878,13 +878,16 @@ unmeasured. The fix and test columns are proposals.
        clock-to-output rises from 0.373 to 0.564 ns on that load. The
        specification's +1.2 ns at +20% capacitance rests on no figure.
      - serious
-     - Hold the port's and the wrapper's whole logic in the channel, named
-       cells and the unnamed cells that serve them alone, by the rule that
-       the engine's box already uses. Run the plan through the route stage
-       and the fill margin before the plan is accepted.
-     - ``make rel32-signoff`` (fill margin, functional, slow, 1.20: at
-       least +1.2 ns); the worst paths from ``u_buffer.u_port_2.*`` on
-       3.2's placement, crossing the mouth once at most
+     - Done in the plan after the review (``bc6804e``): buffer 2's region also
+       takes the lane selects and multiplexers that its wrapper and port alone
+       drive (255 cells), found forward from their outputs. The fill margin
+       itself stays open (``fill_margin_3_2``): its last endpoints are adder
+       chains with clock skew against them, not this path.
+     - Attempt 2's layout (``runs/017-release-3.2-plan.rst``): from
+       ``u_port_2.issue_q[3]`` the worst path keeps +2.795 ns at +20%
+       capacitance on the flow's extraction (3.1: +0.647 ns), with the select
+       in channel 2; ``make rel32-plan-goals`` reports the fill margin OPEN at
+       +0.884 ns
    * - P2
      - Buffer 2's region is exclusive, so channel 2 stands empty and the
        rest of the die fills up. The region (749.5 x 142.1 um) holds 162
@@ -904,13 +907,14 @@ unmeasured. The fix and test columns are proposals.
        3.1 gained 4 points between global route and the route stage (89% to
        93% on channel 2's Metal3), which the probe did not reach.
      - serious
-     - Let other logic into channel 2: hold buffer 2's cells in a strip
-       along the pin edge, or make the region a guide that keeps its own
-       cells without keeping others out. Keep channel 2's cell density near
-       3.1's.
-     - ``make rel32-groute``: tightest area at the notch's corner no worse
-       than 3.1's 92%; ``make rel32-mouths`` on the route stage, both
-       mouths and the AFE window under 90% on Metal2 to Metal5
+     - Kept, with its cost stated in the specification: any other logic in
+       channel 2 adds nets across its mouth. A probe without buffer 2's region
+       put about 23,000 um2 of the commit, register and notch logic into the channel
+       and took its mouth to Metal3 95% at global route. The rest of the logic
+       stands at about 57% of its area.
+     - Route stage of attempt 2: channel 2's mouth 71%, 70%, 26%, 49% and
+       channel 1's 85%, 84%, 51%, 70% on Metal2 to Metal5; routed with no
+       violation; the AFE window was not measured apart
    * - P3
      - The wrapper does not stand by its SRAM's pins, which is the box's
        stated reason. ``u_sram_2``'s ``A_DIN`` pins run from x = 1,384 to
@@ -928,14 +932,13 @@ unmeasured. The fix and test columns are proposals.
        of ``A_DIN``, which 3.1 met with 0.15 ns at the fast corner and no
        wire.
      - medium
-     - Place each register of the wrapper by its own pin (a box per pin
-       group along the edge, or a placement by pin after global placement)
-       and bring the multiplexers into the channel as in P1. After the
-       clock tree, check hold at every ``A_ADDR``, ``A_DIN`` and control pin
-       at both corners.
-     - ``scripts/place_units.py`` named-cell places on 3.2's placement
-       (every wrapper register within 40 um of its pin in x); the clock
-       tree stage's SRAM hold reports, both corners
+     - Partly done: the lane multiplexers and selects now stand in the channel
+       (P1), which draws the wrapper's read registers along the pin edge. No
+       box per pin group was drawn.
+     - Hold at the SRAM pins in sign-off's run of 3.2 (``make rel32-signoff``):
+       hold met at every corner and mode, +0.048 ns at the fast corner over the
+       whole design; the wrapper registers' distance from their pins was not
+       measured again
    * - P4
      - The engine's box takes the south edge where the floorplan brings in
        AHB-Lite, ``irq``, ``hclk``, ``hresetn`` and the test and scan ports
@@ -946,11 +949,12 @@ unmeasured. The fix and test columns are proposals.
        the box the gcells at capacity grow from 544 to 818 on Metal2 and
        from 155 to 283 on Metal4, and Metal4's use from 53% to 63%.
      - medium
-     - Start the engine's box above a strip along the south edge that is
-       left to the port logic, or move the box off the port span.
-     - ``make rel32-groute`` (gcells at capacity in the engine's box no
-       more than 3.1's); setup and hold on the AHB-Lite ports at both
-       corners
+     - Kept: the AHB-Lite registers stand above the engine, as they stood above
+       it in 3.0 and 3.1 (433 um up in 3.1), and the engine's box is now sized
+       at half fill (492 um), which leaves its rows about the room that they
+       had in 3.1.
+     - Sign-off's run of 3.2: the AHB-Lite ports' setup and hold met at both
+       corners (path report, ``make rel32-signoff``)
    * - P5
      - Cells added between the two global placements join no region and
        are kept out of every region in the second. The scan-enable tree
@@ -962,11 +966,11 @@ unmeasured. The fix and test columns are proposals.
        (3.1: 90.6 um), against the specification's statement that the
        placed units move only as far as legalization takes them.
      - medium
-     - Add the scan-enable buffers to the group of the flops that they
-       drive, or build the tree after the regions are lifted. State the
-       legalizer's largest move in the description, with its cell.
-     - ``make rel32-place``: scan-enable buffers in the engine's box in
-       proportion to its flops; largest legalization move below 3.1's
+     - Done (``bc6804e``): cells added between the two placements join a region
+       whose cells are all their loads; 192 scan-enable buffers join the
+       engine's.
+     - ``make rel32-place``: the placement log lists the cells that join each
+       region; the largest legalization move was not measured again
    * - P6
      - The power goal is not shown and the wire budget behind it is not
        derived. The goal leaves 0.252 mW (1.1%) over 3.1's 23.248 mW.
@@ -978,12 +982,12 @@ unmeasured. The fix and test columns are proposals.
        6.212 mW, since the netlist and the access count are unchanged, and
        the utilization check passes at 53.74% with the same cells.
      - medium
-     - Derive the wire allowance in the specification from 3.1's switching
-       power (7.248 mW) and measure 3.2's sign-off power on the routed build
-       before the plan is accepted. P1 to P4 shorten the detours that cost
-       the most wire.
-     - ``make rel32-signoff`` (``power`` at most 23.5 mW);
-       ``make rel32-access-power``
+     - Measured: attempt 2 draws 23.427 mW in sign-off's power check (3.1:
+       23.248 mW), 0.18 mW more, as the estimate said. The fill-margin ECO of
+       attempt 3 was not taken into the release because it drew 23.594 mW
+       (sizing alone) or 23.815 mW (with buffers).
+     - ``make rel32-signoff`` (``power`` at most 23.5 mW); ``make rel32-access-
+       power`` (the access count is 3.1's)
    * - P7
      - The drain's read samples are held with the engine's in the central
        box, at (1,052 to 1,113, 444 to 504 um), while the drain stays at
@@ -994,11 +998,13 @@ unmeasured. The fix and test columns are proposals.
        it halfway between the channels' open ends. The midpoint of the two
        mouths is (1,083, 396) and the box's centre is 78 um above it.
      - minor
-     - Hold ``drain_read_sample`` by the drain, at channel 1's mouth, and
-       only ``engine_read_sample`` by the engine. Describe the box as it is
-       drawn.
-     - worst paths to ``u_buffer.drain_read_sample*`` and from them to
-       ``u_drain`` on 3.2's placement
+     - Done: the drain's samples are held in a box of their own at channel 1's
+       open end (attempt 2, ``2df30df``), and the engine's sample joins the
+       engine. With the drain's samples at the drain (attempt 1) the drain drew
+       them to x = 244 um and buffer 2's read path kept only +0.829 ns at +20%
+       capacitance.
+     - Attempt 2: from ``u_port_2.issue_q[3]`` to ``drain_read_sample[8]``
+       +2.795 ns at +20% capacitance
    * - P8
      - Three figures of the plan have no derivation. The engine's box is
        sized at 55% (``engine_fill``) and is 56% full after placement, and
@@ -1010,22 +1016,23 @@ unmeasured. The fix and test columns are proposals.
        measures, so the goal partly measures the blockage. The
        read samples' box of 60 um is not derived either.
      - minor
-     - Derive the engine's fill from the placement density and the spare
-       islands, or reserve the island sites during placement. Measure the
-       mouth goal also in the 40 um ahead of the open end (in the probe
-       80%, 65%, 51% and 45% on Metal2 to Metal5, 3.1: 84%, 83%, 62% and
-       70%).
-     - ``make rel32-plan`` and the spare report (every logic cell within
-       200 um of an island's placed centre)
+     - Done in the specification and the plan's comments: the engine's box is
+       sized at half fill, the share of its rows in 3.1's central column; the
+       drain samples' box at 40 um; the mouth's blockage is the window where
+       every net between the column and channel 2 crosses, and the plan places
+       no other cells there. The mouth figure ahead of the open end was not
+       measured.
+     - ``make rel32-signoff`` (spare report: every logic cell within 200 um of
+       an island)
    * - P9
      - The specification cites a run record of the plan and its probe by
        file name, and that record is not in the tree (``runs/`` ends at
        016). The hold goal and the route-stage mouth goal are stated as if
        measured, but the probe has neither.
      - minor
-     - Add the run record with the probe's figures and the comparison with
-       3.1 at the same steps. Cite it by title. Mark the unmeasured goals as
-       open.
+     - Done: ``runs/017-release-3.2-plan.rst`` holds the diagnosis, the probes,
+       this review and the three attempts; the goals are given with their
+       measured figures and the fill margin as open.
      - none
    * - P10
      - Cases that held. Channel 2's mouth comes from 81%, 89%, 43% and 82%
@@ -1043,4 +1050,5 @@ unmeasured. The fix and test columns are proposals.
        falls in the mouth's blockage, the nearest being 58.6 um east of it.
      - none
      - none
-     - ``make rel32-check-floorplan-place``; ``make rel32-scan-shift``
+     - ``make rel32-check-floorplan-place``; ``make rel32-scan-shift`` in
+       sign-off's run

@@ -1853,9 +1853,10 @@ Placement plan
 The plan (``flow/place_plan.tcl``) draws its boxes from the floorplan's
 geometry: channel 1 opens to the east at x = 789.48 um, channel 2 opens to
 the west at x = 1,375.80 um, and the central column lies between them. It
-finds each unit's cells by name, and the engine's also by logic: an unnamed
-cell belongs to it when every load of its outputs is one of the engine's
-cells, scan inputs aside.
+finds each unit's cells by name and by logic. For the engine, an unnamed cell
+belongs to it when every load of its outputs is one of the engine's cells,
+scan inputs aside. For buffer 2, an unnamed cell belongs to it when every
+input comes from buffer 2's cells or a tie.
 
 .. list-table::
    :header-rows: 1
@@ -1865,40 +1866,46 @@ cells, scan inputs aside.
      - Box
      - Reason
    * - Clip engine
-     - ``u_engine.*`` and the logic that serves it alone
+     - ``u_engine.*``, the logic that serves it alone, and its read sample
+       register ``u_buffer.engine_read_sample*``
      - central column, from the south edge to the height at which the
-       engine's cells fill 55% of the box
+       engine's cells fill half of the box (492 um)
      - it reads samples from all three buffers and writes corrections to
        all three, so it stands between both channels' open ends, next to
-       channel 2's and out of both channels
-   * - Read samples
-     - ``u_buffer.engine_read_sample*``, ``u_buffer.drain_read_sample*``
-     - 60 x 60 um on top of the engine's box, halfway between the channels'
-       open ends
-     - each takes a word lane from any SRAM in one cycle, so no path from a
-       read register to them crosses the whole die
+       channel 2's and out of both channels; at half fill its wires keep
+       about the room that its rows had in 3.1
+   * - Drain's read samples
+     - ``u_buffer.drain_read_sample*``
+     - 40 x 40 um at channel 1's open end, mid-height
+     - each takes a 16-bit lane from any SRAM in one cycle; there SRAM 0's
+       and 1's lanes leave the channel and SRAM 2's come in
    * - Buffer 2
-     - ``u_buffer.u_sram_2.*``, ``u_buffer.u_port_2.*`` (named cells)
+     - ``u_buffer.u_sram_2.*``, ``u_buffer.u_port_2.*`` and the lane selects
+       and multiplexers that they alone drive
      - channel 2, from 40 um past its open end to the east edge
-     - the wrapper and port sequencer stand by their SRAM's pins, as buffers
-       0 and 1 stand in channel 1; the input multiplexers of the wrapper
-       stay outside, where fewer nets cross the mouth
+     - the wrapper, the port sequencer and the lane selects stand by their
+       SRAM's pins, as buffers 0 and 1 stand in channel 1; other logic is
+       kept out, since channel 2 is open only at its mouth; the wrapper's
+       input multiplexers stay outside, where fewer nets cross the mouth
    * - Channel 2's mouth
      - none
-     - the first 40 um of channel 2, the window of the mouth report
-     - every net between the central column and channel 2 crosses it
+     - the first 40 um of channel 2
+     - every net between the central column and channel 2 crosses it, and
+       the channel is 142 um high there
 
 The boxes are regions in both global placements, the one that orders the
 scan chains and the timing-driven one. Global placement keeps every other
-cell out of a region, and cells that are added later join none, so the
-regions are lifted once global placement is done: buffering, legalization,
-the clock tree and repair then place their cells freely, and the placed
-units move only as far as legalization takes them. The mouth's placement
-blockage stays through the flow.
+cell out of a region. Cells that are added between the two placements (the
+scan enable's buffers) join a region when every load of theirs is in it.
+The regions are lifted once global placement is done, so buffering,
+legalization, the clock tree and repair place their cells freely. The
+mouth's placement blockage stays through the flow.
 
-The plan's probe on 3.1's netlist, at global route (``runs/017``): channel 2's
-mouth at Metal2 70%, Metal3 68%, Metal4 26%, Metal5 45% (3.1: 81%, 89%, 43%,
-82% at the same step), channel 1's at 83%, 78%, 46%, 64%.
+Keeping other logic out of channel 2 leaves about 0.09 mm2 of it to fill
+cells, so the rest of the logic stands at about 57% of its area where the
+outline gives 54% on average. The AHB-Lite registers stand above the
+engine's box, as they stood above the engine in 3.0 and 3.1, and their port
+paths keep over 3 ns of setup.
 
 Goals
 -----
