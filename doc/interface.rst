@@ -281,10 +281,14 @@ column above gives release 2.0's value.
      - 3
      - 0
      - 0x0000300D
+   * - 3.2
+     - 4
+     - 0
+     - 0x0000400D
 
 In release 1.3 each ``METAL_REV`` bit comes from a tie cell of a spare-cell
 island through a spare multiplexer that the ``CONFIG`` read selects. In
-releases 2.0, 3.0 and 3.1 each of the eight bits comes from a revision cell, a kept
+releases 2.0 and 3.0 to 3.2 each of the eight bits comes from a revision cell, a kept
 tie-high and tie-low pair of which one drives the read logic. A later metal
 revision sets the next value by moving tie connections on the lower metal
 masks alone (see the integration notes, Metal revisions).
