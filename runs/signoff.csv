@@ -57,6 +57,21 @@ txdfe_3_1,setup_slack_ns,1.43632
 txdfe_3_1,synth_cells,28376
 txdfe_3_1,timed_endpoints,42054
 txdfe_3_1,wire_length_um,1.56986e+06
+txdfe_3_2,bench_symbol_cycles,26496
+txdfe_3_2,cell_area_um2,575159
+txdfe_3_2,core_area_um2,3.11701e+06
+txdfe_3_2,die_area_um2,3.12567e+06
+txdfe_3_2,excepted_endpoints,1090
+txdfe_3_2,exceptions,14
+txdfe_3_2,hold_slack_ns,0.04642
+txdfe_3_2,max_delays_ns,9.435
+txdfe_3_2,multicycles,3
+txdfe_3_2,period_ns,9.435
+txdfe_3_2,power_mw,23.4269
+txdfe_3_2,setup_slack_ns,1.23632
+txdfe_3_2,synth_cells,28376
+txdfe_3_2,timed_endpoints,42054
+txdfe_3_2,wire_length_um,1.68297e+06
 txdfe_eco1,bench_symbol_cycles,26496
 txdfe_eco1,cell_area_um2,633565
 txdfe_eco1,core_area_um2,3.43793e+06
