@@ -887,7 +887,8 @@ unmeasured. The fix and test columns say what was done and which run shows it.
        ``u_port_2.issue_q[3]`` the worst path keeps +2.795 ns at +20%
        capacitance on the flow's extraction (3.1: +0.647 ns), with the select
        in channel 2; ``make rel32-plan-goals`` reports the fill margin OPEN at
-       +0.884 ns
+       +0.884 ns on the flow's extraction, and at +1.013 ns on sign-off's in
+       the release run (``runs/018-release-3.2.rst``)
    * - P2
      - Buffer 2's region is exclusive, so channel 2 stands empty and the
        rest of the die fills up. The region (749.5 x 142.1 um) holds 162
@@ -935,9 +936,12 @@ unmeasured. The fix and test columns say what was done and which run shows it.
      - Partly done: the lane multiplexers and selects now stand in the channel
        (P1), which draws the wrapper's read registers along the pin edge. No
        box per pin group was drawn.
-     - Hold at the SRAM pins in sign-off's run of 3.2 (``make rel32-signoff``):
-       hold met at every corner and mode, +0.048 ns at the fast corner over the
-       whole design; the wrapper registers' distance from their pins was not
+     - Hold at the SRAM pins in the release run of 3.2 (path report of ``make
+       rel32-signoff``, ``runs/018-release-3.2.rst``): the write and address
+       paths into the macros keep +0.145 ns at the fast corner (3.1: +0.165
+       ns), worst at ``u_sram_2``'s ``A_DIN[31]``, and sign-off's hold is met
+       at every corner and mode, +0.046 ns at the fast corner over the whole
+       design; the wrapper registers' distance from their pins was not
        measured again
    * - P4
      - The engine's box takes the south edge where the floorplan brings in
@@ -953,8 +957,12 @@ unmeasured. The fix and test columns say what was done and which run shows it.
        it in 3.0 and 3.1 (433 um up in 3.1), and the engine's box is now sized
        at half fill (492 um), which leaves its rows about the room that they
        had in 3.1.
-     - Sign-off's run of 3.2: the AHB-Lite ports' setup and hold met at both
-       corners (path report, ``make rel32-signoff``)
+     - The release run of 3.2 (path report of ``make rel32-signoff``,
+       ``runs/018-release-3.2.rst``): AHB-Lite inputs +5.199 ns of setup at
+       the slow corner and +0.047 ns of hold at the fast, outputs +4.154 ns
+       and +0.280 ns (3.1's output setup +4.052 ns). The ``hclk`` tree grew
+       from 5 to 7 levels and its registers' mean latency at the slow corner
+       from 1.942 to 2.263 ns
    * - P5
      - Cells added between the two global placements join no region and
        are kept out of every region in the second. The scan-enable tree
