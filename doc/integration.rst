@@ -38,6 +38,16 @@ Release 3.1 below lists what the chip keeps from 3.0 and what changes. Its
 views stand under ``views/3.1/`` and its GDS and netlist are
 ``build/rel31/flow/6_final.gds`` and ``6_final.v``.
 
+Release 3.2 is 3.1's netlist, with ``BASE_REV`` = 4, placed under a plan
+that holds the clip engine and buffer 2's SRAM interface (specification,
+Release 3.2). It is a new build on every mask and a drop-in for 3.1: the
+same outline, pins, pin order, obstructions, macro places, grid, feed
+points and timing budgets, and the function that the released testbench
+checks, with ``CONFIG`` reading 0x0000400D. The section Release 3.2 below
+lists what the chip keeps from 3.1 and what changes. Its views stand under
+``views/3.2/`` and its GDS and netlist are ``build/rel32/flow/6_final.gds``
+and ``6_final.v``.
+
 Deliverables
 ============
 
@@ -962,6 +972,81 @@ What changes:
   chains and move the order of the chains' flops. The memory test is the
   same March C- set.
 
+Release 3.2
+===========
+
+The chip takes 3.2 in place of 3.1 without placing it anew. It keeps:
+
+* the outline, the notch, every pin shape and layer and the pin order
+  (sign-off's ``frozen`` check on 3.1's routed layout), the ``OVERLAP``
+  abstract and the obstructions; the LEF differs from 3.1's only in its
+  first line and the antenna figures of 91 pins;
+* the macro places and orientations, the power grid and the feed points
+  that sign-off assumed;
+* the clocks, modes, port budgets, the protocol of the test ports, the
+  eight chains' ports and lengths, and the memory test's patterns and
+  tester time;
+* the function, and the SRAM access power on the kit's energies (6.21 mW a
+  copy on the workload), since the netlist is 3.1's apart from the revision
+  ties.
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 3.1
+     - 3.2
+   * - ``CONFIG``
+     - 0x0000300D
+     - 0x0000400D (``BASE_REV`` = 4, ``METAL_REV`` = 0)
+   * - Power of one copy, workload, typical corner (sign-off)
+     - 23.25 mW
+     - 23.43 mW
+   * - Power of the chip's four copies (sign-off)
+     - 93.0 mW
+     - 93.7 mW
+   * - Block on the kit's energies, one copy (four)
+     - 28.73 mW (114.9 mW)
+     - 28.92 mW (115.7 mW)
+   * - Static drop, VDD and VSS, sign-off's feed points
+     - 0.065% (0.79 mV), 0.052%
+     - 0.060% (0.72 mV), 0.071% (0.85 mV)
+   * - ``dsp_clk`` latency, slow (typical, fast)
+     - 1.986 (1.245, 0.824) ns
+     - 2.334 (1.416, 0.888) ns
+   * - ``hclk`` latency, slow (typical, fast)
+     - 1.942 (1.204, 0.798) ns
+     - 2.263 (1.406, 0.943) ns
+   * - Chains
+     - 3 x 592 and 4 x 591 on ``dsp_clk``, 429 on ``hclk``
+     - the same lengths, in the order of 3.2's placement
+   * - Memory test, patterns, shift cycles and tester time at 25 MHz
+     - 20,481, 12,125,344, 485.8 ms
+     - the same
+   * - Stuck-at, fault and test coverage
+     - 95.33%, 98.42%
+     - 95.31%, 98.43%
+
+* Timing views: 3.2's own, written one corner to a session. The clock
+  insertion delay is about 0.35 ns longer than 3.1's at the slow corner and
+  0.06 to 0.15 ns at the fast, so a chip tree balanced to 3.1's views must
+  be balanced again to 3.2's. The port budgets and the block's own slack are
+  met as listed in the README.
+* Test: the chip's test program must be built from 3.2's scan description
+  (``views/3.2/txdfe_scan.txt``): the chains keep their lengths, but the
+  flops stand in another order, which follows the new placement.
+* Power: as for 3.1, the block's figure in the chip's budget should come
+  from the access count, since sign-off weighs the SRAMs at about a tenth
+  of the kit's energies.
+* Fill: at +20% wire capacitance every slack of 3.2 stays positive, setup
+  +1.013 ns at the slow corner (3.1: +0.647 ns) and hold +0.040 ns at the
+  fast (the fill-margin step of ``make rel32-signoff``, on sign-off's
+  extraction), so fill that adds up to 20% is covered as for the earlier
+  releases. 3.2's own goal of +1.2 ns there is not met (``signoff/pending``,
+  ``fill_margin_3_2``).
+
 Metal revisions
 ===============
 
@@ -991,6 +1076,14 @@ Metal revisions
      - 2
      - 0
      - 0x0000200D
+   * - 3.1
+     - 3
+     - 0
+     - 0x0000300D
+   * - 3.2
+     - 4
+     - 0
+     - 0x0000400D
 
 Release 1.3
 -----------
@@ -1078,6 +1171,15 @@ Release 3.1's revision cells are placed and routed by the same stages as
 tie's width, so a tie of bit 3 is moved along its row to free sites, away
 from the point over its reader's pin, and its wire takes a Metal1 jog
 (``runs/015-release-3.1-count.rst``).
+
+Release 3.2
+-----------
+
+Release 3.2's revision cells are 3.1's, placed and routed by the same stages,
+so a metal revision of 3.2 is made as one of 3.1 is, and ``METAL_REV`` = 1
+would read 0x0000410D (no gate-level read of such a copy was run for 3.2). ``BASE_REV`` = 4 sets bit 14, so the gate-level read's
+self-test moves the reader of revision cell 6 (``CONFIG[14]``) to its
+tie-low and reads 0x0000000D.
 
 Estimates
 =========
