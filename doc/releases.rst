@@ -6,12 +6,20 @@ The TXDFE is handed to chip integration as a hard block, and every release
 is a GDS, a netlist and a set of hand-off views that one commit rebuilds
 from a clean checkout. Releases 1.1 to 1.3 are ECOs on the routed database
 of the release before them, so every cell of 1.0 keeps its place. Releases
-2.0 and 3.1 are new builds on every mask that the chip takes in place of
-the release before, and 3.0 is a derivative for the next chip with an
+2.0, 3.1 and 3.2 are new builds on every mask that the chip takes in place
+of the release before, and 3.0 is a derivative for the next chip with an
 outline of its own. The README lists each release with its commit,
 sign-off configuration and checksums, and this document gives the reason
 for each release, what changed, its figures, its release runs, and what it
 closed and left open, newest first.
+
+Release 3.2 is a new build of 3.1 on every mask that holds the clip engine
+and buffer 2's SRAM interface by a placement plan drawn from the data flow,
+on 3.1's netlist with ``BASE_REV`` = 4. Both channel mouths stay under 90%
+of global-route capacity in the route stage (channel 2's Metal3 70% against
+93%), and setup at +20% capacitance rises from +0.647 ns to +1.013 ns,
+short of its goal of +1.2 ns. It keeps 3.1's outline, pins, macro places
+and grid, so the chip takes it in place of 3.1.
 
 Release 3.1 is a new build of 3.0 on every mask that skips the clip
 engine's write-back of a word whose four corrections are zero, which puts
@@ -41,17 +49,273 @@ The RTL is frozen at ``CFR_TAPS`` = 13, and the outline of 1.0 to 2.0
 (2,274.72 x 1,515.36 um less the 910.08 x 683.76 um notch) is derived from
 1.0's routed cell area in ``doc/spec.rst``. The RTL changes since the freeze
 are the commit fix of the hand-off review (``doc/spec.rst``, RTL freeze),
-ECO 1 and ECO 3, release 2.0's series, release 3.0's and release 3.1's,
+ECO 1 and ECO 3, release 2.0's series, release 3.0's, 3.1's and 3.2's,
 each a patch applied to a copy of the released sources. Release 3.0's
 outline (2,165.28 x 1,443.54 um less the 865.92 x 649.74 um notch) is
 derived from its first build's routed cell area (``doc/spec.rst``, Release
-3.0), and 3.1 keeps it.
+3.0), and 3.1 and 3.2 keep it.
 
 A release is ``make signoff SIGNOFF_ARGS=--record`` followed by ``signoff
-run signoff/txdfe_3_1.toml --release --out build/signoff/release``, from a
-clean checkout with an empty ``build/``. Releases 3.0 to 1.0 took
-``signoff/txdfe_3_0.toml``, ``txdfe_2_0.toml``, ``txdfe_eco3.toml``,
+run signoff/txdfe_3_2.toml --release --out build/signoff/release``, from a
+clean checkout with an empty ``build/``. Releases 3.1 to 1.0 took
+``signoff/txdfe_3_1.toml``, ``txdfe_3_0.toml``, ``txdfe_2_0.toml``, ``txdfe_eco3.toml``,
 ``txdfe_eco2.toml``, ``txdfe_eco1.toml`` and ``txdfe.toml`` in its place.
+
+Release 3.2
+===========
+
+Release 3.1 kept 3.0's floorplan, but its placement moved with a netlist
+change of about 1%, and two figures fell with it: channel 2's mouth took
+Metal3 at 93% of global-route capacity in the route stage (3.0: 85%), and
+setup at +20% capacitance fell from +1.574 ns to +0.647 ns at the slow
+corner. Neither came from the RTL. Both came from places that the floorplan
+left to the placer: the clip engine spread into channel 2 across its mouth,
+and buffer 2's port sequencer drifted into the central column, so that
+buffer 2's read path spanned the die twice (``runs/017-release-3.2-plan.rst``).
+Release 3.2 holds those units by a placement plan drawn from the data flow.
+It is 3.1's netlist, with ``BASE_REV`` = 4, built on every mask with 3.0's
+and 3.1's floorplan arguments, and the chip takes it in place of 3.1
+(specification, Release 3.2).
+
+Changes
+-------
+
+* The RTL is 3.1's with the series in ``rel32/``, which sets ``BASE_REV``
+  to 4, so ``CONFIG`` reads 0x0000400D (``METAL_REV`` = 0).
+* The netlist is 3.1's synthesized netlist with the readers of revision
+  cells 4, 5 and 6 moved to the other tie of their pairs
+  (``scripts/revision_edit.py``). A new synthesis of the changed constant
+  drew some 2,000 cells anew, so the edit keeps 3.1's cells: a ``diff`` of
+  the two netlists shows the three pin lines alone, and the equivalence
+  proof of the edited netlist against 3.2's RTL passed.
+* The placement plan (``flow/place_plan.tcl``, specification, Release 3.2)
+  holds the engine in the central column along the south edge, in a box
+  sized at half fill (492 um high); buffer 2's wrapper, port sequencer and
+  the lane selects that they alone drive in channel 2 past its mouth; and
+  the drain's read samples at channel 1's open end. A placement blockage
+  keeps cells out of channel 2's mouth through the flow. The boxes are
+  regions in both global placements and are lifted after them, so the tree,
+  repair and legalization place their cells freely.
+* The outline, notch, pins, pin order, macro places and orientations, grid
+  and feed points are 3.1's, from the same floorplan arguments. ECO 1's
+  hold in shift, 2.0's clock gates, ECO 2's spare islands, the revision
+  cells, the two-cycle read with its multicycle path, 3.1's write-back skip
+  and the eight chains are carried in.
+
+Figures
+-------
+
+Against 3.1, from sign-off and the own checks on the same workload and
+corners; 3.2's figures are from the clean ``make signoff`` of the release
+(``runs/018-release-3.2.rst``), 3.1's from run 016:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.1
+     - 3.2
+   * - Channel 1's mouth, route stage, Metal2 to Metal5
+     - 85%, 78%, 53%, 57%
+     - 85%, 84%, 51%, 70%, aim under 90%
+   * - Channel 2's mouth, route stage, Metal2 to Metal5
+     - 82%, 93%, 47%, 84%
+     - 71%, 70%, 26%, 49%, aim under 90%
+   * - Fill margin: setup at +20% capacitance, slow corner, sign-off's
+       extraction
+     - +0.647 ns
+     - +1.013 ns, goal at least +1.2 ns (open)
+   * - Fill margin: hold at +20% capacitance, fast and slow corners
+     - +0.027 ns, +0.258 ns
+     - +0.040 ns, +0.052 ns (every mode)
+   * - ``dsp_clk`` setup, slow corner
+     - +1.436 ns
+     - +1.236 ns
+   * - Hold, every mode, fast (slow) corner
+     - +0.070 ns in ``func``, +0.028 ns in ``shift`` and ``capture``
+       (+0.248 ns)
+     - +0.046 ns in every mode (+0.214 ns)
+   * - Power, sign-off's figure (macros)
+     - 23.248 mW (0.724)
+     - 23.427 mW (0.723), goal at most 23.5 mW
+   * - SRAM access power on the kit's energies
+     - 6.212 mW
+     - 6.212 mW, goal at most 6.70 mW
+   * - Block on the kit's energies (sign-off's figure with its macros
+       replaced), one copy (four)
+     - 28.73 mW (114.9 mW)
+     - 28.92 mW (115.7 mW)
+   * - Utilization (with the spares)
+     - 53.94% (54.90%)
+     - 53.76% (54.72%), goal 54% +- 0.5
+   * - Die area
+     - 3,125,668 um2
+     - 3,125,668 um2, goal at most 3,125,669
+   * - ``dsp_clk`` registers' mean latency, slow (fast)
+     - 1.986 (0.824) ns
+     - 2.334 (0.888) ns
+   * - ``hclk`` registers' mean latency, slow (fast)
+     - 1.942 (0.798) ns
+     - 2.263 (0.943) ns
+   * - Clock skew and port skew, slow (sign-off)
+     - 0.265 ns, 0.151 ns
+     - 0.207 ns, 0.111 ns
+   * - Static drop, VDD and VSS
+     - 0.065%, 0.052%
+     - 0.060%, 0.071% (0.85 mV)
+   * - Spare islands, farthest logic cell
+     - 35, 186.1 um
+     - 35, 190.0 um (limit 200)
+   * - Stuck-at, fault and test coverage
+     - 95.33%, 98.42%
+     - 95.31%, 98.43%
+   * - Crossing hold in ``capture``, fast
+     - +0.176 ns, +0.060 ns
+     - +0.158 ns, +0.034 ns
+
+Setup at the nominal capacitance lost 0.20 ns against 3.1, and the worst
+path is now an adder chain of the interpolator's first half-band
+(``u_interp.u_hb1.line[257]`` to ``u_phase.sum_q[17]``), with 0.36 ns of
+clock skew against it between two leaves of one gated branch. Buffer 2's read
+path, which limited 3.1's fill margin, keeps +2.795 ns at +20% capacitance on
+the flow's extraction (``runs/017-release-3.2-plan.rst``). The path report on
+sign-off's extraction gives the SRAM read +9.680 ns of setup over two cycles
+and +2.502 ns of hold, the SRAM write and address paths +6.473 ns and
++0.145 ns (3.1: +5.512 ns, +0.165 ns), the AHB-Lite inputs +5.199 ns and
++0.047 ns, and the outputs +4.154 ns and +0.280 ns. The ``hclk`` tree grew
+from 5 to 7 levels and the ``dsp_clk`` tree from 721 to 745 buffers; the
+AHB-Lite registers stand further north, above the engine's box (design
+review P4), which is the likely cause of the longer latencies. It was not
+analysed further.
+
+The drop-in: sign-off's ``frozen`` check holds 3.2's ports, pins, pin order
+and outline to 3.1's routed layout as ``make`` rebuilds it, and passed.
+3.2's LEF (``views/3.2/txdfe.lef``) equals 3.1's line for line apart from
+its first line, which names the database, and the antenna figures of 91
+pins (gate and diffusion areas and the metal at the pins, which follow the
+new wires); every pin shape, obstruction and the size are 3.1's. The
+floorplan check holds the macro places and orientations, the channels and
+the pin groups.
+
+Integration
+-----------
+
+What changes for the chip (``doc/integration.rst``, Release 3.2):
+``CONFIG`` reads 0x0000400D; power rises to 23.43 mW a copy and 93.7 mW for
+four in sign-off's figure, with the same SRAM access power; the clock
+latencies are about 0.35 ns longer at the slow corner, so the chip's tree
+takes 3.2's timing views; the chains keep their lengths but their order
+changes, so the test program is built from ``views/3.2/txdfe_scan.txt``.
+
+Release runs
+------------
+
+The release runs (``runs/018-release-3.2.rst``): a clean ``make signoff
+SIGNOFF_ARGS=--record`` of bf17a88 rebuilt 1.0 to 3.2 to their listed bytes
+and views, 3.2's equal to the development build's, passed every own check
+and gave ``SIGNOFF PASS txdfe_3_2: 32 passed`` in 57 minutes, writing 3.2's
+15 figures to ``runs/signoff.csv`` (4246ee9). A second clean ``make
+signoff`` of 0aebbeb, with those figures, passed whole in 47 minutes and
+gave ``SIGNOFF PASS txdfe_3_2: 33 passed`` with the 17 recorded items
+compared, and ``signoff run signoff/txdfe_3_2.toml --release`` on that build
+gave ``SIGNOFF PASS txdfe_3_2: 33 passed; not applicable: levels`` in 15
+minutes, lock, frozen, faults, rebuilt and record included. A ``--release``
+run on the first build had passed as well. Sign-off's notes say what the
+release run left out: the DRC ran without the kit's extra rules, which a
+``--release`` of over 10,000 cells leaves out, and without density, which
+the chip judges; the RTL comparison rests 202 of 14,672 compare points on
+random cycles; and the SRAM is a black box to DRC and LVS. The DRC of
+``make signoff`` ran the extra rules (896 s, no marker). The netlist edit's
+equivalence proof was seen to fail on 3.1's unedited netlist.
+
+Design review
+-------------
+
+The placement plan was read before the first 3.2 build by a reviewer who had
+no part in it, on the plan's probe against 3.1's build at the same steps,
+working the regions against the data flow and each SRAM's pins, both mouths
+and the AFE window, the paths across a region's edge, hold at the SRAM pins,
+the spare islands' reach, the scan order and the power goals. Ten findings
+were shown, two serious (the fill-margin path crossed channel 2's mouth
+three times; channel 2 stood empty while the rest of the die filled up),
+each with its fix or the reason it was kept, and the run that shows it
+(``doc/design_review.rst``, Release 3.2).
+
+Contents
+--------
+
+* The GDS and the netlist, built and not committed. ``make signoff`` writes
+  them to ``build/rel32/flow/6_final.gds`` and ``build/rel32/flow/6_final.v``
+  (SHA-256, also in ``views/released.tsv``)::
+
+     5d4a617119e8f92c63377af05835d5e43af0bfb17fcb8cac807d682278693399  6_final.gds
+     3f41325d15a1501170680903b540a96fc9877d5fb478c9e19ab0833b19908719  6_final.v
+
+* The views in ``views/3.2/``: abstract, timing models at the three
+  corners, constraints, scan description and cell list.
+* The integration notes (``doc/integration.rst``, Release 3.2).
+
+Closed
+------
+
+* Both channel mouths under 90% on Metal2 to Metal5 in the route stage,
+  which closes the ``mouths`` row for 3.2; the row now covers 1.0 and 2.0
+  only.
+* Every other target of the README's table of targets and results, with
+  zero non-approved instances at every stage, utilization within 54% +- 0.5
+  on 3.1's outline, the drop-in held by sign-off's ``frozen`` check, power
+  within 23.5 mW and the die area within 3.1's in sign-off's ``goals``
+  check, and SRAM access power 6.212 mW against 6.70 mW on the final
+  netlist (``make rel32-access-power`` with its self-test).
+* The netlist differs from 3.1's in the revision ties alone, and its
+  equivalence proof against 3.2's RTL passed; the same proof on 3.1's
+  unedited netlist found ``CONFIG``'s bits 12 to 14 differing and failed
+  (``runs/018-release-3.2.rst``).
+* The released testbench, unchanged, misses on 3.2's RTL and on its
+  synthesized and final netlists only at its ``CONFIG`` reads (``make
+  rel32-released-bench``); sign-off's fault ``config_3_1`` (``BASE_REV``
+  left at 3) is caught by the testbench's data.
+* Own checks on 3.2's netlist: scan shift, no SRAM access in shift, the
+  March C- memory test and its self-test, the read check on the RTL and both
+  netlists, stuck-at by class, the spare report, the floorplan check and
+  its self-test, the path report, the mouth report, the four-state run,
+  the clock skew and capture crossing reports, the scan description's
+  self-test, the gate-level ``CONFIG`` read (0x0000400D) with its
+  self-test, the plan goals with their self-test, and the released-builds
+  check with 3.2 added.
+* The engine testbench runs ``symbol_buffer`` and ``cfr_engine`` at every
+  odd tap count from 13 to 25 in CI, which closes 3.1's open item on the
+  flag logic for 15 to 25 taps (``doc/verification.rst``, Engine at every
+  tap count).
+* The review findings P1 to P10 of ``doc/design_review.rst``.
+
+Open
+----
+
+* ``fill_margin_3_2`` (``signoff/pending``): setup at +20% capacitance is
+  +1.013 ns at the slow corner on sign-off's extraction, against the goal of
+  +1.2 ns (3.1: +0.647 ns). The last endpoints end adder chains of the
+  interpolator's first half-band and of the engine, with 0.28 to 0.36 ns of
+  clock skew against them within one gated branch. A fill-margin ECO reached
+  +1.155 ns by sizing and +1.237 ns with buffers on the flow's extraction,
+  for 23.594 mW and 23.815 mW, over the power goal, so neither is in the
+  release (``runs/017-release-3.2-plan.rst``, attempt 3).
+* The AFE output window at the notch's inner corner was not measured apart
+  from the rest of the die in the route stage (design review P2).
+* The clock latencies grew by about 0.35 ns at the slow corner; the cause was
+  not analysed beyond the tree's levels.
+* As in 3.1: the access power goal is the workload's, sign-off weighs the
+  macros at about a tenth of the kit's energies, several figures are
+  estimates, the memory test is March C- alone, and the stuck-at figure is
+  the project's own simulator's.
+
+Notes
+-----
+
+* Four mutants survive on 3.2's RTL, 3.1's four (``doc/verification.rst``).
+* The scan order follows the new placement: the chains keep 3.1's lengths
+  (3 x 592, 4 x 591 and 429) and end on no synchronizer's first stage.
+
 
 Release 3.1
 ===========
@@ -268,10 +532,12 @@ Open
   The placement of 3.1's netlist draws the clip engine into channel 2
   along the south edge (127 of its nets on Metal3 at the mouth against 58),
   and the drop-in keeps 3.0's floorplan. The route closes with no
-  violation.
+  violation. Release 3.2 closes it by its placement plan.
 * The flag logic for 0 and 2 extra result stages (15 to 25 taps) is
   compiled by no project run: the testbench runs at 13 taps, and only the
-  review's own engine testbench ran the other tap counts.
+  review's own engine testbench ran the other tap counts. Since release
+  3.2, ``make engine-bench`` runs the engine at every odd count from 13 to
+  25 in CI.
 * The access power goal is the workload's; thresholds below about 10,900
   miss it. Sign-off's power figure still weighs the macros at about a
   tenth of the kit's energies, so the chip's budget should take the macros

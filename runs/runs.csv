@@ -39,3 +39,4 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 017,2026-12-22,2df30df,13 taps with ECO 1 and the 2.0 3.0 3.1 and 3.2 series,release 3.2 attempt 2 (the release): drain samples held at channel 1's open end; fill margin +0.884 ns on the flow's extraction; power and slack checks alone 23.427 mW,+1.236,0,+0.046,0,0,0.575,017-release-3.2-plan.rst
 017,2026-12-22,e7b1ffa,13 taps with ECO 1 and the 2.0 3.0 3.1 and 3.2 series,release 3.2 attempt 3 (not released): fill-margin ECO on attempt 2; sizing alone +1.155 ns at 23.594 mW and with buffers +1.237 ns at 23.815 mW on the flow's extraction,+1.448,0,,0,0,,017-release-3.2-plan.rst
 018,2026-12-22,bf17a88,13 taps with ECO 1 and the 2.0 3.0 3.1 and 3.2 series,release 3.2 clean make signoff --record: 1.0 to 3.2 at their listed bytes and SIGNOFF PASS (32 passed); fill margin +1.013 ns on sign-off's extraction (open); --release on that build SIGNOFF PASS (33 passed),+1.236,0,+0.046,0,0,0.575,018-release-3.2.rst
+018,2026-12-22,0aebbeb,13 taps with ECO 1 and the 2.0 3.0 3.1 and 3.2 series,release 3.2 second clean make signoff with the recorded rows: 1.0 to 3.2 at their listed bytes and SIGNOFF PASS (33 passed) with record; --release SIGNOFF PASS (33 passed),+1.236,0,+0.046,0,0,0.575,018-release-3.2.rst
