@@ -51,9 +51,12 @@ and ``6_final.v``.
 Deliverables
 ============
 
-The views that the chip's tools read are committed under ``views/2.0/``,
-``views/1.3/``, ``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each
-release. ``make handoff`` writes 1.0's from its final layout, ``make eco1``
+The views that the chip's tools read are committed under ``views/3.2/``,
+``views/3.1/``, ``views/3.0/``, ``views/2.0/``, ``views/1.3/``,
+``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each release. ``make
+rel32``, ``rel31`` and ``rel3`` write 3.2's, 3.1's and 3.0's, and ``make
+rel32-update-views`` and the like copy them in; the paragraphs below describe
+the files as 2.0 first had them. ``make handoff`` writes 1.0's from its final layout, ``make eco1``
 writes 1.1's, ``make eco2`` 1.2's, ``make eco3`` 1.3's and ``make rel2``
 2.0's. The rebuilt check of 2.0's sign-off configuration holds its
 committed copy equal to the one just built (Liberty figures within 1%), and
