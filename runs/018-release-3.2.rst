@@ -182,5 +182,6 @@ CI
 ==
 
 ``.ci/run`` with an empty ``HOME`` on a clean clone of bf17a88 passed in
-13 minutes 54 seconds, beside the first clean run. The commits from bf17a88
-to 0aebbeb and after are records and documents.
+13 minutes 54 seconds, beside the first clean run, and on 2ff3f02, the
+release's records and documents, in 14 minutes 31 seconds alone. The commits
+from bf17a88 to 0aebbeb and after are records and documents.
