@@ -110,7 +110,8 @@ Ports
      - in
      - 1
      - static
-     - test mode, resets from the ports
+     - test mode, resets from the ports and read capture gates open, low for
+       the function
    * - ``scan_en``
      - in
      - 1
@@ -150,12 +151,14 @@ effect.
 
 * Only word transfers (``ahb_hsize`` = 2) with ``ahb_haddr[1:0]`` = 0 are
   served. Any other size or alignment gets an ERROR response and has no
-  effect.
+  effect, also while ``PENDING``, and ``STATUS.REFUSED`` is left as it is.
 * A refused write (below) gets an ERROR response.
 * An ERROR response takes two cycles: ``ahb_hresp`` high with
   ``ahb_hreadyout`` low, then both high.
 * An address that the map doesn't list reads zero and ignores writes, with an
   OKAY response.
+* A write to an RO register (``ID``, ``CONFIG`` and the three counts) is
+  ignored with an OKAY response.
 * Bits that a field does not list read zero and ignore writes.
 * A write takes effect at the end of its data phase, so a read in the next
   transfer returns the new value.
@@ -225,7 +228,8 @@ are copied to the dsp side by a commit.
      - RW, staging
      - 0
      - 11:0 coefficient ``c[k]``, two's complement. Only k up to
-       ``(CFR_TAPS - 1) / 2`` exist (6 here), the rest read zero.
+       ``(CFR_TAPS - 1) / 2`` exist (6 here). The rest read zero and ignore
+       writes, and are refused while ``PENDING`` like the others.
    * - 0x080 + 16i
      - ``NOTCH_i_CONTROL`` (i = 0 to 3)
      - RW, staging
@@ -304,7 +308,7 @@ Requests that meet
    * - Staging or ``COMMIT`` write while ``PENDING``
      - ERROR, no effect, ``STATUS.REFUSED`` set
    * - ``COMMIT`` write of 0
-     - OKAY, no effect
+     - OKAY, no effect. Refused while ``PENDING``, as above.
    * - W1C write to ``STATUS`` in the cycle that sets the same bit
      - the bit stays set
    * - Count register read while a new copy arrives
