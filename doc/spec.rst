@@ -64,9 +64,9 @@ Sample ``2m`` of the symbol is the first sample of beat ``m``.
 * Each discarded partial symbol and each dropped beat adds one to the
   framing count (``FRAMING_COUNT``, 16 bits, saturating).
 
-``ifft_tready`` is low while ``dsp_rst_n`` is asserted, until the reset
-release has reached every unit, and while no buffer is free to fill. It is
-otherwise high, also for beats that will be dropped.
+``ifft_tready`` is low while ``dsp_rst_n`` is asserted and for at most five
+``dsp_clk`` cycles after its release, and while no buffer is free to fill. It
+is otherwise high, also for beats that will be dropped.
 
 Symbol buffer
 -------------
@@ -117,6 +117,11 @@ cycles later (its first boundary). While it runs, boundaries follow every
 The 25,600 cycles leave about 860 cycles of slack for a late IFFT and for the
 clip job, which takes at most 3 x (8,192 + 2h + 30) cycles, 24,738 at 25
 taps and 24,702 at 13.
+
+From release 3.0 on, a burst's first valid word comes 25,637 ``dsp_clk``
+cycles after the last accepted beat of its first symbol (release 2.0:
+25,636). The first word of every later symbol or flush comes a whole number
+of 26,496-cycle periods after it, flushes that start a burst included.
 
 Cyclic extension and drain order
 --------------------------------
@@ -176,9 +181,9 @@ previous pass has written its last word. One pass takes at most
 Notch bank
 ----------
 
-Four notches ``notch[0]`` to ``notch[3]`` are in cascade, each with an enable
-``e`` and three coefficients ``a``, ``b1`` and ``b2`` (16-bit two's
-complement in units of 2^-14). An enabled notch computes
+Four notches ``notch[0]`` to ``notch[3]`` are in cascade, ``notch[0]``
+first, each with an enable ``e`` and three coefficients ``a``, ``b1`` and
+``b2`` (16-bit two's complement in units of 2^-14). An enabled notch computes
 
 ::
 
@@ -284,8 +289,8 @@ commit copies every staging register into a shadow register in ``dsp_clk``
 (threshold, coefficients and the four notch settings together). Shadows take
 effect as follows:
 
-* The shadows load at once when the engine and the drain are both idle, and
-  otherwise at the next drain boundary.
+* The shadows load in the first cycle in which the engine and the drain are
+  both idle, or at a drain boundary, whichever comes first.
 * The engine takes the clip settings at its next job start after the load.
   The first symbol clipped with them is the first whose job starts after the
   load.
@@ -313,6 +318,10 @@ A four-phase request and acknowledge carries the commit into ``dsp_clk``.
 #. The hclk side drops the request when it sees the acknowledge, sets
    ``STATUS.DONE`` and clears pending. The dsp side drops the acknowledge
    when it sees the request low.
+
+When the engine and the drain are idle, the shadows load at once, and
+``PENDING`` then clears within 16 ``hclk`` cycles of the ``COMMIT`` write's
+data phase.
 
 While pending, a write to any staging register or to ``COMMIT`` is refused:
 it answers ERROR, changes nothing and sets ``STATUS.REFUSED``. The staging
@@ -1522,9 +1531,8 @@ request's cycle or the cycle after it:
 A pass takes ``prime + h + 8,192 + 6 + 6 + 1 + e`` cycles, one cycle
 longer than 2.0's at 13 taps (8,219) and three a job, and within the clip-and-filter
 engine's bound of 8,192 + 2h + 30 at every tap count. The job is three
-passes, so the drain's first boundary 25,600 cycles after a fill completion
-still leaves 940 cycles for a late IFFT at 13 taps, and the symbol period of
-26,496 cycles holds.
+passes, so it ends ahead of the drain's first boundary, 25,600 cycles after
+a fill completion, and the symbol period of 26,496 cycles holds.
 
 - Prime: the pass first reads the ``prime / 4`` words ahead of word 0
   (words 2,048 - ``prime / 4`` to 2,047, the circular wrap), in the same read
@@ -1536,6 +1544,13 @@ still leaves 940 cycles for a late IFFT at 13 taps, and the symbol period of
 - The third pass's last write has passed the pin registers when the buffer
   becomes ready to drain.
 
+A symbol's lateness is counted from one symbol period (26,496 cycles) after
+the previous symbol's last accepted beat to its own last accepted beat. At
+13 taps a symbol is still sent at its boundary when it is up to 938 cycles
+late (2.0: 941). That is two cycles less than the 940 that the job's 24,660
+cycles leave of 25,600, because the fill completion and the hand-over take
+two.
+
 Fill and drain
 --------------
 
@@ -1545,8 +1560,8 @@ is at count 1 of every twelve, and the word's four samples reach the drain at
 counts 6, 9, 12 and 15 (2.0: 5, 8, 11 and 14). The first sample of a period
 leaves the drain at count 6, and the last word's last two samples run into
 the next period's counts 0 and 3. The drain's boundaries and its 25,600 and
-26,496-cycle rules are unchanged; its output moves one cycle later against
-them, which the interface does not specify.
+26,496-cycle rules are unchanged, and its output moves one cycle later
+against them (Drain schedule).
 
 The drain releases its buffer in the cycle after its last read request, so
 the buffer is free from ``R + 2`` and filling from ``R + 3``. The fill's
