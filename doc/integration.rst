@@ -309,8 +309,9 @@ flow stitches them after placement into eight chains, seven on ``dsp_clk`` and
 one on ``hclk``, each from ``scan_in[n]`` to ``scan_out[n]``. The other test
 circuits are the ``test_mode`` bypass of the two reset synchronizers, the
 ``scan_en`` input of every clock gate, one AND gate with ``test_mode`` at each
-``scan_out`` and, from release 1.1, one gate at each SRAM that holds its
-memory enable low while ``scan_en`` is high (Memory access).
+``scan_out``, from release 1.1 one gate at each SRAM that holds its memory
+enable low while ``scan_en`` is high (Memory access) and, from release 2.0,
+the ``test_mode`` input of each read capture gate, which holds it open.
 
 Protocol
 --------
@@ -350,6 +351,11 @@ of its synchronized release. The same holds for ``u_dsp_reset_hclk``, the
 ``hresetn`` clears the ``hclk`` registers directly in every mode. Every
 register has an asynchronous clear, so both resets must stay high through
 every shift.
+
+The function is defined with ``test_mode`` low only. With the clocks
+running, ``test_mode`` high and ``scan_en`` low, the read capture flops of
+releases 3.0 to 3.2 load at every edge, so the clip engine's reads overlap
+and the clip output can differ from the arithmetic by a few LSB.
 
 The tester drives ``dsp_clk`` and ``hclk`` from the same edge in shift and
 capture, and both pulse in every capture cycle. The clock crossings are timed
