@@ -34,6 +34,12 @@ proc hook_eco_hold_options {} {
   return {-hold_missed_only}
 }
 
+# Logic edit of a netlist: registers, blocks and ports take the signals of the
+# target netlist, and cells that still serve are kept
+proc hook_netlist_update {netlist} {
+  return [update_netlist $netlist]
+}
+
 # The writers of abstracts, models and constraints name themselves on a first comment line
 proc hook_is_writer_line {line} {
   return [regexp {^\s*(#|/\*)\s*generated-by: } $line]
