@@ -46,9 +46,13 @@ report_corner_slacks "after the tree"
 # path gains it. FLOW_SRAM_EARLY=0 keeps them on the leaves.
 set sram_early [expr {[info exists ::env(FLOW_SRAM_EARLY)] ? $::env(FLOW_SRAM_EARLY) : 1}]
 if {$sram_early} {
+  # The tree may be built of inverters, so the pin takes the net nearest the
+  # root that the port drives through an even number of them.
   foreach inst $srams {
     set clock_pin [$inst findITerm A_CLK]
     set net [$clock_pin getNet]
+    set path [list $net]
+    set inverting {}
     while {1} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL"} break
@@ -59,7 +63,16 @@ if {$sram_early} {
         }
       }
       if {$upper eq "NULL" || [llength [$upper getBTerms]] > 0} break
+      lappend inverting [string match {sg13g2_inv_*} [[[$driver getInst] getMaster] getName]]
       set net $upper
+      lappend path $net
+    }
+    set root [[lindex $path end] getFirstOutput]
+    set parity [expr {$root ne "NULL" && [string match {sg13g2_inv_*} [[[$root getInst] getMaster] getName]]}]
+    set net [lindex $path end]
+    for {set index [expr {[llength $path] - 2}]} {$index >= 0 && $parity} {incr index -1} {
+      set parity [expr {$parity ^ [lindex $inverting $index]}]
+      set net [lindex $path $index]
     }
     $clock_pin disconnect
     $clock_pin connect $net
