@@ -89,6 +89,7 @@ module engine_tb
   ) u_engine (
     .clk                (clk),
     .rst_n              (rst_n),
+    .test_mode          (1'b0),
     .scan_en            (1'b0),
     .clip_shadow        (clip_shadow),
     .clip_ready         (clip_ready),
