@@ -813,6 +813,7 @@ REL3_RELEASE   ?= 3.0
 REL3_SERIES    ?= rel3
 REL3_CONFIG_WORD ?= 0x0000200D
 REL3_PLACE_PLAN ?=
+REL3_CELL_BASE ?=
 REL3_PLAN_OPEN ?=
 REL3_SYNTH_FROM ?=
 REL3_FILE      := txdfe_$(subst .,_,$(REL3_RELEASE))
@@ -904,7 +905,8 @@ REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_START) ECO_SCRIPT=rel2_route
                       VIEW_HEADER_ENV="FLOW_VIEW_DB=$(REL3)/flow/6_final.odb FLOW_VIEW_SDC=$(REL3_SDC)" \
                       ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=$(REL3_VIEWS) \
                       SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=$(REL3_PICTURE) \
-                      PICTURE_ARGS="--islands '(spare_i[0-9]+)_' --srams-per-buffer 1"
+                      PICTURE_ARGS="--islands '(spare_i[0-9]+)_' --srams-per-buffer 1" \
+                      CELL_REPORT_BASE=$(if $(REL3_CELL_BASE),$(REL3_BASE)/flow)
 REL3_CHECK_ARGS     = --lef $(TECH_LEF) $(CELL_LEF) $(REL3_SRAM_LEF)
 
 .PHONY: rel3-place rel3-groute rel3-base rel3-plan rel3 rel3-netlist rel3-check-floorplan \
@@ -1032,6 +1034,22 @@ released-builds: handoff eco3 rel2 rel3 rel31 rel32
 	done
 	@echo "released builds: the committed views of $(foreach item,$(RELEASE_FLOWS),$(firstword $(subst :, ,$(item)))) equal the rebuilt ones"
 
+# The committed cell-list reports of 2.0 to 3.2 count the netlists of their
+# ECO stage alone. Their base builds' stages, from the floorplan to the final
+# layout with the clock tree and hold repair, are counted here.
+RELEASED_BASES := 2.0:$(REL2_BASE) 3.0:$(BUILD)/rel3/base 3.1:$(BUILD)/rel31/base 3.2:$(BUILD)/rel32/base
+.PHONY: released-base-cells
+released-base-cells: released-builds
+	@for item in $(RELEASED_BASES); do \
+	    release=$${item%%:*}; base=$${item#*:}; \
+	    stages=""; for stage in $(CELL_BASE_STAGES); do stages="$$stages $$stage=$$base/flow/$$stage.def"; done; \
+	    $(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
+	        --macro RM_IHPSG13_1P_1024x64_c2_bm_bist --macro $(REL3_SRAM) \
+	        --report $(RELEASED_OUT)/base_cells_$$release.txt synth=$$base/synth/$(TOP).v $$stages \
+	        > /dev/null || { cat $(RELEASED_OUT)/base_cells_$$release.txt; exit 1; }; \
+	    echo "release $$release base build: $$(tail -1 $(RELEASED_OUT)/base_cells_$$release.txt)"; \
+	done
+
 released-builds-selftest: released-builds
 	@awk 'BEGIN { FS = OFS = "\t" } NR == 2 { $$3 = (substr($$3, 1, 1) == "0" ? "1" : "0") substr($$3, 2) } { print }' \
 	    $(RELEASED) > $(RELEASED_OUT)/changed.tsv
@@ -1089,11 +1107,17 @@ early: $(FLOW)/2_place.def
 	signoff run $(CONFIG) --early $<
 
 # Every stage's database that exists is counted, and the CI stages must exist
-# (in an ECO build, its routed stage).
+# (in an ECO build, its routed stage). CELL_REPORT_BASE names the flow folder
+# of the base build that an ECO build starts from: its stages, from the
+# floorplan to the final layout, are counted as base/STAGE and must exist.
+CELL_REPORT_BASE   ?=
 CELL_REPORT_STAGES := $(if $(ECO_START),$(FLOW)/5_route.def,$(FLOW)/1_floorplan.def $(FLOW)/2_place.def $(FLOW)/3_groute.def)
-cell-report: $(BUILD)/synth/$(TOP).v $(CELL_REPORT_STAGES)
+CELL_BASE_STAGES   := 1_floorplan 2_place 4_cts 5_route 6_final
+cell-report: $(BUILD)/synth/$(TOP).v $(CELL_REPORT_STAGES) $(foreach stage,$(CELL_BASE_STAGES),$(CELL_REPORT_BASE:%=%/$(stage).def))
 	$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
 	    --macro $(SRAM) --report $(BUILD)/cells/report.txt synth=$(BUILD)/synth/$(TOP).v \
+	    $(if $(CELL_REPORT_BASE),$(foreach stage,$(basename $(notdir $(sort $(wildcard $(CELL_REPORT_BASE)/[0-9]_*.def)))),\
+	        base/$(stage)=$(CELL_REPORT_BASE)/$(stage).def)) \
 	    $(foreach stage,$(basename $(notdir $(sort $(wildcard $(FLOW)/[0-9]_*.def)))),$(stage)=$(FLOW)/$(stage).def)
 
 # SCAN DESCRIPTION
@@ -1209,12 +1233,14 @@ ci:
 	$(MAKE) rel3-early
 	$(MAKE) engine-bench
 	$(MAKE) engine-bench-selftest
-	$(MAKE) rel32-bench
-	$(MAKE) rel32-place
-	$(MAKE) rel32-check-floorplan-place
-	$(MAKE) rel32-check-floorplan-selftest
-	$(MAKE) rel32-place-equiv
-	$(MAKE) rel32-early
+	$(MAKE) rel33-bench
+	$(MAKE) rel33-reset-data-synth
+	$(MAKE) rel33-reset-data-selftest
+	$(MAKE) rel33-place
+	$(MAKE) rel33-check-floorplan-place
+	$(MAKE) rel33-check-floorplan-selftest
+	$(MAKE) rel33-place-equiv
+	$(MAKE) rel33-early
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -1480,8 +1506,8 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 # The released builds are rebuilt and held to their listed checksums and
 # committed views, and release 3.2 gets the whole run with the project's own
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
-signoff: released-builds released-builds-selftest
-	$(MAKE) rel32-signoff
+signoff: released-builds released-builds-selftest released-base-cells
+	$(MAKE) rel33-signoff
 
 # Release 1.0's whole run, as it was released; not part of make signoff.
 .PHONY: signoff-1.0 signoff-1.1
@@ -1816,7 +1842,7 @@ rel3-access-power-selftest: rel3-netlist writeback-count
 # taken for one extra result stage, which only 19 taps shows; no skipped
 # write-back without extra stages, which only the write counts at 15 taps
 # show; and a clip_done that never comes.
-ENGINE_RELEASE ?= rel32
+ENGINE_RELEASE ?= rel33
 ENGINE_SOURCE  ?= $(BUILD)/$(ENGINE_RELEASE)/source
 ENGINE_OUT     := $(BUILD)/checks/engine_bench
 ENGINE_ARGS     = --sim '$(SIM_RTL)' --models $(REL3_SIM_MODELS)
@@ -2004,3 +2030,90 @@ $(REL32_SOURCE_ONLY):
 # Sign-off's frozen check reads 3.1's routed layout as make rebuilds it.
 rel32-signoff: rel31
 	$(MAKE) --no-print-directory $(REL32_SETTINGS) rel3-signoff
+
+# RELEASE 3.3
+# Release 3.2 with the status handshake's hclk side settling after hresetn, the
+# commit decided in one hclk flop, and the assertions left out in test mode.
+# Its sources take the series in rel33/ after 3.2's (CONFIG 0x0000500D), and it
+# is built on every mask under 3.2's plan and 3.0's floorplan arguments, so that
+# the chip takes it in place of 3.2. Each rel3 target runs for 3.3 as the rel33
+# target of the same name.
+# Its netlist is 3.2's synthesized one with the revision readers moved and the
+# logic of the changed registers redrawn: a synthesis of 3.3's sources
+# (REL33_FRESH) is the target of the netlist edit (flow/netlist_edit.tcl), which
+# keeps every cell whose logic still serves. The earlier synthesis's stages
+# serve the equivalence check.
+REL33          := $(BUILD)/rel33
+REL33_FRESH    := $(REL33)/fresh
+REL33_EDIT     := $(REL33)/edit
+REL33_SETTINGS := REL3_NAME=rel33 REL3_RELEASE=3.3 REL3_SERIES="rel3 rel31 rel32 rel33" REL3_CONFIG_WORD=0x0000500D \
+                  REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(REL33_EDIT)/$(TOP).v \
+                  REL3_PLAN_OPEN=fill_setup=fill_margin_3_3 REL3_CELL_BASE=1
+
+$(REL33_EDIT)/inputs.sha256: scripts/revision_edit.py flow/netlist_edit.tcl flow/setup.tcl tools/layout_hooks.tcl \
+                             tools/tools.mk $(BUILD)/rel32/synth/$(TOP).v $(REL33_FRESH)/synth/$(TOP).v \
+                             $(REL33)/source/rtl/ahb_regs.sv $(REL33_FRESH)/cells/dont_use.txt FORCE
+	$(stamp)
+
+$(REL33_EDIT)/$(TOP).v: $(REL33_EDIT)/inputs.sha256
+	$(PYTHON) scripts/revision_edit.py --netlist $(BUILD)/rel32/synth/$(TOP).v \
+	    --rtl $(REL33)/source/rtl/ahb_regs.sv --out $(REL33_EDIT)/revision.v > $(REL33_EDIT)/edit.log
+	FLOW_SRAM=$(REL3_SRAM) FLOW_DONT_USE=$(REL33_FRESH)/cells/dont_use.txt FLOW_HOOKS=tools/layout_hooks.tcl \
+	FLOW_EDIT_BASE=$(REL33_EDIT)/revision.v FLOW_EDIT_TARGET=$(REL33_FRESH)/synth/$(TOP).v FLOW_EDIT_OUT=$@ \
+	    $(LAYOUT) flow/netlist_edit.tcl >> $(REL33_EDIT)/edit.log 2>&1 || { tail -40 $(REL33_EDIT)/edit.log; exit 1; }
+	@grep '^revision edit: revision field\|^netlist edit:' $(REL33_EDIT)/edit.log
+	rm -rf $(REL33_EDIT)/stages
+	cp -r $(BUILD)/rel32/synth/stages $(REL33_EDIT)/stages
+
+.PHONY: rel33-edit
+rel33-edit:
+	$(MAKE) --no-print-directory rel32-synth
+	$(MAKE) --no-print-directory $(REL33_SETTINGS) rel3-source
+	$(MAKE) --no-print-directory BUILD=$(REL33_FRESH) DESIGN=$(REL33)/design.json SRAM=$(REL3_SRAM) SDC=$(REL3_SDC) synth
+	$(MAKE) --no-print-directory $(REL33_EDIT)/$(TOP).v
+
+.PHONY: rel33 rel33-signoff
+rel33: rel33-edit
+	$(MAKE) --no-print-directory $(REL33_SETTINGS) rel3
+
+rel33-%: rel33-edit
+	$(MAKE) --no-print-directory $(REL33_SETTINGS) rel3-$*
+
+# Targets that read the sources alone
+REL33_SOURCE_ONLY := rel33-source rel33-bench rel33-lint rel33-read-check-rtl
+.PHONY: $(REL33_SOURCE_ONLY)
+$(REL33_SOURCE_ONLY):
+	$(MAKE) --no-print-directory $(REL33_SETTINGS) $(patsubst rel33-%,rel3-%,$@)
+
+# ONE COMMIT DECISION
+# No register of hclk but the commit's decision flop takes the hclk view of
+# dsp_rst_n as data, in the synthesized and in the final netlist. 3.2's
+# synthesized netlist, whose commit loads three registers from it, must fail.
+REL33_RESET_DATA = $(PYTHON) scripts/reset_data_check.py --liberty $(CELL_LIB) $(PLATFORM)/lib/$(REL3_SRAM)_slow_1p08V_125C.lib \
+                   --allow 'u_commit.commit_decided*'
+.PHONY: rel33-reset-data rel33-reset-data-synth rel33-reset-data-selftest
+rel33-reset-data-synth: rel33-synth
+	@mkdir -p $(REL33)/checks
+	$(REL33_RESET_DATA) --netlist $(REL33)/synth/$(TOP).v > $(REL33)/checks/reset_data_synth.txt; \
+	    status=$$?; cat $(REL33)/checks/reset_data_synth.txt; exit $$status
+
+rel33-reset-data: rel33-reset-data-synth rel33-netlist
+	$(REL33_RESET_DATA) --netlist $(REL33)/flow/6_final.v > $(REL33)/checks/reset_data_final.txt; \
+	    status=$$?; cat $(REL33)/checks/reset_data_final.txt; exit $$status
+
+rel33-reset-data-selftest: rel32-synth
+	@mkdir -p $(REL33)/checks
+	@$(REL33_RESET_DATA) --netlist $(BUILD)/rel32/synth/$(TOP).v > $(REL33)/checks/reset_data_3_2.txt; \
+	    status=$$?; grep '^FAIL' $(REL33)/checks/reset_data_3_2.txt; \
+	    test $$status -eq 1 || { echo "reset data check: expected exit 1 on 3.2's netlist, got $$status"; exit 1; }
+	@grep -q '^FAIL  u_commit.commit_pending' $(REL33)/checks/reset_data_3_2.txt \
+	    && grep -q '^FAIL  u_commit.request' $(REL33)/checks/reset_data_3_2.txt \
+	    && grep -q '^FAIL  u_regs.status_done' $(REL33)/checks/reset_data_3_2.txt \
+	    || { echo "reset data check: the three registers of 3.2 not all named"; exit 1; }
+	@echo "reset data check: fails on 3.2's netlist as expected"
+
+# Sign-off's frozen check reads 3.2's routed layout as make rebuilds it.
+rel33-signoff: rel32 rel33-edit
+	$(MAKE) --no-print-directory rel33-reset-data
+	$(MAKE) --no-print-directory rel33-reset-data-selftest
+	$(MAKE) --no-print-directory $(REL33_SETTINGS) rel3-signoff

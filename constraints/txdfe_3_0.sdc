@@ -79,7 +79,8 @@ if {$mode eq "func"} {
     set_output_delay {*}$dsp -min 0.0 $afe_outputs
 
     # DSP_CLK: RESET
-    # dsp_rst_n is asynchronous and only clears the reset synchronizer, so it gets a bound instead of a budget.
+    # dsp_rst_n is asynchronous and clears the reset synchronizers. On hclk, the synchronizer's output is also
+    # data to the commit's decision flop, which alone samples it. So it gets a bound instead of a budget.
     set_max_delay 9.435 -ignore_clock_latency -from [get_ports dsp_rst_n]
     # dsp_rst_n is asynchronous, so no hold check applies to it.
     set_false_path -hold -from [get_ports dsp_rst_n]

@@ -93,7 +93,8 @@ def main():
     approved = read_list(args.approved)
     allowed = approved | set(args.macro)
     kinds = read_kinds(args.kinds) if args.kinds else {}
-    lines = [f"{'stage':12s} {'cells':>9s} {'macros':>6s} {'buffers':>7s} {'ties':>5s} {'logic':>7s} {'non-approved':>12s}  file"]
+    width = max([12] + [len(entry.partition("=")[0]) for entry in args.stages])
+    lines = [f"{'stage':{width}s} {'cells':>9s} {'macros':>6s} {'buffers':>7s} {'ties':>5s} {'logic':>7s} {'non-approved':>12s}  file"]
     details = []
     failed = False
     for entry in args.stages:
@@ -107,7 +108,7 @@ def main():
             if not masters:
                 raise Unreadable("no instances")
         except Unreadable as error:
-            lines.append(f"{stage:12s} {'-':>9s} {'-':>6s} {'-':>7s} {'-':>5s} {'-':>7s} {'unread':>12s}  {path} ({error})")
+            lines.append(f"{stage:{width}s} {'-':>9s} {'-':>6s} {'-':>7s} {'-':>5s} {'-':>7s} {'unread':>12s}  {path} ({error})")
             failed = True
             continue
         outside = {master: count for master, count in masters.items() if master not in allowed}
@@ -121,7 +122,7 @@ def main():
         ties = counted["tie"]
         logic = total - buffers - ties - counted["filler"] - counted["decap"] - counted["antenna"]
         figures = f"{buffers:7d} {ties:5d} {logic:7d}" if kinds else f"{'-':>7s} {'-':>5s} {'-':>7s}"
-        lines.append(f"{stage:12s} {total:9d} {macros:6d} {figures} {sum(outside.values()):12d}  {path}")
+        lines.append(f"{stage:{width}s} {total:9d} {macros:6d} {figures} {sum(outside.values()):12d}  {path}")
         for master, count in sorted(outside.items()):
             details.append(f"  {stage}: {count} x {master}")
         failed = failed or bool(outside)

@@ -42,9 +42,9 @@ def main():
         if tie:
             ties.setdefault(int(tie.group(2)), set()).add(tie.group(3))
             continue
-        pin = re.match(r"\s*\.(\w+)\(" + TIE + r"\),?\s*$", line)
-        if pin and pin.group(1) not in ("L_HI", "L_LO"):
-            readers.setdefault(int(pin.group(2)), []).append((number, pin.group(3)))
+        for pin in re.finditer(r"\.(\w+)\(" + TIE + r"\)", line):
+            if pin.group(1) not in ("L_HI", "L_LO"):
+                readers.setdefault(int(pin.group(2)), []).append((number, pin.group(3)))
 
     moved = 0
     for bit in range(BITS):
@@ -56,7 +56,7 @@ def main():
         want = "high" if value >> bit & 1 else "low"
         for number, side in readers[bit]:
             if side != want:
-                lines[number] = lines[number].replace(f".u_bit.{side} ", f".u_bit.{want} ")
+                lines[number] = lines[number].replace(f"g_revision[{bit}].u_bit.{side} ", f"g_revision[{bit}].u_bit.{want} ")
                 moved += 1
                 print(f"revision edit: bit {bit} reader on line {number + 1} moved from the {side} tie to the {want} tie")
 
