@@ -2043,12 +2043,14 @@ rel32-signoff: rel31
 # (REL33_FRESH) is the target of the netlist edit (flow/netlist_edit.tcl), which
 # keeps every cell whose logic still serves. The earlier synthesis's stages
 # serve the equivalence check.
+# BASE_REV 5 reads 0 in revision cell 5, so the gate-level read's self-test
+# moves cell 4's reader (CONFIG[12]), which this revision set.
 REL33          := $(BUILD)/rel33
 REL33_FRESH    := $(REL33)/fresh
 REL33_EDIT     := $(REL33)/edit
 REL33_SETTINGS := REL3_NAME=rel33 REL3_RELEASE=3.3 REL3_SERIES="rel3 rel31 rel32 rel33" REL3_CONFIG_WORD=0x0000500D \
                   REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(REL33_EDIT)/$(TOP).v \
-                  REL3_PLAN_OPEN=fill_setup=fill_margin_3_3 REL3_CELL_BASE=1
+                  REL3_PLAN_OPEN=fill_setup=fill_margin_3_3 REL3_CELL_BASE=1 REL3_READ_BIT=4
 
 $(REL33_EDIT)/inputs.sha256: scripts/revision_edit.py flow/netlist_edit.tcl flow/setup.tcl tools/layout_hooks.tcl \
                              tools/tools.mk $(BUILD)/rel32/synth/$(TOP).v $(REL33_FRESH)/synth/$(TOP).v \

@@ -212,7 +212,7 @@ fails = "bench"
 
 [[fault]]
 name = "skip_lane0_data"
-patch = "tests/faults/rel31_skip_lane0_data.patch"
+patch = "tests/faults/rel33_skip_lane0_data.patch"
 build = "make rel33-source"
 fails = "bench"
 
@@ -232,6 +232,23 @@ name = "config_3_2"
 patch = "tests/faults/rel33_config_3_2.patch"
 build = "make rel33-source"
 fails = "bench"
+
+# After hresetn the hclk side takes a request that stood through the reset as
+# a new one, as up to 3.2. The testbench's reads after a long hresetn with
+# stray beats on either side must see the copy from before the reset.
+[[fault]]
+name = "status_settled_at_reset"
+patch = "tests/faults/rel33_status_settled_at_reset.patch"
+build = "make rel33-source"
+fails = "bench:run/test=resets,seed=3"
+
+# The engine's settings assertion stays enabled in test mode, as up to 3.2.
+# The testbench's shift in the middle of a clip job must stop at it.
+[[fault]]
+name = "engine_assertion_in_shift"
+patch = "tests/faults/rel33_engine_assertion_in_shift.patch"
+build = "make rel33-source"
+fails = "bench:run/test=tones,seed=8"
 
 # POWER
 # Feed points where the chip's TopMetal2 straps are taken to cross the block's
