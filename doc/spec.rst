@@ -316,8 +316,9 @@ A four-phase request and acknowledge carries the commit into ``dsp_clk``.
    without loading.
 #. The shadows load from the hold register and the acknowledge rises.
 #. The hclk side drops the request when it sees the acknowledge, sets
-   ``STATUS.DONE`` and clears pending. The dsp side drops the acknowledge
-   when it sees the request low.
+   ``STATUS.DONE`` and clears pending. From release 3.3 one flop takes that
+   decision and the three registers follow it a cycle later. The dsp side
+   drops the acknowledge when it sees the request low.
 
 When the engine and the drain are idle, the shadows load at once, and
 ``PENDING`` then clears within 16 ``hclk`` cycles of the ``COMMIT`` write's
@@ -336,8 +337,12 @@ copies the three counters into a hold register and raises its request. The
 hclk side copies the hold register when its synchronized request rises, keeps
 the copy only if the request is still high three cycles later, updates the
 count registers and acknowledges. The dsp side then drops its request, waits
-for the acknowledge to fall and starts again. A count read on AHB is
-therefore a recent whole copy, a few hundred nanoseconds old at most.
+for the acknowledge to fall and starts again. From release 3.3, a count read
+on AHB is a whole copy taken at most 20 ``hclk`` cycles (320 ns) earlier,
+once both resets have been released for that long. After ``hresetn`` the
+counts read 0 until the first copy taken after the release, because the hclk
+side acknowledges without a copy a request that is already high when its
+synchronizer first carries the port.
 
 ``SYMBOL_COUNT`` counts symbols whose drain has started (16 bits, wrapping).
 When the copied ``UNDERRUN_COUNT`` or ``FRAMING_COUNT`` differs from the one
@@ -383,7 +388,10 @@ What a reset does to a commit:
   dsp side had loaded and its acknowledge was still crossing to ``hclk``. A
   reset synchronizer of the ``hclk`` side, cleared by ``dsp_rst_n``, stops
   the ``hclk`` side taking any acknowledge from the moment the reset asserts
-  until two ``hclk`` cycles after its release.
+  until two ``hclk`` cycles after its release. From release 3.3 its output
+  enters the decision flop alone, so pending, the request and
+  ``STATUS.DONE`` never take different values at the edge where the reset
+  asserts.
 * ``hresetn`` during a commit: the request falls with the reset. A dsp side
   that has copied but not yet loaded cancels the commit, so the shadows keep
   the whole old set. A dsp side that has already loaded keeps the new set and
@@ -1955,3 +1963,73 @@ Goals
 
 The power goal allows about 1% for the wires, which is what a placement
 change may move; the netlist's cells are 3.1's.
+
+Release 3.3
+===========
+
+Release 3.3 is a base-layer revision of 3.2 that mends two faults of the
+handshakes between the clocks and stops the RTL's assertions firing in test
+mode. Every release from 1.0 to 3.2 carries all three. It keeps 3.2's
+function otherwise, its outline, pins and pin order, macro places and
+orientations, grid, feed points and placement plan, so the chip takes it in
+place of 3.2 without placing it anew. It is a new build on every mask. The
+sources are 3.2's with the patch series in ``rel33/``, which sets
+``BASE_REV`` to 5, so ``CONFIG`` reads 0x0000500D.
+
+Changes
+-------
+
+- Status handshake after ``hresetn``. The reset clears the hclk half of the
+  handshake alone. A dsp side that raised its request before or during the
+  reset keeps it high, with the counts of that moment in its hold register,
+  and up to 3.2 the hclk side took it as a new request after the release and
+  copied those counts. In 3.3 the hclk side waits after the release until its
+  request synchronizer carries the port, three ``hclk`` cycles, and
+  acknowledges a request that is high then without copying it. The dsp side
+  takes new counts for its next request.
+- Commit decision. Up to 3.2 a commit completed at the edge where the
+  request, the synchronized acknowledge and ``dsp_running`` (the output of
+  the hclk side's dsp reset synchronizer) were all high, and that term loaded
+  pending, the request and ``STATUS.DONE`` at once. ``dsp_running`` falls
+  asynchronously, so at that edge the three could take different values:
+  pending clear with the request still high, after which a staging write
+  could reach the shadows beside the old set, or ``DONE`` set while
+  ``PENDING`` reads 1. In 3.3 one ``hclk`` flop takes the decision and the
+  three load from it a cycle later, so ``PENDING`` clears one cycle later
+  than in 3.2. No other register of ``hclk`` takes ``dsp_running`` as data
+  (``make rel33-reset-data``).
+- Assertions in test mode. Every assertion that guards the function is
+  disabled while ``test_mode`` is high, as the SRAM wrapper's were. In shift,
+  ``scan_en`` opens the clock gates, so registers such as the engine's copied
+  settings load with no job start. No netlist changes with it.
+
+The reverse case of the first fault does not occur in the commit handshake.
+After ``dsp_rst_n`` alone the dsp side copies the staging bus anew, and
+staging writes are refused while the request stands, so it loads the
+committed set. After ``hresetn`` alone the request falls with the reset.
+
+Count age
+---------
+
+From one copy to the update that replaces it, the status loop takes six
+``hclk`` cycles from the request to the update (two synchronizer stages, one
+cycle to the copy and three to the check), three ``dsp_clk`` cycles until the
+request falls, three ``hclk`` cycles until the acknowledge falls, three
+``dsp_clk`` cycles until the next copy and its six ``hclk`` cycles, where each
+synchronizer takes its input at the first edge. That is 15 ``hclk`` and 6
+``dsp_clk`` periods, 296.6 ns. The specification's bound of 20 ``hclk``
+cycles leaves room for a synchronizer whose first stage resolves an edge
+late. After ``hresetn``, a request that stood through the reset is
+acknowledged three cycles after the release, and the first new copy reaches
+the counts after 12 ``hclk`` and 6 ``dsp_clk`` periods, 248.6 ns.
+
+Netlist and layout
+------------------
+
+The netlist is 3.2's synthesized netlist, with the logic of the changed
+registers redrawn. A synthesis of 3.3's sources is the target of a logic edit
+that keeps every cell whose logic still gives its register the new signal:
+two flops (the decision and the status handshake's settled flag) and 12 gates
+come, and 7 cells go. The equivalence proof of the edited netlist with 3.3's
+RTL passes. The layout is 3.2's flow under the same placement plan, and 3.2's
+goals hold for it.
