@@ -282,7 +282,7 @@ Clocks and resets
   other allowance.
 * ``dsp_rst_n`` may be asserted and released at any time. ``hresetn`` must be
   released in step with ``hclk``, as AHB-Lite fabrics do. Either reset alone
-  leaves the other domain running (``doc/spec.rst``).
+  leaves the other domain running (specification, Resets).
 
 Ports and timing budgets
 ========================

@@ -3,7 +3,7 @@ TXDFE interface
 ===============
 
 This is what is seen at the ports and registers of ``txdfe``. The behaviour
-behind them is in ``doc/spec.rst``.
+behind them is in the specification.
 
 Ports
 =====
@@ -133,7 +133,8 @@ Sample stream
 
 Beats are accepted while ``ifft_tvalid`` and ``ifft_tready`` are both high
 at a rising edge of ``dsp_clk``. The framing rules, the cases that
-``ifft_tready`` is low and the drain timing are in ``doc/spec.rst``.
+``ifft_tready`` is low and the drain timing are in the specification (Input
+framing, Drain schedule).
 ``ifft_tready`` does not depend on ``ifft_tvalid`` or ``ifft_tuser`` in the
 same cycle.
 

@@ -7,8 +7,8 @@ It takes real time-domain symbols from the IFFT, reduces their crest factor by
 clipping and filtering, removes four amateur bands with programmable notches,
 interpolates by four and hands four samples at a time to the AFE interface.
 The chip carries four copies, so the block is hardened once as ``txdfe`` on
-IHP SG13G2 and handed over as a macro. Ports and registers are listed in
-``doc/interface.rst``. This document gives the behaviour, the number formats and
+IHP SG13G2 and handed over as a macro. Ports and registers are listed in the
+interface document (TXDFE interface). This document gives the behaviour, the number formats and
 the physical plan.
 
 Rates
@@ -701,8 +701,7 @@ RTL freeze
 
 The RTL is frozen at ``CFR_TAPS`` = 13 with the outline above. A later RTL
 change needs a reason from a report, a review or a failing test. One such
-change came from the hand-off review (finding H3 of
-``doc/design_review.rst``): the ``hclk`` side takes no commit acknowledge
+change came from the hand-off review (Design review, finding H3): the ``hclk`` side takes no commit acknowledge
 while the dsp side is in reset.
 
 ECO 1
