@@ -399,8 +399,8 @@ cell on chain 0). Each last flop reaches ``scan_out`` through an AND gate with
 ``test_mode`` and an output buffer, and on chain 6 also through a pair of
 inverters. No link inverts the data.
 
-The 384 read capture flops (``rdata`` of each SRAM) load ``A_DOUT`` in every
-capture cycle. A pattern tool that treats the SRAM as a black box must mask
+The read capture flops (``rdata`` of each SRAM, 384 in releases 1.0 to 2.0
+and 192 from 3.0) load ``A_DOUT`` in every capture cycle. A pattern tool that treats the SRAM as a black box must mask
 them in the unload.
 
 Stuck-at coverage
