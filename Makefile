@@ -254,11 +254,12 @@ HELD_ROUTE := $(if $(ECO_HELD_ROUTE),flow/metal_route.tcl flow/metal_splice.tcl)
 $(FLOW)/route.sha256: flow/$(ECO_SCRIPT) $(HELD_ROUTE) $(FLOW_COMMON) $(ECO_START)/6_final.def \
                       $(ECO_START)/6_final.slow.spef $(ECO_START)/6_final.fast.spef $(ECO_INPUTS) FORCE
 	$(stamp)
-$(FLOW)/route.sha256: private STAMP_ARGS = $(FLOW_FILL_SETUP)
+$(FLOW)/route.sha256: private STAMP_ARGS = $(strip $(FLOW_FILL_SETUP) $(FLOW_FILL_HOLD))
 
 $(FLOW)/5_route.def: $(FLOW)/route.sha256
 	cp $(ECO_START)/floorplan_geometry.tcl $(ECO_START)/floorplan.json $(ECO_START)/scan_chains.tsv $(FLOW)/
 	$(FLOW_ENV) FLOW_ECO_START=$(ECO_START) FLOW_ECO_INPUTS="$(ECO_INPUTS)" FLOW_FILL_SETUP=$(FLOW_FILL_SETUP) \
+	FLOW_FILL_HOLD=$(FLOW_FILL_HOLD) \
 	    $(LAYOUT) flow/$(ECO_SCRIPT) \
 	    > $(FLOW)/route.log 2>&1 || { tail -40 $(FLOW)/route.log; exit 1; }
 	$(if $(ECO_HELD_ROUTE),$(FLOW_ENV) $(LAYOUT) flow/metal_route.tcl > $(FLOW)/metal_route.log 2>&1 \
@@ -894,19 +895,21 @@ REL3_BASE_MAKE      = $(MAKE) --no-print-directory BUILD=$(REL3_BASE) DESIGN=$(R
 # extraction scaled so (flow/fill_eco.tcl). The release's islands are then
 # placed on the ECO's layout. Without it the release starts from the base.
 REL3_FILL_ECO  ?=
+REL3_FILL_HOLD ?=
 REL3_FILL      := $(REL3)/fill_eco
 REL3_START     := $(if $(REL3_FILL_ECO),$(REL3_FILL)/flow,$(REL3_BASE)/flow)
 REL3_FILL_INPUTS := $(REL3_FILL)/spef/slow.spef $(REL3_FILL)/spef/fast.spef
 REL3_FILL_MAKE  = $(MAKE) --no-print-directory BUILD=$(REL3_FILL) DESIGN=$(REL3)/design.json SRAM=$(REL3_SRAM) \
                   SDC=$(REL3_SDC) SYNTH_FROM=$(REL3_SYNTH_FROM) ECO_START=$(REL3_BASE)/flow ECO_SCRIPT=fill_eco.tcl \
-                  ECO_INPUTS="$(REL3_FILL_INPUTS)" FLOW_FILL_SETUP=$(REL3_FILL_ECO)
+                  ECO_INPUTS="$(REL3_FILL_INPUTS)" FLOW_FILL_SETUP=$(REL3_FILL_ECO) FLOW_FILL_HOLD=$(REL3_FILL_HOLD)
 
 REL3_RELEASE_MAKE   = $(REL3_MAKE) ECO_START=$(REL3_START) ECO_SCRIPT=rel2_route.tcl \
                       VIEW_HEADER_ENV="FLOW_VIEW_DB=$(REL3)/flow/6_final.odb FLOW_VIEW_SDC=$(REL3_SDC)" \
                       ECO_INPUTS="$(REL3_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 HANDOFF_DIR=$(REL3_VIEWS) \
                       SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" PICTURE=$(REL3_PICTURE) \
                       PICTURE_ARGS="--islands '(spare_i[0-9]+)_' --srams-per-buffer 1" \
-                      CELL_REPORT_BASE=$(if $(REL3_CELL_BASE),$(REL3_BASE)/flow)
+                      CELL_REPORT_BASE=$(if $(REL3_CELL_BASE),$(REL3_BASE)/flow) \
+                      CELL_REPORT_FILL=$(if $(REL3_CELL_BASE),$(if $(REL3_FILL_ECO),$(REL3_FILL)/flow))
 REL3_CHECK_ARGS     = --lef $(TECH_LEF) $(CELL_LEF) $(REL3_SRAM_LEF)
 
 .PHONY: rel3-place rel3-groute rel3-base rel3-plan rel3 rel3-netlist rel3-check-floorplan \
@@ -1110,15 +1113,20 @@ early: $(FLOW)/2_place.def
 # (in an ECO build, its routed stage). CELL_REPORT_BASE names the flow folder
 # of the base build that an ECO build starts from: its stages, from the
 # floorplan to the final layout, are counted as base/STAGE and must exist.
+# CELL_REPORT_FILL names a fill-margin ECO's folder between the two, counted
+# as fill/STAGE.
 CELL_REPORT_BASE   ?=
+CELL_REPORT_FILL   ?=
 CELL_REPORT_STAGES := $(if $(ECO_START),$(FLOW)/5_route.def,$(FLOW)/1_floorplan.def $(FLOW)/2_place.def $(FLOW)/3_groute.def)
 CELL_BASE_STAGES   := 1_floorplan 2_place 4_cts 5_route 6_final
-cell-report: $(BUILD)/synth/$(TOP).v $(CELL_REPORT_STAGES) $(foreach stage,$(CELL_BASE_STAGES),$(CELL_REPORT_BASE:%=%/$(stage).def))
+cell_stages         = $(foreach stage,$(basename $(notdir $(sort $(wildcard $(2)/[0-9]_*.def)))),$(1)$(stage)=$(2)/$(stage).def)
+cell-report: $(BUILD)/synth/$(TOP).v $(CELL_REPORT_STAGES) $(foreach stage,$(CELL_BASE_STAGES),$(CELL_REPORT_BASE:%=%/$(stage).def)) \
+             $(foreach stage,5_route 6_final,$(CELL_REPORT_FILL:%=%/$(stage).def))
 	$(PYTHON) scripts/cell_report.py --approved $(BUILD)/cells/approved.txt --kinds $(BUILD)/cells/cells.tsv \
 	    --macro $(SRAM) --report $(BUILD)/cells/report.txt synth=$(BUILD)/synth/$(TOP).v \
-	    $(if $(CELL_REPORT_BASE),$(foreach stage,$(basename $(notdir $(sort $(wildcard $(CELL_REPORT_BASE)/[0-9]_*.def)))),\
-	        base/$(stage)=$(CELL_REPORT_BASE)/$(stage).def)) \
-	    $(foreach stage,$(basename $(notdir $(sort $(wildcard $(FLOW)/[0-9]_*.def)))),$(stage)=$(FLOW)/$(stage).def)
+	    $(if $(CELL_REPORT_BASE),$(call cell_stages,base/,$(CELL_REPORT_BASE))) \
+	    $(if $(CELL_REPORT_FILL),$(call cell_stages,fill/,$(CELL_REPORT_FILL))) \
+	    $(call cell_stages,,$(FLOW))
 
 # SCAN DESCRIPTION
 views: $(FLOW)/views/txdfe_scan.txt
@@ -2045,12 +2053,17 @@ rel32-signoff: rel31
 # serve the equivalence check.
 # BASE_REV 5 reads 0 in revision cell 5, so the gate-level read's self-test
 # moves cell 4's reader (CONFIG[12]), which this revision set.
+# The base build meets the fill margin's setup goal, but crossings of the test
+# modes missed hold by 0.010 ns at the slow corner at +20% capacitance on
+# sign-off's extraction, and the flow's extraction reads them 0.022 ns
+# better. So the fill-margin ECO repairs hold alone, to 0.05 ns in every mode
+# on the flow's parasitics scaled so, and leaves setup as it is.
 REL33          := $(BUILD)/rel33
 REL33_FRESH    := $(REL33)/fresh
 REL33_EDIT     := $(REL33)/edit
 REL33_SETTINGS := REL3_NAME=rel33 REL3_RELEASE=3.3 REL3_SERIES="rel3 rel31 rel32 rel33" REL3_CONFIG_WORD=0x0000500D \
                   REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl REL3_SYNTH_FROM=$(REL33_EDIT)/$(TOP).v \
-                  REL3_PLAN_OPEN=fill_setup=fill_margin_3_3 REL3_CELL_BASE=1 REL3_READ_BIT=4
+                  REL3_FILL_ECO=0 REL3_FILL_HOLD=0.05 REL3_CELL_BASE=1 REL3_READ_BIT=4
 
 $(REL33_EDIT)/inputs.sha256: scripts/revision_edit.py flow/netlist_edit.tcl flow/setup.tcl tools/layout_hooks.tcl \
                              tools/tools.mk $(BUILD)/rel32/synth/$(TOP).v $(REL33_FRESH)/synth/$(TOP).v \

@@ -3,7 +3,8 @@ source [file dirname [info script]]/setup.tcl
 # Fill-margin ECO on a routed database: the endpoints whose setup at the slow
 # corner falls under FLOW_FILL_SETUP with every wire's capacitance raised by a
 # fifth are repaired, on the start's own extraction scaled so. FLOW_ECO_INPUTS
-# names the scaled slow and fast parasitics, in that order.
+# names the scaled slow and fast parasitics, in that order. Hold is repaired to
+# FLOW_FILL_HOLD, 0 unless it is given.
 read_corner_libraries
 read_db $::env(FLOW_ECO_START)/6_final.odb
 set_mode func
@@ -17,13 +18,17 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 # SCALED PARASITICS
+# The test modes get scenes of their own on the same parasitics, so that hold
+# is repaired in shift and capture too, where the two trees meet at one edge.
 lassign $::env(FLOW_ECO_INPUTS) slow_spef fast_spef
 foreach {corner file} [list slow $slow_spef fast $fast_spef] {
   if {![file readable $file]} {
     error "fill ECO: $file not found"
   }
   read_spef -corner $corner $file
+  read_spef -name ${corner}_spef $file
 }
+test_mode_scenes {slow slow_spef fast fast_spef}
 set margin $::env(FLOW_FILL_SETUP)
 proc count_under {margin} {
   return [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
@@ -44,7 +49,8 @@ routing_layers
 global_route -start_incremental
 tool_hook fill_eco_settings
 repair_timing -setup -setup_margin $margin -skip_last_gasp -skip_buffering
-repair_timing -hold -hold_margin 0.0 {*}[tool_hook eco_hold_options]
+set hold_margin [expr {[info exists ::env(FLOW_FILL_HOLD)] && $::env(FLOW_FILL_HOLD) ne "" ? $::env(FLOW_FILL_HOLD) : 0.0}]
+repair_timing -hold -hold_margin $hold_margin {*}[tool_hook eco_hold_options]
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -5,8 +5,9 @@ design = "build/rel33/design.json"
 # commit decided in one hclk flop and the assertions off in test mode, from
 # 3.2's sources with the patches in rel33/. Its netlist is 3.2's with the
 # changed registers' logic redrawn, placed under 3.2's plan through the whole
-# flow on 3.0's floorplan, with the spare-cell islands placed on its routed
-# database by the ECO 2 stage.
+# flow on 3.0's floorplan. The fill-margin ECO repairs hold at +20%
+# capacitance on its routed database, and the ECO 2 stage places the
+# spare-cell islands after it.
 [vars]
 layout = "build/rel33/flow/6_final"
 
