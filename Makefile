@@ -1016,10 +1016,10 @@ rel3-feeds: rel3-source
 # releases were. The self-test changes one listed checksum.
 RELEASED       := views/released.tsv
 RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow 3.0:$(REL3)/flow \
-                  3.1:$(BUILD)/rel31/flow 3.2:$(BUILD)/rel32/flow
+                  3.1:$(BUILD)/rel31/flow 3.2:$(BUILD)/rel32/flow 3.3:$(BUILD)/rel33/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: handoff eco3 rel2 rel3 rel31 rel32
+released-builds: handoff eco3 rel2 rel3 rel31 rel32 rel33
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -1512,7 +1512,7 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 
 # SIGN-OFF
 # The released builds are rebuilt and held to their listed checksums and
-# committed views, and release 3.2 gets the whole run with the project's own
+# committed views, and release 3.3 gets the whole run with the project's own
 # checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
 signoff: released-builds released-builds-selftest released-base-cells
 	$(MAKE) rel33-signoff
@@ -1999,6 +1999,10 @@ rel31-signoff: rel3
 
 # Release 3.1's whole run, as it was released; not part of make signoff.
 signoff-3.1: rel31-signoff
+
+# Release 3.2's whole run, as it was released; not part of make signoff.
+.PHONY: signoff-3.2
+signoff-3.2: rel32-signoff
 
 # RELEASE 3.2
 # Release 3.1 on every mask with a placement plan (flow/place_plan.tcl): the
