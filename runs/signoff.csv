@@ -72,6 +72,21 @@ txdfe_3_2,setup_slack_ns,1.23632
 txdfe_3_2,synth_cells,28376
 txdfe_3_2,timed_endpoints,42054
 txdfe_3_2,wire_length_um,1.68297e+06
+txdfe_3_3,bench_symbol_cycles,26496
+txdfe_3_3,cell_area_um2,574809
+txdfe_3_3,core_area_um2,3.11701e+06
+txdfe_3_3,die_area_um2,3.12567e+06
+txdfe_3_3,excepted_endpoints,1090
+txdfe_3_3,exceptions,14
+txdfe_3_3,hold_slack_ns,0.057976
+txdfe_3_3,max_delays_ns,9.435
+txdfe_3_3,multicycles,3
+txdfe_3_3,period_ns,9.435
+txdfe_3_3,power_mw,23.3214
+txdfe_3_3,setup_slack_ns,1.43101
+txdfe_3_3,synth_cells,28393
+txdfe_3_3,timed_endpoints,42072
+txdfe_3_3,wire_length_um,1.67209e+06
 txdfe_eco1,bench_symbol_cycles,26496
 txdfe_eco1,cell_area_um2,633565
 txdfe_eco1,core_area_um2,3.43793e+06
