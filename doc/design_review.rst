@@ -199,7 +199,7 @@ from a clean checkout (``runs/006-hand-off.rst``). H2 stays open.
        ``hclk`` side now takes no acknowledge while the dsp side is in reset
        or just out of it (``u_dsp_reset_hclk``). The status request's low
        time can't be seen at the ports and is listed in
-       ``doc/verification.rst``.
+       the verification notes.
      - ``commit``, ``resets``, ``regs``, ``underruns``; the faults in
        ``signoff/txdfe.toml``, each failing its run with a guard removed
    * - H4

@@ -48,14 +48,23 @@ lists what the chip keeps from 3.1 and what changes. Its views stand under
 ``views/3.2/`` and its GDS and netlist are ``build/rel32/flow/6_final.gds``
 and ``6_final.v``.
 
+Release 3.3 is 3.2's netlist with the status handshake settling after
+``hresetn``, the commit decided in one ``hclk`` flop and the assertions off
+in test mode, placed under 3.2's plan (specification, Release 3.3). It is a
+new build on every mask and a drop-in for 3.2, with ``CONFIG`` reading
+0x0000500D. The section Release 3.3 below lists what the chip keeps from 3.2
+and what changes. Its views stand under ``views/3.3/`` and its GDS and
+netlist are ``build/rel33/flow/6_final.gds`` and ``6_final.v``.
+
 Deliverables
 ============
 
-The views that the chip's tools read are committed under ``views/3.2/``,
-``views/3.1/``, ``views/3.0/``, ``views/2.0/``, ``views/1.3/``,
-``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each release. ``make
-rel32``, ``rel31`` and ``rel3`` write 3.2's, 3.1's and 3.0's, and ``make
-rel32-update-views`` and the like copy them in; the paragraphs below describe
+The views that the chip's tools read are committed under ``views/3.3/``,
+``views/3.2/``, ``views/3.1/``, ``views/3.0/``, ``views/2.0/``,
+``views/1.3/``, ``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each
+release. ``make rel33``, ``rel32``, ``rel31`` and ``rel3`` write 3.3's,
+3.2's, 3.1's and 3.0's, and ``make rel33-update-views`` and the like copy
+them in; the paragraphs below describe
 the files as 2.0 first had them. ``make handoff`` writes 1.0's from its final layout, ``make eco1``
 writes 1.1's, ``make eco2`` 1.2's, ``make eco3`` 1.3's and ``make rel2``
 2.0's. The rebuilt check of 2.0's sign-off configuration holds its
@@ -94,7 +103,11 @@ spare flops as unstitched spares.
      - the flow's scan order and the final netlist
    * - Cell-list report
      - ``views/2.0/txdfe_cells.txt``
-     - the netlist of every stage, synthesis to the final layout
+     - the netlist of every stage of the release's own build, synthesis to
+       the final layout; from 3.3 also the stages of the base build and of
+       the fill-margin ECO that the release starts from (``base/`` and
+       ``fill/``). For 2.0 to 3.2 those stages are counted by ``make
+       signoff`` (``released-base-cells``) and not committed
 
 The GDS, the netlist and the parasitics are built and not committed:
 ``build/rel2/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
@@ -1056,6 +1069,79 @@ What changes:
   releases. 3.2's own goal of +1.2 ns there is not met (``signoff/pending``,
   ``fill_margin_3_2``).
 
+Release 3.3
+===========
+
+The chip takes 3.3 in place of 3.2 without placing it anew. It keeps:
+
+* the outline, the notch, every pin shape and layer and the pin order
+  (sign-off's ``frozen`` check on 3.2's routed layout), the ``OVERLAP``
+  abstract and the obstructions;
+* the macro places and orientations, the power grid and the feed points
+  that sign-off assumed;
+* the clocks, modes, port budgets, the protocol of the test ports, the
+  eight chains' ports, the seven ``dsp_clk`` chains' lengths, and the memory
+  test's patterns;
+* the function that the released testbench checks, and the SRAM access
+  power on the kit's energies (6.21 mW a copy on the workload).
+
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 3.2
+     - 3.3
+   * - ``CONFIG``
+     - 0x0000400D
+     - 0x0000500D (``BASE_REV`` = 5, ``METAL_REV`` = 0)
+   * - Counts after ``hresetn``
+     - the first copies can date from before the reset
+     - 0 until a copy taken after the release, within 20 ``hclk`` cycles
+   * - ``PENDING`` after the acknowledge
+     - clears at the edge that sees it
+     - clears one ``hclk`` cycle later
+   * - Power of one copy, workload, typical corner (sign-off)
+     - 23.43 mW
+     - 23.32 mW
+   * - Power of the chip's four copies (sign-off)
+     - 93.7 mW
+     - 93.3 mW
+   * - Static drop, VDD and VSS, sign-off's feed points
+     - 0.060% (0.72 mV), 0.071% (0.85 mV)
+     - 0.066% (0.79 mV), 0.053% (0.64 mV)
+   * - ``dsp_clk`` latency, slow (typical, fast)
+     - 2.334 (1.416, 0.888) ns
+     - 2.059 (1.212, 0.741) ns
+   * - ``hclk`` latency, slow (typical, fast)
+     - 2.263 (1.406, 0.943) ns
+     - 1.965 (1.225, 0.822) ns
+   * - Chains
+     - 3 x 592 and 4 x 591 on ``dsp_clk``, 429 on ``hclk``
+     - 3 x 592 and 4 x 591 on ``dsp_clk``, 431 on ``hclk``, in the order of 3.3's placement
+   * - Stuck-at, fault and test coverage
+     - 95.31%, 98.43%
+     - 95.32%, 98.39%
+
+* Firmware: a count read is a whole copy at most 20 ``hclk`` cycles old once
+  both resets have been released that long, and after ``hresetn`` the counts
+  read 0 until the first new copy (specification, Status handshake). A
+  driver that polls ``PENDING`` needs no change.
+* Timing views: 3.3's own. The clock insertion delay is about 0.3 ns shorter
+  than 3.2's at the slow corner, because the tree builder made a tree of
+  inverters, so a chip tree balanced to 3.2's views must be balanced again.
+* Test: the chip's test program must be built from 3.3's scan description
+  (``views/3.3/txdfe_scan.txt``). The ``hclk`` chain has two flops more (the
+  commit's decision and the status handshake's settled flag), and the order
+  follows the new placement. The memory test's patterns and tester time stay
+  as they were, since the longest chains, on ``dsp_clk``, set the shift.
+* Fill: at +20% wire capacitance every slack stays positive, setup +1.268
+  ns at the slow corner and hold +0.021 ns (slow corner, test modes) and
+  +0.057 ns (fast), on sign-off's extraction in the fill-margin step of
+  ``make rel33-signoff``. Fill that adds up to 20% is covered, and 3.2's
+  goal of +1.2 ns there is met.
+
 Metal revisions
 ===============
 
@@ -1093,6 +1179,10 @@ Metal revisions
      - 4
      - 0
      - 0x0000400D
+   * - 3.3
+     - 5
+     - 0
+     - 0x0000500D
 
 Release 1.3
 -----------
@@ -1189,6 +1279,15 @@ so a metal revision of 3.2 is made as one of 3.1 is, and ``METAL_REV`` = 1
 would read 0x0000410D (no gate-level read of such a copy was run for 3.2). ``BASE_REV`` = 4 sets bit 14, so the gate-level read's
 self-test moves the reader of revision cell 6 (``CONFIG[14]``) to its
 tie-low and reads 0x0000000D.
+
+Release 3.3
+-----------
+
+Release 3.3's revision cells are 3.2's, placed and routed by the same
+stages, so ``METAL_REV`` = 1 would read 0x0000510D (no gate-level read of
+such a copy was run). ``BASE_REV`` = 5 sets bits 12 and 14, and the
+gate-level read's self-test moves the reader of revision cell 4
+(``CONFIG[12]``) to its tie-low and reads 0x0000400D.
 
 Estimates
 =========

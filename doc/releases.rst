@@ -6,12 +6,20 @@ The TXDFE is handed to chip integration as a hard block, and every release
 is a GDS, a netlist and a set of hand-off views that one commit rebuilds
 from a clean checkout. Releases 1.1 to 1.3 are ECOs on the routed database
 of the release before them, so every cell of 1.0 keeps its place. Releases
-2.0, 3.1 and 3.2 are new builds on every mask that the chip takes in place
-of the release before, and 3.0 is a derivative for the next chip with an
-outline of its own. The README lists each release with its commit,
+2.0, 3.1, 3.2 and 3.3 are new builds on every mask that the chip takes in
+place of the release before, and 3.0 is a derivative for the next chip with
+an outline of its own. The README lists each release with its commit,
 sign-off configuration and checksums, and this document gives the reason
 for each release, what changed, its figures, its release runs, and what it
 closed and left open, newest first.
+
+Release 3.3 is a new build of 3.2 on every mask that mends the status
+handshake after ``hresetn`` (no count copy from before the reset), decides a
+commit in one ``hclk`` flop (pending, request and ``DONE`` never part at a
+``dsp_rst_n``), and keeps the RTL's assertions quiet in test mode. Its
+netlist is 3.2's with the changed registers' logic redrawn, under 3.2's
+plan, and it meets 3.2's fill-margin goal. It keeps 3.2's outline, pins,
+macro places and grid, so the chip takes it in place of 3.2.
 
 Release 3.2 is a new build of 3.1 on every mask that holds the clip engine
 and buffer 2's SRAM interface by a placement plan drawn from the data flow,
@@ -47,19 +55,193 @@ run through the scan chains.
 
 The RTL is frozen at ``CFR_TAPS`` = 13, and the outline of 1.0 to 2.0
 (2,274.72 x 1,515.36 um less the 910.08 x 683.76 um notch) is derived from
-1.0's routed cell area in ``doc/spec.rst``. The RTL changes since the freeze
-are the commit fix of the hand-off review (``doc/spec.rst``, RTL freeze),
-ECO 1 and ECO 3, release 2.0's series, release 3.0's, 3.1's and 3.2's,
-each a patch applied to a copy of the released sources. Release 3.0's
+1.0's routed cell area in the specification. The RTL changes since the freeze
+are the commit fix of the hand-off review (specification, RTL freeze),
+ECO 1 and ECO 3, release 2.0's series, release 3.0's, 3.1's, 3.2's and
+3.3's, each a patch applied to a copy of the released sources. Release 3.0's
 outline (2,165.28 x 1,443.54 um less the 865.92 x 649.74 um notch) is
-derived from its first build's routed cell area (``doc/spec.rst``, Release
-3.0), and 3.1 and 3.2 keep it.
+derived from its first build's routed cell area (specification, Release
+3.0), and 3.1 to 3.3 keep it.
 
 A release is ``make signoff SIGNOFF_ARGS=--record`` followed by ``signoff
-run signoff/txdfe_3_2.toml --release --out build/signoff/release``, from a
-clean checkout with an empty ``build/``. Releases 3.1 to 1.0 took
-``signoff/txdfe_3_1.toml``, ``txdfe_3_0.toml``, ``txdfe_2_0.toml``, ``txdfe_eco3.toml``,
+run signoff/txdfe_3_3.toml --release --out build/signoff/release``, from a
+clean checkout with an empty ``build/``. Releases 3.2 to 1.0 took
+``signoff/txdfe_3_2.toml``, ``txdfe_3_1.toml``, ``txdfe_3_0.toml``, ``txdfe_2_0.toml``, ``txdfe_eco3.toml``,
 ``txdfe_eco2.toml``, ``txdfe_eco1.toml`` and ``txdfe.toml`` in its place.
+
+Release 3.3
+===========
+
+Three faults stood in every release from 1.0 to 3.2. After an ``hresetn``,
+the hclk side of the status handshake took a request that the dsp side had
+held through the reset as new, so the first count copies dated from before
+the reset. A commit completed at the edge where the request, the synchronized
+acknowledge and the hclk view of ``dsp_rst_n`` were all high, and that view
+falls at any moment, so the pending flag, the request and ``STATUS.DONE``
+could part at a ``dsp_rst_n``. And the RTL's assertions fired in scan shift.
+Release 3.3 mends the three on 3.2's netlist and plan, and the chip takes it
+in place of 3.2 (specification, Release 3.3).
+
+Changes
+-------
+
+* The RTL is 3.2's with the series in ``rel33/``: the status handshake's hclk
+  side settles for three cycles after ``hresetn`` and acknowledges a request
+  that stood through the reset without copying it (``04``), one ``hclk``
+  flop decides a commit and the three registers follow it a cycle later
+  (``05``), every assertion is disabled in test mode (``06``), and
+  ``BASE_REV`` is 5, so ``CONFIG`` reads 0x0000500D.
+* The netlist is 3.2's synthesized netlist with the changed registers' logic
+  redrawn by a logic edit whose target is a synthesis of 3.3's sources
+  (``make rel33-edit``): two flops and 12 gates come and 7 cells go, and the
+  equivalence proof with 3.3's RTL passed.
+* The layout is 3.2's flow under the same plan. The clock tree builder made a
+  tree of inverters this time, and the early SRAM clock now takes the net
+  nearest the root through an even number of them; the first build had put
+  the SRAMs on the inverted root, and the equivalence proof of the final
+  netlist caught it (``runs/019-release-3.3.rst``).
+* The fill-margin ECO repairs hold to 0.05 ns in every mode at +20%
+  capacitance, where two crossings of the test modes missed by 0.010 ns at
+  the slow corner, and leaves setup alone (23 cells).
+* The cell-list report counts the base build's stages, the fill-margin ECO's
+  and the spare islands' ECO, and ``make signoff`` counts the base builds'
+  stages of 2.0 to 3.2 (``released-base-cells``), whose committed reports
+  list their ECO stages alone.
+
+Figures
+-------
+
+Against 3.2, from sign-off and the own checks on the same workload and
+corners; 3.3's are from the clean ``make signoff`` of the release
+(``runs/019-release-3.3.rst``), 3.2's from run 018:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.2
+     - 3.3
+   * - Power, workload, typical corner (sign-off)
+     - 23.427 mW
+     - 23.321 mW, goal at most 23.5 mW
+   * - Setup, ``dsp_clk``, slow corner
+     - +1.236 ns
+     - +1.431 ns
+   * - Hold, fast corner, every mode
+     - +0.046 ns
+     - +0.058 ns
+   * - Fill margin at +20% capacitance, setup at the slow corner
+     - +1.013 ns, goal of +1.2 ns open
+     - +1.268 ns, goal met
+   * - Fill margin at +20% capacitance, hold
+     - +0.040 ns fast, +0.052 ns slow
+     - +0.057 ns fast, +0.021 ns slow (shift and capture)
+   * - Channel mouths, route stage, Metal2 to Metal5
+     - channel 1 85%, 84%, 51%, 70%; channel 2 71%, 70%, 26%, 49%
+     - channel 1 85%, 84%, 49%, 70%; channel 2 70%, 68%, 26%, 50%
+   * - SRAM access power, kit's energies, workload
+     - 6.212 mW
+     - 6.212 mW
+   * - Clock latency, slow corner, ``dsp_clk`` and ``hclk``
+     - 2.334 and 2.263 ns
+     - 2.059 and 1.965 ns
+   * - Utilization, routed (with the spares)
+     - 53.76% (54.72%)
+     - 53.73% (54.69%)
+   * - Chains
+     - 3 x 592, 4 x 591, 429 on ``hclk``
+     - 3 x 592, 4 x 591, 431 on ``hclk``
+   * - Stuck-at, fault and test coverage
+     - 95.31%, 98.43%
+     - 95.32%, 98.39%
+   * - Spare islands, largest distance
+     - 190.0 um
+     - 188.6 um
+
+Integration
+-----------
+
+What changes for the chip (integration notes, Release 3.3): ``CONFIG``
+reads 0x0000500D; the counts read 0 after ``hresetn`` until a copy taken
+after the release, and ``PENDING`` clears one ``hclk`` cycle later; the
+clock latencies are shorter, so the chip's tree takes 3.3's timing views;
+the ``hclk`` chain has two flops more, so the test program is built from
+``views/3.3/txdfe_scan.txt``.
+
+Release runs
+------------
+
+The release runs (``runs/019-release-3.3.rst``): a clean ``make signoff
+SIGNOFF_ARGS=--record`` of 1c85852 rebuilt 1.0 to 3.3 to their listed bytes
+and views, 3.3's equal to the development build's, counted the base builds
+of 2.0 to 3.2 with no barred cell, passed every own check and gave
+``SIGNOFF PASS txdfe_3_3: 32 passed`` in 56 minutes, writing 3.3's 15
+figures to ``runs/signoff.csv`` (8236f57). ``signoff run
+signoff/txdfe_3_3.toml --release`` on that build gave ``SIGNOFF PASS
+txdfe_3_3: 33 passed; not applicable: levels`` in 21 minutes, with lock,
+frozen, faults, rebuilt and the 17 recorded items compared. Sign-off's notes
+say what the release run left out: the DRC ran without the kit's extra
+rules, which a ``--release`` of over 10,000 cells leaves out, and without
+density, which the chip judges; the RTL comparison rests 202 of 14,678
+compare points on random cycles; and the SRAM is a black box to DRC and
+LVS. The DRC of ``make signoff`` ran the extra rules. CI passed on 7ee6f6a
+in 13 minutes and on 33f026a in 15.
+
+Contents
+--------
+
+* The GDS and the netlist, built and not committed. ``make signoff`` writes
+  them to ``build/rel33/flow/6_final.gds`` and ``build/rel33/flow/6_final.v``
+  (SHA-256, also in ``views/released.tsv``)::
+
+     a017148877335ad55d2806dd7f347bb1329a3ae348fe9ce285d16c9ac443b093  6_final.gds
+     0bcb58e936162f41bc1d3f61ee55aa463af9d097bdfbe6c71d793ab009018c15  6_final.v
+
+* The views in ``views/3.3/``: abstract, timing models at the three
+  corners, constraints, scan description and cell list.
+* The integration notes (integration notes, Release 3.3).
+
+Closed
+------
+
+* The three faults, each with a test that fails on 3.2 and passes on 3.3:
+  the count reads after a long ``hresetn`` and the scan shift in a clip job
+  in the testbench (sign-off's faults ``status_settled_at_reset`` and
+  ``engine_assertion_in_shift``), and ``make rel33-reset-data``, which finds
+  three registers of ``hclk`` taking the hclk view of ``dsp_rst_n`` as data
+  in 3.2's netlist and the decision flop alone in 3.3's.
+* 3.2's open ``fill_margin_3_2``: setup at +20% capacitance is +1.268
+  ns at the slow corner, with hold met in every mode there.
+* Every target of the README's table, with zero non-approved instances at
+  every stage from synthesis through the base build, the fill-margin ECO
+  and the spare islands, the drop-in held by sign-off's ``frozen`` check on
+  3.2's routed layout, power within 23.5 mW and the die area in
+  ``goals``, and SRAM access power 6.212 mW on the final netlist.
+* The released testbench, unchanged, misses on 3.3's RTL and both netlists
+  at its ``CONFIG`` reads alone.
+* The documents give the whole list of test circuits, and the behaviour of
+  refused, RO and bad-size writes, the shadow load, the ``PENDING`` bound,
+  ``ifft_tready`` after a reset, the notch order, the drain's output delay
+  and the slack for a late IFFT, which they had left open.
+
+Open
+----
+
+* The AFE output window at the notch's inner corner was not measured apart
+  in the route stage (design review P2).
+* As in 3.2: the access power goal is the workload's, sign-off weighs the
+  macros at about a tenth of the kit's energies, several figures are
+  estimates, the memory test is March C- alone, and the stuck-at figure is
+  the project's own simulator's.
+* Releases 2.0 to 3.2 carry the three faults (Release 2.0, Open).
+
+Notes
+-----
+
+* 673 of the clock tree's 1,010 cells are inverters, where 3.2's tree had
+  buffers alone, and the latencies fell by about 0.3 ns at the slow corner.
+  The tree builder chose them; no setting changed.
+* Four mutants survive on 3.3's RTL, 3.2's four (verification notes); lines are covered 100% and branches 99.7%.
 
 Release 3.2
 ===========
@@ -200,7 +382,7 @@ the pin groups.
 Integration
 -----------
 
-What changes for the chip (``doc/integration.rst``, Release 3.2):
+What changes for the chip (integration notes, Release 3.2):
 ``CONFIG`` reads 0x0000400D; power rises to 23.43 mW a copy and 93.7 mW for
 four in sign-off's figure, with the same SRAM access power; the clock
 latencies are about 0.35 ns longer at the slow corner, so the chip's tree
@@ -239,7 +421,7 @@ the spare islands' reach, the scan order and the power goals. Ten findings
 were shown, two serious (the fill-margin path crossed channel 2's mouth
 three times; channel 2 stood empty while the rest of the die filled up),
 each with its fix or the reason it was kept, and the run that shows it
-(``doc/design_review.rst``, Release 3.2).
+(design review, Release 3.2).
 
 Contents
 --------
@@ -253,7 +435,7 @@ Contents
 
 * The views in ``views/3.2/``: abstract, timing models at the three
   corners, constraints, scan description and cell list.
-* The integration notes (``doc/integration.rst``, Release 3.2).
+* The integration notes (integration notes, Release 3.2).
 
 Closed
 ------
@@ -285,9 +467,9 @@ Closed
   check with 3.2 added.
 * The engine testbench runs ``symbol_buffer`` and ``cfr_engine`` at every
   odd tap count from 13 to 25 in CI, which closes 3.1's open item on the
-  flag logic for 15 to 25 taps (``doc/verification.rst``, Engine at every
+  flag logic for 15 to 25 taps (verification notes, Engine at every
   tap count).
-* The review findings P1 to P10 of ``doc/design_review.rst``.
+* The review findings P1 to P10 of the design review.
 
 Open
 ----
@@ -312,7 +494,7 @@ Open
 Notes
 -----
 
-* Four mutants survive on 3.2's RTL, 3.1's four (``doc/verification.rst``).
+* Four mutants survive on 3.2's RTL, 3.1's four (verification notes).
 * The scan order follows the new placement: the chains keep 3.1's lengths
   (3 x 592, 4 x 591 and 429) and end on no synchronizer's first stage.
 
@@ -442,7 +624,7 @@ the same floorplan arguments, and the floorplan check holds them.
 Integration
 -----------
 
-What changes for the chip (``doc/integration.rst``, Release 3.1): ``CONFIG``
+What changes for the chip (integration notes, Release 3.1): ``CONFIG``
 reads 0x0000300D; power falls to 23.25 mW a copy and 93.0 mW for four in
 sign-off's figure, and on the kit's energies the SRAMs draw 6.21 mW a copy
 (24.8 mW for four) against 9.18 mW; the chains grow by six flops and the
@@ -477,7 +659,7 @@ test modes, the zero detect's timing, the power goals, the capture
 assertion, the planted faults and the text). Seven faults were shown, two
 of medium severity (no check saw a write that could have been skipped, and
 the power goals were not derived) and five minor, each with its fix
-(``doc/design_review.rst``, Release 3.1).
+(design review, Release 3.1).
 
 Contents
 --------
@@ -491,7 +673,7 @@ Contents
 
 * The views in ``views/3.1/``: abstract, timing models at the three
   corners, constraints, scan description and cell list.
-* The integration notes (``doc/integration.rst``, Release 3.1).
+* The integration notes (integration notes, Release 3.1).
 
 Closed
 ------
@@ -522,7 +704,7 @@ Closed
   the clock skew and capture crossing reports, the scan description's
   self-test, the gate-level ``CONFIG`` read with its self-test, and the
   released-builds check with 3.1 added.
-* The review findings R1 to R7 of ``doc/design_review.rst``.
+* The review findings R1 to R7 of the design review.
 
 Open
 ----
@@ -549,7 +731,7 @@ Open
 Notes
 -----
 
-* Four mutants survive on 3.1's RTL, 3.0's four (``doc/verification.rst``).
+* Four mutants survive on 3.1's RTL, 3.0's four (verification notes).
 * The capture assertion can fire in the four-state simulator after a
   ``dsp_rst_n`` pulse shorter than a clock period just after a read
   (design review R3); the testbench drives whole-cycle resets.
@@ -649,7 +831,7 @@ the integration notes give both.
 Integration
 -----------
 
-What changed for the chip (``doc/integration.rst``, Release 3.0):
+What changed for the chip (integration notes, Release 3.0):
 
 * Abstract and pins: a new outline of 2,165.28 x 1,443.54 um with its
   notch, the IFFT pins at y = 636.7 to 806.8 um on the west edge, AHB-Lite
@@ -699,7 +881,7 @@ arithmetic, the SRAM input paths, the power goal, and the revision fields
 with the spares. Ten faults were shown, four of medium severity (the power
 goal's macro figure, the density of the central region, the read table's
 free cycle and the capture assertion during reset) and six minor, and each
-has its fix or its measured answer (``doc/design_review.rst``, Release 3.0).
+has its fix or its measured answer (design review, Release 3.0).
 
 Contents
 --------
@@ -722,7 +904,7 @@ Contents
      f62c67928cdb48cec316d323730a8261bb9e8c2c1ba5e770d1252e8e1fbc84a3  txdfe_scan.txt
      d9527620fda0b5340d8ada97a4162732ebdaccf11ac6bad807580e4dd5d3a6ad  txdfe_cells.txt
 
-* The integration notes (``doc/integration.rst``, Release 3.0), with the
+* The integration notes (integration notes, Release 3.0), with the
   outline, pins, power of one copy and four, drop, memory test length and
   metal revisions.
 
@@ -752,7 +934,7 @@ Closed
   self-test, and the gate-level ``CONFIG`` read with its self-test.
 * Released builds: ``make signoff`` holds the GDS, netlist and views of 1.0
   to 3.0 to ``views/released.tsv`` and ``views/``.
-* The review findings Q1 to Q10 of ``doc/design_review.rst``.
+* The review findings Q1 to Q10 of the design review.
 
 Open
 ----
@@ -779,7 +961,7 @@ Notes
   +0.018 ns on the flow's parasitics), against +0.070 ns in ``func``; 2.0's
   worst was +0.036 ns.
 * Four mutants survive on 3.0's RTL that no port shows: 2.0's three and
-  ``ren_q`` of ``u_sram_2`` never reset (``doc/verification.rst``).
+  ``ren_q`` of ``u_sram_2`` never reset (verification notes).
 * The views of 1.1 to 2.0 name ``build/flow/6_final.odb`` and
   ``constraints/txdfe.sdc`` in their first line, whichever build wrote them;
   they keep those released bytes, and 3.0's name their own sources.
@@ -839,7 +1021,7 @@ Integration
 
 What changed for the chip:
 
-* ``CONFIG`` reads 0x0000100D (``doc/interface.rst``). A metal revision of
+* ``CONFIG`` reads 0x0000100D (interface document). A metal revision of
   2.0 moves a bit's reader between the two ties of its revision cell, a
   Metal2 wire of a few micrometres on Metal1, Via1 and Metal2 alone
   (integration notes, Metal revisions).
@@ -890,7 +1072,7 @@ boundaries, hold between gated and ungated flops, the power against the
 breakdown and the revision fields with the spares. One major fault (the
 memory test through the chains failed, since the read capture gate stayed
 closed in capture) and four minor ones were shown, and each is fixed
-(``doc/design_review.rst``, Release 2.0).
+(design review, Release 2.0).
 
 Contents
 --------
@@ -917,7 +1099,7 @@ Contents
   antenna figures of some pins. The constraints give 1.3's budgets against
   other reference registers.
 
-* The integration notes (``doc/integration.rst``), with 2.0's power of one
+* The integration notes (integration notes), with 2.0's power of one
   copy and four, its drop, ``CONFIG`` in each release, its chains and memory
   test, and how a metal revision of 2.0 is made.
 
@@ -945,7 +1127,7 @@ Closed
   description's self-test and the gate-level read with its self-test.
 * Released builds: ``make signoff`` holds the GDS, netlist and views of 1.0
   to 2.0 to ``views/released.tsv`` and ``views/``.
-* The review findings P1 to P6 of ``doc/design_review.rst``, and those of
+* The review findings P1 to P6 of the design review, and those of
   the earlier releases.
 
 Open
@@ -965,17 +1147,28 @@ Open
 * The memory test covers what March C- with solid backgrounds covers:
   coupling between bits of one word, data retention and at-speed faults of
   the SRAMs are not tested, and the default run is two-state
-  (``doc/integration.rst``, Memory test). A memory BIST would be a product
+  (integration notes, Memory test). A memory BIST would be a product
   change.
 * Figures that are estimates: everything at the fast corner (the kit's SRAM
   fast view is at -55 C against -40 C for the cells), every figure on the
   slow and fast parasitics (the kit's single RC model scaled by +12% and
   -12%), the static drop (assumed TopMetal2 feed points), and the fill
-  margin (uniform capacitance scaling) (``doc/integration.rst``,
+  margin (uniform capacitance scaling) (integration notes,
   Estimates).
 * The stuck-at figure is the project's own fault simulator's; reset,
-  SRAM-bound and transition faults are not measured (``doc/integration.rst``,
+  SRAM-bound and transition faults are not measured (integration notes,
   Stuck-at coverage).
+* 2.0 carries the three faults that release 3.3 mends (specification,
+  Release 3.3), and no 2.x release carries the mends. After an ``hresetn``
+  of any length the first count copies can be ones that the dsp side took
+  before the reset, and ``STATUS.FRAMING`` or ``UNDERRUN`` can be set by
+  them. A ``dsp_rst_n`` that falls at the edge where a commit completes can
+  leave ``PENDING`` clear with the request still high, or ``DONE`` set while
+  ``PENDING`` reads 1. The RTL's assertions fire in scan shift, which no
+  netlist carries. On the current chip, firmware can wait 1 us after an
+  ``hresetn`` before it reads the counts and clears ``STATUS``, by which time
+  a copy taken after the release has replaced the old one, and can keep
+  ``dsp_rst_n`` from asserting while ``PENDING`` reads 1.
 
 Notes
 -----
@@ -994,7 +1187,7 @@ Notes
   tool's power report gave the flops half of sign-off's clock pin power
   (``tools/README.rst``); its workload simulation takes 25 to 30 minutes,
   so ``make signoff`` does not run it.
-* Three mutants survive on 2.0's RTL that no port shows (``doc/verification.rst``).
+* Three mutants survive on 2.0's RTL that no port shows (verification notes).
 * ``make stuck-at`` imports ``python-sat`` at a development version
   (1.9.dev24), the newest that the package index offers; it lists no
   release version.
@@ -1035,7 +1228,7 @@ the buffer that each bit passes through are islands 10, 7, 6 and 5, at
 109.1, 101.4, 213.7 and 457.6 um. Before the release, the text, the change
 list and the mask plan were read apart from their writing and six cases
 were worked by query on the 1.2 database. The two faults shown are fixed
-(``doc/design_review.rst``, ECO 3).
+(design review, ECO 3).
 
 Release runs
 ------------
@@ -1080,7 +1273,7 @@ Contents
   The abstract and the constraints are 1.2's bytes; the timing models are
   written anew from 1.3's layout.
 
-* The integration notes (``doc/integration.rst``), with ``METAL_REV`` for
+* The integration notes (integration notes), with ``METAL_REV`` for
   each release and how the next metal revision is made and which masks it
   changes.
 
@@ -1117,7 +1310,7 @@ Closed
 * ECO 1: no SRAM access in shift, the March C- set through the chains, and
   ECO 1's frozen figures (release 1.1 below).
 * The review findings M1 to M3, S1 to S4 and E1 to E3 of
-  ``doc/design_review.rst`` and the hand-off findings H1 and H3 to H6.
+  the design review and the hand-off findings H1 and H3 to H6.
 * The hand-off of 1.0, which 1.3 keeps: the abstract and the constraints
   are 1.0's bytes.
 
@@ -1137,16 +1330,16 @@ Open
 * The memory test covers what March C- with solid backgrounds covers:
   coupling between bits of one word, data retention and at-speed faults of
   the SRAMs are not tested, and the default run is two-state
-  (``doc/integration.rst``, Memory test). A memory BIST would be a product
+  (integration notes, Memory test). A memory BIST would be a product
   change.
 * Figures that are estimates: everything at the fast corner (the kit's SRAM
   fast view is at -55 C against -40 C for the cells), every figure on the
   slow and fast parasitics (the kit's single RC model scaled by +12% and
   -12%), the static drop (assumed TopMetal2 feed points), and the fill
-  margin (uniform capacitance scaling) (``doc/integration.rst``,
+  margin (uniform capacitance scaling) (integration notes,
   Estimates).
 * The stuck-at figure is the project's own fault simulator's; reset,
-  SRAM-bound and transition faults are not measured (``doc/integration.rst``,
+  SRAM-bound and transition faults are not measured (integration notes,
   Stuck-at coverage).
 
 Notes
@@ -1177,7 +1370,7 @@ Notes
   816 um of new wire to four multiplexers; sign-off's electrical check
   passes it at every corner.
 * Four mutants survive and no port shows them, and some cases are not
-  driven by any run (``doc/verification.rst``).
+  driven by any run (verification notes).
 * Logic cells at synthesis were 32,596 in the first synthesis at 13 taps
   (``runs/001-trial-synthesis.rst``) and 32,590 in the runs that followed on
   the same RTL; that difference was not traced. The commit fix of the
@@ -1223,7 +1416,7 @@ the function, runs in ``make signoff-1.2`` and is judged by
 ``signoff/txdfe_metal_trial.toml``, whose frozen check keeps the base layers.
 Before the release, the plan was read apart from its writing and six cases
 were worked on the database. The three faults shown are fixed
-(``doc/design_review.rst``, ECO 2).
+(design review, ECO 2).
 
 Release runs
 ------------
@@ -1270,7 +1463,7 @@ Contents
      b9ec68167620752fb54dedcae4974ee9c507d7a3ffffbe777e8975073a5ef0a8  txdfe_scan.txt
      a6dee87d8d49527fc55e2337ea56e57a5584a829ea2dd163ba46b9c2072f76cb  txdfe_cells.txt
 
-* The integration notes (``doc/integration.rst``), with where the spares
+* The integration notes (integration notes), with where the spares
   are and how a metal-only change is made and checked.
 
 Release 1.1
@@ -1300,7 +1493,7 @@ its own sign-off configuration (``signoff/txdfe_eco1.toml``) with the same
 locked limits, a ``[frozen]`` table on the 1.0 database and goals on its
 figures. Before the patch, the change and the memory-test protocol were
 written into the specification and reviewed apart from their writing, and
-the three faults shown are fixed (``doc/design_review.rst``, ECO 1).
+the three faults shown are fixed (design review, ECO 1).
 
 Contents
 --------
@@ -1323,7 +1516,7 @@ Contents
      20f3d0860f301744bcba875326a2b765a1483c06036d01ced8624512b0d7f6b0  txdfe_scan.txt
      34e1e61fc24449113a501d69cf7a04a9ff7123fa20d139d31f46d7714b8c6f8e  txdfe_cells.txt
 
-* The integration notes (``doc/integration.rst``), with the memory test's
+* The integration notes (integration notes), with the memory test's
   protocol, pattern count, shift cycles and tester time.
 
 Release 1.0
@@ -1357,7 +1550,7 @@ Contents
      aa5a021631d6d45be80b916e5c923fef85c32504e3158da42f69777661d69fcd  txdfe_scan.txt
      28edeb7e95046e6286d427c4c53701725655abff31d3725affb7af88b9792133  txdfe_cells.txt
 
-* The integration notes (``doc/integration.rst`` at that commit): placement
+* The integration notes (integration notes at that commit): placement
   with the abstract's L outline and its trial, supply feed and the widest TopMetal2
   pitch, fill and its margin, clock latency and port skew per corner, the
   test protocol, chains, stuck-at coverage and memory access, and the
