@@ -40,3 +40,6 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 017,2026-12-22,e7b1ffa,13 taps with ECO 1 and the 2.0 3.0 3.1 and 3.2 series,release 3.2 attempt 3 (not released): fill-margin ECO on attempt 2; sizing alone +1.155 ns at 23.594 mW and with buffers +1.237 ns at 23.815 mW on the flow's extraction,+1.448,0,,0,0,,017-release-3.2-plan.rst
 018,2026-12-22,bf17a88,13 taps with ECO 1 and the 2.0 3.0 3.1 and 3.2 series,release 3.2 clean make signoff --record: 1.0 to 3.2 at their listed bytes and SIGNOFF PASS (32 passed); fill margin +1.013 ns on sign-off's extraction (open); --release on that build SIGNOFF PASS (33 passed),+1.236,0,+0.046,0,0,0.575,018-release-3.2.rst
 018,2026-12-22,0aebbeb,13 taps with ECO 1 and the 2.0 3.0 3.1 and 3.2 series,release 3.2 second clean make signoff with the recorded rows: 1.0 to 3.2 at their listed bytes and SIGNOFF PASS (33 passed) with record; --release SIGNOFF PASS (33 passed),+1.236,0,+0.046,0,0,0.575,018-release-3.2.rst
+019,2026-12-23,0f38398,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 and 3.3 series,release 3.3 build 1 (not released): 3.2's netlist edited to 3.3's logic under 3.2's plan; final netlist not equivalent (SRAM A_CLK on the inverted root of an inverter tree),,,,0,0,,019-release-3.3.rst
+019,2026-12-23,7ee6f6a,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 and 3.3 series,release 3.3 build 2 (not released): whole sign-off on the development build; fill margin setup +1.268 ns but hold -0.010 ns at +20% in shift and capture (slow),+1.431,0,+0.058,0,0,0.575,019-release-3.3.rst
+019,2026-12-23,1c85852,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 and 3.3 series,release 3.3 clean make signoff --record with the hold-only fill-margin ECO: 1.0 to 3.3 at their listed bytes and SIGNOFF PASS (32 passed); --release on that build SIGNOFF PASS (33 passed),+1.431,0,+0.058,0,0,0.575,019-release-3.3.rst
