@@ -196,7 +196,9 @@ figures just written, took 20 minutes 34 seconds::
 Its notes: the kit's extra DRC rules were not run (a release of over 10,000
 cells), density was not checked, and 202 of 14,678 compare points of the RTL
 comparison rest on random cycles. CI (``.ci/run``, empty ``HOME``) passed on
-7ee6f6a in 13 minutes 2 seconds and on 33f026a in 14 minutes 45 seconds.
+7ee6f6a in 13 minutes 2 seconds, on 33f026a in 14 minutes 45 seconds, and
+on 49d7d4c (the documents and records of the release) in 14 minutes 38
+seconds alone.
 
 Not run
 =======
