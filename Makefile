@@ -687,17 +687,33 @@ power-estimate: $(POWER_ESTIMATE_DB).def
 # build. The release's own build then places the spare-cell islands on that
 # routed database with ECO 2's plan and stage, and routes the revision nets
 # again on Metal1 and Metal2 in a session that holds every other net.
-REL2           := $(BUILD)/rel2
+# The settings are 2.0's unless a caller gives another release's (see
+# RELEASE 2.1).
+REL2_NAME      ?= rel2
+REL2_RELEASE   ?= 2.0
+REL2_SERIES    ?=
+REL2_CONFIG_WORD ?= 0x0000100D
+REL2_CELL_BASE ?=
+REL2_FILL_ECO  ?=
+REL2_FILL_HOLD ?=
+REL2_FILE      := txdfe_$(subst .,_,$(REL2_RELEASE))
+REL2           := $(BUILD)/$(REL2_NAME)
 REL2_BASE      := $(REL2)/base
-REL2_PATCHES   := $(ECO1_PATCHES) $(sort $(wildcard rel2/*.patch))
-REL2_CONFIG    := signoff/txdfe_2_0.toml
+REL20_PATCHES  := $(ECO1_PATCHES) $(sort $(wildcard rel2/*.patch))
+REL2_PATCHES   := $(REL20_PATCHES) $(foreach series,$(REL2_SERIES),$(sort $(wildcard $(series)/*.patch)))
+REL2_CONFIG    := signoff/$(REL2_FILE).toml
 REL2_PLAN      := $(REL2)/flow/spare_plan.tcl
 REL2_NETLIST   := $(REL2)/flow/6_final.v
 REL2_BASE_MAKE  = $(MAKE) --no-print-directory BUILD=$(REL2_BASE) DESIGN=$(REL2)/design.json
-REL2_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL2) DESIGN=$(REL2)/design.json ECO_START=$(REL2_BASE)/flow \
+REL2_FILL      := $(REL2)/fill_eco
+REL2_START     := $(if $(REL2_FILL_ECO),$(REL2_FILL)/flow,$(REL2_BASE)/flow)
+REL2_MAKE       = $(MAKE) --no-print-directory BUILD=$(REL2) DESIGN=$(REL2)/design.json ECO_START=$(REL2_START) \
                   ECO_SCRIPT=rel2_route.tcl ECO_INPUTS="$(REL2_PLAN) flow/eco2.tcl" ECO_HELD_ROUTE=1 \
-                  HANDOFF_DIR=views/2.0 SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" \
-                  PICTURE=doc/images/txdfe_layout_2.0.png PICTURE_ARGS="--islands '(spare_i[0-9]+)_'"
+                  HANDOFF_DIR=views/$(REL2_RELEASE) SCAN_DESCRIPTION_ARGS="$(SPARE_ARGS)" \
+                  PICTURE=doc/images/txdfe_layout_$(REL2_RELEASE).png PICTURE_ARGS="--islands '(spare_i[0-9]+)_'" \
+                  CELL_REPORT_BASE=$(if $(REL2_CELL_BASE),$(REL2_BASE)/flow) \
+                  CELL_REPORT_FILL=$(if $(REL2_CELL_BASE),$(if $(REL2_FILL_ECO),$(REL2_FILL)/flow)) \
+                  $(if $(REL2_SERIES),VIEW_HEADER_ENV="FLOW_VIEW_DB=$(REL2)/flow/6_final.odb FLOW_VIEW_SDC=$(SDC)")
 
 $(REL2)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdfe_tb.sv model/txdfe_model.py \
                        $(REL2_PATCHES) FORCE
@@ -706,13 +722,37 @@ $(REL2)/source.sha256: scripts/eco_source.py $(DESIGN) $(RTL) $(RTL_INC) tb/txdf
 $(REL2)/design.json: $(REL2)/source.sha256
 	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --bench --new-sources rtl --patches $(REL2_PATCHES) --out $(REL2)
 
-$(REL2)/plan.sha256: scripts/spare_plan.py $(REL2_BASE)/flow/6_final.def $(REL2_BASE)/flow/floorplan.json $(CELL_LEF) FORCE
+$(REL2)/plan.sha256: scripts/spare_plan.py $(REL2_START)/6_final.def $(REL2_START)/floorplan.json $(CELL_LEF) FORCE
 	$(stamp)
 
 $(REL2_PLAN): $(REL2)/plan.sha256
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/spare_plan.py --floorplan $(REL2_BASE)/flow/floorplan.json --def $(REL2_BASE)/flow/6_final.def \
+	$(PYTHON) scripts/spare_plan.py --floorplan $(REL2_START)/floorplan.json --def $(REL2_START)/6_final.def \
 	    --lef $(CELL_LEF) --json $(REL2)/flow/spare_plan.json --tcl $@
+
+# HOLD ECO
+# Where REL2_FILL_ECO gives a setup margin in ns, the fill-margin ECO of
+# release 3.0's flow (flow/fill_eco.tcl) runs on the base build's routed
+# database before the islands, with hold repaired to REL2_FILL_HOLD in every
+# mode on the base's extraction with every wire's capacitance raised by a
+# fifth. Without it the release starts from the base.
+REL2_FILL_INPUTS := $(REL2_FILL)/spef/slow.spef $(REL2_FILL)/spef/fast.spef
+REL2_FILL_MAKE  = $(MAKE) --no-print-directory BUILD=$(REL2_FILL) DESIGN=$(REL2)/design.json ECO_START=$(REL2_BASE)/flow \
+                  ECO_SCRIPT=fill_eco.tcl ECO_INPUTS="$(REL2_FILL_INPUTS)" FLOW_FILL_SETUP=$(REL2_FILL_ECO) \
+                  FLOW_FILL_HOLD=$(REL2_FILL_HOLD)
+
+$(REL2_FILL)/spef.sha256: scripts/scale_spef.py $(REL2_BASE)/flow/6_final.slow.spef $(REL2_BASE)/flow/6_final.fast.spef FORCE
+	$(stamp)
+
+$(REL2_FILL)/spef/slow.spef: $(REL2_FILL)/spef.sha256
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/scale_spef.py $(REL2_BASE)/flow/6_final.slow.spef --factor 1.2 -o $@ > /dev/null
+	$(PYTHON) scripts/scale_spef.py $(REL2_BASE)/flow/6_final.fast.spef --factor 1.2 -o $(@D)/fast.spef > /dev/null
+
+.PHONY: rel2-fill
+rel2-fill: rel2-base
+	$(if $(REL2_FILL_ECO),$(MAKE) --no-print-directory $(REL2_FILL)/spef/slow.spef)
+	$(if $(REL2_FILL_ECO),$(REL2_FILL_MAKE) synth finish)
 
 .PHONY: rel2-source rel2-synth rel2-place rel2-cts rel2-base rel2-plan rel2 rel2-update-views rel2-netlist \
         rel2-equiv rel2-picture
@@ -735,9 +775,12 @@ rel2-scan-shift-place: rel2-place
 
 # For CI: the testbench on 2.0's RTL, and the placed netlist of the base
 # build proved equal to that RTL
-.PHONY: rel2-bench rel2-place-equiv
+.PHONY: rel2-lint rel2-bench rel2-place-equiv
+rel2-lint: rel2-source
+	$(REL2_BASE_MAKE) rtl-lint
+
 rel2-bench: rel2-source
-	signoff run $(REL2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/rel2_bench
+	signoff run $(REL2_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/$(REL2_NAME)_bench
 
 rel2-place-equiv: rel2-place
 	$(REL2_BASE_MAKE) $(REL2_BASE)/flow/2_place.v
@@ -750,7 +793,7 @@ rel2-power-estimate: rel2-source
 rel2-base: rel2-source
 	$(REL2_BASE_MAKE) synth gds
 
-rel2-plan: rel2-base
+rel2-plan: rel2-fill
 	$(MAKE) --no-print-directory $(REL2_PLAN)
 
 rel2: rel2-plan
@@ -771,7 +814,7 @@ rel2-picture: rel2-netlist
 # The register read on 2.0's final netlist. The self-test moves the read
 # logic's input of BASE_REV bit 0 (CONFIG[12]) from its tie-high onto the
 # tie-low of the same revision cell, as a wrong revision cell would read.
-REL2_READ = GATE_READ_NETLIST=$(REL2_NETLIST) GATE_READ_CONFIG=0x0000100D GATE_READ_OUT=$(REL2)/checks/gate_read
+REL2_READ = GATE_READ_NETLIST=$(REL2_NETLIST) GATE_READ_CONFIG=$(REL2_CONFIG_WORD) GATE_READ_OUT=$(REL2)/checks/gate_read
 .PHONY: rel2-gate-read rel2-gate-read-selftest
 rel2-gate-read: rel2-netlist
 	$(MAKE) gate-read $(REL2_READ)
@@ -787,12 +830,12 @@ rel2-gate-read-selftest: rel2-netlist
 # final netlists must miss at its CONFIG reads and nowhere else, with every
 # run going on past its misses. The copy takes the RTL patches alone.
 REL2_RTL_ONLY  := $(REL2)/released_bench
-REL2_BENCH_OUT := $(BUILD)/signoff/txdfe_2_0_released_bench
+REL2_BENCH_OUT := $(BUILD)/signoff/$(REL2_FILE)_released_bench
 .PHONY: rel2-released-bench
 rel2-released-bench: rel2-netlist
 	$(PYTHON) scripts/eco_source.py --design $(DESIGN) --new-sources rtl \
 	    --patches $(filter-out %_bench.patch %_model.patch,$(REL2_PATCHES)) --plusargs +max_errors=1000 --out $(REL2_RTL_ONLY)
-	-signoff run signoff/txdfe_2_0_released_bench.toml --only design,bench,gatesim -j 8 --out $(REL2_BENCH_OUT) \
+	-signoff run signoff/$(REL2_FILE)_released_bench.toml --only design,bench,gatesim -j 8 --out $(REL2_BENCH_OUT) \
 	    > $(REL2_RTL_ONLY)/signoff.txt 2>&1
 	@tail -1 $(REL2_RTL_ONLY)/signoff.txt
 	$(PYTHON) scripts/bench_misses.py --logs $(REL2_BENCH_OUT)/bench --only CONFIG --out $(REL2)/checks/released_bench.txt
@@ -819,7 +862,7 @@ REL3_PLAN_OPEN ?=
 REL3_SYNTH_FROM ?=
 REL3_FILE      := txdfe_$(subst .,_,$(REL3_RELEASE))
 REL3           := $(BUILD)/$(REL3_NAME)
-REL3_PATCHES   := $(REL2_PATCHES) $(foreach series,$(REL3_SERIES),$(sort $(wildcard $(series)/*.patch)))
+REL3_PATCHES   := $(REL20_PATCHES) $(foreach series,$(REL3_SERIES),$(sort $(wildcard $(series)/*.patch)))
 REL3_CONFIG    := signoff/$(REL3_FILE).toml
 REL3_SRAM      := RM_IHPSG13_1P_2048x64_c2_bm_bist
 REL3_SDC       := constraints/txdfe_3_0.sdc
@@ -1015,11 +1058,12 @@ rel3-feeds: rel3-source
 # is written from the final database by the netlist rule's script, as the
 # releases were. The self-test changes one listed checksum.
 RELEASED       := views/released.tsv
-RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(REL2)/flow 3.0:$(REL3)/flow \
-                  3.1:$(BUILD)/rel31/flow 3.2:$(BUILD)/rel32/flow 3.3:$(BUILD)/rel33/flow
+RELEASE_FLOWS  := 1.0:$(FLOW) 1.1:$(ECO1)/flow 1.2:$(ECO2)/flow 1.3:$(ECO3)/flow 2.0:$(BUILD)/rel2/flow 3.0:$(BUILD)/rel3/flow \
+                  3.1:$(BUILD)/rel31/flow 3.2:$(BUILD)/rel32/flow 3.3:$(BUILD)/rel33/flow 3.4:$(BUILD)/rel34/flow \
+                  2.1:$(BUILD)/rel21/flow
 RELEASED_OUT   := $(BUILD)/checks/released
 .PHONY: released-builds released-builds-selftest
-released-builds: handoff eco3 rel2 rel3 rel31 rel32 rel33
+released-builds: handoff eco3 rel2 rel3 rel31 rel32 rel33 rel34 rel21
 	@mkdir -p $(RELEASED_OUT)
 	@for item in $(RELEASE_FLOWS); do \
 	    release=$${item%%:*}; flow=$${item#*:}; \
@@ -1040,7 +1084,7 @@ released-builds: handoff eco3 rel2 rel3 rel31 rel32 rel33
 # The committed cell-list reports of 2.0 to 3.2 count the netlists of their
 # ECO stage alone. Their base builds' stages, from the floorplan to the final
 # layout with the clock tree and hold repair, are counted here.
-RELEASED_BASES := 2.0:$(REL2_BASE) 3.0:$(BUILD)/rel3/base 3.1:$(BUILD)/rel31/base 3.2:$(BUILD)/rel32/base
+RELEASED_BASES := 2.0:$(BUILD)/rel2/base 3.0:$(BUILD)/rel3/base 3.1:$(BUILD)/rel31/base 3.2:$(BUILD)/rel32/base
 .PHONY: released-base-cells
 released-base-cells: released-builds
 	@for item in $(RELEASED_BASES); do \
@@ -1197,11 +1241,13 @@ update-views: handoff
 # Their final netlists are proved against the patched RTL, the spare islands
 # are checked, the shifts of ECO 2 must leave the SRAMs alone, ECO 3's netlist
 # must read its CONFIG, and the released testbench must miss at the CONFIG
-# reads of ECO 3's RTL alone. The testbenches of releases 3.0 and 3.2 run on
-# their RTL, and the base build of each is placed, held to its floorplan,
-# proved equal to its RTL and put through the early sign-off; 3.2's under its
-# placement plan. The engine testbench runs at every tap count. Release 3.1,
-# whose RTL is 3.2's but for CONFIG, is rebuilt in make signoff alone.
+# reads of ECO 3's RTL alone. The testbenches of releases 2.0, 3.0, 3.4 and
+# 2.1 run on their RTL. The base builds of 2.0, 3.0, 3.4 and 2.1 are placed
+# and proved equal to their RTL, and those of 3.0 and 3.4 are held to their
+# floorplan and put through the early sign-off, 3.4's under 3.2's placement
+# plan. The one-decision check passes on the synthesized netlists of 3.4 and
+# 2.1 and fails on those of 3.2 and 2.0. The engine testbench runs at every
+# tap count. Releases 3.1 to 3.3 are rebuilt in make signoff alone.
 ci:
 	$(MAKE) model-check
 	$(MAKE) writeback-count
@@ -1241,14 +1287,18 @@ ci:
 	$(MAKE) rel3-early
 	$(MAKE) engine-bench
 	$(MAKE) engine-bench-selftest
-	$(MAKE) rel33-bench
-	$(MAKE) rel33-reset-data-synth
+	$(MAKE) rel34-bench
+	$(MAKE) rel34-reset-data-synth
 	$(MAKE) rel33-reset-data-selftest
-	$(MAKE) rel33-place
-	$(MAKE) rel33-check-floorplan-place
-	$(MAKE) rel33-check-floorplan-selftest
-	$(MAKE) rel33-place-equiv
-	$(MAKE) rel33-early
+	$(MAKE) rel34-place
+	$(MAKE) rel34-check-floorplan-place
+	$(MAKE) rel34-check-floorplan-selftest
+	$(MAKE) rel34-place-equiv
+	$(MAKE) rel34-early
+	$(MAKE) rel21-bench
+	$(MAKE) rel21-reset-data-synth
+	$(MAKE) rel21-reset-data-selftest
+	$(MAKE) rel21-place-equiv
 	@echo "ci: every step passed"
 
 # OWN CHECKS
@@ -1512,10 +1562,12 @@ $(BUILD)/equiv/pass: $(BUILD)/equiv/inputs.sha256
 
 # SIGN-OFF
 # The released builds are rebuilt and held to their listed checksums and
-# committed views, and release 3.3 gets the whole run with the project's own
-# checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from its run.
+# committed views, and releases 3.4 and 2.1 get the whole run with the
+# project's own checks. SIGNOFF_ARGS=--record renews runs/signoff.csv from
+# their runs.
 signoff: released-builds released-builds-selftest released-base-cells
-	$(MAKE) rel33-signoff
+	$(MAKE) rel34-signoff
+	$(MAKE) rel21-signoff
 
 # Release 1.0's whole run, as it was released; not part of make signoff.
 .PHONY: signoff-1.0 signoff-1.1
@@ -1609,7 +1661,7 @@ eco3-signoff: eco3 eco3-equiv
 
 # Release 2.0: the new build on every mask, its own checks and its sign-off,
 # then the breakdown of its power and the worst paths on sign-off's extraction.
-REL2_SIGNOFF := $(BUILD)/signoff/txdfe_2_0
+REL2_SIGNOFF := $(BUILD)/signoff/$(REL2_FILE)
 # 2.0's utilization stands open in signoff/pending, which the check reads; a
 # copy of the file without that row must make it fail.
 .PHONY: rel2-signoff rel2-check-floorplan rel2-check-floorplan-selftest
@@ -1643,9 +1695,9 @@ rel2-signoff: rel2 rel2-equiv
 	$(MAKE) rel2-released-bench
 	$(MAKE) register-activity DESIGN=$(REL2)/design.json REGISTER_ACTIVITY_OUT=$(REL2)/checks/register_activity
 	$(REL2_MAKE) scan-shift SCAN_NETLIST=$(REL2_NETLIST)
-	$(MAKE) shift-access TEST_ECO=rel2
-	$(MAKE) memory-test TEST_ECO=rel2
-	$(MAKE) memory-test-selftest TEST_ECO=rel2
+	$(MAKE) shift-access TEST_ECO=$(REL2_NAME)
+	$(MAKE) memory-test TEST_ECO=$(REL2_NAME)
+	$(MAKE) memory-test-selftest TEST_ECO=$(REL2_NAME)
 	$(REL2_MAKE) four-state
 	$(REL2_MAKE) clock-skew
 	$(REL2_MAKE) crossing-report CROSS_MODE=capture
@@ -1850,7 +1902,7 @@ rel3-access-power-selftest: rel3-netlist writeback-count
 # taken for one extra result stage, which only 19 taps shows; no skipped
 # write-back without extra stages, which only the write counts at 15 taps
 # show; and a clip_done that never comes.
-ENGINE_RELEASE ?= rel33
+ENGINE_RELEASE ?= rel34
 ENGINE_SOURCE  ?= $(BUILD)/$(ENGINE_RELEASE)/source
 ENGINE_OUT     := $(BUILD)/checks/engine_bench
 ENGINE_ARGS     = --sim '$(SIM_RTL)' --models $(REL3_SIM_MODELS)
@@ -2136,3 +2188,135 @@ rel33-signoff: rel32 rel33-edit
 	$(MAKE) --no-print-directory rel33-reset-data
 	$(MAKE) --no-print-directory rel33-reset-data-selftest
 	$(MAKE) --no-print-directory $(REL33_SETTINGS) rel3-signoff
+
+# RELEASE 3.4
+# Release 3.3 with the commit's decision shown at the ports from its own edge:
+# PENDING in STATUS and COMMIT, the refusal of staging writes and STATUS.DONE
+# follow the decision flop, while the pending flag, the request and
+# status_done still load from it a cycle later. Its sources take the series in
+# rel34/ after 3.3's (CONFIG 0x0000600D), and it is built on every mask under
+# 3.2's plan and 3.0's floorplan arguments, so that the chip takes it in place
+# of 3.3. Each rel3 target runs for 3.4 as the rel34 target of the same name.
+# Its netlist is 3.3's with the revision readers moved and the changed logic
+# redrawn toward a synthesis of 3.4's sources (REL34_FRESH), as 3.3's was made
+# from 3.2's. The fill-margin ECO repairs hold alone, as in 3.3.
+# BASE_REV 6 sets revision cell 5, which the gate-level read's self-test moves.
+REL34          := $(BUILD)/rel34
+REL34_FRESH    := $(REL34)/fresh
+REL34_EDIT     := $(REL34)/edit
+REL34_SETTINGS := REL3_NAME=rel34 REL3_RELEASE=3.4 REL3_SERIES="rel3 rel31 rel32 rel33 rel34" \
+                  REL3_CONFIG_WORD=0x0000600D REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl \
+                  REL3_SYNTH_FROM=$(REL34_EDIT)/$(TOP).v REL3_FILL_ECO=0 REL3_FILL_HOLD=0.05 REL3_CELL_BASE=1
+
+$(REL34_EDIT)/inputs.sha256: scripts/revision_edit.py flow/netlist_edit.tcl flow/setup.tcl tools/layout_hooks.tcl \
+                             tools/tools.mk $(REL33_EDIT)/$(TOP).v $(REL34_FRESH)/synth/$(TOP).v \
+                             $(REL34)/source/rtl/ahb_regs.sv $(REL34_FRESH)/cells/dont_use.txt FORCE
+	$(stamp)
+
+$(REL34_EDIT)/$(TOP).v: $(REL34_EDIT)/inputs.sha256
+	$(PYTHON) scripts/revision_edit.py --netlist $(REL33_EDIT)/$(TOP).v \
+	    --rtl $(REL34)/source/rtl/ahb_regs.sv --out $(REL34_EDIT)/revision.v > $(REL34_EDIT)/edit.log
+	FLOW_SRAM=$(REL3_SRAM) FLOW_DONT_USE=$(REL34_FRESH)/cells/dont_use.txt FLOW_HOOKS=tools/layout_hooks.tcl \
+	FLOW_EDIT_BASE=$(REL34_EDIT)/revision.v FLOW_EDIT_TARGET=$(REL34_FRESH)/synth/$(TOP).v FLOW_EDIT_OUT=$@ \
+	    $(LAYOUT) flow/netlist_edit.tcl >> $(REL34_EDIT)/edit.log 2>&1 || { tail -40 $(REL34_EDIT)/edit.log; exit 1; }
+	@grep '^revision edit: revision field\|^netlist edit:' $(REL34_EDIT)/edit.log
+	rm -rf $(REL34_EDIT)/stages
+	cp -r $(REL33_EDIT)/stages $(REL34_EDIT)/stages
+
+.PHONY: rel34-edit
+rel34-edit: rel33-edit
+	$(MAKE) --no-print-directory $(REL34_SETTINGS) rel3-source
+	$(MAKE) --no-print-directory BUILD=$(REL34_FRESH) DESIGN=$(REL34)/design.json SRAM=$(REL3_SRAM) SDC=$(REL3_SDC) synth
+	$(MAKE) --no-print-directory $(REL34_EDIT)/$(TOP).v
+
+.PHONY: rel34 rel34-signoff
+rel34: rel34-edit
+	$(MAKE) --no-print-directory $(REL34_SETTINGS) rel3
+
+rel34-%: rel34-edit
+	$(MAKE) --no-print-directory $(REL34_SETTINGS) rel3-$*
+
+# Targets that read the sources alone
+REL34_SOURCE_ONLY := rel34-source rel34-bench rel34-lint rel34-read-check-rtl
+.PHONY: $(REL34_SOURCE_ONLY)
+$(REL34_SOURCE_ONLY):
+	$(MAKE) --no-print-directory $(REL34_SETTINGS) $(patsubst rel34-%,rel3-%,$@)
+
+# One commit decision, as for 3.3
+.PHONY: rel34-reset-data rel34-reset-data-synth
+rel34-reset-data-synth: rel34-synth
+	@mkdir -p $(REL34)/checks
+	$(REL33_RESET_DATA) --netlist $(REL34)/synth/$(TOP).v > $(REL34)/checks/reset_data_synth.txt; \
+	    status=$$?; cat $(REL34)/checks/reset_data_synth.txt; exit $$status
+
+rel34-reset-data: rel34-reset-data-synth rel34-netlist
+	$(REL33_RESET_DATA) --netlist $(REL34)/flow/6_final.v > $(REL34)/checks/reset_data_final.txt; \
+	    status=$$?; cat $(REL34)/checks/reset_data_final.txt; exit $$status
+
+# Sign-off's frozen check reads 3.3's routed layout as make rebuilds it.
+rel34-signoff: rel33 rel34-edit
+	$(MAKE) --no-print-directory rel34-reset-data
+	$(MAKE) --no-print-directory rel33-reset-data-selftest
+	$(MAKE) --no-print-directory $(REL34_SETTINGS) rel3-signoff
+
+# Release 3.3's whole run, as it was released; not part of make signoff.
+.PHONY: signoff-3.3
+signoff-3.3: rel33-signoff
+
+# RELEASE 2.1
+# Release 2.0 with 3.3's three mends and 3.4's: the status handshake's hclk
+# side settles after hresetn, the commit is decided in one hclk flop that the
+# ports follow from its own edge, and the assertions are left out in test
+# mode. Its sources take the series in rel21/ after 2.0's (CONFIG
+# 0x0000700D), and it is built on every mask through 2.0's flow, base build
+# and spare islands, from a synthesis of its own sources, so that its outline,
+# pins, macro places and grid are 2.0's and the chip takes it in place of
+# 2.0. Each rel2 target runs for 2.1 as the rel21 target of the same name.
+# Its cell report counts the base build's stages as well as the ECO stages',
+# and its views name its own database (2.0's keep the header they were
+# released with).
+# The base build missed hold by 0.007 ns in shift and capture at the fast
+# corner on sign-off's extraction, at the commit acknowledge's crossing into
+# hclk, where the tester's one edge meets both trees. So the hold ECO repairs
+# hold alone, to 0.05 ns in every mode on the base's extraction with a fifth
+# more wire capacitance, as 3.3's does.
+REL21          := $(BUILD)/rel21
+REL21_SETTINGS := REL2_NAME=rel21 REL2_RELEASE=2.1 REL2_SERIES=rel21 REL2_CONFIG_WORD=0x0000700D REL2_CELL_BASE=1 \
+                  REL2_FILL_ECO=0 REL2_FILL_HOLD=0.08
+
+.PHONY: rel21 rel21-signoff
+rel21:
+	$(MAKE) --no-print-directory $(REL21_SETTINGS) rel2
+
+rel21-%:
+	$(MAKE) --no-print-directory $(REL21_SETTINGS) rel2-$*
+
+# One commit decision. 2.0's synthesized netlist, whose commit loads three
+# registers from the hclk view of dsp_rst_n, must fail.
+REL21_RESET_DATA = $(PYTHON) scripts/reset_data_check.py --liberty $(CELL_LIB) $(SRAM_LIB) --allow 'u_commit.commit_decided*'
+.PHONY: rel21-reset-data rel21-reset-data-synth rel21-reset-data-selftest
+rel21-reset-data-synth: rel21-synth
+	@mkdir -p $(REL21)/checks
+	$(REL21_RESET_DATA) --netlist $(REL21)/base/synth/$(TOP).v > $(REL21)/checks/reset_data_synth.txt; \
+	    status=$$?; cat $(REL21)/checks/reset_data_synth.txt; exit $$status
+
+rel21-reset-data: rel21-reset-data-synth rel21-netlist
+	$(REL21_RESET_DATA) --netlist $(REL21)/flow/6_final.v > $(REL21)/checks/reset_data_final.txt; \
+	    status=$$?; cat $(REL21)/checks/reset_data_final.txt; exit $$status
+
+rel21-reset-data-selftest: rel2-synth
+	@mkdir -p $(REL21)/checks
+	@$(REL21_RESET_DATA) --netlist $(BUILD)/rel2/base/synth/$(TOP).v > $(REL21)/checks/reset_data_2_0.txt; \
+	    status=$$?; grep '^FAIL' $(REL21)/checks/reset_data_2_0.txt; \
+	    test $$status -eq 1 || { echo "reset data check: expected exit 1 on 2.0's netlist, got $$status"; exit 1; }
+	@grep -q '^FAIL  u_commit.commit_pending' $(REL21)/checks/reset_data_2_0.txt \
+	    && grep -q '^FAIL  u_commit.request' $(REL21)/checks/reset_data_2_0.txt \
+	    && grep -q '^FAIL  u_regs.status_done' $(REL21)/checks/reset_data_2_0.txt \
+	    || { echo "reset data check: the three registers of 2.0 not all named"; exit 1; }
+	@echo "reset data check: fails on 2.0's netlist as expected"
+
+# Sign-off's frozen check reads 2.0's routed layout as make rebuilds it.
+rel21-signoff: rel2
+	$(MAKE) --no-print-directory rel21-reset-data
+	$(MAKE) --no-print-directory rel21-reset-data-selftest
+	$(MAKE) --no-print-directory $(REL21_SETTINGS) rel2-signoff
