@@ -2199,14 +2199,22 @@ rel33-signoff: rel32 rel33-edit
 # of 3.3. Each rel3 target runs for 3.4 as the rel34 target of the same name.
 # Its netlist is 3.3's with the revision readers moved and the changed logic
 # redrawn toward a synthesis of 3.4's sources (REL34_FRESH), as 3.3's was made
-# from 3.2's. The fill-margin ECO repairs hold alone, as in 3.3.
+# from 3.2's.
+# The first build met 3.2's fill-margin goal nominally but read +0.817 ns of
+# setup at +20% capacitance on sign-off's extraction, on 38 paths from the
+# drain's valid flag through X1 gates with long wires into the notches. The
+# flow's extraction reads setup about 0.1 ns worse there, so the fill-margin
+# ECO repairs setup to 1.15 ns by sizing alone (15 cells), and hold to 0.05
+# ns, as 3.3's did.
 # BASE_REV 6 sets revision cell 5, which the gate-level read's self-test moves.
 REL34          := $(BUILD)/rel34
 REL34_FRESH    := $(REL34)/fresh
 REL34_EDIT     := $(REL34)/edit
+REL34_FILL_ECO ?= 1.15
 REL34_SETTINGS := REL3_NAME=rel34 REL3_RELEASE=3.4 REL3_SERIES="rel3 rel31 rel32 rel33 rel34" \
                   REL3_CONFIG_WORD=0x0000600D REL3_ACCESS_POWER=1 REL3_PLACE_PLAN=flow/place_plan.tcl \
-                  REL3_SYNTH_FROM=$(REL34_EDIT)/$(TOP).v REL3_FILL_ECO=0 REL3_FILL_HOLD=0.05 REL3_CELL_BASE=1
+                  REL3_SYNTH_FROM=$(REL34_EDIT)/$(TOP).v REL3_FILL_ECO=$(REL34_FILL_ECO) REL3_FILL_HOLD=0.05 \
+                  REL3_CELL_BASE=1
 
 $(REL34_EDIT)/inputs.sha256: scripts/revision_edit.py flow/netlist_edit.tcl flow/setup.tcl tools/layout_hooks.tcl \
                              tools/tools.mk $(REL33_EDIT)/$(TOP).v $(REL34_FRESH)/synth/$(TOP).v \
