@@ -56,15 +56,27 @@ new build on every mask and a drop-in for 3.2, with ``CONFIG`` reading
 and what changes. Its views stand under ``views/3.3/`` and its GDS and
 netlist are ``build/rel33/flow/6_final.gds`` and ``6_final.v``.
 
+Release 3.4 is 3.3's netlist with the ports following the commit's decision
+from its own edge, placed under 3.2's plan (specification, Release 3.4). It
+is a new build on every mask and a drop-in for 3.3, with ``CONFIG`` reading
+0x0000600D. Its views stand under ``views/3.4/`` and its GDS and netlist are
+``build/rel34/flow/6_final.gds`` and ``6_final.v``.
+
+Release 2.1 is 2.0 with the mends of 3.3 and 3.4, built anew on every mask
+through 2.0's flow (specification, Release 2.1). It is a drop-in for 2.0, on
+the chip that takes 2.0, with ``CONFIG`` reading 0x0000700D. Its views stand
+under ``views/2.1/`` and its GDS and netlist are
+``build/rel21/flow/6_final.gds`` and ``6_final.v``. The sections Release 3.4
+and Release 2.1 below list what the chip keeps and what changes.
+
 Deliverables
 ============
 
-The views that the chip's tools read are committed under ``views/3.3/``,
-``views/3.2/``, ``views/3.1/``, ``views/3.0/``, ``views/2.0/``,
-``views/1.3/``, ``views/1.2/``, ``views/1.1/`` and ``views/1.0/`` for each
-release. ``make rel33``, ``rel32``, ``rel31`` and ``rel3`` write 3.3's,
-3.2's, 3.1's and 3.0's, and ``make rel33-update-views`` and the like copy
-them in; the paragraphs below describe
+The views that the chip's tools read are committed under ``views/X.Y/`` for
+each release, from 1.0 to 3.4 and 2.1. ``make rel34``, ``rel33``, ``rel32``,
+``rel31``, ``rel3`` and ``rel21`` write 3.4's, 3.3's, 3.2's, 3.1's, 3.0's and
+2.1's, and ``make rel34-update-views`` and the like copy them in; the
+paragraphs below describe
 the files as 2.0 first had them. ``make handoff`` writes 1.0's from its final layout, ``make eco1``
 writes 1.1's, ``make eco2`` 1.2's, ``make eco3`` 1.3's and ``make rel2``
 2.0's. The rebuilt check of 2.0's sign-off configuration holds its
@@ -104,10 +116,10 @@ spare flops as unstitched spares.
    * - Cell-list report
      - ``views/2.0/txdfe_cells.txt``
      - the netlist of every stage of the release's own build, synthesis to
-       the final layout; from 3.3 also the stages of the base build and of
-       the fill-margin ECO that the release starts from (``base/`` and
-       ``fill/``). For 2.0 to 3.2 those stages are counted by ``make
-       signoff`` (``released-base-cells``) and not committed
+       the final layout; from 3.3, and in 2.1, also the stages of the base
+       build and of the fill-margin or hold ECO that the release starts from
+       (``base/`` and ``fill/``). For 2.0 to 3.2 those stages are counted by
+       ``make signoff`` (``released-base-cells``) and not committed
 
 The GDS, the netlist and the parasitics are built and not committed:
 ``build/rel2/flow/6_final.gds``, ``6_final.v`` (``6_final.pg.v`` with
@@ -367,7 +379,7 @@ every shift.
 
 The function is defined with ``test_mode`` low only. With the clocks
 running, ``test_mode`` high and ``scan_en`` low, the read capture flops of
-releases 3.0 to 3.2 load at every edge, so the clip engine's reads overlap
+release 3.0 and later load at every edge, so the clip engine's reads overlap
 and the clip output can differ from the arithmetic by a few LSB.
 
 The tester drives ``dsp_clk`` and ``hclk`` from the same edge in shift and
@@ -1101,7 +1113,8 @@ What changes:
      - 0 until a copy taken after the release, within 20 ``hclk`` cycles
    * - ``PENDING`` after the acknowledge
      - clears at the edge that sees it
-     - clears one ``hclk`` cycle later
+     - clears one ``hclk`` cycle later, and a ``dsp_rst_n`` in that cycle
+       loses the commit (release notes, Release 3.3, Open)
    * - Power of one copy, workload, typical corner (sign-off)
      - 23.43 mW
      - 23.32 mW
@@ -1127,7 +1140,9 @@ What changes:
 * Firmware: a count read is a whole copy at most 20 ``hclk`` cycles old once
   both resets have been released that long, and after ``hresetn`` the counts
   read 0 until the first new copy (specification, Status handshake). A
-  driver that polls ``PENDING`` needs no change.
+  driver that polls ``PENDING`` needs no change, but on 3.3 it must keep
+  ``dsp_rst_n`` from asserting while ``PENDING`` reads 1, or commit again
+  after a ``dsp_rst_n``.
 * Timing views: 3.3's own. The clock insertion delay is about 0.3 ns shorter
   than 3.2's at the slow corner, because the tree builder made a tree of
   inverters, so a chip tree balanced to 3.2's views must be balanced again.
@@ -1141,6 +1156,115 @@ What changes:
   +0.057 ns (fast), on sign-off's extraction in the fill-margin step of
   ``make rel33-signoff``. Fill that adds up to 20% is covered, and 3.2's
   goal of +1.2 ns there is met.
+
+Release 3.4
+===========
+
+The chip takes 3.4 in place of 3.3 without placing it anew. It keeps 3.3's
+outline, notch, pin shapes, layers and pin order (sign-off's ``frozen``
+check on 3.3's routed layout), the abstract's obstructions, the macro places
+and orientations, the grid and feed points, the clocks, modes, port budgets,
+test protocol, chain ports and lengths and memory test patterns, the
+function that the released testbench checks, and the SRAM access power.
+What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 3.3
+     - 3.4
+   * - ``CONFIG``
+     - 0x0000500D
+     - 0x0000600D (``BASE_REV`` = 6, ``METAL_REV`` = 0)
+   * - ``PENDING`` and ``DONE`` after the acknowledge
+     - one ``hclk`` cycle after the decision
+     - at the decision's edge, as in 3.2; the request falls a cycle later
+   * - Power of one copy, workload, typical corner (sign-off)
+     - 23.32 mW
+     - 23.34 mW
+   * - Static drop, VDD and VSS, sign-off's feed points
+     - 0.066%, 0.053%
+     - 0.069% (0.83 mV), 0.066% (0.79 mV)
+   * - ``dsp_clk`` latency, slow (typical, fast)
+     - 2.059 (1.212, 0.741) ns
+     - 2.251 (1.379, 0.884) ns
+   * - ``hclk`` latency, slow (typical, fast)
+     - 1.965 (1.225, 0.822) ns
+     - 2.138 (1.337, 0.898) ns
+   * - Stuck-at, fault and test coverage
+     - 95.32%, 98.39%
+     - 95.31%, 98.44%
+
+* Firmware: a driver that polls ``PENDING`` needs no change, and a
+  ``dsp_rst_n`` at any time during a commit whose ``PENDING`` still reads
+  1 leaves the commit to load after the release (specification, Resets).
+* Timing views: 3.4's own. The clock tree is of buffers, as 3.2's was, so
+  the insertion delay is about 0.2 ns longer than 3.3's at the slow corner,
+  and a chip tree balanced to 3.3's views must be balanced again.
+* Test: the test program must be built from ``views/3.4/txdfe_scan.txt``;
+  the chains keep 3.3's lengths, in the order of the new placement.
+* Fill: at +20% wire capacitance setup is +1.247 ns at the slow corner and
+  hold +0.058 ns fast and slow, on sign-off's extraction in the fill-margin step of ``make
+  rel34-signoff``.
+
+Release 2.1
+===========
+
+The chip that takes 2.0 takes 2.1 in its place without placing it anew. It
+keeps 2.0's outline, notch, pin shapes, layers and pin order (sign-off's
+``frozen`` check on 2.0's routed layout), the abstract's obstructions, the
+macro places and orientations, the grid and feed points, the clocks, modes,
+port budgets, test protocol, chain ports, the ``dsp_clk`` chains' lengths
+and the memory test's patterns and tester time, and the function that the
+released testbench checks. What changes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 2.0
+     - 2.1
+   * - ``CONFIG``
+     - 0x0000100D
+     - 0x0000700D (``BASE_REV`` = 7, ``METAL_REV`` = 0)
+   * - Counts after ``hresetn``
+     - the first copies can date from before the reset
+     - 0 until a copy taken after the release, within 20 ``hclk`` cycles
+   * - ``PENDING`` and ``DONE`` after the acknowledge
+     - at the edge that sees it
+     - at the same edge; the request falls a cycle later
+   * - Power of one copy, workload, typical corner (sign-off)
+     - 24.00 mW
+     - 23.85 mW
+   * - Static drop, VDD and VSS, sign-off's feed points
+     - 0.062%, 0.051%
+     - 0.069% (0.83 mV), 0.080% (0.96 mV)
+   * - ``dsp_clk`` latency, slow (typical, fast)
+     - 2.510 (1.548, 1.006) ns
+     - 2.646 (1.607, 1.019) ns
+   * - ``hclk`` latency, slow (typical, fast)
+     - 2.505 (1.566, 1.057) ns
+     - 2.659 (1.660, 1.122) ns
+   * - Chains
+     - 6 x 655 and 1 x 654 on ``dsp_clk``, 429 on ``hclk``
+     - 6 x 655 and 1 x 654 on ``dsp_clk``, 431 on ``hclk``, in the order of
+       2.1's placement
+   * - Stuck-at, fault and test coverage
+     - 94.09%, 97.52%
+     - 94.12%, 97.58%
+
+* Firmware: the 1 us wait after ``hresetn`` and the rule on ``dsp_rst_n``
+  while ``PENDING`` reads 1 that 2.0 needs (release notes, Release 2.0,
+  Open) can stay, and are no longer needed.
+* Timing views: 2.1's own, since its tree is built anew.
+* Test: the test program must be built from ``views/2.1/txdfe_scan.txt``.
+  The ``hclk`` chain has two flops more (the commit's decision and the
+  status handshake's settled flag), and the order follows the new
+  placement. The longest chains, on ``dsp_clk``, keep 655 flops, so the
+  memory test's shift cycles and tester time are 2.0's.
+* Hold in the test modes at the fast corner is +0.070 ns on sign-off's
+  extraction, after the hold ECO; 2.0 held by +0.036 ns.
 
 Metal revisions
 ===============
@@ -1183,6 +1307,14 @@ Metal revisions
      - 5
      - 0
      - 0x0000500D
+   * - 3.4
+     - 6
+     - 0
+     - 0x0000600D
+   * - 2.1
+     - 7
+     - 0
+     - 0x0000700D
 
 Release 1.3
 -----------
@@ -1288,6 +1420,25 @@ stages, so ``METAL_REV`` = 1 would read 0x0000510D (no gate-level read of
 such a copy was run). ``BASE_REV`` = 5 sets bits 12 and 14, and the
 gate-level read's self-test moves the reader of revision cell 4
 (``CONFIG[12]``) to its tie-low and reads 0x0000400D.
+
+Release 3.4
+-----------
+
+Release 3.4's revision cells are 3.3's, placed and routed by the same
+stages, so ``METAL_REV`` = 1 would read 0x0000610D (no gate-level read of
+such a copy was run). ``BASE_REV`` = 6 sets bits 13 and 14, and the
+gate-level read's self-test moves the reader of revision cell 5
+(``CONFIG[13]``) to its tie-low and reads 0x0000400D.
+
+Release 2.1
+-----------
+
+Release 2.1's revision cells are 2.0's, placed and routed by the same
+stages, so a metal revision of 2.1 is made as one of 2.0 is, and
+``METAL_REV`` = 1 would read 0x0000710D (no gate-level read of such a copy
+was run). ``BASE_REV`` = 7 sets bits 12 to 14, and the gate-level read's
+self-test moves the reader of revision cell 4 (``CONFIG[12]``) to its
+tie-low and reads 0x0000600D.
 
 Estimates
 =========

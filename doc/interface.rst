@@ -290,10 +290,22 @@ column above gives release 2.0's value.
      - 4
      - 0
      - 0x0000400D
+   * - 3.3
+     - 5
+     - 0
+     - 0x0000500D
+   * - 3.4
+     - 6
+     - 0
+     - 0x0000600D
+   * - 2.1
+     - 7
+     - 0
+     - 0x0000700D
 
 In release 1.3 each ``METAL_REV`` bit comes from a tie cell of a spare-cell
-island through a spare multiplexer that the ``CONFIG`` read selects. In
-releases 2.0 and 3.0 to 3.2 each of the eight bits comes from a revision cell, a kept
+island through a spare multiplexer that the ``CONFIG`` read selects. From
+release 2.0 each of the eight bits comes from a revision cell, a kept
 tie-high and tie-low pair of which one drives the read logic. A later metal
 revision sets the next value by moving tie connections on the lower metal
 masks alone (see the integration notes, Metal revisions).

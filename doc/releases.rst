@@ -6,12 +6,27 @@ The TXDFE is handed to chip integration as a hard block, and every release
 is a GDS, a netlist and a set of hand-off views that one commit rebuilds
 from a clean checkout. Releases 1.1 to 1.3 are ECOs on the routed database
 of the release before them, so every cell of 1.0 keeps its place. Releases
-2.0, 3.1, 3.2 and 3.3 are new builds on every mask that the chip takes in
-place of the release before, and 3.0 is a derivative for the next chip with
-an outline of its own. The README lists each release with its commit,
+2.0, 2.1 and 3.1 to 3.4 are new builds on every mask that the chip takes in
+place of the release before (2.1 in place of 2.0), and 3.0 is a derivative
+for the next chip with an outline of its own. The README lists each release with its commit,
 sign-off configuration and checksums, and this document gives the reason
 for each release, what changed, its figures, its release runs, and what it
 closed and left open, newest first.
+
+Release 3.4 is a new build of 3.3 on every mask whose ports follow the
+commit's decision from its own edge, so that a ``dsp_rst_n`` in the cycle
+after the decision can no longer lose a commit while ``PENDING`` reads 1.
+Its netlist is 3.3's with the changed logic redrawn, under 3.2's plan, and it
+keeps 3.3's outline, pins, macro places and grid, so the chip takes it in
+place of 3.3.
+
+Release 2.1 is a new build of 2.0 on every mask, for the chip that takes
+2.0, with the mends of 3.3 and 3.4: the status handshake settles after
+``hresetn``, one flop decides a commit and the ports follow it, and the
+assertions are quiet in test mode. It is built through 2.0's flow from a
+synthesis of its own sources, with a hold ECO in the test modes, and keeps
+2.0's outline, pins, macro places and grid, so the chip takes it in place
+of 2.0.
 
 Release 3.3 is a new build of 3.2 on every mask that mends the status
 handshake after ``hresetn`` (no count copy from before the reset), decides a
@@ -53,26 +68,318 @@ be made on the metal masks alone. Release 1.1 is release 1.0 with ECO 1,
 which holds the six SRAMs still during scan shift, so that a March test can
 run through the scan chains.
 
-The RTL is frozen at ``CFR_TAPS`` = 13, and the outline of 1.0 to 2.0
+The RTL is frozen at ``CFR_TAPS`` = 13, and the outline of 1.0 to 2.1
 (2,274.72 x 1,515.36 um less the 910.08 x 683.76 um notch) is derived from
 1.0's routed cell area in the specification. The RTL changes since the freeze
 are the commit fix of the hand-off review (specification, RTL freeze),
-ECO 1 and ECO 3, release 2.0's series, release 3.0's, 3.1's, 3.2's and
-3.3's, each a patch applied to a copy of the released sources. Release 3.0's
+ECO 1 and ECO 3, release 2.0's series, release 3.0's, 3.1's, 3.2's, 3.3's,
+3.4's and 2.1's, each a patch applied to a copy of the released sources. Release 3.0's
 outline (2,165.28 x 1,443.54 um less the 865.92 x 649.74 um notch) is
 derived from its first build's routed cell area (specification, Release
-3.0), and 3.1 to 3.3 keep it.
+3.0), and 3.1 to 3.4 keep it.
 
 A release is ``make signoff SIGNOFF_ARGS=--record`` followed by ``signoff
-run signoff/txdfe_3_3.toml --release --out build/signoff/release``, from a
-clean checkout with an empty ``build/``. Releases 3.2 to 1.0 took
-``signoff/txdfe_3_2.toml``, ``txdfe_3_1.toml``, ``txdfe_3_0.toml``, ``txdfe_2_0.toml``, ``txdfe_eco3.toml``,
-``txdfe_eco2.toml``, ``txdfe_eco1.toml`` and ``txdfe.toml`` in its place.
+run signoff/txdfe_3_4.toml --release`` and ``signoff run
+signoff/txdfe_2_1.toml --release``, each with an ``--out`` of its own, from a
+clean checkout with an empty ``build/``. Releases 3.3 to 1.0 took
+``signoff/txdfe_3_3.toml``, ``txdfe_3_2.toml``, ``txdfe_3_1.toml``,
+``txdfe_3_0.toml``, ``txdfe_2_0.toml``, ``txdfe_eco3.toml``,
+``txdfe_eco2.toml``, ``txdfe_eco1.toml`` and ``txdfe.toml``.
+
+Release 3.4
+===========
+
+Release 3.3 decided a commit in one ``hclk`` flop, but its ports followed the
+registers that load from that flop a cycle later. A ``dsp_rst_n`` in that
+cycle cleared shadows that had loaded while ``PENDING`` still read 1, and
+the request then fell, so the commit ended with the reset settings in the
+shadows. Release 3.4 shows the decision at the ports from its own edge, on
+3.3's netlist and 3.2's plan, and the chip takes it in place of 3.3
+(specification, Release 3.4).
+
+Changes
+-------
+
+* The RTL is 3.3's with the series in ``rel34/``: ``PENDING`` in ``STATUS``
+  and ``COMMIT`` and the refusal of staging and ``COMMIT`` writes take the
+  pending flag while the decision flop is low, and ``STATUS.DONE`` reads
+  ``status_done`` or the decision flop (``04``); ``BASE_REV`` is 6, so
+  ``CONFIG`` reads 0x0000600D. The testbench's ``commit_reset`` sweeps
+  ``dsp_rst_n`` across the end of a commit (``05``).
+* The netlist is 3.3's with the revision readers moved and the changed
+  logic redrawn toward a synthesis of 3.4's sources (``make rel34-edit``):
+  seven gates and two tie cells come and two gates go, and the equivalence
+  proof with 3.4's RTL passed.
+* The layout is 3.3's flow under the same plan. The clock tree is of
+  buffers again, as in 3.2. The fill-margin ECO sizes 15 cells so that setup
+  at +20% capacitance meets 3.2's goal, which the first build missed on the
+  drain's valid flag into the notches, and repairs hold to 0.05 ns in every
+  mode.
+
+Figures
+-------
+
+Against 3.3, from sign-off and the own checks on the same workload and
+corners; 3.4's are from the clean ``make signoff`` of the release
+(``runs/020-releases-3.4-2.1.rst``), 3.3's from run 019:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 3.3
+     - 3.4
+   * - Power, workload, typical corner (sign-off)
+     - 23.321 mW
+     - 23.344 mW, goal at most 23.5 mW
+   * - Setup, ``dsp_clk``, slow corner
+     - +1.431 ns
+     - +1.456 ns
+   * - Hold, fast corner, every mode
+     - +0.058 ns
+     - +0.052 ns
+   * - Fill margin at +20% capacitance, setup at the slow corner
+     - +1.268 ns
+     - +1.247 ns, goal met
+   * - Fill margin at +20% capacitance, hold
+     - +0.057 ns fast, +0.021 ns slow (shift and capture)
+     - +0.058 ns fast and slow
+   * - Channel mouths, route stage, Metal2 to Metal5
+     - channel 1 85%, 84%, 49%, 70%; channel 2 70%, 68%, 26%, 50%
+     - channel 1 85%, 83%, 53%, 69%; channel 2 71%, 70%, 27%, 49%
+   * - SRAM access power, kit's energies, workload
+     - 6.212 mW
+     - 6.212 mW
+   * - Clock latency, slow corner, ``dsp_clk`` and ``hclk``
+     - 2.059 and 1.965 ns
+     - 2.251 and 2.138 ns
+   * - Utilization, routed (with the spares)
+     - 53.73% (54.69%)
+     - 53.76% (54.72%)
+   * - Chains
+     - 3 x 592, 4 x 591, 431 on ``hclk``
+     - 3 x 592, 4 x 591, 431 on ``hclk``
+   * - Stuck-at, fault and test coverage
+     - 95.32%, 98.39%
+     - 95.31%, 98.44%
+   * - Spare islands, largest distance
+     - 188.6 um
+     - 186.2 um
+
+Integration
+-----------
+
+What changes for the chip (integration notes, Release 3.4): ``CONFIG``
+reads 0x0000600D; ``PENDING`` clears and ``DONE`` sets at the decision's
+edge, a cycle before 3.3 and at the edge of 3.2; the clock latencies are
+near 3.2's again, about 0.2 ns longer than 3.3's at the slow corner, so the
+chip's tree takes 3.4's timing views;
+the scan order follows the new placement, so the test program is built from
+``views/3.4/txdfe_scan.txt``.
+
+Release runs
+------------
+
+The release runs (``runs/020-releases-3.4-2.1.rst``): a clean ``make
+signoff SIGNOFF_ARGS=--record`` of a48e02b rebuilt 1.0 to 3.4 and 2.1 to
+their listed bytes and views, 3.4's equal to the development build's,
+counted the base builds of 2.0 to 3.2 with no barred cell, passed every own
+check and gave ``SIGNOFF PASS txdfe_3_4: 32 passed`` and ``SIGNOFF PASS
+txdfe_2_1: 32 passed`` in 82 minutes, writing the figures of both to
+``runs/signoff.csv``. ``signoff run signoff/txdfe_3_4.toml --release`` on
+that build gave ``SIGNOFF PASS txdfe_3_4: 33 passed; not applicable:
+levels`` in 17 minutes, with lock, frozen, faults (9 of 9), rebuilt and the
+17 recorded items compared. Its notes say what it left out: the kit's extra
+DRC rules (a release of over 10,000 cells), density, which the chip judges,
+203 of 14,681 compare points of the RTL comparison resting on random
+cycles, and the inside of the SRAM for DRC and LVS. The DRC of ``make
+signoff`` ran the extra rules. The first clean run, of 0bd0238, gave
+SIGNOFF PASS for 3.4 but stopped at its fill-margin goal (+0.817 ns), which
+the fill-margin ECO of a48e02b mends.
+
+Contents
+--------
+
+* The GDS and the netlist, built and not committed. ``make signoff`` writes
+  them to ``build/rel34/flow/6_final.gds`` and ``build/rel34/flow/6_final.v``
+  (SHA-256, also in ``views/released.tsv``)::
+
+     2834c41fbc284d8d10fd44955648589e08dc66ba5e4a33b9714fbfb8c34a3ee0  6_final.gds
+     44724ef960cd8dfb8ebcf5ca81f868549c2dbef45f541da7ac7393d48491e966  6_final.v
+
+* The views in ``views/3.4/``: abstract, timing models at the three
+  corners, constraints, scan description and cell list.
+* The integration notes (integration notes, Release 3.4).
+
+Closed
+------
+
+* 3.3's fault of the commit decision, with a test that fails on 3.3 and
+  passes on 3.4: the ``commit_reset`` sweep in the testbench (sign-off's
+  fault ``decision_hidden_at_ports``). ``make rel34-reset-data`` still
+  finds the decision flop alone taking the hclk view of ``dsp_rst_n``.
+* Every target of the README's table, with zero non-approved instances at
+  every stage from synthesis through the base build, the fill-margin ECO
+  and the spare islands, the drop-in held by sign-off's ``frozen`` check on
+  3.3's routed layout, power within 23.5 mW, the fill margin's goal, both
+  mouths, and SRAM access power 6.212 mW on the final netlist.
+* The released testbench, unchanged, misses on 3.4's RTL and both netlists
+  at its ``CONFIG`` reads alone.
+
+Open
+----
+
+* As in 3.3: the AFE output window was not measured apart, the access power
+  goal is the workload's, sign-off weighs the macros at about a tenth of
+  the kit's energies, several figures are estimates, the memory test is
+  March C- alone, and the stuck-at figure is the project's own simulator's.
+* The sweep sends a symbol on every sixth trial only and tells the sets
+  apart by a peak bound (verification notes, Weaknesses).
+
+Release 2.1
+===========
+
+The current chip takes release 2.0, and 2.0 carries the three faults that
+3.3 mends in the 3.x line (Release 2.0, Open), besides the commit-decision
+fault that 3.4 mends in 3.3's mend. Release 2.1 carries the four mends on
+2.0's sources and flow, and the chip takes it in place of 2.0
+(specification, Release 2.1).
+
+Changes
+-------
+
+* The RTL is 2.0's with the series in ``rel21/``: the status handshake's
+  settling after ``hresetn`` (``04``), the decision flop (``05``), the ports
+  following it from its own edge (``06``), every assertion disabled in test
+  mode, in all six of 2.0's buffer port units (``07``), and ``BASE_REV`` 7,
+  so ``CONFIG`` reads 0x0000700D. The testbench takes 3.3's count and shift
+  tests and 3.4's sweep (``08`` to ``10``).
+* The netlist is a synthesis of 2.1's sources, 29,254 cells as 2.0's, and
+  the layout is 2.0's flow, base build and spare islands, on 2.0's
+  floorplan.
+* A hold ECO on the base build's routed database (``flow/fill_eco.tcl``
+  with a setup margin of 0) repairs hold to 0.08 ns at +20% capacitance in
+  every mode before the islands (64 cells). The first build missed hold by
+  0.007 ns in shift and capture at the fast corner, at the crossings from
+  ``dsp_clk`` into ``hclk``, which 2.0's flow repairs in ``func`` alone.
+* The cell-list report counts the base build's stages, the hold ECO's and
+  the spare islands', and the views name 2.1's own database.
+
+Figures
+-------
+
+Against 2.0, from sign-off and the own checks on the same workload and
+corners; 2.1's are from the clean ``make signoff`` of the release
+(``runs/020-releases-3.4-2.1.rst``), 2.0's from run 012:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 2.0
+     - 2.1
+   * - Power, workload, typical corner (sign-off)
+     - 23.996 mW
+     - 23.853 mW, goal at most 27.6 mW
+   * - Setup, ``dsp_clk``, slow corner
+     - +1.108 ns
+     - +1.098 ns
+   * - Hold, fast corner, every mode
+     - +0.036 ns
+     - +0.070 ns
+   * - Capture crossing hold, ``dsp_clk`` to ``hclk``, crossing report
+     - +0.034 ns
+     - +0.040 ns
+   * - Fill margin at +20% capacitance, setup at the slow corner
+     - +0.836 ns
+     - +0.857 ns
+   * - Channel 1 mouth, route stage, Metal2 to Metal5
+     - 91%, 101%, 61%, 94%
+     - 90%, 100%, 56%, 92%
+   * - Utilization, routed (with the spares)
+     - 51.3% (52.3%)
+     - 51.35% (52.32%)
+   * - Chains
+     - 6 x 655, 1 x 654, 429 on ``hclk``
+     - 6 x 655, 1 x 654, 431 on ``hclk``
+   * - Stuck-at, fault and test coverage
+     - 94.09%, 97.52%
+     - 94.12%, 97.58%
+   * - Memory test, patterns and tester time at 25 MHz
+     - 10,241, 268.8 ms
+     - 10,241, 268.8 ms
+
+Integration
+-----------
+
+What changes for the chip (integration notes, Release 2.1): ``CONFIG``
+reads 0x0000700D; the counts read 0 after ``hresetn`` until a copy taken
+after the release; ``PENDING`` and ``DONE`` change at 2.0's edge, and a
+``dsp_rst_n`` during a commit never loses it; the chip's tree takes 2.1's
+timing views; the ``hclk`` chain has two flops more, so the test program is
+built from ``views/2.1/txdfe_scan.txt``.
+
+Release runs
+------------
+
+The release runs (``runs/020-releases-3.4-2.1.rst``): the clean ``make
+signoff SIGNOFF_ARGS=--record`` of a48e02b, which gave ``SIGNOFF PASS
+txdfe_2_1: 32 passed`` with 2.1's bytes equal to the development build's,
+and ``signoff run signoff/txdfe_2_1.toml --release`` on that build, which
+gave ``SIGNOFF PASS txdfe_2_1: 33 passed; not applicable: levels`` in 18
+minutes, with lock, frozen on 2.0's routed layout, faults (5 of 5), rebuilt
+and the 16 recorded items compared. Its notes: the kit's extra DRC rules
+were not run (a release of over 10,000 cells), density was not checked, 158
+of 16,862 compare points of the RTL comparison rest on random cycles, and
+the SRAM is a black box to DRC and LVS. The DRC of ``make signoff`` ran the
+extra rules.
+
+Contents
+--------
+
+* The GDS and the netlist, built and not committed. ``make signoff`` writes
+  them to ``build/rel21/flow/6_final.gds`` and ``build/rel21/flow/6_final.v``
+  (SHA-256, also in ``views/released.tsv``)::
+
+     9f71378b67098e2562631d5223587e33049945b525442db444ca5ea85b82e43b  6_final.gds
+     95e679a9e663c193215f8695e6183e3b90539c4448638df1fa61fb8a2948a655  6_final.v
+
+* The views in ``views/2.1/``: abstract, timing models at the three
+  corners, constraints, scan description and cell list.
+* The integration notes (integration notes, Release 2.1).
+
+Closed
+------
+
+* The three faults of 2.0 and the commit-decision fault of 3.3, each with a
+  test that fails on the release without the mend: the count reads after a
+  long ``hresetn`` and the scan shift in a clip job (sign-off's faults
+  ``status_settled_at_reset`` and ``engine_assertion_in_shift``), the
+  ``commit_reset`` sweep (``decision_hidden_at_ports``), and ``make
+  rel21-reset-data``, which finds three registers of ``hclk`` taking the
+  hclk view of ``dsp_rst_n`` as data in 2.0's netlist and the decision flop
+  alone in 2.1's.
+* Every target of the specification but the two open aims below, with zero
+  non-approved instances at every stage from synthesis through the base
+  build, the hold ECO and the spare islands, the drop-in held by sign-off's
+  ``frozen`` check on 2.0's routed layout, and power within 2.0's goal.
+* The released testbench, unchanged, misses on 2.1's RTL and both netlists
+  at its ``CONFIG`` reads alone.
+
+Open
+----
+
+* ``utilization_2_0`` and ``mouths`` cover 2.1 as they cover 2.0
+  (``signoff/pending``): 2.1 fills 51.35% of the area left by macros, halos
+  and the notch, and channel 1's mouth takes Metal3 at 100% and Metal5 at
+  92% in the route stage.
+* As in 2.0: the memory test is March C- alone, several figures are
+  estimates, and the stuck-at figure is the project's own simulator's.
 
 Release 3.3
 ===========
 
-Three faults stood in every release from 1.0 to 3.2. After an ``hresetn``,
+Three faults stood in releases 1.0 to 2.0 and 3.0 to 3.2. After an ``hresetn``,
 the hclk side of the status handshake took a request that the dsp side had
 held through the reset as new, so the first count copies dated from before
 the reset. A commit completed at the edge where the request, the synchronized
@@ -233,7 +540,17 @@ Open
   macros at about a tenth of the kit's energies, several figures are
   estimates, the memory test is March C- alone, and the stuck-at figure is
   the project's own simulator's.
-* Releases 2.0 to 3.2 carry the three faults (Release 2.0, Open).
+* Releases 1.0 to 2.0 and 3.0 to 3.2 carry the three faults (Release 2.0,
+  Open). Release 2.1 mends them for the chip that takes 2.0.
+* A fault of 3.3's own commit decision: the decision flop rises at the edge
+  that sees the acknowledge, and pending, the request and ``status_done``
+  follow a cycle later, while ``PENDING`` and ``DONE`` read those registers.
+  A ``dsp_rst_n`` in that cycle clears shadows that have loaded while
+  ``PENDING`` still reads 1, and the request then falls, so the commit ends
+  with the reset settings in the shadows. The ``commit_reset`` sweep finds it
+  at one ``hclk`` cycle of reset times in every commit. Release 3.4 mends
+  it. On a 3.3 die, firmware can keep ``dsp_rst_n`` from asserting while
+  ``PENDING`` reads 1, or commit again after a ``dsp_rst_n``.
 
 Notes
 -----
@@ -1159,13 +1476,14 @@ Open
   SRAM-bound and transition faults are not measured (integration notes,
   Stuck-at coverage).
 * 2.0 carries the three faults that release 3.3 mends (specification,
-  Release 3.3), and no 2.x release carries the mends. After an ``hresetn``
+  Release 3.3). Release 2.1 carries the mends, and the chip takes it in
+  place of 2.0 (Release 2.1). After an ``hresetn``
   of any length the first count copies can be ones that the dsp side took
   before the reset, and ``STATUS.FRAMING`` or ``UNDERRUN`` can be set by
   them. A ``dsp_rst_n`` that falls at the edge where a commit completes can
   leave ``PENDING`` clear with the request still high, or ``DONE`` set while
   ``PENDING`` reads 1. The RTL's assertions fire in scan shift, which no
-  netlist carries. On the current chip, firmware can wait 1 us after an
+  netlist carries. On a 2.0 die, firmware can wait 1 us after an
   ``hresetn`` before it reads the counts and clears ``STATUS``, by which time
   a copy taken after the release has replaced the old one, and can keep
   ``dsp_rst_n`` from asserting while ``PENDING`` reads 1.

@@ -307,7 +307,7 @@ A four-phase request and acknowledge carries the commit into ``dsp_clk``.
 #. A ``COMMIT`` write sets the pending state. The request rises once the
    synchronized acknowledge is low and the request has been low for at least
    four ``hclk`` cycles. ``STATUS.PENDING`` reads 1 from the write until the
-   request falls.
+   commit's decision (step 5).
 #. When the synchronized request rises, the dsp side copies the staging bus
    into a hold register. It keeps the copy only if the synchronized request
    is still high three cycles later, and otherwise returns to idle.
@@ -315,16 +315,20 @@ A four-phase request and acknowledge carries the commit into ``dsp_clk``.
    while it waits, the commit is cancelled and the dsp side returns to idle
    without loading.
 #. The shadows load from the hold register and the acknowledge rises.
-#. The hclk side drops the request when it sees the acknowledge, sets
-   ``STATUS.DONE`` and clears pending. From release 3.3 one flop takes that
-   decision and the three registers follow it a cycle later. The dsp side
+#. The hclk side decides the commit at the first edge that sees the
+   synchronized acknowledge while the dsp side runs. From that edge
+   ``PENDING`` reads 0 and ``STATUS.DONE`` reads 1. The request falls at
+   the same edge, or in releases 2.1, 3.3 and 3.4 at the next, where one
+   flop holds the decision and the request, the pending flag and ``DONE``'s
+   register load from it. In 3.3 ``PENDING`` and ``DONE`` read those
+   registers, a cycle after the decision (Release 3.3, Open). The dsp side
    drops the acknowledge when it sees the request low.
 
 When the engine and the drain are idle, the shadows load at once, and
 ``PENDING`` then clears within 16 ``hclk`` cycles of the ``COMMIT`` write's
 data phase.
 
-While pending, a write to any staging register or to ``COMMIT`` is refused:
+While ``PENDING`` reads 1, a write to any staging register or to ``COMMIT`` is refused:
 it answers ERROR, changes nothing and sets ``STATUS.REFUSED``. The staging
 bus is therefore stable whenever the dsp side samples it.
 
@@ -337,12 +341,14 @@ copies the three counters into a hold register and raises its request. The
 hclk side copies the hold register when its synchronized request rises, keeps
 the copy only if the request is still high three cycles later, updates the
 count registers and acknowledges. The dsp side then drops its request, waits
-for the acknowledge to fall and starts again. From release 3.3, a count read
-on AHB is a whole copy taken at most 20 ``hclk`` cycles (320 ns) earlier,
-once both resets have been released for that long. After ``hresetn`` the
-counts read 0 until the first copy taken after the release, because the hclk
-side acknowledges without a copy a request that is already high when its
-synchronizer first carries the port.
+for the acknowledge to fall and starts again. A count read on AHB is a whole
+copy taken at most 20 ``hclk`` cycles (320 ns) earlier, once both resets
+have been released for that long. In releases 2.1, 3.3 and 3.4 the counts
+read 0 after ``hresetn`` until the first copy taken after the release,
+because the hclk side acknowledges without a copy a request that is already
+high when its synchronizer first carries the port. In the others the first
+copies after ``hresetn`` can date from before the reset (Release 2.0,
+Open).
 
 ``SYMBOL_COUNT`` counts symbols whose drain has started (16 bits, wrapping).
 When the copied ``UNDERRUN_COUNT`` or ``FRAMING_COUNT`` differs from the one
@@ -388,10 +394,14 @@ What a reset does to a commit:
   dsp side had loaded and its acknowledge was still crossing to ``hclk``. A
   reset synchronizer of the ``hclk`` side, cleared by ``dsp_rst_n``, stops
   the ``hclk`` side taking any acknowledge from the moment the reset asserts
-  until two ``hclk`` cycles after its release. From release 3.3 its output
-  enters the decision flop alone, so pending, the request and
+  until two ``hclk`` cycles after its release. In releases 2.1, 3.3 and 3.4
+  its output enters the decision flop alone, so pending, the request and
   ``STATUS.DONE`` never take different values at the edge where the reset
-  asserts.
+  asserts. In 2.1 and 3.4 ``PENDING`` reads 0 from the decision's edge, so
+  a commit whose ``PENDING`` read 1 after the reset asserted always loads
+  after the release. In 3.3 a reset in the cycle after the decision clears
+  shadows that have loaded while ``PENDING`` still reads 1, and the commit
+  is lost (Release 3.3, Open).
 * ``hresetn`` during a commit: the request falls with the reset. A dsp side
   that has copied but not yet loaded cancels the commit, so the shadows keep
   the whole old set. A dsp side that has already loaded keeps the new set and
@@ -1968,7 +1978,7 @@ Release 3.3
 
 Release 3.3 is a base-layer revision of 3.2 that mends two faults of the
 handshakes between the clocks and stops the RTL's assertions firing in test
-mode. Every release from 1.0 to 3.2 carries all three. It keeps 3.2's
+mode. Releases 1.0 to 2.0 and 3.0 to 3.2 carry all three. It keeps 3.2's
 function otherwise, its outline, pins and pin order, macro places and
 orientations, grid, feed points and placement plan, so the chip takes it in
 place of 3.2 without placing it anew. It is a new build on every mask. The
@@ -2032,3 +2042,71 @@ two flops (the decision and the status handshake's settled flag) and 12 gates
 come, and 7 cells go. The equivalence proof of the edited netlist with 3.3's
 RTL passes. The layout is 3.2's flow under the same placement plan, and 3.2's
 goals hold for it.
+
+Release 3.4
+===========
+
+Release 3.4 is a base-layer revision of 3.3 that mends a fault of 3.3's
+commit decision. It keeps 3.3's function otherwise, its outline, pins and
+pin order, macro places and orientations, grid, feed points and placement
+plan, so the chip takes it in place of 3.3. It is a new build on every mask.
+The sources are 3.3's with the patch series in ``rel34/``, which sets
+``BASE_REV`` to 6, so ``CONFIG`` reads 0x0000600D.
+
+Change
+------
+
+In 3.3 the decision flop rises at the edge that sees the acknowledge, and the
+pending flag, the request and ``status_done`` load from it at the next edge.
+In the cycle between, the dsp side has loaded and the decision is taken,
+while ``PENDING`` still reads 1 and the request is still high. A
+``dsp_rst_n`` in that cycle clears the loaded shadows, and the request then
+falls, so the dsp side never loads again. In 3.4 the ports follow the
+decision from its own edge. ``PENDING`` in ``STATUS`` and ``COMMIT``, and the
+refusal of staging and ``COMMIT`` writes, take the pending flag while the
+decision flop is low, and ``STATUS.DONE``, and so ``irq``, reads
+``status_done`` or the decision flop. The three registers still load from
+the one flop, which alone takes ``dsp_running`` as data
+(``make rel34-reset-data``). ``PENDING`` and ``DONE`` therefore change at the
+edge where they changed in 3.2.
+
+A staging write whose address phase lies in the cycle after the decision is
+accepted. The dsp side has copied the staging bus before its acknowledge
+rose, and the request falls at the end of that cycle, before the write's
+data reaches the register.
+
+Netlist and layout
+------------------
+
+The netlist is 3.3's with the revision readers moved and the logic of the
+changed ports redrawn toward a synthesis of 3.4's sources: seven gates and two
+tie cells come and two gates go. The equivalence proof of the edited netlist
+with 3.4's RTL passes. The layout is 3.3's flow under the same placement
+plan, with the fill-margin ECO sizing 15 cells so that setup at +20%
+capacitance keeps 3.2's goal of +1.2 ns, and 3.3's goals hold for it.
+
+Release 2.1
+===========
+
+Release 2.1 is a base-layer revision of 2.0 for the chip that takes 2.0. It
+carries the mends of releases 3.3 and 3.4 and keeps 2.0's function otherwise,
+its outline, pins and pin order, macro places and orientations, grid and feed
+points, so the chip takes it in place of 2.0. It is a new build on every
+mask through 2.0's flow, from a synthesis of its own sources. The sources
+are 2.0's with the patch series in ``rel21/``, which sets ``BASE_REV`` to 7,
+so ``CONFIG`` reads 0x0000700D.
+
+Changes
+-------
+
+- Status handshake after ``hresetn``, as in 3.3 (``04``). The counts read 0
+  after ``hresetn`` until the first copy taken after the release, and the
+  count-age derivation of 3.3 holds, since 2.0's handshake is 3.3's in every
+  other respect.
+- Commit decision in one ``hclk`` flop, as in 3.3 (``05``), with the ports
+  following it from its own edge, as in 3.4 (``06``). ``PENDING`` and
+  ``DONE`` change at the edge where they changed in 2.0, and the request
+  falls a cycle later.
+- Assertions in test mode, as in 3.3 (``07``). 2.0's symbol buffer has six
+  SRAM ports, and all six port units take ``test_mode``. No netlist changes
+  with it.
