@@ -1897,7 +1897,7 @@ rel3-access-power-selftest: rel3-netlist writeback-count
 # ENGINE AT EVERY TAP COUNT
 # The symbol buffer and the clip engine in a testbench of their own, at each
 # odd tap count from 13 to 25, against the reference model of the release in
-# ENGINE_SOURCE (3.2's unless a caller names another release and its folder).
+# ENGINE_SOURCE (3.4's unless a caller names another release and its folder).
 # The self-test plants three faults in copies of those sources: zero flags
 # taken for one extra result stage, which only 19 taps shows; no skipped
 # write-back without extra stages, which only the write counts at 15 taps

@@ -43,3 +43,7 @@ run,date,commit,rtl,stage_reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_m
 019,2026-12-23,0f38398,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 and 3.3 series,release 3.3 build 1 (not released): 3.2's netlist edited to 3.3's logic under 3.2's plan; final netlist not equivalent (SRAM A_CLK on the inverted root of an inverter tree),,,,0,0,,019-release-3.3.rst
 019,2026-12-23,7ee6f6a,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 and 3.3 series,release 3.3 build 2 (not released): whole sign-off on the development build; fill margin setup +1.268 ns but hold -0.010 ns at +20% in shift and capture (slow),+1.431,0,+0.058,0,0,0.575,019-release-3.3.rst
 019,2026-12-23,1c85852,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 and 3.3 series,release 3.3 clean make signoff --record with the hold-only fill-margin ECO: 1.0 to 3.3 at their listed bytes and SIGNOFF PASS (32 passed); --release on that build SIGNOFF PASS (33 passed),+1.431,0,+0.058,0,0,0.575,019-release-3.3.rst
+020,2026-12-23,8eb2b7d,13 taps with ECO 1 and the 2.0 and 2.1 series,release 2.1 builds 1 and 2 (not released): build 1 missed hold by 0.007 ns in shift and capture at the fast corner; the hold ECO to 0.05 ns gave +0.012 ns,+1.098,0,-0.007,0,0,0.617,020-releases-3.4-2.1.rst
+020,2026-12-23,0bd0238,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 3.3 and 3.4 series,release 3.4 first clean make signoff: 1.0 to 3.4 and 2.1 at their listed bytes and SIGNOFF PASS txdfe_3_4 (32 passed); plan goals failed on the fill margin (+0.817 ns at +20%) and stopped the make before 2.1,+1.419,0,+0.052,0,0,0.575,020-releases-3.4-2.1.rst
+020,2026-12-23,a48e02b,13 taps with ECO 1 and the 2.0 3.0 3.1 3.2 3.3 and 3.4 series,release 3.4 clean make signoff --record with the fill-margin ECO: SIGNOFF PASS txdfe_3_4 (32 passed); --release SIGNOFF PASS (33 passed),+1.456,0,+0.052,0,0,0.575,020-releases-3.4-2.1.rst
+020,2026-12-23,a48e02b,13 taps with ECO 1 and the 2.0 and 2.1 series,release 2.1 clean make signoff --record with the hold ECO to 0.08 ns: SIGNOFF PASS txdfe_2_1 (32 passed); --release SIGNOFF PASS (33 passed),+1.098,0,+0.070,0,0,0.617,020-releases-3.4-2.1.rst

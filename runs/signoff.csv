@@ -27,6 +27,20 @@ txdfe_2_0,setup_slack_ns,1.10814
 txdfe_2_0,synth_cells,29254
 txdfe_2_0,timed_endpoints,46536
 txdfe_2_0,wire_length_um,1.74709e+06
+txdfe_2_1,bench_symbol_cycles,26496
+txdfe_2_1,cell_area_um2,617248
+txdfe_2_1,core_area_um2,3.43793e+06
+txdfe_2_1,die_area_um2,3.44702e+06
+txdfe_2_1,excepted_endpoints,706
+txdfe_2_1,exceptions,12
+txdfe_2_1,hold_slack_ns,0.069899
+txdfe_2_1,max_delays_ns,9.435
+txdfe_2_1,period_ns,9.435
+txdfe_2_1,power_mw,23.8535
+txdfe_2_1,setup_slack_ns,1.098
+txdfe_2_1,synth_cells,29254
+txdfe_2_1,timed_endpoints,46554
+txdfe_2_1,wire_length_um,1.75869e+06
 txdfe_3_0,bench_symbol_cycles,26496
 txdfe_3_0,cell_area_um2,576801
 txdfe_3_0,core_area_um2,3.11701e+06
@@ -87,6 +101,21 @@ txdfe_3_3,setup_slack_ns,1.43101
 txdfe_3_3,synth_cells,28393
 txdfe_3_3,timed_endpoints,42072
 txdfe_3_3,wire_length_um,1.67209e+06
+txdfe_3_4,bench_symbol_cycles,26496
+txdfe_3_4,cell_area_um2,575178
+txdfe_3_4,core_area_um2,3.11701e+06
+txdfe_3_4,die_area_um2,3.12567e+06
+txdfe_3_4,excepted_endpoints,1090
+txdfe_3_4,exceptions,14
+txdfe_3_4,hold_slack_ns,0.051744
+txdfe_3_4,max_delays_ns,9.435
+txdfe_3_4,multicycles,3
+txdfe_3_4,period_ns,9.435
+txdfe_3_4,power_mw,23.3438
+txdfe_3_4,setup_slack_ns,1.45558
+txdfe_3_4,synth_cells,28400
+txdfe_3_4,timed_endpoints,42072
+txdfe_3_4,wire_length_um,1.73054e+06
 txdfe_eco1,bench_symbol_cycles,26496
 txdfe_eco1,cell_area_um2,633565
 txdfe_eco1,core_area_um2,3.43793e+06
